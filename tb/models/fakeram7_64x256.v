@@ -1,0 +1,32 @@
+// ============================================================================
+// fakeram7_64x256.v
+// Behavioural model of the kit macro fakeram7_64x256
+// ============================================================================
+
+// A write stores wd_in as it is, and rd_out returns the old word of that
+// address in the same access. rd_out keeps its value while ce_in is low.
+
+module fakeram7_64x256 (
+    output reg  [255:0]   rd_out,
+    input  wire [5:0]     addr_in,
+    input  wire           we_in,
+    input  wire [255:0]   wd_in,
+    input  wire           clk,
+    input  wire           ce_in
+);
+
+    reg [255:0] mem [0:63];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= mem[addr_in];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ce_in & we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+    end
+
+endmodule
