@@ -228,7 +228,7 @@ module bbmd_satd_lane #(
 
     always @(posedge clk) begin
         if (valid3) begin
-            out_satd <= {1'b0, total[15:1]};
+            out_satd <= total >> 1;
             out_tag  <= tag3;
         end
     end
