@@ -12,20 +12,249 @@ module bbmd_dec_out (
     input  wire         result_valid,
     input  wire [89:0]  result_header,
     input  wire [991:0] result_motion,
-    output wire         result_taken,
+    output reg          result_taken,
 
-    output wire [127:0] dec_data,
-    output wire         dec_valid,
+    output reg  [127:0] dec_data,
+    output reg          dec_valid,
     input  wire         dec_ready,
 
-    output wire         dec_done,
-    output wire         dec_set
+    output reg          dec_done,
+    output reg          dec_set
 );
 
-    assign result_taken = 1'b0;
-    assign dec_data     = 128'd0;
-    assign dec_valid    = 1'b0;
-    assign dec_done     = 1'b0;
-    assign dec_set      = 1'b0;
+    // ========================================================================
+    // Vector groups
+    // ========================================================================
+
+    // The vectors are listed as eight groups, group g = 2 * j + list, where
+    // j is the quadrant of an 8x8 macroblock or the partition of the others.
+    // A group holds 0, 1, 2 or 4 vectors of consecutive sub-partitions.
+    wire [3:0] mb_type = result_header[3:0];
+    wire       b_slice = result_header[88];
+
+    function used_of;
+        input [991:0] motion;
+        input [3:0]   block;
+        input         list;
+        begin
+            used_of = motion[62*block + 31*list + 30];
+        end
+    endfunction
+
+    reg [3:0] group_base  [0:7];
+    reg [2:0] group_size  [0:7];
+    reg [2:0] group_sub   [0:7];
+
+    integer   g;
+    reg [3:0] quadrant_base;
+    always @(*) begin
+        for (g = 0; g < 8; g = g + 1) begin
+            quadrant_base = {g[2:1], 2'b00};
+            group_sub[g]  = 3'd0;
+            group_base[g] = 4'd0;
+            group_size[g] = 3'd0;
+            case (mb_type)
+                4'd0: begin
+                    // P_Skip lists its one vector, direct 16x16 those of
+                    // each quadrant.
+                    group_base[g] = quadrant_base;
+                    if (b_slice | (g == 0))
+                        group_size[g] = {2'b00, used_of(result_motion, quadrant_base, g[0])};
+                end
+                4'd1, 4'd2, 4'd3: begin
+                    group_base[g] = (g < 2)          ? 4'd0 :
+                                    (mb_type == 4'd2) ? 4'd8 :
+                                                        4'd4;
+                    if (g < 2 || (g < 4 && mb_type != 4'd1))
+                        group_size[g] = {2'b00, used_of(result_motion, group_base[g], g[0])};
+                end
+                default: begin
+                    group_sub[g]  = result_header[8 + 8*(g/2) +: 3];
+                    group_base[g] = quadrant_base;
+                    if (used_of(result_motion, quadrant_base, g[0]))
+                        group_size[g] = (group_sub[g] == 3'd4) ? 3'd4 :
+                                        (group_sub[g] >= 3'd2) ? 3'd2 :
+                                                                 3'd1;
+                end
+            endcase
+        end
+    end
+
+    wire [7:0] group_nonempty;
+
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : g_nonempty
+            assign group_nonempty[n] = (group_size[n] != 3'd0);
+        end
+    endgenerate
+
+    // Lowest group of a mask, 8 when the mask is empty
+    function [3:0] first_group;
+        input [7:0] mask;
+        integer     j;
+        begin
+            first_group = 4'd8;
+            for (j = 7; j >= 0; j = j - 1)
+                if (mask[j])
+                    first_group = j[3:0];
+        end
+    endfunction
+
+    // ========================================================================
+    // Entry generator
+    // ========================================================================
+
+    reg        busy;
+    reg        header_pending;
+    reg        generating;
+    reg        padding;
+    reg [2:0]  group;
+    reg [1:0]  part;
+    reg [1:0]  fill;
+    reg        beat_ready;
+    reg        beat_last;
+    reg [127:0] beat_data;
+
+    // No beat leaves while the handshake register is held in reset.
+    wire out_load = (~dec_valid | dec_ready) & ~hs_reset;
+    wire send_header = busy & header_pending & out_load;
+    wire send_beat   = ~send_header & beat_ready & out_load;
+
+    wire start = result_valid & ~busy & ~result_taken & ~beat_ready;
+
+    // Sub-partition offset inside the group: 8x4 steps by two blocks
+    wire [3:0] part_block = group_base[group] +
+                            ((group_sub[group] == 3'd2) ? {1'b0, part, 1'b0} : {2'b00, part});
+    wire       part_list  = group[0];
+    wire [31:0] entry     = {1'b0, part_list,
+                             result_motion[62*part_block + 31*part_list +: 30]};
+
+    wire [3:0] following  = first_group(group_nonempty & (8'hfe << group));
+    wire [3:0] first      = first_group(group_nonempty);
+    wire       part_last  = ({1'b0, part} + 3'd1 == group_size[group]);
+    wire       entry_last = part_last & following[3];
+
+    wire shift = ~beat_ready & (generating | padding);
+    wire beat_full = shift & (fill == 2'd3);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            busy           <= 1'b0;
+            header_pending <= 1'b0;
+            generating     <= 1'b0;
+            padding        <= 1'b0;
+            fill           <= 2'd0;
+            beat_ready     <= 1'b0;
+            beat_last      <= 1'b0;
+            result_taken   <= 1'b0;
+        end else begin
+            result_taken <= 1'b0;
+
+            if (start) begin
+                busy           <= 1'b1;
+                header_pending <= 1'b1;
+                generating     <= ~first[3];
+                group          <= first[2:0];
+                part           <= 2'd0;
+            end else if (send_header) begin
+                header_pending <= 1'b0;
+            end
+
+            // One entry a cycle, then zero entries to complete the last beat
+            if (shift) begin
+                fill <= fill + 2'd1;
+                if (generating) begin
+                    if (part_last) begin
+                        part  <= 2'd0;
+                        group <= following[2:0];
+                    end else begin
+                        part <= part + 2'd1;
+                    end
+                    if (entry_last) begin
+                        generating <= 1'b0;
+                        padding    <= (fill != 2'd3);
+                    end
+                end else if (fill == 2'd3) begin
+                    padding <= 1'b0;
+                end
+            end
+
+            if (beat_full) begin
+                beat_ready <= 1'b1;
+                beat_last  <= generating ? entry_last : 1'b1;
+            end else if (send_beat) begin
+                beat_ready <= 1'b0;
+            end
+
+            // The header has left and every entry is in the beat buffer.
+            if (busy & ~generating & ~padding & ~header_pending) begin
+                busy         <= 1'b0;
+                result_taken <= 1'b1;
+            end
+        end
+    end
+
+    wire beat_clk;
+
+    bbmd_clock_gate u_beat_gate (
+        .clk       (clk),
+        .enable    (shift),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat_data <= {generating ? entry : 32'd0, beat_data[127:32]};
+    end
+
+    // ========================================================================
+    // Output register
+    // ========================================================================
+
+    wire out_clk;
+
+    bbmd_clock_gate u_out_gate (
+        .clk       (clk),
+        .enable    (send_header | send_beat),
+        .scan_en   (scan_en),
+        .gated_clk (out_clk)
+    );
+
+    reg out_last;
+    reg out_set;
+    reg beat_set;
+
+    always @(posedge out_clk) begin
+        dec_data <= send_header ? {38'd0, result_header} : beat_data;
+        out_last <= send_beat & beat_last;
+        out_set  <= beat_set;
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            beat_set <= result_header[89];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (hs_reset) begin
+            dec_valid <= 1'b0;
+        end else if (out_load) begin
+            dec_valid <= send_header | send_beat;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            dec_done <= 1'b0;
+        end else begin
+            dec_done <= dec_valid & dec_ready & out_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        dec_set <= out_set;
+    end
 
 endmodule
