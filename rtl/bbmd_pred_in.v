@@ -4,83 +4,717 @@
 // ============================================================================
 
 module bbmd_pred_in #(
-    parameter LANES = 2,
+    parameter LANES    = 2,
     parameter TAG_BITS = 11
 ) (
-    input  wire                     clk,
-    input  wire                     hs_reset,
-    input  wire                     core_reset,
-    input  wire                     scan_en,
+    input  wire                      clk,
+    input  wire                      hs_reset,
+    input  wire                      core_reset,
+    input  wire                      scan_en,
 
-    input  wire [255:0]             pred_data,
-    input  wire [7:0]               pred_tag,
-    input  wire                     pred_valid,
-    output wire                     pred_ready,
+    input  wire [255:0]              pred_data,
+    input  wire [7:0]                pred_tag,
+    input  wire                      pred_valid,
+    output reg                       pred_ready,
 
-    input  wire                     next_b_slice,
-    output wire                     orig_start,
+    input  wire                      next_b_slice,
+    output wire                      orig_start,
 
-    input  wire                     dreq_open,
-    input  wire                     dreq_pred_l0,
-    input  wire                     dreq_pred_l1,
-    input  wire                     dreq_b_slice,
+    input  wire                      dreq_open,
+    input  wire                      dreq_pred_l0,
+    input  wire                      dreq_pred_l1,
+    input  wire                      dreq_b_slice,
 
-    input  wire                     bank_release,
-    input  wire                     release_bank,
-    output wire                     status_order,
+    input  wire                      bank_release,
+    input  wire                      release_bank,
+    output reg                       status_order,
 
-    output wire                     cur0_ce,
-    output wire                     cur0_we,
-    output wire [5:0]               cur0_addr,
-    output wire [255:0]             cur0_wdata,
-    input  wire [255:0]             cur0_rdata,
+    output wire                      cur0_ce,
+    output wire                      cur0_we,
+    output wire [5:0]                cur0_addr,
+    output wire [255:0]              cur0_wdata,
+    input  wire [255:0]              cur0_rdata,
 
-    output wire                     cur1_ce,
-    output wire                     cur1_we,
-    output wire [5:0]               cur1_addr,
-    output wire [255:0]             cur1_wdata,
-    input  wire [255:0]             cur1_rdata,
+    output wire                      cur1_ce,
+    output wire                      cur1_we,
+    output wire [5:0]                cur1_addr,
+    output wire [255:0]              cur1_wdata,
+    input  wire [255:0]              cur1_rdata,
 
-    output wire                     l00_ce,
-    output wire                     l00_we,
-    output wire [5:0]               l00_addr,
-    output wire [255:0]             l00_wdata,
-    input  wire [255:0]             l00_rdata,
+    output wire                      l00_ce,
+    output wire                      l00_we,
+    output wire [5:0]                l00_addr,
+    output wire [255:0]              l00_wdata,
+    input  wire [255:0]              l00_rdata,
 
-    output wire                     l01_ce,
-    output wire                     l01_we,
-    output wire [5:0]               l01_addr,
-    output wire [255:0]             l01_wdata,
-    input  wire [255:0]             l01_rdata,
+    output wire                      l01_ce,
+    output wire                      l01_we,
+    output wire [5:0]                l01_addr,
+    output wire [255:0]              l01_wdata,
+    input  wire [255:0]              l01_rdata,
 
-    output wire [LANES-1:0]         lane_valid,
-    output wire [128*LANES-1:0]     lane_orig,
-    output wire [128*LANES-1:0]     lane_pred,
+    output reg  [LANES-1:0]          lane_valid,
+    output wire [128*LANES-1:0]      lane_orig,
+    output wire [128*LANES-1:0]      lane_pred,
     output wire [TAG_BITS*LANES-1:0] lane_tag
 );
 
-    assign pred_ready   = 1'b0;
-    assign orig_start   = 1'b0;
-    assign status_order = 1'b0;
-    assign cur0_ce      = 1'b0;
-    assign cur0_we      = 1'b0;
-    assign cur0_addr    = {6{1'b0}};
-    assign cur0_wdata   = {256{1'b0}};
-    assign cur1_ce      = 1'b0;
-    assign cur1_we      = 1'b0;
-    assign cur1_addr    = {6{1'b0}};
-    assign cur1_wdata   = {256{1'b0}};
-    assign l00_ce       = 1'b0;
-    assign l00_we       = 1'b0;
-    assign l00_addr     = {6{1'b0}};
-    assign l00_wdata    = {256{1'b0}};
-    assign l01_ce       = 1'b0;
-    assign l01_we       = 1'b0;
-    assign l01_addr     = {6{1'b0}};
-    assign l01_wdata    = {256{1'b0}};
-    assign lane_valid   = {LANES{1'b0}};
-    assign lane_orig    = {(128*LANES){1'b0}};
-    assign lane_pred    = {(128*LANES){1'b0}};
-    assign lane_tag     = {(TAG_BITS*LANES){1'b0}};
+    localparam       DEPTH       = 4;
+    localparam [3:0] DEPTH_COUNT = DEPTH;
+    localparam [2:0] LANE_COUNT  = LANES[2:0];
+
+    // Lane tag kinds
+    localparam KIND_L0     = 2'd0;
+    localparam KIND_L1     = 2'd1;
+    localparam KIND_BI     = 2'd2;
+    localparam KIND_DIRECT = 2'd3;
+
+    integer i;
+    genvar  lane;
+
+    // ========================================================================
+    // Port register
+    // ========================================================================
+
+    wire port_clk;
+
+    bbmd_clock_gate u_port_gate (
+        .clk       (clk),
+        .enable    (pred_ready),
+        .scan_en   (scan_en),
+        .gated_clk (port_clk)
+    );
+
+    reg [255:0] port_data;
+    reg [7:0]   port_tag;
+    reg         port_valid;
+    reg         port_taken;
+
+    always @(posedge port_clk) begin
+        port_data <= pred_data;
+        port_tag  <= pred_tag;
+    end
+
+    always @(posedge clk) begin
+        port_valid <= pred_valid;
+    end
+
+    // port_taken is pred_ready as the sender saw it at the edge
+    always @(posedge clk) begin
+        if (hs_reset) begin
+            port_taken <= 1'b0;
+        end else begin
+            port_taken <= pred_ready;
+        end
+    end
+
+    wire       beat;
+    wire [4:0] beat_pass;
+    wire [2:0] beat_index;
+
+    assign beat       = port_valid & port_taken;
+    assign beat_pass  = port_tag[7:3];
+    assign beat_index = port_tag[2:0];
+
+    // ========================================================================
+    // Stream positions and order check
+    // ========================================================================
+
+    // Shape stream: expected pass (0 to 14) and beat, bank of its macroblock
+    reg [3:0] shape_pass;
+    reg [2:0] shape_index;
+    reg       shape_parity;
+    reg       shape_b;
+
+    // Direct stream: open after the request, list-1 pass flag and beat
+    reg       direct_open;
+    reg       direct_second;
+    reg [2:0] direct_index;
+    reg       direct_parity;
+    reg       direct_b;
+    reg       direct_l0;
+    reg       direct_l1;
+
+    // Direct stream still owed by the macroblock of each bank
+    reg [1:0] direct_pending;
+
+    wire shape_first;
+    wire shape_ok;
+    wire direct_ok;
+    wire direct_last;
+
+    assign shape_first = (shape_pass == 4'd0) & (shape_index == 3'd0);
+
+    assign shape_ok = beat &
+                      (beat_pass == {1'b0, shape_pass}) &
+                      (beat_index == shape_index) &
+                      ~(shape_first & direct_pending[shape_parity]);
+
+    assign direct_ok = beat &
+                       direct_open &
+                       (beat_pass == (direct_second ? 5'd16 : 5'd15)) &
+                       (beat_index == direct_index);
+
+    assign direct_last = (beat_index == 3'd7) & (direct_second | ~direct_b);
+
+    assign orig_start = shape_ok & shape_first;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            shape_pass   <= 4'd0;
+            shape_index  <= 3'd0;
+            shape_parity <= 1'b0;
+            shape_b      <= 1'b0;
+        end else if (shape_ok) begin
+            shape_index <= shape_index + 3'd1;
+            if (shape_first) begin
+                shape_b <= next_b_slice;
+            end
+            if (shape_index == 3'd7) begin
+                if ((shape_pass == 4'd7 & ~shape_b) | (shape_pass == 4'd14)) begin
+                    shape_pass   <= 4'd0;
+                    shape_parity <= ~shape_parity;
+                end else begin
+                    shape_pass <= shape_pass + 4'd1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            direct_open   <= 1'b0;
+            direct_second <= 1'b0;
+            direct_index  <= 3'd0;
+            direct_parity <= 1'b0;
+            direct_b      <= 1'b0;
+            direct_l0     <= 1'b0;
+            direct_l1     <= 1'b0;
+        end else if (dreq_open) begin
+            direct_open   <= 1'b1;
+            direct_second <= 1'b0;
+            direct_index  <= 3'd0;
+            direct_b      <= dreq_b_slice;
+            direct_l0     <= dreq_pred_l0;
+            direct_l1     <= dreq_pred_l1;
+        end else if (direct_ok) begin
+            direct_index <= direct_index + 3'd1;
+            if (direct_last) begin
+                direct_open   <= 1'b0;
+                direct_parity <= ~direct_parity;
+            end else if (beat_index == 3'd7) begin
+                direct_second <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            direct_pending <= 2'b00;
+        end else begin
+            for (i = 0; i < 2; i = i + 1) begin
+                if (orig_start & (shape_parity == i[0])) begin
+                    direct_pending[i] <= 1'b1;
+                end else if (direct_ok & direct_last & (direct_parity == i[0])) begin
+                    direct_pending[i] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            status_order <= 1'b0;
+        end else begin
+            status_order <= beat & ~shape_ok & ~direct_ok;
+        end
+    end
+
+    // ========================================================================
+    // Direct beats
+    // ========================================================================
+
+    // Both lists: the list-0 pass is stored and the list-1 pass is averaged
+    // with it. One list: that list's pass is costed as it is and the other
+    // pass is dropped.
+    wire direct_both;
+    wire direct_store;
+    wire direct_costed;
+    wire direct_average;
+
+    assign direct_both    = direct_b & direct_l0 & direct_l1;
+    assign direct_store   = direct_ok & ~direct_second & direct_both;
+    assign direct_average = direct_second & direct_both;
+    assign direct_costed  = direct_ok & (direct_second ? direct_l1 : ((direct_l0 | ~direct_b) & ~direct_both));
+
+    wire direct_cur_read;
+    wire direct_l0_access;
+
+    assign direct_cur_read  = direct_costed;
+    assign direct_l0_access = direct_store | (direct_costed & direct_average);
+
+    wire direct_clk;
+
+    bbmd_clock_gate u_direct_gate (
+        .clk       (clk),
+        .enable    (direct_costed),
+        .scan_en   (scan_en),
+        .gated_clk (direct_clk)
+    );
+
+    reg [255:0] direct_data;
+    reg [2:0]   direct_beat;
+    reg         direct_bank;
+    reg         direct_slice;
+    reg         direct_mix;
+    reg         direct_valid;
+
+    always @(posedge direct_clk) begin
+        direct_data  <= port_data;
+        direct_beat  <= beat_index;
+        direct_bank  <= direct_parity;
+        direct_slice <= direct_b;
+        direct_mix   <= direct_average;
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            direct_valid <= 1'b0;
+        end else begin
+            direct_valid <= direct_costed;
+        end
+    end
+
+    // ========================================================================
+    // Shape queue
+    // ========================================================================
+
+    wire [255:0] queue_data  [0:DEPTH-1];
+    wire [3:0]   queue_pass  [0:DEPTH-1];
+    wire [2:0]   queue_index [0:DEPTH-1];
+    wire         queue_bank  [0:DEPTH-1];
+    wire         queue_b     [0:DEPTH-1];
+    reg [1:0]   queue_read;
+    reg [1:0]   queue_write;
+    reg [2:0]   queue_count;
+
+    wire [DEPTH-1:0] queue_clk;
+
+    generate
+        for (lane = 0; lane < DEPTH; lane = lane + 1) begin : g_queue
+            bbmd_clock_gate u_queue_gate (
+                .clk       (clk),
+                .enable    (shape_ok & (queue_write == lane)),
+                .scan_en   (scan_en),
+                .gated_clk (queue_clk[lane])
+            );
+
+            reg [255:0] data_q;
+            reg [3:0]   pass_q;
+            reg [2:0]   index_q;
+            reg         bank_q;
+            reg         b_q;
+
+            always @(posedge queue_clk[lane]) begin
+                data_q  <= port_data;
+                pass_q  <= shape_pass;
+                index_q <= shape_index;
+                bank_q  <= shape_parity;
+                b_q     <= shape_first ? next_b_slice : shape_b;
+            end
+
+            assign queue_data[lane]  = data_q;
+            assign queue_pass[lane]  = pass_q;
+            assign queue_index[lane] = index_q;
+            assign queue_bank[lane]  = bank_q;
+            assign queue_b[lane]     = b_q;
+        end
+    endgenerate
+
+    wire [255:0] head_data;
+    wire [3:0]   head_pass;
+    wire [2:0]   head_index;
+    wire         head_bank;
+    wire         head_b;
+    wire         head_original;
+    wire         head_list1;
+    wire [2:0]   head_shape;
+    wire         head_bi;
+    wire         head_store;
+
+    assign head_data     = queue_data[queue_read];
+    assign head_pass     = queue_pass[queue_read];
+    assign head_index    = queue_index[queue_read];
+    assign head_bank     = queue_bank[queue_read];
+    assign head_b        = queue_b[queue_read];
+    assign head_original = (head_pass == 4'd0);
+    assign head_list1    = (head_pass >= 4'd8);
+    assign head_shape    = head_list1 ? head_pass[2:0] : head_pass[2:0] - 3'd1;
+    assign head_bi       = head_list1 & (head_shape <= 3'd3);
+    assign head_store    = ~head_original & ~head_list1 & (head_shape <= 3'd3);
+
+    // ========================================================================
+    // Bank ownership
+    // ========================================================================
+
+    // A bank is taken by the original of its macroblock and given back by
+    // the decision once it has read the costs.
+    reg [1:0] bank_busy;
+
+    // ========================================================================
+    // Shape stage and lane allocation
+    // ========================================================================
+
+    // The stage holds one prediction beat until its blocks are dispatched:
+    // blocks 2k and 2k+1 in its own list, then for list 1 of shapes 0 to 3
+    // the two bi-predictive blocks. The original and list-0 words stay on the
+    // memory outputs meanwhile. A direct access to the same bank overwrites
+    // them, so the stage then reads its words again before going on.
+    reg [255:0] stage_data;
+    reg         stage_valid;
+    reg         stage_stale;
+    reg [2:0]   stage_index;
+    reg         stage_bank;
+    reg         stage_b;
+    reg         stage_list1;
+    reg [2:0]   stage_shape;
+    reg [2:0]   stage_total;
+    reg [2:0]   stage_next;
+
+    wire [2:0] direct_lanes;
+    wire [2:0] shape_lanes;
+    wire       direct_on_stage;
+    wire       direct_on_head;
+    wire       stage_finish;
+    wire       stage_reread;
+    wire       pop;
+
+    assign direct_lanes    = direct_valid ? 3'd2 : 3'd0;
+    assign shape_lanes     = LANE_COUNT - direct_lanes;
+    assign direct_on_stage = (direct_cur_read | direct_l0_access) & (direct_parity == stage_bank);
+    assign direct_on_head  = (direct_cur_read | direct_l0_access) & (direct_parity == head_bank);
+
+    assign stage_finish = ~stage_valid |
+                          (~stage_stale & ({1'b0, stage_next} + {1'b0, shape_lanes} >= {1'b0, stage_total}));
+
+    assign stage_reread = stage_valid & stage_stale & ~direct_on_stage;
+
+    assign pop = (queue_count != 3'd0) &
+                 stage_finish &
+                 ~direct_on_head &
+                 ~(head_original & (head_index == 3'd0) & bank_busy[head_bank]);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            bank_busy <= 2'b00;
+        end else begin
+            for (i = 0; i < 2; i = i + 1) begin
+                if (pop & head_original & (head_index == 3'd0) & (head_bank == i[0])) begin
+                    bank_busy[i] <= 1'b1;
+                end else if (bank_release & (release_bank == i[0])) begin
+                    bank_busy[i] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            queue_read  <= 2'd0;
+            queue_write <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (shape_ok) begin
+                queue_write <= queue_write + 2'd1;
+            end
+            if (pop) begin
+                queue_read <= queue_read + 2'd1;
+            end
+            queue_count <= queue_count + {2'd0, shape_ok} - {2'd0, pop};
+        end
+    end
+
+    wire stage_load;
+    wire stage_clk;
+
+    assign stage_load = pop & ~head_original;
+
+    bbmd_clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (stage_load),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage_data  <= head_data;
+        stage_index <= head_index;
+        stage_bank  <= head_bank;
+        stage_b     <= head_b;
+        stage_list1 <= head_list1;
+        stage_shape <= head_shape;
+        stage_total <= head_bi ? 3'd4 : 3'd2;
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            stage_valid <= 1'b0;
+            stage_stale <= 1'b0;
+            stage_next  <= 3'd0;
+        end else if (stage_load) begin
+            stage_valid <= 1'b1;
+            stage_stale <= 1'b0;
+            stage_next  <= 3'd0;
+        end else if (stage_valid) begin
+            if (stage_finish) begin
+                stage_valid <= 1'b0;
+            end else if (stage_stale) begin
+                stage_stale <= ~stage_reread;
+            end else begin
+                stage_next  <= stage_next + shape_lanes;
+                stage_stale <= direct_on_stage;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Memory access
+    // ========================================================================
+
+    // Shape side: the popped head, or the stage reading its words again
+    wire       shape_access;
+    wire       shape_bank;
+    wire       shape_write_cur;
+    wire       shape_use_l0;
+    wire       shape_write_l0;
+    wire [2:0] shape_index_sel;
+    wire [1:0] shape_group_sel;
+
+    assign shape_access    = pop | stage_reread;
+    assign shape_bank      = pop ? head_bank : stage_bank;
+    assign shape_write_cur = pop & head_original;
+    assign shape_write_l0  = pop & head_store;
+    assign shape_use_l0    = pop ? (head_store | head_bi) : (stage_list1 & (stage_shape <= 3'd3));
+    assign shape_index_sel = pop ? head_index : stage_index;
+    assign shape_group_sel = pop ? head_shape[1:0] : stage_shape[1:0];
+
+    wire [5:0] shape_l0_addr;
+    wire [5:0] direct_l0_addr;
+
+    assign shape_l0_addr  = {1'b0, shape_group_sel, shape_index_sel};
+    assign direct_l0_addr = {3'b100, beat_index};
+
+    wire [1:0] direct_bank_hit;
+    wire [1:0] shape_bank_hit;
+
+    assign direct_bank_hit = {direct_parity, ~direct_parity};
+    assign shape_bank_hit  = {shape_bank, ~shape_bank};
+
+    wire [1:0] cur_direct;
+    wire [1:0] cur_shape;
+    wire [1:0] l0_direct;
+    wire [1:0] l0_shape;
+
+    assign cur_direct = direct_bank_hit & {2{direct_cur_read}};
+    assign cur_shape  = shape_bank_hit & {2{shape_access}};
+    assign l0_direct  = direct_bank_hit & {2{direct_l0_access}};
+    assign l0_shape   = shape_bank_hit & {2{shape_access & shape_use_l0}};
+
+    assign cur0_ce    = cur_direct[0] | cur_shape[0];
+    assign cur0_we    = cur_shape[0] & shape_write_cur;
+    assign cur0_addr  = cur_direct[0] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
+    assign cur0_wdata = head_data;
+
+    assign cur1_ce    = cur_direct[1] | cur_shape[1];
+    assign cur1_we    = cur_shape[1] & shape_write_cur;
+    assign cur1_addr  = cur_direct[1] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
+    assign cur1_wdata = head_data;
+
+    assign l00_ce     = l0_direct[0] | l0_shape[0];
+    assign l00_we     = l0_direct[0] ? direct_store : shape_write_l0;
+    assign l00_addr   = l0_direct[0] ? direct_l0_addr : shape_l0_addr;
+    assign l00_wdata  = l0_direct[0] ? port_data : head_data;
+
+    assign l01_ce     = l0_direct[1] | l0_shape[1];
+    assign l01_we     = l0_direct[1] ? direct_store : shape_write_l0;
+    assign l01_addr   = l0_direct[1] ? direct_l0_addr : shape_l0_addr;
+    assign l01_wdata  = l0_direct[1] ? port_data : head_data;
+
+    // ========================================================================
+    // Predictions
+    // ========================================================================
+
+    wire [255:0] direct_orig;
+    wire [255:0] direct_l0_word;
+    wire [255:0] direct_pred;
+    wire [255:0] stage_orig;
+    wire [255:0] stage_l0_word;
+    wire [255:0] stage_bi_pred;
+
+    assign direct_orig    = direct_bank ? cur1_rdata : cur0_rdata;
+    assign direct_l0_word = direct_bank ? l01_rdata : l00_rdata;
+    assign stage_orig     = stage_bank ? cur1_rdata : cur0_rdata;
+    assign stage_l0_word  = stage_bank ? l01_rdata : l00_rdata;
+
+    bbmd_bi_average u_direct_average (
+        .pred_l0 (direct_l0_word),
+        .pred_l1 (direct_data),
+        .use_l0  (direct_mix),
+        .use_l1  (1'b1),
+        .pred    (direct_pred)
+    );
+
+    bbmd_bi_average u_shape_average (
+        .pred_l0 (stage_l0_word),
+        .pred_l1 (stage_data),
+        .use_l0  (1'b1),
+        .use_l1  (1'b1),
+        .pred    (stage_bi_pred)
+    );
+
+    // ========================================================================
+    // Lane inputs
+    // ========================================================================
+
+    // Direct blocks take the lowest lanes, so they never wait. Shape blocks
+    // fill the lanes above them in order, which keeps the blocks of every
+    // kind in order at the cost writer.
+    wire stage_dispatch;
+
+    assign stage_dispatch = stage_valid & ~stage_stale;
+
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            localparam [2:0] LANE_ID = lane;
+
+            wire [2:0]          position;
+            wire                from_direct;
+            wire                from_stage;
+            wire                next_valid;
+            wire [127:0]        next_orig;
+            wire [127:0]        next_pred;
+            wire [TAG_BITS-1:0] next_tag;
+            wire [127:0]        stage_half_orig;
+            wire [127:0]        stage_half_pred;
+            wire [1:0]          stage_kind;
+
+            assign position    = stage_next + LANE_ID - direct_lanes;
+            assign from_direct = (LANE_ID < direct_lanes);
+            assign from_stage  = ~from_direct & stage_dispatch & (position < stage_total);
+            assign next_valid  = from_direct | from_stage;
+
+            assign stage_half_orig = position[0] ? stage_orig[255:128] : stage_orig[127:0];
+            assign stage_half_pred = position[1] ? (position[0] ? stage_bi_pred[255:128] : stage_bi_pred[127:0]) :
+                                                   (position[0] ? stage_data[255:128]    : stage_data[127:0]);
+            assign stage_kind      = position[1] ? KIND_BI : (stage_list1 ? KIND_L1 : KIND_L0);
+
+            if (lane < 2) begin : g_direct
+                assign next_orig = from_direct ? direct_orig[128*lane+127:128*lane] : stage_half_orig;
+                assign next_pred = from_direct ? direct_pred[128*lane+127:128*lane] : stage_half_pred;
+                assign next_tag  = from_direct ?
+                                   {direct_slice, direct_bank, KIND_DIRECT, 3'd0, direct_beat, LANE_ID[0]} :
+                                   {stage_b, stage_bank, stage_kind, stage_shape, stage_index, position[0]};
+            end else begin : g_shape_only
+                assign next_orig = stage_half_orig;
+                assign next_pred = stage_half_pred;
+                assign next_tag  = {stage_b, stage_bank, stage_kind, stage_shape, stage_index, position[0]};
+            end
+
+            wire lane_clk;
+
+            bbmd_clock_gate u_lane_gate (
+                .clk       (clk),
+                .enable    (next_valid),
+                .scan_en   (scan_en),
+                .gated_clk (lane_clk)
+            );
+
+            reg [127:0]        orig_q;
+            reg [127:0]        pred_q;
+            reg [TAG_BITS-1:0] tag_q;
+
+            always @(posedge lane_clk) begin
+                orig_q <= next_orig;
+                pred_q <= next_pred;
+                tag_q  <= next_tag;
+            end
+
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    lane_valid[lane] <= 1'b0;
+                end else begin
+                    lane_valid[lane] <= next_valid;
+                end
+            end
+
+            assign lane_orig[128*lane+127:128*lane]          = orig_q;
+            assign lane_pred[128*lane+127:128*lane]          = pred_q;
+            assign lane_tag[TAG_BITS*lane+TAG_BITS-1:TAG_BITS*lane] = tag_q;
+        end
+    endgenerate
+
+    // ========================================================================
+    // Direct cost pacing
+    // ========================================================================
+
+    // The decision takes one direct cost a cycle, and a costed direct beat
+    // gives two. debt counts the costs that the cost writer will still hold
+    // six cycles from now. The last costed beat of a stream must meet an
+    // empty queue to reach its cost within seven cycles of the port, so
+    // pred_ready is dropped in front of it until the queue has drained, and
+    // every other cycle while the beat before it is due.
+    reg [4:0] debt;
+
+    wire [4:0] debt_next;
+
+    assign debt_next = (debt + (direct_costed ? 5'd2 : 5'd0) == 5'd0) ? 5'd0 :
+                       debt + (direct_costed ? 5'd2 : 5'd0) - 5'd1;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            debt <= 5'd0;
+        end else begin
+            debt <= debt_next;
+        end
+    end
+
+    // Direct position after this cycle's beat
+    wire       next_open;
+    wire       next_second;
+    wire [2:0] next_index;
+    wire       next_costed_second;
+
+    assign next_open          = dreq_open | (direct_open & ~(direct_ok & direct_last));
+    assign next_second        = ~dreq_open & (direct_second | (direct_ok & (beat_index == 3'd7)));
+    assign next_index         = dreq_open ? 3'd0 : (direct_ok ? direct_index + 3'd1 : direct_index);
+    assign next_costed_second = dreq_open ? (dreq_b_slice & dreq_pred_l1) : (direct_b & direct_l1);
+
+    wire last_due;
+    wire before_last_due;
+    wire pace_ok;
+
+    assign last_due        = next_open & (next_second == next_costed_second) & (next_index == 3'd7);
+    assign before_last_due = next_open & (next_second == next_costed_second) & (next_index == 3'd6);
+    assign pace_ok         = last_due ? (debt_next <= 5'd1) : (before_last_due ? ~pred_ready : 1'b1);
+
+    // ========================================================================
+    // Ready
+    // ========================================================================
+
+    // Two beats can still arrive after this decision: the one on the next
+    // edge and the one that the new value admits.
+    wire [2:0] count_next;
+    wire       space_ok;
+
+    assign count_next = queue_count + {2'd0, shape_ok} - {2'd0, pop};
+    assign space_ok   = ({1'b0, count_next} + {3'd0, pred_ready} + 4'd1) <= DEPTH_COUNT;
+
+    always @(posedge clk) begin
+        if (hs_reset) begin
+            pred_ready <= 1'b0;
+        end else begin
+            pred_ready <= space_ok & pace_ok;
+        end
+    end
 
 endmodule

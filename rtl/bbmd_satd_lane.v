@@ -186,10 +186,12 @@ module bbmd_satd_lane #(
 
     reg [4:0] sign_count;
 
+    integer sign_index;
+
     always @(*) begin
         sign_count = 5'd0;
-        for (i = 0; i < 16; i = i + 1) begin
-            sign_count = sign_count + {4'd0, negative2[i]};
+        for (sign_index = 0; sign_index < 16; sign_index = sign_index + 1) begin
+            sign_count = sign_count + {4'd0, negative2[sign_index]};
         end
     end
 
