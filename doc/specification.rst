@@ -19,14 +19,134 @@ list 0, list 1 and bi-prediction, derives the spatial or temporal direct
 vectors, adds the lambda-weighted cost of every vector against its median
 predictor, and chooses the macroblock type, the sub-type of each 8x8 quadrant
 and the prediction list of each partition. Ports and registers are given in
-``interface.rst``.
+the Blackbuck-MD interface specification.
 
 The block is built flat in ASAP7 as the level ``blackbuck_md``.
 
 2. Pipeline
 ===========
 
-(Derived in the sections that follow.)
+2.1 Units in order
+------------------
+
+A macroblock passes through the units in the order of the following table,
+from the prediction port at the north edge to the decision port at the south
+edge. The direct request of the next macroblock leaves again at the north
+edge. ``bbmd_sequencer``, ``bbmd_regs`` and ``bbmd_apb_bridge`` stand beside
+the chain.
+
+====  ====================================  =====================  ==============
+Step  Units                                 Memories               Port
+====  ====================================  =====================  ==============
+1     ``bbmd_pred_in``                      cur, l0 (write)        ``pred_``
+2     ``bbmd_bi_average``                   l0 (read)
+3     ``bbmd_satd_lane``, LANES instances
+4     ``bbmd_cost_writer``, ``bbmd_mv_in``  cost_l0, cost_l1,      ``mv_``
+                                            cost_bi (write)
+5     ``bbmd_stage_load``                   cost_l0, cost_l1,
+                                            cost_bi (read)
+6     ``bbmd_decision``, ``bbmd_mv_pred``,
+      ``bbmd_mv_cost``
+7     ``bbmd_dec_out``                                             ``dec_``
+8     ``bbmd_direct``, ``bbmd_neighbor``,   above, col             ``dreq_``,
+      ``bbmd_col_fifo``                                            ``col_``
+====  ====================================  =====================  ==============
+
+2.2 Work and throughput
+-----------------------
+
+A B-slice macroblock brings 136 beats on ``pred_``. Its shape stream has 120
+(the original and 14 passes of 8 beats) and its direct stream 16. It needs 19
+SATD passes of 16 blocks (section 4.3), which is 304 block transforms. Every
+4x4 block is transformed once, and the cost of a larger partition is a sum
+over the 4x4 grid, as in the SAD reuse of *Motion estimation on
+multicomponent platforms*, section 2.4.1.4. A lane transforms one block a
+cycle, so a macroblock takes 304/LANES lane cycles, 152 at two lanes. A
+P-slice macroblock brings 72 beats and needs 128 transforms.
+
+The requirements give each macroblock 512/LANES cycles, 256 at two lanes. At
+1.1 GHz this is 4.30 million macroblocks a second. 2160p120 needs 240 x 136
+macroblocks 120 times a second, 3.92 million, so the margin is 9.7%. The
+lanes are busy for 152 of the 256 cycles (59%), and the rest absorbs gaps in
+the streams from upstream.
+
+The occupancy of each port at two lanes, for one B-slice macroblock, is given
+in the following table.
+
+==========  ========  ===========  ============
+Port        Beats     Port cycles  Share of 256
+==========  ========  ===========  ============
+``pred_``   136       168          66%
+``mv_``     82        82           32%
+``dreq_``   4         4            2%
+``dec_``    2 to 5    5            2%
+``col_``    1         1            0.4%
+==========  ========  ===========  ============
+
+``bbmd_pred_in`` accepts a beat when the lanes can take its blocks. Each of
+the 32 list-1 beats of shapes 0 to 3 carries four transforms, two for its own
+pass and two bi-predictive blocks formed with the stored list-0 beat, so it
+holds the port for two cycles. The 8 original beats and the 8 direct list-0
+beats are only stored. This gives 136 + 32 = 168 port cycles and
+168 - 16 = 152 lane cycles. In every period the port carries the shape
+stream of macroblock n+2 and the direct stream of n+1, which is the same 168
+cycles.
+
+With three lanes a beat of four transforms still needs two cycles if it is
+dispatched whole, and the port would then be busy for 168 of 170 cycles. At
+LANES = 3 the dispatch must therefore queue blocks across beats, so that the
+port takes a beat every cycle (136 cycles) while the lanes need 102.
+
+2.3 Decision loop
+-----------------
+
+Spatial direct for macroblock n+1 needs the final motion of macroblock n,
+its left neighbour. The path from the last direct cost of n to the request of
+n+1 is therefore serial, and the requirements bound it at 36 cycles, SRAM
+reads and registered ports included. Everything that the loop does not need
+is done while the direct prediction of n is outstanding. ``bbmd_stage_load``
+reads the shape costs and vectors of n and forms every partition sum.
+``bbmd_decision`` then finds the best of 16x16, 16x8 and 8x16, and the vector
+cost of every partition whose neighbours lie outside the macroblock or inside
+its own candidate. ``bbmd_neighbor`` and ``bbmd_col_fifo`` fetch the
+above-row and colocated motion of n+1. A temporal request does not depend on
+n and may leave before the loop ends.
+
+The steps of the loop are given in the following table.
+
+======  =================  ===================================================
+Cycles  Unit               Step after the last direct cost
+======  =================  ===================================================
+1       ``bbmd_decision``  Direct costs into the staging registers
+24      ``bbmd_decision``  Quadrants 0 to 3 in order, 6 cycles each (neighbour
+                           select and median, difference and code length,
+                           lambda product and sum, minimum of the ten
+                           candidates as two stages of 4-way compares)
+2       ``bbmd_decision``  Macroblock-level compare (direct or skip against
+                           the precomputed best and the 8x8 total)
+1       ``bbmd_decision``  Motion write-back and left-neighbour update
+4       ``bbmd_direct``    Spatial direct derivation for macroblock n+1
+1       ``bbmd_direct``    Request register
+33                         Total, of 36 allowed
+======  =================  ===================================================
+
+The first four steps end at ``wb_valid`` after 28 cycles, within the 29 of
+section 3.4, and the last two take 5 of the 7 cycles allowed from
+``wb_valid`` to ``dreq_valid``. A direct beat reaches its cost in at most 7
+cycles, so the request of n+1 is valid at most 7 + 36 = 43 cycles after the
+edge that transfers the last direct beat of n.
+
+2.4 Round trip
+--------------
+
+The round trip R runs from the edge that transfers the first request beat of
+a macroblock to the edge that transfers its first direct beat. With the 16
+direct beats back to back, the last one is transferred R + 15 cycles after
+the request. Its cost is ready at most 7 cycles later and the next request at
+most 36 cycles after that, so a macroblock period is at most R + 58 cycles.
+The specification keeps two cycles in hand and requires of motion
+compensation that R be at most 512/LANES - 60 cycles. This is 196 cycles at
+two lanes and 110 at three (170 - 60).
 
 3. Units
 ========
@@ -70,7 +190,7 @@ Module                 Job
 ----------------------------
 
 The top derives two synchronous, active-high resets from ``rst_n`` as
-``interface.rst`` section 9.1 gives: ``hs_reset`` for the registers that
+section 9.1 of the interface specification gives: ``hs_reset`` for the registers that
 drive handshake outputs, and ``core_reset`` for all other logic. With the two
 plain stages ``hold0`` and ``hold1`` after the synchronizer, ``hs_reset`` is
 the inverse of (hold0 and hold1) and ``core_reset`` the inverse of (hold0 or
@@ -128,18 +248,18 @@ bit is cleared for all 41 words when the bank is released.
 A block's motion (section 4.4) is packed in 62 bits, used in the above memory
 (bits 63:62 zero) and on every internal bus:
 
-==========  ===============================
-Bits        Content
-==========  ===============================
-``[13:0]``  list-0 x
-``[25:14]`` list-0 y
-``[29:26]`` list-0 reference index
-``[30]``    list-0 used
-``[44:31]`` list-1 x
-``[56:45]`` list-1 y
-``[60:57]`` list-1 reference index
-``[61]``    list-1 used
-==========  ===============================
+===========  ===============================
+Bits         Content
+===========  ===============================
+``[13:0]``   list-0 x
+``[25:14]``  list-0 y
+``[29:26]``  list-0 reference index
+``[30]``     list-0 used
+``[44:31]``  list-1 x
+``[56:45]``  list-1 y
+``[60:57]``  list-1 reference index
+``[61]``     list-1 used
+===========  ===============================
 
 3.4 Signals between units
 -------------------------
@@ -156,28 +276,28 @@ queue that ``bbmd_direct`` reads in order.
 
 Front to decision.
 
-=========================  ===  =================================================
-Signal                     Bits Meaning
-=========================  ===  =================================================
-``shape_done``             1    pulse: costs of S(n) and all vectors of n are in
-                                bank ``shape_bank``; the bank now belongs to the
-                                decision
-``shape_bank``             1    bank of that macroblock
-``shape_b_slice``          1    its slice type
-``bank_release``           1    pulse from the decision: bank ``release_bank``
-                                is read and free for macroblock n+2
-``release_bank``           1    that bank
-``load_en``                1    the decision reads word ``load_addr`` of bank
-                                ``load_bank`` of cost_l0, cost_l1 and cost_bi
+=========================  ====  =================================================
+Signal                     Bits  Meaning
+=========================  ====  =================================================
+``shape_done``             1     pulse: costs of S(n) and all vectors of n are in
+                                 bank ``shape_bank``; the bank now belongs to the
+                                 decision
+``shape_bank``             1     bank of that macroblock
+``shape_b_slice``          1     its slice type
+``bank_release``           1     pulse from the decision: bank ``release_bank``
+                                 is read and free for macroblock n+2
+``release_bank``           1     that bank
+``load_en``                1     the decision reads word ``load_addr`` of bank
+                                 ``load_bank`` of cost_l0, cost_l1 and cost_bi
 ``load_bank``              1
 ``load_addr``              7
-``load_l0_data``           64   data of that read, one cycle after ``load_en``
+``load_l0_data``           64    data of that read, one cycle after ``load_en``
 ``load_l1_data``           64
 ``load_bi_data``           64
-``dcost_valid``            1    pulse: direct cost of block ``dcost_block``
-``dcost_block``            4    ``luma4x4BlkIdx``
-``dcost``                  16   satd of the direct prediction
-=========================  ===  =================================================
+``dcost_valid``            1     pulse: direct cost of block ``dcost_block``
+``dcost_block``            4     ``luma4x4BlkIdx``
+``dcost``                  16    satd of the direct prediction
+=========================  ====  =================================================
 
 The front never writes a bank between ``shape_done`` and ``bank_release`` for
 it, and the decision never reads a bank outside that window. The 16 direct
@@ -250,7 +370,7 @@ Each partition has a top-left block (x0, y0) and a width w in blocks.
 
 For a block of original pixels O and prediction P, let D = O - P (signed)
 and H the 4x4 Hadamard matrix with rows (1 1 1 1), (1 1 -1 -1),
-(1 -1 -1 1), (1 -1 1 -1). The cost is
+(1 -1 -1 1), (1 -1 1 -1). The cost is ::
 
     satd = (sum of |(H D H^T)[i][j]| over all i, j) >> 1
 
@@ -293,16 +413,16 @@ A = (x0-1, y0), B = (x0, y0-1), C = (x0+w, y0-1) and D = (x0-1, y0-1), in
 block units of the current macroblock. A position (x, y) resolves as follows,
 with ``col`` and ``row`` the macroblock's position in the picture.
 
-==========================  =========================================  ===========================
-Position                    Block                                      Available when
-==========================  =========================================  ===========================
-0 <= x <= 3, 0 <= y <= 3    block (x, y) of the current macroblock     b(x, y) < b(x0, y0)
-x < 0, 0 <= y <= 3          block (3, y) of the left macroblock        col > 0
-0 <= x <= 3, y < 0          block (x, 3) of the above macroblock       row > 0
-x > 3, y < 0                block (0, 3) of the above-right macroblock row > 0, col < width-1
-x < 0, y < 0                block (3, 3) of the above-left macroblock  row > 0, col > 0
-x > 3, 0 <= y <= 3          none                                       never
-==========================  =========================================  ===========================
+==========================  ==========================================  ===========================
+Position                    Block                                       Available when
+==========================  ==========================================  ===========================
+0 <= x <= 3, 0 <= y <= 3    block (x, y) of the current macroblock      b(x, y) < b(x0, y0)
+x < 0, 0 <= y <= 3          block (3, y) of the left macroblock         col > 0
+0 <= x <= 3, y < 0          block (x, 3) of the above macroblock        row > 0
+x > 3, y < 0                block (0, 3) of the above-right macroblock  row > 0, col < width-1
+x < 0, y < 0                block (3, 3) of the above-left macroblock   row > 0, col > 0
+x > 3, 0 <= y <= 3          none                                        never
+==========================  ==========================================  ===========================
 
 Inside the current macroblock, the motion of a block is that of the
 candidate being costed for blocks of its own partition set (the same
@@ -457,3 +577,547 @@ A picture is the run of ``COUNT`` macroblocks of one parameter set
 Macroblock i of a picture has col = i mod WIDTH and row = i / WIDTH. Motion
 of macroblocks of an earlier picture is never a neighbour, and prev starts at
 0 in each picture.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+The 18 macros are single-port. They are listed below with the sizes of the
+kit's LEF views.
+
+================  ========  ==============  =======  =========================================
+Kit macro         Words x   Width x         Area     Instances
+                  bits      height (um)     (um2)
+================  ========  ==============  =======  =========================================
+fakeram7_64x256   64 x 256  33.25 x 46.80   1,556.1  ``u_cur_mem0``, ``u_cur_mem1``,
+                                                     ``u_l0_mem0``, ``u_l0_mem1``
+fakeram7_128x64   128 x 64  16.72 x 21.60   361.2    ``u_cost_l0_mem0/1``, ``u_cost_l1_mem0/1``,
+                                                     ``u_cost_bi_mem0/1``
+fakeram7_256x34   256 x 34  8.93 x 42.00    375.1    ``u_col_mem0`` to ``u_col_mem3``
+fakeram_256x64    256 x 64  16.72 x 42.00   702.2    ``u_above_mem0`` to ``u_above_mem3``
+================  ========  ==============  =======  =========================================
+
+Together they take 4 x 1,556.1 + 6 x 361.2 + 4 x 375.1 + 4 x 702.2 =
+12,700 um2. A halo of 2 um on every side adds 4 um to each dimension
+(1,892.3, 530.4, 594.8 and 953.1 um2), so the macros and their halos take
+16,943 um2. Every macro has its signal pins on M4 along its west edge, as
+drawn (R0), and obstructs M1 to M4 over its whole area.
+
+The figures of the kit's Liberty views, the same for all four types, are
+given below. The views are typical only (0.7 V, 25 C) and give one value for
+every corner, so every result in this document that rests on them is an
+estimate.
+
+==============================  ==============
+Figure                          Value
+==============================  ==============
+Clock to read data              218 ps
+Setup and hold of every input   50 ps
+Clock pin capacitance           25 fF
+Clock pin internal energy       1.345 pJ an edge
+Leakage                         128.9 uW
+==============================  ==============
+
+5.2 Contents
+------------
+
+The use of each memory for one macroblock is given in the following table.
+Bank b of the cur, l0 and cost memories belongs to the macroblocks whose
+sequence number is b modulo 2. The word maps are in section 3.3.
+
+=====================  =============================================  ===============
+Memory                 Content                                        Used
+=====================  =============================================  ===============
+cur, each bank         original luma                                  8 of 64 words
+l0, each bank          list-0 beats of shapes 0 to 3 and the direct   40 of 64 words
+                       list-0 pass
+cost_l0, cost_l1,      costs of shapes 0 to 6 (28 words) and 41       69 of 128 words
+each bank              vectors
+cost_bi, each bank     bi-predictive costs of shapes 0 to 3           16 of 128 words
+col, four macros       one record a quadrant for each macroblock,     240 of 256
+                       as a FIFO                                      entries
+above, four macros     motion of block (m, 3) of the last             240 of 256
+                       macroblock decided in each column              columns
+=====================  =============================================  ===============
+
+The colocated buffer needs one row of a 3840-wide picture, 3840 / 16 = 240
+macroblocks, and holds 16 more. The 64x256 type is the kit's smallest macro
+with a 256-bit word, so the cur banks are mostly empty.
+
+5.3 Bank reuse
+--------------
+
+The memories are shared between macroblocks by the following rules. Section
+11 of the interface specification gives the outcome at the ports.
+
+1. Macroblocks n and n+1 use different banks of cur, l0 and the cost
+   memories, so the shape stream of n+1 is written while n is read.
+2. The lanes read the cur and l0 banks of n until the last direct beat of n.
+   Macroblock n+2 writes them from its first shape beat on, which follows
+   that beat by the order rule (interface specification, section 3.2).
+3. The cost and vector words of n are written until ``shape_done`` and read
+   by ``bbmd_stage_load`` until ``bank_release``. ``pred_ready`` and
+   ``mv_ready`` are held low for n+2 until then, and the written bits of the
+   vector words are cleared at the release.
+4. A cost write and a vector write to one bank in the same cycle are done in
+   that order, the vector one cycle later.
+5. Direct costs go to the staging registers of the decision and never to a
+   memory.
+6. The colocated buffer is written at the port and read when the request
+   that needs the record is derived. A write and a read in the same cycle are
+   done in that order.
+7. Word c of the above memories holds the bottom row of the last macroblock
+   decided in column c. When n+1 follows n in the same row, its above-left
+   neighbour is the old content of word col(n). The above, above-right and
+   above-left words of n+1 are therefore read before the write-back of n.
+   When a neighbour of n+1 is n itself (pictures one or two macroblocks wide)
+   the write-back register is forwarded.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The block has two clocks, which are listed below. Both have 27 ps of setup
+and 10 ps of hold uncertainty.
+
+========  ======================  ==================  =====================================
+Clock     Period                  Pin                 Reaches
+========  ======================  ==================  =====================================
+``clk``   909 ps (1.1 GHz)        middle of south     every flop and macro outside the APB
+                                  edge                bridge, both reference stages
+``pclk``  10 ns, asynchronous to  south edge          ``bbmd_apb_bridge`` and its
+          ``clk``                                     synchronizers
+========  ======================  ==================  =====================================
+
+6.2 Resets
+----------
+
+The reset synchronizers of the top level are listed in the following table.
+Each asserts at once and releases two edges after its input rises.
+
+=======================  ========  ===========  ================================================
+Instance                 Clock     Input        Drives
+=======================  ========  ===========  ================================================
+``u_core_reset_sync``    ``clk``   ``rst_n``    ``hold0`` and ``hold1``, then ``hs_reset`` and
+                                                ``core_reset`` (section 3.2)
+``u_core_reset_pclk``    ``pclk``  ``rst_n``    the bridge's copy of the core reset
+``u_apb_reset_sync``     ``pclk``  ``presetn``  the bridge
+=======================  ========  ===========  ================================================
+
+The kit's scan flops have no reset pin, so the six flops of these
+synchronizers are the kit's flops with asynchronous reset and are the only
+flops outside the scan chains. What a reset of one domain alone does is
+given in section 9 of the interface specification.
+
+6.3 APB crossing
+----------------
+
+An APB access crosses into ``clk`` as a request and returns as an
+acknowledgement, each through a ``bbmd_sync`` of two flops. The address,
+the write data and the read data are held stable while the request or
+acknowledgement that qualifies them crosses. Every path between the two
+clocks is bounded to 909 ps, one ``clk`` period, with no hold check, so that
+each bit has settled before its qualifier is seen.
+
+6.4 Modes and scan
+------------------
+
+The two modes are given in the following table.
+
+=========  ==========  ===================  ===========  =============  ======================
+Mode       ``clk``     ``pclk``             ``scan_en``  ``test_mode``  ``rst_n``, ``presetn``
+=========  ==========  ===================  ===========  =============  ======================
+``func``   909 ps      10 ns, asynchronous  0            0              driven by the system
+``shift``  10 ns       10 ns, in phase      1            1              held high
+                       with ``clk``
+=========  ==========  ===================  ===========  =============  ======================
+
+There are eight chains, stitched by placement and balanced within 2% in
+length. With about 10,000 flops each chain holds about 1,250, within 25 of
+the others, and a load takes 1,250 cycles or 12.5 us in ``shift``.
+
+Chain 7 ends with the ``pclk`` flops. One lockup latch
+(``DLLx1_ASAP7_75t_R``, transparent while ``clk`` is low) is placed between
+its last ``clk`` flop and its first ``pclk`` flop. The ``pclk`` flop then
+sees the data half a cycle later, so a skew between the two clock trees
+cannot break hold. No chain ends on the first stage of a synchronizer,
+because the wire to ``scan_out`` would load a node that must resolve.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``bbmd_clock_gate``, with
+``SE`` driven by ``scan_en``, so every gate is open in ``shift``. There is
+one gate for each register group of 32 flops or more that shares a load
+enable.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The core is a rectangle twice as wide as tall. Its utilization counts
+standard cells, taps and macros over the core area and is 52%. The first
+estimate of the cell area is 6,800 um2. About 10,000 scan flops
+(``SDFHx1``, 0.3645 um2) take 3,650 um2, and about 38,000 other cells at an
+average of 0.083 um2 take 3,150 um2. Taps and end caps add about 300 um2 and
+the macros 12,700 um2, 19,800 um2 in all. The core is therefore
+19,800 / 0.52 = 38,080 um2, and with a width of twice the height it is
+138 um tall and 276 um wide (38,088 um2). The outline is derived again from
+the first placed area and is frozen with the RTL.
+
+7.2 Columns
+-----------
+
+The logic forms a spine down the middle, from the north pins to the south
+pins. Six macro columns flank it, three on each side, and each faces the
+spine. The columns are listed below.
+
+===============  ======================================================  =========  ===========
+Column           Macros, north to south                                  Pins face  Orientation
+===============  ======================================================  =========  ===========
+L3 (outer west)  ``u_col_mem2``, ``u_col_mem3``, ``u_cost_bi_mem0``      east       MY
+L2               ``u_col_mem0``, ``u_col_mem1``, ``u_cost_l0_mem1``      east       MY
+L1 (inner west)  ``u_cur_mem0``, ``u_cur_mem1``, ``u_cost_l0_mem0``      east       MY
+R1 (inner east)  ``u_l0_mem0``, ``u_l0_mem1``, ``u_cost_l1_mem0``        west       R0
+R2               ``u_above_mem0``, ``u_above_mem1``, ``u_cost_l1_mem1``  west       R0
+R3 (outer east)  ``u_above_mem2``, ``u_above_mem3``, ``u_cost_bi_mem1``  west       R0
+===============  ======================================================  =========  ===========
+
+Macros are never rotated by 90 degrees. The controller of each group is
+placed in front of its pins, and the 256-bit memories of L1 and R1 face the
+lanes directly.
+
+7.3 Widths and rows
+-------------------
+
+The widths across the core, from west to east, are given in the following
+table. A column is as wide as its widest macro and two halos.
+
+===========  ==========  ============================================
+Region       Width (um)  Content
+===========  ==========  ============================================
+West strip   10.00       ``u_ref_west``
+L3           20.72       16.72 + 2 x 2
+Channel      6.00
+L2           20.72       16.72 + 2 x 2
+Channel      6.00
+L1           37.25       33.25 + 2 x 2
+Spine        74.62       the rest
+R1           37.25       33.25 + 2 x 2
+Channel      6.00
+R2           20.72       16.72 + 2 x 2
+Channel      6.00
+R3           20.72       16.72 + 2 x 2
+East strip   10.00       ``u_ref_east``
+Total        276.00
+===========  ==========  ============================================
+
+The strips take 20 um, the columns 157.38 um and the channels 24 um, which
+leaves 74.62 um for the spine. The L1 and R1 stacks are
+46.8 + 46.8 + 21.6 = 115.2 um tall, 127.2 um with halos, which leaves 10.8 um
+of rows above and below them. The other stacks are 42 + 42 + 21.6 = 105.6 um
+tall, 117.6 um with halos, which leaves 20.4 um. In L2 and L3 the rows beside
+the 256x34 macros are 7.79 um wide. ASAP7's tap cell is also the end cap of
+every row segment, so these short rows are tapped at both ends and stay
+usable.
+
+The spine has 74.62 x 138 = 10,298 um2 of rows, and the rows above and below
+L1 and R1 add 2 x 37.25 x 10.8 = 805 um2, 11,100 um2 in all. The 6,800 um2 of
+logic fills 61% of it.
+
+Each strip has 10 x 138 = 1,380 um2 of rows. It holds 513 scan flops
+(0.3645 um2) and 513 port buffers (``BUFx2``, 0.0729 um2), 224 um2 or 16%,
+with one bit to a row beside its pin. The rest of the strip takes the hold
+buffers of the input stage and the strip's clock buffers.
+
+The channels carry the pins of the outer columns from M4 up to M6, with the
+repeaters for the run across the next column, and are sized by that routing
+at about 6 um each.
+
+7.4 Tracks across the columns
+-----------------------------
+
+Macros obstruct M1 to M4, M5 and M7 run north to south, and M8 carries the
+supply mesh, so M6 is the only layer that crosses a macro from west to east.
+The kit's M6 pitch is 0.064 um. The via stacks of the grid take 16 of every
+135 M6 tracks (11.9%, section 9.4). The 513 bits of the reference bus are
+spread evenly over the 138 um of the edges and run straight across, so the
+bits that pass over a column's macros are 513 times the height of the macros
+over 138. The signals of the outer columns cross the inner ones and are
+counted in full, with every signal pin of their macros: 520 for a 64x256,
+137 for a 128x64, 78 for a 256x34 and 138 for a 256x64. The demand and
+capacity of each column are given in the following table.
+
+======  ======  ======  ==========  ========  =======  =====
+Column  Macro   M6      Free of     Bus bits  Outer    Use
+        height  tracks  the grid              signals
+        (um)
+======  ======  ======  ==========  ========  =======  =====
+L3      105.6   1,650   1,454       393       0        27%
+L2      105.6   1,650   1,454       393       293      47%
+L1      115.2   1,800   1,587       428       586      64%
+R1      115.2   1,800   1,587       428       826      79%
+R2      105.6   1,650   1,454       393       413      55%
+R3      105.6   1,650   1,454       393       0        27%
+======  ======  ======  ==========  ========  =======  =====
+
+R1 is the busiest column, because the above-row memories of R2 and R3 have
+full 64-bit read and write ports. Signals that do not fit over the macros
+cross in the gaps between them and in the rows above and below, where M4 is
+free as well. Over the full height of R1, M6 has 1,901 free tracks and M4
+adds 475 in the 22.8 um without macros, so the crossing takes 1,254 of 2,376
+tracks (53%).
+
+7.5 Pins
+--------
+
+The pins of each edge are given in the following table. Pins lie on M5 on
+the north and south edges and on M4 on the west and east edges.
+
+=======  ================================================  ====  ==================================
+Edge     Ports, west to east or south to north             Pins  Placement
+=======  ================================================  ====  ==================================
+North    ``mv_``, ``pred_``, ``dreq_``                     398   over the spine, ``pred_`` in the
+                                                                 middle
+South    ``col_``, ``apb_``, ``pclk``, ``presetn``,        371   over the spine, ``clk`` at the
+         ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,         middle
+         ``scan_in``, ``scan_out``, ``dec_``
+West     ``ref_in[0]`` to ``ref_in[512]``                  513   spread evenly over the height
+East     ``ref_out[0]`` to ``ref_out[512]``                513   bit i at the height of
+                                                                 ``ref_in[i]``
+=======  ================================================  ====  ==================================
+
+North and south pins are at least three M5 tracks (0.144 um) apart. The 398
+north pins then need 57.3 um, and the M5 straps leave about 65 um of the
+spine's 74.62 um free. The reference bus follows the neighbours' order,
+ascending from the south, one bit every 0.269 um. The supply pins are the M9
+straps of section 9.
+
+8. Clock tree
+=============
+
+The targets of the tree are given in the following table.
+
+==================================================  =========================
+Target                                              Value
+==================================================  =========================
+Skew over every flop and SRAM clock pin             at most 80 ps
+Insertion delay at every sink                       at most 350 ps
+Port registers, both reference stages included      within 45 ps (5% of the
+                                                    period) of the mean
+                                                    arrival
+Clock slew at register clock pins, typical corner   at most 60 ps
+==================================================  =========================
+
+``clk`` enters at the middle of the south edge. The tree reaches about
+10,000 flops, the 18 macro clock pins and the clock gates. The Liberty views
+of the macros give no internal clock latency, so a macro clock pin is a sink
+like a flop (estimate). It loads 25 fF, as much as about 50 flop clock pins,
+and gets a leaf buffer of its own. The macro clock pins are taken off the
+tree builder's separate macro tree and driven from the register tree, so that
+SRAM-to-flop hold does not depend on a separate branch. Clock gates sit
+beside their register groups, below the trunk. The strips are the sinks
+farthest from the root and are held to the port window, so each strip gets a
+vertical branch of its own.
+
+Clock wires use M5 to M7, with a non-default rule of double width and double
+spacing on the trunk. The farthest sinks, at the north corners of the
+strips, lie about 138 + 138 = 276 um from the root. A trunk with a
+``BUFx12f`` every 100 um takes about 45 ps a stage at the slow corner, about
+140 ps in all. A clock gate takes about 60 ps and two leaf levels about
+90 ps, so the insertion delay is about 290 ps (estimate), 60 ps under the
+limit.
+
+9. Power grid and IR drop
+=========================
+
+9.1 Grid
+--------
+
+The layers of the grid are listed below. VDD and VSS straps alternate at half
+the pitch.
+
+======  ==========  ==========  ==========  ==============================================
+Layer   Direction   Width (um)  Pitch of a  Use
+                                net (um)
+======  ==========  ==========  ==========  ==============================================
+M1, M2  horizontal  0.018       0.54        rails on every cell row
+M5      vertical    0.216       4.32        straps over cells and macros, which reach the
+                                            macros' M4 pins
+M6, M7                                      via stacks between M5 and M8 only
+M8      horizontal  0.40        8.64        mesh
+M9      vertical    0.40        8.64        mesh, and the block's supply pins over their
+                                            full length
+======  ==========  ==========  ==========  ==============================================
+
+9.2 Load
+--------
+
+Sign-off loads each macro with its own Liberty power plus the requirements'
+figure. The Liberty clock pin takes 1.345 pJ on each edge, which is
+2 x 1.345 pJ x 1.1 GHz = 2.96 mW, and the leakage adds 0.13 mW, so a macro
+draws 3.09 mW (estimate) before the figure is added. The figures are 2.0 mW
+for each 64x256 or 256x64 macro and 1.2 mW for each smaller one,
+8 x 2.0 + 10 x 1.2 = 28 mW. The macros then take 18 x 3.09 + 28 = 83.6 mW.
+A 64x256 or 256x64 macro draws 5.09 mW (7.27 mA at 0.7 V), and a 128x64 or
+256x34 macro 4.29 mW (6.13 mA). The logic is taken as 30 mW until the
+workload run measures it (estimate). The grid is sized for about 114 mW,
+162 mA on each rail.
+
+9.3 Drop budget
+---------------
+
+The limit is a static drop of 2% on each rail, 14 mV at 0.7 V, from the
+block's M9 pins down. The technology LEF gives no sheet resistance, so the
+kit's resistance per micron of a minimum-width wire is used, which sign-off
+uses as well. Per square it is 1.268 ohm on M1, 0.832 on M2, 0.463 on M5 and
+0.401 on M8 and M9. A via cut is 17.2 ohm on V1 to V3, 11.8 on V4 and V5,
+8.2 on V6 and V7, and 6.3 on V8.
+
+The M5 pitch is set by the narrowest macro. A 256x34 macro is 8.93 um wide
+and draws 6.13 mA. Two straps of each net must cross it at any offset, so
+the pitch may be at most (8.93 - 0.216) / 2 = 4.36 um, and 4.32 um (16 rows)
+is used. Each strap then carries 3.06 mA over 42 um, 73 uA/um. Fed from M8
+every 8.64 um, a strap of 0.216 um (2.14 ohm/um) drops
+73 uA/um x 2.14 ohm/um x 8.64^2 / 8 = 1.5 mV, where a strap of 0.12 um would
+drop 2.6 mV. The M8 pitch of 8.64 um, twice the M5 pitch, sets that feed
+spacing and costs 11.9% of the M6 tracks (section 9.4). M9 has the same
+pitch, which keeps the M8 drop beside a 256x34 macro under 3 mV.
+
+For the logic, 30 mW at 0.7 V over the 11,100 um2 of the spine is
+3.9 uA/um2, and the
+lanes are taken at twice that, 7.7 uA/um2. The drop along the path from an
+M9 pin to the load is estimated in the following table for that logic and
+for a 256x34 macro placed midway between two M9 straps.
+
+=====================================================  ==========  ==========
+Segment                                                Logic (mV)  256x34
+                                                                   (mV)
+=====================================================  ==========  ==========
+M1 and M2 rails between M5 straps (27.9 ohm/um)        0.27
+Via stack from M2 to M5 (46.2 ohm)                     0.83
+Vias from M5 to the macro's M4 pins                                0.22
+M5 strap between M8 straps                             0.67        1.46
+Via stacks from M5 to M8 (about 15 cuts a level)       0.54        1.18
+M8 strap between M9 straps                             0.62        2.72
+Vias from M8 to M9 (25 cuts)                           0.15        0.16
+Total                                                  3.1         5.8
+=====================================================  ==========  ==========
+
+The logic around the macro adds its own M8 and M9 share, about 0.8 mV, so
+the worst drop is about 6.6 mV, 47% of the budget. The margin covers the
+macro power, which rests on typical-only views, the logic power, which is not
+measured yet, and the via counts, which the grid generator chooses. The drop
+is checked first over the 256x34 macros, which are narrow and sit under the
+fewest straps.
+
+9.4 Cost in tracks
+------------------
+
+Where the via stacks land, the grid takes 16 of every 135 M6 tracks (11.9%)
+under the M8 straps and 10 of every 67.5 M7 tracks (15%) along the M5
+straps. The M5 straps themselves take 12 of every 90 M5 tracks (13%).
+
+10. Timing budget
+=================
+
+10.1 Ports
+----------
+
+Port budgets count from the mean clock arrival at the registers. At the slow
+corner (SS, 0.63 V, 100 C), with a 5% derate on cells and nets, the part of
+the period that is left inside the block after the external delay and the
+27 ps of setup uncertainty is given in the following table.
+
+===================================  ========  ===============  ==============
+Interface                            Clock     External delay   Budget inside
+                                               (ps)             (ps)
+===================================  ========  ===============  ==============
+``pred_``, ``mv_``, ``dreq_``        ``clk``   364              518
+``dec_``                             ``clk``   410              472
+``col_``                             ``clk``   455              427
+``ref_in``, ``ref_out``              ``clk``   500              382
+``apb_``                             ``pclk``  4,000            5,973
+===================================  ========  ===============  ==============
+
+A port register may lie 45 ps from the mean arrival (section 8), and the
+early derate of its clock costs at most 18 ps of a 350 ps latency. For the
+tightest interface, ``ref_``, this leaves 382 - 45 - 18 = 319 ps for the
+input buffer, the wire and the setup of the strip flop (about 35 ps), or for
+its clock to output (about 100 ps) and the output buffer. ``dreq_ready`` and
+``dec_ready`` drive the load enables of 65 and 129 output flops directly. A
+buffer tree of three levels at about 50 ps and the enable multiplexer fit in
+472 - 63 = 409 ps with more than 150 ps to spare.
+
+10.2 Reference bus
+------------------
+
+The middle stage of the reference bus runs from ``u_ref_west`` to
+``u_ref_east``, about 276 - 2 x 10 = 256 um, and has 909 - 27 = 882 ps.
+Clock to output takes about 100 ps, three ``BUFx12f`` repeaters on M6 about
+45 ps each and setup about 35 ps, 270 ps in all or 285 ps with the derate
+(estimate). The stage has about 600 ps of slack, and its flops are there for
+the fixed latency of two cycles. The outer stages are where hold matters,
+because ``ref_in`` and ``ref_out`` have a minimum external delay of 0. The
+input stage needs about 40 ps of hold buffers on every bit when its flops
+are clocked later than the mean.
+
+10.3 Memory paths
+-----------------
+
+The figures of this section are estimates, because the macros' timing is
+typical only. Their delays take a 10% derate. A read has
+882 - 1.10 x 218 - 35 = 607 ps from the macro to the next flop. A write,
+address or enable has 882 - 50 - 1.05 x 100 = 727 ps from its flop. At the
+fast corner the macro's 50 ps hold and the 10 ps of hold uncertainty exceed
+a flop's clock to output (about 41 ps with the early derate), so each of the
+1,966 macro input pins needs about 20 ps of hold buffering, plus any skew
+against the macro clock pin. Three ``HB1xp67`` (0.058 um2) a pin would take
+about 350 um2, 5% of the cell area.
+
+10.4 Long paths
+---------------
+
+The long paths are listed below. Each is broken by registers in the RTL
+until every path has 45 ps (5% of the period) of slack after placement at
+the slow corner, with scan flops, clock gates, derate and uncertainty, so
+that routing does not take the design below zero.
+
+==================================================  ====================
+Path                                                Unit
+==================================================  ====================
+Hadamard butterflies and the absolute sum of 16     ``bbmd_satd_lane``
+coefficients
+One step of the quadrant chain (section 2.3)        ``bbmd_decision``
+Temporal scaling, an 11-bit DistScaleFactor times   ``bbmd_direct``
+a 14-bit mvCol, two stages
+Memory read data into the partition sums            ``bbmd_stage_load``
+==================================================  ====================
+
+Hold is repaired at the fast corner, with hold buffers under 10% of the cell
+area, and SLVT cells stay at most 25% of the cells.
+
+11. Size
+========
+
+``LANES`` sets the size of the engine. The planned value is 2, and 2 or 3
+are accepted. The estimate is 44,500 cells at two lanes, and 48,000 with the
+buffers that placement adds. A lane is about 7,500 cells, so three lanes
+would give about 52,000 cells before placement and 55,500 placed. Synthesis counts the cells at its first
+run, and ``LANES`` is then set to the value whose placed count comes nearest
+48,000. Three lanes also need a round trip of at most 110 cycles and a
+dispatch that queues blocks (section 2).
+
+The counts are given in the following table.
+
+===============================  =================  =================
+Count                            LANES = 2          LANES = 3
+===============================  =================  =================
+Estimate before placement        44,500             52,000
+Estimate placed                  48,000             55,500
+First synthesis                  to be measured     to be measured
+Placed                           to be measured     to be measured
+===============================  =================  =================
