@@ -553,9 +553,9 @@ components of mvCol lie in -1 to 1. A list with refIdxLX = 0 and colZeroFlag
 set gets vector 0 in that quadrant. Otherwise it gets mvpLX.
 
 **Temporal direct** (H.264, section 8.4.1.2.3). For quadrant q with
-colocated record q: if the record is intra, refIdxL0 = 0 and mvCol = 0, and
-entry 0 of the scale table applies; otherwise entry e = SCALE[refIdxCol]
-gives refIdxL0 = e.refIdxL0. refIdxL1 = 0 and both lists are used. When
+colocated record q: if the record is intra, refIdxL0 = 0, refIdxL1 = 0 and
+both vectors are 0; otherwise entry e = SCALE[refIdxCol] gives refIdxL0 =
+e.refIdxL0. refIdxL1 = 0 and both lists are used. When
 e is long-term, mvL0 = mvCol and mvL1 = 0. Otherwise
 mvL0 = (e.DistScaleFactor * mvCol + 128) >> 8 and mvL1 = mvL0 - mvCol, with
 an arithmetic shift. Both are computed at full width. A component outside
