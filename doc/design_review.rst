@@ -1,0 +1,164 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings of the plan review and their fixes
+.. ===========================================================================
+
+============================
+Blackbuck-MD design review
+============================
+
+1. Review
+=========
+
+The plan of Blackbuck-MD was reviewed before design work against the
+requirements alone. Concrete cases were worked through it step by step:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Only
+faults that a failing case shows are listed. The plan was then fixed, and
+the documents carry each fix. Sections are cited as "interface" for the
+Blackbuck-MD interface specification and "specification" for the
+Blackbuck-MD specification.
+
+A finding is high when it gives a wrong result, a hang or a layout that
+cannot be built in normal operation, and medium when it needs a corner case
+or a budget to show.
+
+2. Findings
+===========
+
+The findings are listed in the following table, each with the bench run,
+model test or flow run that covers it. A bench run is named by its
+``test=`` argument.
+
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| No. | Failing case                                   | Sev.   | Fix, or reason for none                      | Covered by           |
++=====+================================================+========+==============================================+======================+
+| 1   | In a textured quadrant bi-predictive 4x4 could | high   | Bi-predictive costs only for 16x16, 16x8,    | model/test_model.py, |
+|     | cost least and be chosen, but every level from |        | 8x16 and 8x8, which makes 19 passes and 304  | test=mvlimit         |
+|     | 3.1 up sets MinLumaBiPredSize to 8x8 (H.264,   |        | transforms (specification 4.3). A candidate  |                      |
+|     | Annex A, Table A-4), and 2160p120 needs level  |        | that would take two consecutive macroblocks  |                      |
+|     | 6. A B_8x8 of four list-0 4x4 quadrants (16    |        | past 16 vectors is removed (specification    |                      |
+|     | vectors) after a 16x16 (1 vector) gives 17     |        | 4.7).                                        |                      |
+|     | vectors in two macroblocks, over MaxMvsPer2Mb  |        |                                              |                      |
+|     | = 16 (Table A-1).                              |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 2   | Lambda, slice type and direct mode had no safe | high   | Two parameter sets with a macroblock count.  | test=boundary        |
+|     | moment to change. In the last 30 cycles of the |        | Each macroblock takes its set when its       |                      |
+|     | loop macroblock n of one picture is decided    |        | original is accepted (interface 10.1).       |                      |
+|     | while the request of n+1 of the next picture   |        |                                              |                      |
+|     | is derived, and one APB write takes about 10   |        |                                              |                      |
+|     | pclk cycles, or 110 core cycles.               |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 3   | With a round trip of 196 cycles, a period at   | medium | The round trip is a requirement on motion    | test=workload at the |
+|     | LANES = 3 is still about 196 + 16 + 8 + 33 =   |        | compensation, at most 512/LANES - 60 cycles, | LANES in use         |
+|     | 253 cycles against a budget of 170.            |        | 196 at two lanes and 110 at three            |                      |
+|     |                                                |        | (specification 2.4, interface 5).            |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 4   | The kit's models of the 256x34 and 256x64      | medium | A model of the project's own for each of the | test=wide            |
+|     | macros OR new data into the old word. An       |        | four types, with a plain write and the read  |                      |
+|     | above-row entry written +4 and then +2 reads   |        | during a write stated (specification 3.3).   |                      |
+|     | back +6 one row later, and in a four-state     |        |                                              |                      |
+|     | simulation every zero bit becomes unknown.     |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 5   | The two 8x4 vectors of one quadrant could      | medium | One reference index for each quadrant,       | model/test_model.py, |
+|     | carry different reference indices (upper 0,    |        | sub-shape and list. A mismatch removes that  | test=mvlimit         |
+|     | lower 1), which H.264 cannot code, since it    |        | sub-shape and list from the quadrant and     |                      |
+|     | has one reference index for each 8x8 (section  |        | sets STATUS.REF_MISMATCH (interface 4).      |                      |
+|     | 7.3.5.2).                                      |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 6   | Temporal direct with the current picture at    | medium | Scaling at full width. A component out of    | model/test_model.py, |
+|     | POC 1, RefPicList1[0] at POC 2, mvCol y =      |        | range removes direct 8x8 of that quadrant    | test=temporal        |
+|     | +1800 and DistScaleFactor 384 gives mvL0 y =   |        | and direct 16x16 and sets                    |                      |
+|     | (384 x 1800 + 128) >> 8 = 2700, outside 12     |        | STATUS.DIRECT_RANGE. The request leaves      |                      |
+|     | bits, and the 64-bit request wrapped it to     |        | clamped, so the number of direct beats does  |                      |
+|     | -1396.                                         |        | not change (specification 4.8).              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 7   | rst_n falls 300 ps after a clk edge.           | high   | Staged core reset. The handshake flops are   | test=core_reset      |
+|     | pred_ready and dreq_valid stay high until the  |        | cleared one edge before the logic behind     |                      |
+|     | next edge, where the neighbour completes a     |        | them and released one edge after it          |                      |
+|     | transfer into logic that is reset at that same |        | (interface 9.1, specification 3.2).          |                      |
+|     | edge.                                          |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 8   | Motion compensation offers the original of     | high   | Order rule. Every beat of n+2 follows the    | test=workload,       |
+|     | macroblock n+2 while the banks of n still wait |        | last direct beat of n, and a beat that       | test=order           |
+|     | for the direct beats of n, which queue behind  |        | breaks it is accepted, dropped and flagged   |                      |
+|     | it on the same port. The port deadlocks on     |        | in STATUS.ORDER (interface 3.2).             |                      |
+|     | legal traffic.                                 |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 9   | A rst_n pulse of about 2 ns falls between two  | high   | The bridge's copy of the core reset comes    | test=short_reset     |
+|     | pclk edges during an APB write. The core drops |        | from a reset synchronizer in pclk with rst_n |                      |
+|     | the request, the bridge's synchronizer never   |        | on its asynchronous input. The access        |                      |
+|     | sees the pulse, and apb_pready stays low for   |        | completes with apb_pslverr high and the      |                      |
+|     | ever.                                          |        | request is dropped (interface 9.1).          |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 10  | In a picture one or two macroblocks wide the   | medium | The write-back register is forwarded to the  | test=edges           |
+|     | above or above-right neighbour of n+1 is n     |        | neighbour fetch (specification 5.3).         |                      |
+|     | itself, and the above-row memory returns it    |        |                                              |                      |
+|     | from before the write-back of n.               |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 11  | A presetn pulse after the core had performed a | medium | A write whose request reached the core       | test=apb_reset       |
+|     | write was said to leave the registers          |        | before presetn takes effect, and the master  |                      |
+|     | unchanged.                                     |        | sees the transfer aborted (interface 9.2).   |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 12  | Rows narrower than 14 um beside macros were    | high   | ASAP7's tap cell is also the end cap of      | placement            |
+|     | blocked. With four channels of 14 um the spine |        | every row segment, so short rows stay        |                      |
+|     | was 42.6 um wide, and its logic filled about   |        | usable. The channels are about 6 um, and the |                      |
+|     | 100% of it.                                    |        | spine is 74.62 um wide and 61% full          |                      |
+|     |                                                |        | (specification 7.3).                         |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 13  | Under the same rule the east strip beside R3   | high   | As for 12. Each strip keeps its rows with    | placement            |
+|     | had 204 um2 of rows for 224 um2 of             |        | end-cap taps, 1,380 um2 for 224 um2 of cells |                      |
+|     | pass-through flops and port buffers.           |        | (specification 7.3).                         |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 14  | The quadrant step needs 6 to 7 stages at 909   | high   | What the chain cannot change is computed     | test=workload (loop  |
+|     | ps (neighbour select and median, code length,  |        | ahead. The minimum of the ten candidates is  | checked at the ports |
+|     | lambda product, a 13-way compare, 10-way once  |        | two stages of 4-way compares, a quadrant     | on every             |
+|     | sub-8x8 bi-prediction is gone), so the loop    |        | step is 6 cycles, temporal direct leaves the | macroblock),         |
+|     | took about 40 cycles against 36.               |        | loop, and the loop is 33 cycles              | placement            |
+|     |                                                |        | (specification 2.3).                         |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 15  | The grid was sized for 28 mW of macro power,   | medium | The grid is sized for the power that         | signoff ir           |
+|     | but sign-off adds the macro figures to each    |        | sign-off loads, and the drop is checked      |                      |
+|     | macro's own Liberty power of 3.09 mW (1.345 pJ |        | first over the 256x34 macros (specification  |                      |
+|     | an edge at its clock pin and 0.13 mW of        |        | 9).                                          |                      |
+|     | leakage), 84 mW in all.                        |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 16  | Spatial direct with every neighbour on list 0  | high   | A B-slice macroblock always has 16 direct    | model/test_model.py, |
+|     | alone gives predFlagL1 = 0. Neither the number |        | beats. The engine ignores the data of the    | test=edges           |
+|     | of direct beats nor the direct prediction was  |        | unused list and forms the direct prediction  |                      |
+|     | defined for that case, so the engine and       |        | by the request's prediction flags (interface |                      |
+|     | motion compensation could disagree on the      |        | 3.2, specification 4.3).                     |                      |
+|     | length of the direct stream.                   |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 17  | The reset synchronizers assert asynchronously, | high   | Two plain flops (hold0 and hold1) follow     | test=core_reset,     |
+|     | and their outputs fed synchronous logic        |        | each reset synchronizer before any           | test=short_reset     |
+|     | directly. rst_n falling just before a clk edge |        | synchronous logic, and the resets are        |                      |
+|     | reaches some handshake flops before that edge  |        | registered from them (specification 3.2).    |                      |
+|     | and others after it, which breaks the staging  |        |                                              |                      |
+|     | of 7.                                          |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 18  | The vector limit could leave a macroblock with | high   | Every macroblock carries at most 15 vectors, | model/test_model.py, |
+|     | no legal candidate. After a macroblock of 16   |        | so 16x16 with one list always fits the next  | test=mvlimit         |
+|     | vectors the budget of the next is 0, and       |        | one. In the quadrant chain one vector is     |                      |
+|     | within B_8x8 the first three quadrants could   |        | reserved for each quadrant still to be       |                      |
+|     | take the whole budget and leave none for the   |        | chosen (specification 4.7).                  |                      |
+|     | fourth.                                        |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 19  | With dreq_ready and dec_ready registered at    | high   | The two ready inputs drive the load enables  | test=stalls          |
+|     | the pin, the output stage acts on the ready of |        | of their output registers directly. They are |                      |
+|     | the cycle before. A beat offered in the cycle  |        | the only inputs not registered at the pin    |                      |
+|     | in which ready falls is counted as taken, and  |        | (interface 2).                               |                      |
+|     | the receiver never gets it.                    |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 20  | Vectors and shape beats could not be matched   | high   | mv_data carries the parity of the macroblock | test=order,          |
+|     | to their macroblock. A vector of n+1 sent      |        | and a last flag, and mv_ready is held low    | test=stalls          |
+|     | while the bank of n was still filling, or      |        | until the bank is free. The shape stream of  |                      |
+|     | shape beats of n+1 sent before n was complete, |        | n is complete before that of n+1 starts, and |                      |
+|     | were written into the wrong macroblock.        |        | only complete macroblocks are loaded         |                      |
+|     |                                                |        | (interface 3.2 and 4, specification 3.4).    |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 21  | A P-slice macroblock had no event that ends    | high   | The engine sends a P_Skip request, and the 8 | test=pslice          |
+|     | it. It has no list-1 passes and had no direct  |        | direct list-0 beats end the macroblock. No   |                      |
+|     | stream, so its decision never started.         |        | list-1 passes are sent, and the vector port  |                      |
+|     |                                                |        | carries 41 vectors (interface 3.2 and 5).    |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
