@@ -1,0 +1,154 @@
+.. ===========================================================================
+.. integration.rst
+.. Notes for placing Blackbuck-MD in the encoder chip
+.. ===========================================================================
+
+==============================
+Blackbuck-MD integration notes
+==============================
+
+1. Block
+========
+
+Blackbuck-MD is a flat hard block in ASAP7, about 276 um wide and 138 um
+tall, with its 18 SRAM macros inside. The chip carries two instances, one
+for each encoding pipe. Signals use M1 to M7 and the supply uses an M8 and
+M9 mesh, whose straps are the block's supply pins. The figures below that
+are not yet measured on the routed block say so. Ports and registers are
+given in the Blackbuck-MD interface specification, and sizes and budgets are
+derived in the Blackbuck-MD specification.
+
+2. Hand-off views
+=================
+
+The Makefile builds every view from a clean checkout with the installed
+tools. The views are listed in the following table.
+
+==========  =======================  ==================================================
+View        File                     Content
+==========  =======================  ==================================================
+GDS         ``blackbuck_md.gds``     layout with the kit's cells and macros
+LEF         ``blackbuck_md.lef``     abstract with pins, M1 to M7 obstructed over the
+                                     whole block, M8 and M9 supply straps as pins
+Liberty     ``blackbuck_md_*.lib``   timing model of the ports at the slow, typical
+                                     and fast corners
+Netlist     ``blackbuck_md.v``       scan-inserted gate-level netlist
+SPEF        ``blackbuck_md.spef``    parasitics extracted from the routed block
+SDC         ``blackbuck_md.*.sdc``   constraints of the ``func`` and ``shift`` modes
+==========  =======================  ==================================================
+
+The kit's SRAM views are typical only. Every port of the block is
+registered, so no port-to-port path runs through a macro, but the Liberty
+model inherits the estimate wherever a macro lies on a path that it
+describes. A clock report is delivered for each macro and each edge register
+group.
+
+3. Pins
+=======
+
+The pins of each edge are given in the following table, in the team's pin
+order. North and south pins lie over the middle 74.6 um of their edges.
+
+=======  =====  ======  =============================================================
+Edge     Pins   Layer   Order
+=======  =====  ======  =============================================================
+North    398    M5      west to east ``mv_``, ``pred_``, ``dreq_``, ``pred_`` in the
+                        middle
+South    371    M5      west to east ``col_``, ``apb_``, ``pclk``, ``presetn``,
+                        ``clk``, ``rst_n``, scan and test pins, ``dec_``, with
+                        ``clk`` at the middle
+West     513    M4      ``ref_in[0]`` to ``ref_in[512]`` from the south, evenly spread
+East     513    M4      ``ref_out[i]`` at the height of ``ref_in[i]``
+=======  =====  ======  =============================================================
+
+The reference bus follows the neighbours' order, one bit every 0.269 um, so
+the integer search to the west and its neighbour to the east abut the block
+with straight wires. The exact pin coordinates are those of the LEF view.
+
+The external delays that the block assumes at its ports are given in the
+following table. They count from the mean clock arrival at the block's port
+registers, and the minimum delay is 0 at every port.
+
+==============================  ========  ===================  ====================
+Ports                           Clock     Input delay (ps)     Output delay (ps)
+==============================  ========  ===================  ====================
+``pred_``, ``mv_``, ``dreq_``   ``clk``   364                  364
+``dec_``                        ``clk``   410                  410
+``col_``                        ``clk``   455                  455
+``ref_in``, ``ref_out``         ``clk``   500                  500
+``apb_``                        ``pclk``  4,000                4,000
+==============================  ========  ===================  ====================
+
+``dreq_ready`` and ``dec_ready`` drive the load enables of their output
+registers inside the block, so they must arrive within the same 364 and
+410 ps as every other input of their interface.
+
+4. Clocks and resets
+====================
+
+``clk`` (909 ps) enters at the middle of the south edge and ``pclk`` (10 ns,
+asynchronous to ``clk``) beside it. The insertion delay of ``clk`` is about
+290 ps by estimate and at most 350 ps by target. The chip tree must deliver
+``clk`` to the block so that the block's port registers and those of its
+neighbours meet the delays of section 3, and the measured insertion delay is
+to be taken from the clock report.
+
+``rst_n`` and ``presetn`` are asynchronous and active low, and a pulse of any
+length is seen. The block needs no reset order between them. A core reset
+keeps the reference bus passing, and every handshake output of the block is
+low during it. In ``shift`` both clocks run at 10 ns in phase from the
+tester, ``scan_en`` and ``test_mode`` are 1, and ``rst_n`` and ``presetn``
+are held high. The eight scan chains run from ``scan_in[k]`` to
+``scan_out[k]``.
+
+5. Reference bus
+================
+
+``ref_out[i]`` equals ``ref_in[i]`` of exactly two ``clk`` cycles earlier,
+on every cycle and in every mode of the block, reset included. The integer
+search must count those two cycles in its own pipeline. The two register
+stages sit in 10 um strips at the west and east edges, and their clock is
+balanced to the block's mean arrival within 45 ps.
+
+6. Motion compensation
+======================
+
+Motion compensation must offer the first direct beat of a macroblock within
+196 cycles of the edge that transfers its first request beat, and send the
+16 direct beats back to back. The bound is 110 cycles if the block is built
+with three lanes (specification, section 11). Each cycle
+beyond that adds a cycle to the macroblock period, which is then R + 58
+cycles at most. It must also keep the order rule of the prediction port,
+under which every beat of macroblock n+2 follows the last direct beat of n.
+In a P slice it returns 8 direct beats of list 0, the prediction of the
+P_Skip request.
+
+7. Power
+========
+
+VDD and VSS are the M9 straps, 0.40 um wide with a pitch of 8.64 um for each
+net, over the full height of the block. The chip grid must reach every strap
+along its length. The block's own budget is a static drop of 2% on each
+rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
+above them adds to it and must be budgeted at the chip level. The power of
+one block is estimated at 114 mW, 84 mW of which is the macros' sign-off
+load, and is to be measured from the workload run.
+
+8. Open items
+=============
+
+The block is not yet signed off. The figures that integration needs and that
+are not measured yet are listed in the following table.
+
+=========================================================================  ==============
+Figure                                                                     Value
+=========================================================================  ==============
+Outline and pin coordinates                                                to be measured
+Placed cell count and utilization                                          to be measured
+Setup and hold slack in ``func`` and ``shift`` at SS and FF                to be measured
+Clock insertion delay and skew of each macro and each edge register group  to be measured
+Power in the workload run                                                  to be measured
+Static IR drop on VDD and VSS                                              to be measured
+DRC and LVS                                                                to be measured
+Scan chain lengths                                                         to be measured
+=========================================================================  ==============
