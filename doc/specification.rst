@@ -972,9 +972,9 @@ workload run measures it (estimate). The grid is sized for about 114 mW,
 
 The limit is a static drop of 2% on each rail, 14 mV at 0.7 V, from the
 block's M9 pins down. The technology LEF gives no sheet resistance, so the
-kit's resistance per micron of a minimum-width wire is used, which sign-off
-uses as well. Per square it is 1.268 ohm on M1, 0.832 on M2, 0.463 on M5 and
-0.401 on M8 and M9. A via cut is 17.2 ohm on V1 to V3, 11.8 on V4 and V5,
+kit's resistance per micron of a minimum-width wire is used, as sign-off
+does. Per square it is 1.268 ohm on M1, 0.832 on M2, 0.463 on M5 and 0.401
+on M7. The kit gives no figure for M8 and M9, which are taken as M7. A via cut is 17.2 ohm on V1 to V3, 11.8 on V4 and V5,
 8.2 on V6 and V7, and 6.3 on V8.
 
 The M5 pitch is set by the narrowest macro. A 256x34 macro is 8.93 um wide
