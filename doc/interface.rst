@@ -20,8 +20,8 @@ colocated port. Slice parameters are written over APB. A 513-bit reference
 bus passes from west to east through two register stages.
 
 This document gives everything that is seen at the ports and registers. The
-function that computes the decision is given in the specification
-(section 4 of ``specification.rst``), together with the reference model.
+function that computes the decision is given in section 4 of the
+Blackbuck-MD specification, which the reference model implements.
 
 2. Ports
 ========
@@ -378,7 +378,7 @@ accepted.
 =============
 
 Registers are in the ``clk`` domain and are reached through the bridge. Each
-access takes about 10 ``pclk`` cycles, because the request and the
+access takes about five ``pclk`` cycles, because the request and the
 acknowledgement each pass a two-flop synchronizer. Addresses are byte
 addresses. Reserved bits read 0 and ignore writes. An address that is not in
 the map reads 0, ignores writes and completes with ``apb_pslverr`` low.
