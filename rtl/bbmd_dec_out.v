@@ -32,14 +32,19 @@ module bbmd_dec_out (
     wire [3:0] mb_type = result_header[3:0];
     wire       b_slice = result_header[88];
 
-    function used_of;
-        input [991:0] motion;
-        input [3:0]   block;
-        input         list;
-        begin
-            used_of = motion[62*block + 31*list + 30];
+    // Used flag and vector of each block and list, index 2 * block + list
+    wire [31:0] used_flags;
+    wire [29:0] list_vector [0:31];
+
+    genvar n;
+    generate
+        for (n = 0; n < 16; n = n + 1) begin : g_block
+            assign list_vector[2*n]     = result_motion[62*n +: 30];
+            assign list_vector[2*n + 1] = result_motion[62*n + 31 +: 30];
+            assign used_flags[2*n]      = result_motion[62*n + 30];
+            assign used_flags[2*n + 1]  = result_motion[62*n + 61];
         end
-    endfunction
+    endgenerate
 
     reg [3:0] group_base  [0:7];
     reg [2:0] group_size  [0:7];
@@ -59,19 +64,19 @@ module bbmd_dec_out (
                     // each quadrant.
                     group_base[g] = quadrant_base;
                     if (b_slice | (g == 0))
-                        group_size[g] = {2'b00, used_of(result_motion, quadrant_base, g[0])};
+                        group_size[g] = {2'b00, used_flags[{quadrant_base, g[0]}]};
                 end
                 4'd1, 4'd2, 4'd3: begin
                     group_base[g] = (g < 2)          ? 4'd0 :
                                     (mb_type == 4'd2) ? 4'd8 :
                                                         4'd4;
                     if (g < 2 || (g < 4 && mb_type != 4'd1))
-                        group_size[g] = {2'b00, used_of(result_motion, group_base[g], g[0])};
+                        group_size[g] = {2'b00, used_flags[{group_base[g], g[0]}]};
                 end
                 default: begin
                     group_sub[g]  = result_header[8 + 8*(g/2) +: 3];
                     group_base[g] = quadrant_base;
-                    if (used_of(result_motion, quadrant_base, g[0]))
+                    if (used_flags[{quadrant_base, g[0]}])
                         group_size[g] = (group_sub[g] == 3'd4) ? 3'd4 :
                                         (group_sub[g] >= 3'd2) ? 3'd2 :
                                                                  3'd1;
@@ -82,7 +87,6 @@ module bbmd_dec_out (
 
     wire [7:0] group_nonempty;
 
-    genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : g_nonempty
             assign group_nonempty[n] = (group_size[n] != 3'd0);
@@ -127,8 +131,7 @@ module bbmd_dec_out (
     wire [3:0] part_block = group_base[group] +
                             ((group_sub[group] == 3'd2) ? {1'b0, part, 1'b0} : {2'b00, part});
     wire       part_list  = group[0];
-    wire [31:0] entry     = {1'b0, part_list,
-                             result_motion[62*part_block + 31*part_list +: 30]};
+    wire [31:0] entry       = {1'b0, part_list, list_vector[{part_block, part_list}]};
 
     wire [3:0] following  = first_group(group_nonempty & (8'hfe << group));
     wire [3:0] first      = first_group(group_nonempty);

@@ -17,28 +17,20 @@ module bbmd_mv_cost (
 );
 
     // ========================================================================
-    // Magnitude of the difference
+    // Difference
     // ========================================================================
 
-    wire [14:0] mv_x_wide  = {mv_x[13], mv_x};
-    wire [14:0] mvp_x_wide = {mvp_x[13], mvp_x};
-    wire [12:0] mv_y_wide  = {mv_y[11], mv_y};
-    wire [12:0] mvp_y_wide = {mvp_y[11], mvp_y};
-
-    wire [14:0] diff_x     = mv_x_wide - mvp_x_wide;
-    wire [13:0] diff_x_neg = mvp_x - mv_x;
-    wire [12:0] diff_y     = mv_y_wide - mvp_y_wide;
-    wire [11:0] diff_y_neg = mvp_y - mv_y;
-
-    wire [13:0] mag_x = diff_x[14] ? diff_x_neg : diff_x[13:0];
-    wire [11:0] mag_y = diff_y[12] ? diff_y_neg : diff_y[11:0];
+    wire [14:0] diff_x = {mv_x[13], mv_x} - {mvp_x[13], mvp_x};
+    wire [12:0] diff_y = {mv_y[11], mv_y} - {mvp_y[11], mvp_y};
 
     // ========================================================================
     // Code length
     // ========================================================================
 
-    // A signed Exp-Golomb code of v is 2 * bitlength(|v|) + 1 bits long,
-    // which is the usual 2 * floor(log2(k + 1)) + 1 with k the mapped value.
+    // A signed Exp-Golomb code of v is 2 * bitlength(|v|) + 1 bits long.
+    // For negative v the inverted value ~v = |v| - 1 is used instead of a
+    // negation, and one is added back when |v| is a power of two, which is
+    // when ~v has no zero below its leading one.
     function [3:0] bit_length;
         input [13:0] value;
         integer i;
@@ -50,8 +42,19 @@ module bbmd_mv_cost (
         end
     endfunction
 
-    wire [3:0] length_x = bit_length(mag_x);
-    wire [3:0] length_y = bit_length({2'b00, mag_y});
+    function [3:0] magnitude_length;
+        input [13:0] value;
+        input        negative;
+        reg   [13:0] folded;
+        begin
+            folded = negative ? ~value : value;
+            magnitude_length = bit_length(folded) +
+                               {3'd0, negative & ((folded & (folded + 14'd1)) == 14'd0)};
+        end
+    endfunction
+
+    wire [3:0] length_x = magnitude_length(diff_x[13:0], diff_x[14]);
+    wire [3:0] length_y = magnitude_length({{2{diff_y[12]}}, diff_y[11:0]}, diff_y[12]);
 
     wire [4:0] length_sum = {1'b0, length_x} + {1'b0, length_y};
 

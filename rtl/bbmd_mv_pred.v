@@ -70,15 +70,21 @@ module bbmd_mv_pred (
     // Median of three
     // ========================================================================
 
-    wire signed [13:0] min_abx = (ax < bx) ? ax : bx;
-    wire signed [13:0] max_abx = (ax < bx) ? bx : ax;
-    wire signed [13:0] low_cx  = (max_abx < cx) ? max_abx : cx;
-    wire signed [13:0] med_x   = (min_abx < low_cx) ? low_cx : min_abx;
+    // Three compares in parallel pick the middle value: A when it lies
+    // between B and C, otherwise C or B by their own order.
+    wire ab_x = ax < bx;
+    wire ac_x = ax < cx;
+    wire bc_x = bx < cx;
+    wire ab_y = ay < by;
+    wire ac_y = ay < cy;
+    wire bc_y = by < cy;
 
-    wire signed [11:0] min_aby = (ay < by) ? ay : by;
-    wire signed [11:0] max_aby = (ay < by) ? by : ay;
-    wire signed [11:0] low_cy  = (max_aby < cy) ? max_aby : cy;
-    wire signed [11:0] med_y   = (min_aby < low_cy) ? low_cy : min_aby;
+    wire [13:0] med_x = (ab_x ^ ac_x) ? ax :
+                        (ab_x ^ bc_x) ? cx :
+                                        bx;
+    wire [11:0] med_y = (ab_y ^ ac_y) ? ay :
+                        (ab_y ^ bc_y) ? cy :
+                                        by;
 
     // ========================================================================
     // Rule selection
