@@ -239,16 +239,6 @@ module bbmd_decision (
         vectors   <= stage_vectors;
     end
 
-    // Vector v of list l: {ref, y, x}
-    function [29:0] vector_of;
-        input [2459:0] all;
-        input integer  list;
-        input integer  index;
-        begin
-            vector_of = all[30*(41*list+index) +: 30];
-        end
-    endfunction
-
     // ========================================================================
     // Direct costs
     // ========================================================================
@@ -284,8 +274,9 @@ module bbmd_decision (
     // ========================================================================
 
     // A pass loads the own vectors of its eighteen partitions into the unit
-    // registers. Issues are at least two cycles apart, because the cost
-    // stage reads the unit registers one cycle after the predictor.
+    // registers. Nine predictor and cost units take list 0 and then list 1,
+    // so the cost stage reads the unit registers up to three cycles after
+    // the issue, and issues are at least three cycles apart.
     wire       issue;
     wire [2:0] issue_ctx;
 
@@ -298,36 +289,38 @@ module bbmd_decision (
             pre_step <= 3'd0;
         end else if (stage_take) begin
             pre_step <= 3'd1;
-        end else if (pre_step != 3'd0 && pre_step != 3'd4) begin
+        end else if (pre_step != 3'd0 && pre_step != 3'd5) begin
             pre_step <= pre_step + 3'd1;
         end else if (final_write) begin
             pre_step <= 3'd0;
         end
     end
 
-    // Macroblock pass at step 1, quadrant 0 at step 3, chain passes after
+    // Macroblock pass at step 1, quadrant 0 at step 4, chain passes after
     // each quadrant decision.
-    assign issue     = (pre_step == 3'd1) | (pre_step == 3'd3) |
+    assign issue     = (pre_step == 3'd1) | (pre_step == 3'd4) |
                        (decide & (decide_quadrant != 2'd3));
     assign issue_ctx = (pre_step == 3'd1) ? CTX_MB :
-                       (pre_step == 3'd3) ? 3'd0 :
+                       (pre_step == 3'd4) ? 3'd0 :
                                             {1'b0, decide_quadrant + 2'd1};
 
-    // Partition slots 0 8x8, 1 and 2 8x4, 3 and 4 4x8, 5 to 8 4x4.
-    function [5:0] slot_vector_index;
-        input [2:0] ctx;
-        input [3:0] unit;
-        reg   [5:0] quadrant;
+    // Vector index of partition slot u in quadrant q: 0 8x8, 1 and 2 8x4,
+    // 3 and 4 4x8, 5 to 8 4x4. The macroblock pass puts 16x16, the two
+    // 16x8 and the two 8x16 partitions in slots 0 to 4.
+    function integer slot_vector_index;
+        input integer quadrant;
+        input integer unit;
         begin
-            quadrant = {4'd0, ctx[1:0]};
-            case (unit)
-                4'd0:    slot_vector_index = (ctx == CTX_MB) ? 6'd0 : 6'd5 + quadrant;
-                4'd1:    slot_vector_index = (ctx == CTX_MB) ? 6'd1 : 6'd9 + 2*quadrant;
-                4'd2:    slot_vector_index = (ctx == CTX_MB) ? 6'd2 : 6'd10 + 2*quadrant;
-                4'd3:    slot_vector_index = (ctx == CTX_MB) ? 6'd3 : 6'd17 + 2*quadrant;
-                4'd4:    slot_vector_index = (ctx == CTX_MB) ? 6'd4 : 6'd18 + 2*quadrant;
-                default: slot_vector_index = 6'd20 + {2'b00, unit} + 4*quadrant;
-            endcase
+            if (quadrant == 4)
+                slot_vector_index = (unit < 5) ? unit : 20 + unit;
+            else if (unit == 0)
+                slot_vector_index = 5 + quadrant;
+            else if (unit < 3)
+                slot_vector_index = 8 + unit + 2*quadrant;
+            else if (unit < 5)
+                slot_vector_index = 14 + unit + 2*quadrant;
+            else
+                slot_vector_index = 20 + unit + 4*quadrant;
         end
     endfunction
 
@@ -340,37 +333,72 @@ module bbmd_decision (
         .gated_clk (unit_clk)
     );
 
-    reg [29:0] unit_vector [0:1][0:8];
+    reg [269:0] unit_vector0;
+    reg [269:0] unit_vector1;
 
-    integer list;
-    integer unit;
-    always @(posedge unit_clk) begin
-        for (list = 0; list < 2; list = list + 1) begin
-            for (unit = 0; unit < 9; unit = unit + 1) begin
-                unit_vector[list][unit] <= vector_of(vectors, list, {26'd0, slot_vector_index(issue_ctx, unit[3:0])});
+    genvar u;
+    generate
+        for (u = 0; u < 9; u = u + 1) begin : g_issue_unit
+            always @(posedge unit_clk) begin
+                case (issue_ctx)
+                    3'd0: begin
+                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(0, u) +: 30];
+                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(0, u)) +: 30];
+                    end
+                    3'd1: begin
+                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(1, u) +: 30];
+                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(1, u)) +: 30];
+                    end
+                    3'd2: begin
+                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(2, u) +: 30];
+                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(2, u)) +: 30];
+                    end
+                    3'd3: begin
+                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(3, u) +: 30];
+                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(3, u)) +: 30];
+                    end
+                    default: begin
+                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(4, u) +: 30];
+                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(4, u)) +: 30];
+                    end
+                endcase
             end
         end
-    end
+    endgenerate
 
-    // Pass tags through the six stages
-    reg [5:0] stage_live;
-    reg [2:0] stage_ctx [1:6];
+    // Pass tags through the seven cycles of a pass: predictor list 0, then
+    // list 1 with the code length of list 0, code length and lambda product,
+    // lambda product, candidate sums, and the two compare stages.
+    reg [6:0] stage_live;
+    reg [2:0] stage_ctx [1:7];
 
     integer t;
     always @(posedge clk) begin
         if (core_reset) begin
-            stage_live <= 6'd0;
+            stage_live <= 7'd0;
         end else begin
-            stage_live <= {stage_live[4:0], issue};
+            stage_live <= {stage_live[5:0], issue};
         end
     end
 
     always @(posedge clk) begin
         stage_ctx[1] <= issue_ctx;
-        for (t = 2; t <= 6; t = t + 1) begin
+        for (t = 2; t <= 7; t = t + 1) begin
             stage_ctx[t] <= stage_ctx[t-1];
         end
     end
+
+    // The predictor works on the issued pass for two cycles.
+    reg [2:0] pred_ctx;
+
+    always @(posedge clk) begin
+        if (issue) begin
+            pred_ctx <= issue_ctx;
+        end
+    end
+
+    wire pred_list = stage_live[1];
+    wire cost_list = stage_live[2];
 
     // ========================================================================
     // Neighbour frame
@@ -380,7 +408,7 @@ module bbmd_decision (
     // left of the top row and of the bottom row, above-left, above the two
     // columns, and above-right. Decided quadrants are read back from the
     // write-back register, which was loaded at the issue edge.
-    wire        frame_mb = (stage_ctx[1] == CTX_MB);
+    wire        frame_mb = (pred_ctx == CTX_MB);
     reg  [62:0] frame_left0;
     reg  [62:0] frame_left1;
     reg  [62:0] frame_corner;
@@ -406,7 +434,7 @@ module bbmd_decision (
     endgenerate
 
     always @(*) begin
-        case (stage_ctx[1])
+        case (pred_ctx)
             3'd0: begin
                 frame_left0  = left_block[0];
                 frame_left1  = left_block[1];
@@ -454,146 +482,169 @@ module bbmd_decision (
     // Predictor and vector cost units
     // ========================================================================
 
-    wire [13:0] unit_mvp_x [0:1][0:8];
-    wire [11:0] unit_mvp_y [0:1][0:8];
-    reg  [25:0] unit_mvp   [0:1][0:8];
-    wire [13:0] unit_cost  [0:1][0:8];
+    wire [13:0] unit_mvp_x [0:8];
+    wire [11:0] unit_mvp_y [0:8];
+    reg  [233:0] unit_mvp;
+    wire [13:0] unit_cost  [0:8];
+    reg  [125:0] unit_cost0;
 
-    genvar l;
-    genvar u;
+    // Neighbour {avail, used, ref, y, x} in the list of the predictor cycle
+    function [31:0] frame_list;
+        input [62:0] entry;
+        input        list_one;
+        begin
+            frame_list = {entry[62], list_one ? entry[61:31] : entry[30:0]};
+        end
+    endfunction
+
+    wire [31:0] left0     = frame_list(frame_left0,    pred_list);
+    wire [31:0] left1     = frame_list(frame_left1,    pred_list);
+    wire [31:0] corner    = frame_list(frame_corner,   pred_list);
+    wire [31:0] top0      = frame_list(frame_top0,     pred_list);
+    wire [31:0] top1      = frame_list(frame_top1,     pred_list);
+    wire [31:0] top2      = frame_list(frame_top2,     pred_list);
+    wire [31:0] mb_left1  = frame_list(left_block[1],  pred_list);
+    wire [31:0] mb_above1 = frame_list(above_block[1], pred_list);
+
+    wire [29:0] pred_vector [0:8];
+    wire [29:0] cost_vector [0:8];
+    wire [31:0] own         [0:8];
+
     generate
-        for (l = 0; l < 2; l = l + 1) begin : g_list
-            // Neighbour {avail, used, ref, y, x} in this list
-            wire [31:0] left0  = {frame_left0[62],  frame_left0[31*l +: 31]};
-            wire [31:0] left1  = {frame_left1[62],  frame_left1[31*l +: 31]};
-            wire [31:0] corner = {frame_corner[62], frame_corner[31*l +: 31]};
-            wire [31:0] top0   = {frame_top0[62],   frame_top0[31*l +: 31]};
-            wire [31:0] top1   = {frame_top1[62],   frame_top1[31*l +: 31]};
-            wire [31:0] top2   = {frame_top2[62],   frame_top2[31*l +: 31]};
-            wire [31:0] mb_left1  = {left_block[1][62],  left_block[1][31*l +: 31]};
-            wire [31:0] mb_above1 = {above_block[1][62], above_block[1][31*l +: 31]};
+        for (u = 0; u < 9; u = u + 1) begin : g_own
+            assign pred_vector[u] = pred_list ? unit_vector1[30*u +: 30] : unit_vector0[30*u +: 30];
+            assign cost_vector[u] = cost_list ? unit_vector1[30*u +: 30] : unit_vector0[30*u +: 30];
+            assign own[u]         = {2'b11, pred_vector[u]};
+        end
 
-            wire [31:0] own [0:8];
-            for (u = 0; u < 9; u = u + 1) begin : g_own
-                assign own[u] = {2'b11, unit_vector[l][u]};
+        for (u = 0; u < 9; u = u + 1) begin : g_unit
+            reg [31:0] nb_a;
+            reg [31:0] nb_b;
+            reg [31:0] nb_c;
+            reg [31:0] nb_d;
+
+            always @(*) begin
+                case (u)
+                    0, 1: begin
+                        nb_a = left0;
+                        nb_b = top0;
+                        nb_c = top2;
+                        nb_d = corner;
+                    end
+                    2: begin
+                        nb_a = left1;
+                        nb_b = own[1];
+                        nb_c = 32'd0;
+                        nb_d = frame_mb ? mb_left1 : left0;
+                    end
+                    3, 5: begin
+                        nb_a = left0;
+                        nb_b = top0;
+                        nb_c = top1;
+                        nb_d = corner;
+                    end
+                    4: begin
+                        nb_a = own[3];
+                        nb_b = top1;
+                        nb_c = top2;
+                        nb_d = frame_mb ? mb_above1 : top0;
+                    end
+                    6: begin
+                        nb_a = own[5];
+                        nb_b = top1;
+                        nb_c = top2;
+                        nb_d = top0;
+                    end
+                    7: begin
+                        nb_a = left1;
+                        nb_b = own[5];
+                        nb_c = own[6];
+                        nb_d = left0;
+                    end
+                    default: begin
+                        nb_a = own[7];
+                        nb_b = own[6];
+                        nb_c = 32'd0;
+                        nb_d = own[5];
+                    end
+                endcase
             end
 
-            for (u = 0; u < 9; u = u + 1) begin : g_unit
-                reg [31:0] nb_a;
-                reg [31:0] nb_b;
-                reg [31:0] nb_c;
-                reg [31:0] nb_d;
+            wire [2:0] mode = (frame_mb && u < 5) ? u[2:0] : 3'd0;
 
-                always @(*) begin
-                    case (u)
-                        0, 1: begin
-                            nb_a = left0;
-                            nb_b = top0;
-                            nb_c = top2;
-                            nb_d = corner;
-                        end
-                        2: begin
-                            nb_a = left1;
-                            nb_b = own[1];
-                            nb_c = 32'd0;
-                            nb_d = frame_mb ? mb_left1 : left0;
-                        end
-                        3, 5: begin
-                            nb_a = left0;
-                            nb_b = top0;
-                            nb_c = top1;
-                            nb_d = corner;
-                        end
-                        4: begin
-                            nb_a = own[3];
-                            nb_b = top1;
-                            nb_c = top2;
-                            nb_d = frame_mb ? mb_above1 : top0;
-                        end
-                        6: begin
-                            nb_a = own[5];
-                            nb_b = top1;
-                            nb_c = top2;
-                            nb_d = top0;
-                        end
-                        7: begin
-                            nb_a = left1;
-                            nb_b = own[5];
-                            nb_c = own[6];
-                            nb_d = left0;
-                        end
-                        default: begin
-                            nb_a = own[7];
-                            nb_b = own[6];
-                            nb_c = 32'd0;
-                            nb_d = own[5];
-                        end
-                    endcase
-                end
+            bbmd_mv_pred u_pred (
+                .a_avail (nb_a[31]),
+                .a_used  (nb_a[30]),
+                .a_ref   (nb_a[29:26]),
+                .a_x     (nb_a[13:0]),
+                .a_y     (nb_a[25:14]),
+                .b_avail (nb_b[31]),
+                .b_used  (nb_b[30]),
+                .b_ref   (nb_b[29:26]),
+                .b_x     (nb_b[13:0]),
+                .b_y     (nb_b[25:14]),
+                .c_avail (nb_c[31]),
+                .c_used  (nb_c[30]),
+                .c_ref   (nb_c[29:26]),
+                .c_x     (nb_c[13:0]),
+                .c_y     (nb_c[25:14]),
+                .d_avail (nb_d[31]),
+                .d_used  (nb_d[30]),
+                .d_ref   (nb_d[29:26]),
+                .d_x     (nb_d[13:0]),
+                .d_y     (nb_d[25:14]),
+                .ref_idx (pred_vector[u][29:26]),
+                .mode    (mode),
+                .mvp_x   (unit_mvp_x[u]),
+                .mvp_y   (unit_mvp_y[u])
+            );
 
-                wire [2:0] mode = (frame_mb && u < 5) ? u[2:0] : 3'd0;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [5:0] unit_bits;
+            /* verilator lint_on UNUSEDSIGNAL */
 
-                bbmd_mv_pred u_pred (
-                    .a_avail (nb_a[31]),
-                    .a_used  (nb_a[30]),
-                    .a_ref   (nb_a[29:26]),
-                    .a_x     (nb_a[13:0]),
-                    .a_y     (nb_a[25:14]),
-                    .b_avail (nb_b[31]),
-                    .b_used  (nb_b[30]),
-                    .b_ref   (nb_b[29:26]),
-                    .b_x     (nb_b[13:0]),
-                    .b_y     (nb_b[25:14]),
-                    .c_avail (nb_c[31]),
-                    .c_used  (nb_c[30]),
-                    .c_ref   (nb_c[29:26]),
-                    .c_x     (nb_c[13:0]),
-                    .c_y     (nb_c[25:14]),
-                    .d_avail (nb_d[31]),
-                    .d_used  (nb_d[30]),
-                    .d_ref   (nb_d[29:26]),
-                    .d_x     (nb_d[13:0]),
-                    .d_y     (nb_d[25:14]),
-                    .ref_idx (unit_vector[l][u][29:26]),
-                    .mode    (mode),
-                    .mvp_x   (unit_mvp_x[l][u]),
-                    .mvp_y   (unit_mvp_y[l][u])
-                );
-
-                /* verilator lint_off UNUSEDSIGNAL */
-                wire [5:0] unit_bits;
-                /* verilator lint_on UNUSEDSIGNAL */
-
-                bbmd_mv_cost u_cost (
-                    .clk    (clk),
-                    .mv_x   (unit_vector[l][u][13:0]),
-                    .mv_y   (unit_vector[l][u][25:14]),
-                    .mvp_x  (unit_mvp[l][u][13:0]),
-                    .mvp_y  (unit_mvp[l][u][25:14]),
-                    .lambda (lambda),
-                    .bits   (unit_bits),
-                    .cost   (unit_cost[l][u])
-                );
-            end
+            bbmd_mv_cost u_cost (
+                .clk    (clk),
+                .mv_x   (cost_vector[u][13:0]),
+                .mv_y   (cost_vector[u][25:14]),
+                .mvp_x  (unit_mvp[26*u +: 14]),
+                .mvp_y  (unit_mvp[26*u + 14 +: 12]),
+                .lambda (lambda),
+                .bits   (unit_bits),
+                .cost   (unit_cost[u])
+            );
         end
     endgenerate
 
     wire mvp_clk;
+    wire cost0_clk;
 
     bbmd_clock_gate u_mvp_gate (
         .clk       (clk),
-        .enable    (stage_live[0]),
+        .enable    (stage_live[0] | stage_live[1]),
         .scan_en   (scan_en),
         .gated_clk (mvp_clk)
     );
 
-    integer mvp_list;
-    integer mvp_unit;
+    bbmd_clock_gate u_cost0_gate (
+        .clk       (clk),
+        .enable    (stage_live[3]),
+        .scan_en   (scan_en),
+        .gated_clk (cost0_clk)
+    );
+
+    integer unit_index;
     always @(posedge mvp_clk) begin
-        for (mvp_list = 0; mvp_list < 2; mvp_list = mvp_list + 1) begin
-            for (mvp_unit = 0; mvp_unit < 9; mvp_unit = mvp_unit + 1) begin
-                unit_mvp[mvp_list][mvp_unit] <= {unit_mvp_y[mvp_list][mvp_unit], unit_mvp_x[mvp_list][mvp_unit]};
-            end
+        for (unit_index = 0; unit_index < 9; unit_index = unit_index + 1) begin
+            unit_mvp[26*unit_index +: 26] <= {unit_mvp_y[unit_index], unit_mvp_x[unit_index]};
+        end
+    end
+
+    // List-0 lambda products wait one cycle for those of list 1.
+    integer cost_index;
+    always @(posedge cost0_clk) begin
+        for (cost_index = 0; cost_index < 9; cost_index = cost_index + 1) begin
+            unit_cost0[14*cost_index +: 14] <= unit_cost[cost_index];
         end
     end
 
@@ -601,8 +652,8 @@ module bbmd_decision (
     // Candidate costs
     // ========================================================================
 
-    wire        cost_mb       = (stage_ctx[4] == CTX_MB);
-    wire [1:0]  cost_quadrant = stage_ctx[4][1:0];
+    wire        cost_mb       = (stage_ctx[5] == CTX_MB);
+    wire [1:0]  cost_quadrant = stage_ctx[5][1:0];
     reg  [3:0]  used;
     reg  [19:0] candidate_satd  [0:9];
     reg  [16:0] candidate_bits  [0:9];
@@ -626,20 +677,44 @@ module bbmd_decision (
         end
     endfunction
 
+    reg [152:0] cost_quad_satd;
+    reg [8:0]   cost_remove;
+
+    always @(*) begin
+        case (cost_quadrant)
+            2'd0: begin
+                cost_quad_satd = quad_satd[152:0];
+                cost_remove    = remove[8:0];
+            end
+            2'd1: begin
+                cost_quad_satd = quad_satd[305:153];
+                cost_remove    = remove[17:9];
+            end
+            2'd2: begin
+                cost_quad_satd = quad_satd[458:306];
+                cost_remove    = remove[26:18];
+            end
+            default: begin
+                cost_quad_satd = quad_satd[611:459];
+                cost_remove    = remove[35:27];
+            end
+        endcase
+    end
+
     integer k;
     always @(*) begin
         // Vector costs
-        candidate_bits[0] = {3'd0, unit_cost[0][0]};
-        candidate_bits[1] = sum2(unit_cost[0][1], unit_cost[0][2]);
-        candidate_bits[2] = sum2(unit_cost[0][3], unit_cost[0][4]);
-        candidate_bits[3] = cost_mb ? sum4(unit_cost[0][1], unit_cost[0][2], unit_cost[1][1], unit_cost[1][2]) :
-                                      sum4(unit_cost[0][5], unit_cost[0][6], unit_cost[0][7], unit_cost[0][8]);
-        candidate_bits[4] = {3'd0, unit_cost[1][0]};
-        candidate_bits[5] = sum2(unit_cost[1][1], unit_cost[1][2]);
-        candidate_bits[6] = sum2(unit_cost[1][3], unit_cost[1][4]);
-        candidate_bits[7] = cost_mb ? sum4(unit_cost[0][3], unit_cost[0][4], unit_cost[1][3], unit_cost[1][4]) :
-                                      sum4(unit_cost[1][5], unit_cost[1][6], unit_cost[1][7], unit_cost[1][8]);
-        candidate_bits[8] = sum2(unit_cost[0][0], unit_cost[1][0]);
+        candidate_bits[0] = {3'd0, unit_cost0[0 +: 14]};
+        candidate_bits[1] = sum2(unit_cost0[14 +: 14], unit_cost0[28 +: 14]);
+        candidate_bits[2] = sum2(unit_cost0[42 +: 14], unit_cost0[56 +: 14]);
+        candidate_bits[3] = cost_mb ? sum4(unit_cost0[14 +: 14], unit_cost0[28 +: 14], unit_cost[1], unit_cost[2]) :
+                                      sum4(unit_cost0[70 +: 14], unit_cost0[84 +: 14], unit_cost0[98 +: 14], unit_cost0[112 +: 14]);
+        candidate_bits[4] = {3'd0, unit_cost[0]};
+        candidate_bits[5] = sum2(unit_cost[1], unit_cost[2]);
+        candidate_bits[6] = sum2(unit_cost[3], unit_cost[4]);
+        candidate_bits[7] = cost_mb ? sum4(unit_cost0[42 +: 14], unit_cost0[56 +: 14], unit_cost[3], unit_cost[4]) :
+                                      sum4(unit_cost[5], unit_cost[6], unit_cost[7], unit_cost[8]);
+        candidate_bits[8] = sum2(unit_cost0[0 +: 14], unit_cost[0]);
         candidate_bits[9] = 17'd0;
 
         // SATD sums, macroblock sums indexed 3 * shape + prediction
@@ -655,7 +730,7 @@ module bbmd_decision (
             candidate_satd[8] = {1'b0, mb_satd[19*2 +: 19]};
         end else begin
             for (k = 0; k < 9; k = k + 1) begin
-                candidate_satd[k] = {3'd0, quad_satd[17*(9*cost_quadrant + k) +: 17]};
+                candidate_satd[k] = {3'd0, cost_quad_satd[17*k +: 17]};
             end
         end
         candidate_satd[9] = {3'd0, direct_sum[cost_quadrant]};
@@ -669,11 +744,11 @@ module bbmd_decision (
                                      ({1'b0, slot_vectors(k[3:0])} <= budget);
             end else begin
                 candidate_legal[k] = (b_slice | (k < 4)) &
-                                     ~remove[9*cost_quadrant + k] &
+                                     ~cost_remove[k] &
                                      ({1'b0, used} + {2'b00, slot_vectors(k[3:0])} + {3'b000, 2'd3 - cost_quadrant} <= {1'b0, budget});
             end
         end
-        candidate_legal[9] = ~cost_mb & (stage_ctx[4] != 3'd0) & b_slice &
+        candidate_legal[9] = ~cost_mb & (stage_ctx[5] != 3'd0) & b_slice &
                              ~range_fail[cost_quadrant] &
                              ({1'b0, used} + {3'b000, direct_count[cost_quadrant]} + {3'b000, 2'd3 - cost_quadrant} <= {1'b0, budget});
     end
@@ -739,8 +814,8 @@ module bbmd_decision (
     wire [3:0]  pass_slot = pass_best[28:25];
     wire [19:0] pass_cost = pass_best[23:4];
 
-    wire pass_done = stage_live[5];
-    wire [2:0] pass_ctx = stage_ctx[6];
+    wire pass_done = stage_live[6];
+    wire [2:0] pass_ctx = stage_ctx[7];
 
     // ========================================================================
     // Precomputed results
@@ -820,38 +895,55 @@ module bbmd_decision (
         end
     endfunction
 
-    // Unit of block i (0 to 3) of a quadrant for a list slot
-    function [3:0] block_unit;
-        input [1:0] shape;
-        input [1:0] block;
-        begin
-            case (shape)
-                2'd0:    block_unit = 4'd0;
-                2'd1:    block_unit = 4'd1 + {3'd0, block[1]};
-                2'd2:    block_unit = 4'd3 + {3'd0, block[0]};
-                default: block_unit = 4'd5 + {2'd0, block};
-            endcase
-        end
-    endfunction
-
     reg [61:0] decide_motion [0:3];
+    reg [61:0] decide_direct;
 
-    integer i;
     always @(*) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            decide_motion[i] = slot_block(decide_slot,
-                                          unit_vector[0][(decide_slot == 4'd8) ? 4'd0 : block_unit(decide_slot[1:0], i[1:0])],
-                                          unit_vector[1][(decide_slot == 4'd8) ? 4'd0 : block_unit(decide_slot[1:0], i[1:0])],
-                                          direct_motion[62*decide_quadrant +: 62]);
-        end
+        case (decide_quadrant)
+            2'd0:    decide_direct = direct_motion[61:0];
+            2'd1:    decide_direct = direct_motion[123:62];
+            2'd2:    decide_direct = direct_motion[185:124];
+            default: decide_direct = direct_motion[247:186];
+        endcase
     end
+
+    // Block i takes the 8x8 vector, the 8x4 vector of its row, the 4x8
+    // vector of its column or its own 4x4 vector. Slot 8 reads the 8x8 pair.
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_decide
+            reg [29:0] vector0;
+            reg [29:0] vector1;
+
+            always @(*) begin
+                case (decide_slot[1:0])
+                    2'd0: begin
+                        vector0 = unit_vector0[30*(0) +: 30];
+                        vector1 = unit_vector1[30*(0) +: 30];
+                    end
+                    2'd1: begin
+                        vector0 = unit_vector0[30*(1 + b/2) +: 30];
+                        vector1 = unit_vector1[30*(1 + b/2) +: 30];
+                    end
+                    2'd2: begin
+                        vector0 = unit_vector0[30*(3 + b%2) +: 30];
+                        vector1 = unit_vector1[30*(3 + b%2) +: 30];
+                    end
+                    default: begin
+                        vector0 = unit_vector0[30*(5 + b) +: 30];
+                        vector1 = unit_vector1[30*(5 + b) +: 30];
+                    end
+                endcase
+                decide_motion[b] = slot_block(decide_slot, vector0, vector1, decide_direct);
+            end
+        end
+    endgenerate
 
     // Header byte of the quadrant: {prediction, sub-type}
     wire [2:0] decide_sub  = (decide_slot == 4'd9) ? 3'd0 :
                              (decide_slot == 4'd8) ? 3'd1 :
                                                      {1'b0, decide_slot[1:0]} + 3'd1;
     wire [1:0] decide_pred = (decide_slot == 4'd9) ?
-                             {direct_motion[62*decide_quadrant + 61], direct_motion[62*decide_quadrant + 30]} :
+                             {decide_direct[61], decide_direct[30]} :
                              slot_prediction(1'b0, decide_slot);
 
     reg [4:0]  quadrant_byte [0:3];
@@ -926,35 +1018,42 @@ module bbmd_decision (
     // Write-back motion
     // ========================================================================
 
-    // Macroblock-level motion of block b for the best slot: 16x16 vector 0,
-    // 16x8 vectors 1 and 2 by row, 8x16 vectors 3 and 4 by column.
-    function [5:0] mb_vector_index;
-        input [1:0]   shape;
-        input integer block;
-        begin
-            case (shape)
-                2'd1:    mb_vector_index = 6'd0;
-                2'd2:    mb_vector_index = (block >= 8) ? 6'd2 : 6'd1;
-                default: mb_vector_index = ((block % 8) >= 4) ? 6'd4 : 6'd3;
-            endcase
-        end
-    endfunction
-
+    // Macroblock-level motion of each quadrant for the best slot: 16x16
+    // takes vector 0, 16x8 vectors 1 and 2 by row, 8x16 vectors 3 and 4 by
+    // column. All four blocks of a quadrant share it.
     wire [1:0] best_shape = mb_shape(mb_best_slot);
     wire [1:0] best_pred  = slot_prediction(1'b1, mb_best_slot);
 
-    reg [61:0] final_motion [0:15];
+    reg [61:0] final_motion [0:3];
 
-    always @(*) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            if (first_skip) begin
-                final_motion[i] = direct_motion[62*(i/4) +: 62];
-            end else begin
-                final_motion[i] = {best_pred[1], best_pred[1] ? vectors[30*(41 + mb_vector_index(best_shape, i)) +: 30] : 30'd0,
-                                   best_pred[0], best_pred[0] ? vectors[30*mb_vector_index(best_shape, i) +: 30] : 30'd0};
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_final
+            reg [29:0] best0;
+            reg [29:0] best1;
+
+            always @(*) begin
+                case (best_shape)
+                    2'd1: begin
+                        best0 = vectors[0 +: 30];
+                        best1 = vectors[30*41 +: 30];
+                    end
+                    2'd2: begin
+                        best0 = vectors[30*(1 + q/2) +: 30];
+                        best1 = vectors[30*(42 + q/2) +: 30];
+                    end
+                    default: begin
+                        best0 = vectors[30*(3 + q%2) +: 30];
+                        best1 = vectors[30*(44 + q%2) +: 30];
+                    end
+                endcase
+                if (first_skip)
+                    final_motion[q] = direct_motion[62*q +: 62];
+                else
+                    final_motion[q] = {best_pred[1], best_pred[1] ? best1 : 30'd0,
+                                       best_pred[0], best_pred[0] ? best0 : 30'd0};
             end
         end
-    end
+    endgenerate
 
     wire mb_write = final_write & ~split_wins;
 
@@ -973,7 +1072,7 @@ module bbmd_decision (
 
             always @(posedge wb_clk) begin
                 quadrant_motion <= mb_write ?
-                    {final_motion[4*q+3], final_motion[4*q+2], final_motion[4*q+1], final_motion[4*q]} :
+                    {4{final_motion[q]}} :
                     {decide_motion[3], decide_motion[2], decide_motion[1], decide_motion[0]};
             end
 

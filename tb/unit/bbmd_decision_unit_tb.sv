@@ -259,6 +259,8 @@ module bbmd_decision_unit_tb;
     integer longest = 0;
     integer longest_ready = 0;
     integer shortest_ready = 1000;
+    integer late_gap = -1000;
+    integer loop_floor = 1000;
     reg     output_busy [0:MACROBLOCKS-1];
     reg     all_ready = 1'b0;
 
@@ -281,7 +283,7 @@ module bbmd_decision_unit_tb;
             dctx_valid = 1'b0;
 
             // Round trip of the direct request, short or long
-            wait_cycles = ($urandom % 3 == 0) ? $urandom % 8 : 20 + $urandom % 120;
+            wait_cycles = ($urandom % 3 == 0) ? $urandom % 16 : 20 + $urandom % 120;
             repeat (wait_cycles) @(negedge clk);
             for (i = 0; i < 16; i = i + 1) begin
                 while (!all_ready && $urandom % 4 == 0)
@@ -317,6 +319,12 @@ module bbmd_decision_unit_tb;
                 longest = latency;
             // The bound applies when the staged costs and the context were
             // in at least 23 cycles before the last direct cost.
+            // Largest context lead that still lengthened the loop
+            if (latency < loop_floor)
+                loop_floor = latency;
+            if (last_dcost[decided] - bank_time[decided] >= 25 && !output_busy[decided] &&
+                latency > 25 && last_dcost[decided] - ctx_time[decided] > late_gap)
+                late_gap = last_dcost[decided] - ctx_time[decided];
             if (last_dcost[decided] - ctx_time[decided] >= 23 &&
                 last_dcost[decided] - bank_time[decided] >= 25 &&
                 !output_busy[decided]) begin
@@ -393,6 +401,10 @@ module bbmd_decision_unit_tb;
         end
         $display("FIGURE loop_cycles_max %0d", longest);
         $display("FIGURE loop_cycles_ready %0d to %0d", shortest_ready, longest_ready);
+        if (late_gap < 0)
+            $display("FIGURE context_lead_too_short none");
+        else
+            $display("FIGURE context_lead_too_short %0d", late_gap);
         if (longest_ready > 29) begin
             $display("loop bound of 29 cycles exceeded");
             errors = errors + 1;
