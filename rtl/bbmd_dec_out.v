@@ -257,7 +257,11 @@ module bbmd_dec_out (
     end
 
     always @(posedge clk) begin
-        dec_set <= out_set;
+        if (core_reset) begin
+            dec_set <= 1'b0;
+        end else begin
+            dec_set <= out_set;
+        end
     end
 
 endmodule

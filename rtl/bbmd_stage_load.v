@@ -99,9 +99,16 @@ module bbmd_stage_load (
     end
 
     always @(posedge clk) begin
-        if (start) begin
+        if (core_reset) begin
+            load_bank <= 1'b0;
+        end else if (start) begin
             load_bank <= pending_bank;
-            b_slice   <= pending_b_slice;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            b_slice <= pending_b_slice;
         end
     end
 
@@ -355,7 +362,9 @@ module bbmd_stage_load (
     end
 
     always @(posedge clk) begin
-        if (capture_last) begin
+        if (core_reset) begin
+            release_bank <= 1'b0;
+        end else if (capture_last) begin
             release_bank <= load_bank;
         end
     end
