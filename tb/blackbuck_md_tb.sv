@@ -34,6 +34,7 @@ module blackbuck_md_tb;
   localparam logic [31:0] STATUS_ORDER    = 32'h0000_0001;
   localparam logic [31:0] STATUS_MV_ORDER = 32'h0000_0002;
 
+  localparam int CLEAR_EDGE    = 4;
   localparam int LOOP_LIMIT    = 43;
   localparam int LOOP_SETUP    = 120;
   localparam int APB_TIMEOUT   = 4000;
@@ -813,35 +814,35 @@ module blackbuck_md_tb;
 
     since_assert = edge_count - reset_assert_edge + 1;
     since_release = (reset_release_edge < 0) ? 0 : edge_count - reset_release_edge + 1;
-    must_be_low = since_assert >= 4 && (reset_release_edge < 0 || since_release <= 4);
-    if (since_assert <= 4)
+    must_be_low = since_assert >= CLEAR_EDGE && (reset_release_edge < 0 || since_release <= CLEAR_EDGE);
+    if (since_assert <= CLEAR_EDGE)
       reset_transfers += int'(pred_fire) + int'(mv_fire) + int'(col_fire) + int'(dreq_fire) + int'(dec_fire);
 
     // A valid held against a low ready must last until the clearing edge.
-    if (since_assert >= 2 && since_assert <= 3) begin
+    if (since_assert >= 2 && since_assert < CLEAR_EDGE) begin
       if (dreq_fire)
         reset_held[0] = 0;
       if (dec_fire)
         reset_held[1] = 0;
     end
     for (int i = 0; i < 2; i++)
-      if (reset_held[i] && since_assert <= 3 && outputs[3 + i] !== 1'b1) begin
-        report_error($sformatf("core reset: %s, held high against a low ready, fell after edge %0d of the reset; interface 9.1 clears it at edge 4",
-                               names[3 + i], since_assert));
+      if (reset_held[i] && since_assert < CLEAR_EDGE && outputs[3 + i] !== 1'b1) begin
+        report_error($sformatf("core reset: %s, held high against a low ready, fell after edge %0d of the reset; interface 9.1 clears it at edge %0d",
+                               names[3 + i], since_assert, CLEAR_EDGE));
         reset_held[i] = 0;
       end
-    if (since_assert == 4 && streams_on)
-      $display("RESET %0d transfers at edges 1 to 4 of the reset", reset_transfers);
+    if (since_assert == CLEAR_EDGE && streams_on)
+      $display("RESET %0d transfers at edges 1 to %0d of the reset", reset_transfers, CLEAR_EDGE);
 
     for (int i = 0; i < 5; i++) begin
       if (must_be_low && outputs[i] !== 1'b0)
         report_error($sformatf("core reset: %s is %b after edge %0d of the reset (release edge %0d), interface 9.1",
                                names[i], outputs[i], since_assert, since_release));
-      if (since_release > 4 && outputs[i] === 1'b1 && reset_rise_edge[i] < 0)
+      if (since_release > CLEAR_EDGE && outputs[i] === 1'b1 && reset_rise_edge[i] < 0)
         reset_rise_edge[i] = since_release;
     end
 
-    if (since_assert == 4 && streams_on && restart_on_reset) begin
+    if (since_assert == CLEAR_EDGE && streams_on && restart_on_reset) begin
       restart_streams(1);
       restart_count++;
     end
@@ -1176,6 +1177,18 @@ module blackbuck_md_tb;
       close_loop_check(edge_count - loop_start);
   endtask
 
+  // A beat offered on dreq_ or dec_ stays, unchanged, until it is taken.
+  task automatic check_output_hold();
+    if (reset_tracking || rst_n !== 1'b1)
+      return;
+    if (offered[3] && !dreq_fire && (dreq_valid !== 1'b1 || dreq_data !== dreq_captured))
+      report_error($sformatf("dreq_: beat %016h withdrawn or changed before it was taken (now valid %b, %016h)",
+                             dreq_captured, dreq_valid, dreq_data));
+    if (offered[4] && !dec_fire && (dec_valid !== 1'b1 || dec_data !== dec_captured))
+      report_error($sformatf("dec_: beat %032h withdrawn or changed before it was taken (now valid %b, %032h)",
+                             dec_captured, dec_valid, dec_data));
+  endtask
+
   // Both sides of every handshake are stable until the coming edge.
   task automatic latch_transfers();
     pred_fire = pred_valid && pred_ready === 1'b1;
@@ -1194,6 +1207,7 @@ module blackbuck_md_tb;
     check_and_drive_ref();
     take_transfers();
     watch_reset();
+    check_output_hold();
     check_known_outputs();
     if (start_request) begin
       restart_streams(0);
@@ -1218,6 +1232,7 @@ module blackbuck_md_tb;
 
   bit           presetn_fell;
   logic [31:0]  shadow [0:1][0:19];
+  int           held_writes;
   logic [31:0]  background_rdata;
   bit           background_error;
   bit           background_aborted;
@@ -1499,6 +1514,14 @@ module blackbuck_md_tb;
   // Parameter sets
   // ==========================================================================
 
+  // A write to the set of picture p-2 is held until that picture's last
+  // macroblock has sent its decision.
+  task automatic check_set_free(input int p, input logic [11:0] address);
+    if (p >= 2 && dec_mb < picture_first_mb[p - 1])
+      report_error($sformatf("picture %0d: write to %03h completed while MB %0d of picture %0d, in the same set, had not sent its decision (interface 10.1)",
+                             p, address, dec_mb, p - 2));
+  endtask
+
   // Writes the registers that differ from what the set holds, arms it, and
   // waits until the set is in use before the next picture.
   task automatic program_pictures();
@@ -1514,23 +1537,29 @@ module blackbuck_md_tb;
       for (int r = 0; r < 20; r++) begin
         value = case_pictures[20*p + r];
         if (value != shadow[set_index][r]) begin
+          if (p >= 2 && dec_mb < picture_first_mb[p - 1])
+            held_writes++;
           apb_write(set_register_address(r), value, slave_error);
           if (epoch != core_epoch)
             return;
           if (slave_error)
             report_error($sformatf("picture %0d: register %03h write completed with PSLVERR", p,
                                    set_register_address(r)));
+          check_set_free(p, set_register_address(r));
           shadow[set_index][r] = value;
           if (stall_mode && chance(RNG_APB, 20))
             random_access(0);
         end
       end
 
+      if (p >= 2 && dec_mb < picture_first_mb[p - 1])
+        held_writes++;
       apb_write(ADDR_SET_CTRL, 32'h1, slave_error);
       if (epoch != core_epoch)
         return;
       if (slave_error)
         report_error($sformatf("picture %0d: SET_CTRL write completed with PSLVERR", p));
+      check_set_free(p, ADDR_SET_CTRL);
       armed_count = p + 1;
 
       forever begin
@@ -1623,6 +1652,7 @@ module blackbuck_md_tb;
         if (!inject_done[k])
           report_error($sformatf("order violation '%s' found no place in case %s", inject_name[k], case_name));
     $display("LOOP %0d macroblocks met the conditions of interface 5, worst %0d cycles", loop_checked, loop_worst);
+    $display("SETS %0d writes met a set still in use", held_writes);
   endtask
 
   // After a core reset: the direct beat offered in the first cycle must have
@@ -1997,6 +2027,7 @@ module blackbuck_md_tb;
     for (int i = 0; i < 5; i++)
       stall_left[i] = 0;
     presetn_fell = 0;
+    held_writes = 0;
     apb_request = 0;
     apb_served = 0;
     job_code = 0;
