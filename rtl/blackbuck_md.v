@@ -62,18 +62,23 @@ module blackbuck_md #(
         .rst_n_out (rst_n_sync)
     );
 
+    reg rst_n_stage;
     reg hold0;
     reg hold1;
     reg hs_reset;
     reg core_reset;
 
-    // Handshake registers enter reset one edge before the logic behind them
-    // and leave it one edge after, so no transfer lands in logic under reset.
+    // The synchronizer output falls before the first edge at which rst_n is
+    // low, so one plain stage places the clearing edges at 4 (handshake
+    // registers) and 5 (all other logic), counted from that edge. Handshake
+    // registers enter reset one edge before the logic behind them and leave
+    // it one edge after, so no transfer lands in logic under reset.
     always @(posedge clk) begin
-        hold0      <= rst_n_sync;
-        hold1      <= hold0;
-        hs_reset   <= ~(hold0 & hold1);
-        core_reset <= ~(hold0 | hold1);
+        rst_n_stage <= rst_n_sync;
+        hold0       <= rst_n_stage;
+        hold1       <= hold0;
+        hs_reset    <= ~(hold0 & hold1);
+        core_reset  <= ~(hold0 | hold1);
     end
 
     // ========================================================================
