@@ -324,19 +324,21 @@ both, ascending from the south.
 
 ``rst_n`` is asserted asynchronously and is passed through a reset
 synchronizer of two flops (asynchronous assertion, synchronous release) and
-then two plain flops of ``clk`` (``hold0`` and ``hold1``). Counting ``clk``
+then three plain flops of ``clk`` (``rst_n_stage``, ``hold0`` and ``hold1``). Counting ``clk``
 edges from the first edge at which ``rst_n`` is low:
 
 ================================  =======================================
 Edge                              Effect
 ================================  =======================================
-1 to 2                            synchronizer output falls
-3                                 ``hold0`` falls; handshake outputs
+before 1                          synchronizer output falls, at once
+1                                 ``rst_n_stage`` falls
+2                                 ``hold0`` falls, ``hs_reset`` is set at 3
+3                                 ``hs_reset`` is high; handshake outputs
                                   (``pred_ready``, ``mv_ready``,
                                   ``col_ready``, ``dreq_valid``,
                                   ``dec_valid``) are cleared at edge 4
-4                                 ``hold1`` falls; all other logic is
-                                  cleared at edge 5
+4                                 ``core_reset`` is high; all other logic
+                                  is cleared at edge 5
 ================================  =======================================
 
 A transfer on the edges before a handshake output is cleared completes into

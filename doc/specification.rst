@@ -191,10 +191,13 @@ Module                 Job
 
 The top derives two synchronous, active-high resets from ``rst_n`` as
 section 9.1 of the interface specification gives: ``hs_reset`` for the registers that
-drive handshake outputs, and ``core_reset`` for all other logic. With the two
-plain stages ``hold0`` and ``hold1`` after the synchronizer, ``hs_reset`` is
-the inverse of (hold0 and hold1) and ``core_reset`` the inverse of (hold0 or
-hold1), both registered once more. ``hs_reset`` therefore rises one edge
+drive handshake outputs, and ``core_reset`` for all other logic. The
+synchronizer's output falls asynchronously, so it first passes one plain
+stage (``rst_n_stage``) that lets a metastable sample settle, and then two
+more (``hold0`` and ``hold1``). ``hs_reset`` is the inverse of (hold0 and
+hold1) and ``core_reset`` the inverse of (hold0 or hold1), both registered
+once more. No synchronous logic sees a signal that can change between
+edges. ``hs_reset`` therefore rises one edge
 before ``core_reset`` and falls one edge after it. No flop other than the
 synchronizers has an asynchronous reset, since ASAP7's scan flops have no
 reset pin. Data registers that need no reset have none.
@@ -702,7 +705,7 @@ Each asserts at once and releases two edges after its input rises.
 =======================  ========  ===========  ================================================
 Instance                 Clock     Input        Drives
 =======================  ========  ===========  ================================================
-``u_core_reset_sync``    ``clk``   ``rst_n``    ``hold0`` and ``hold1``, then ``hs_reset`` and
+``u_core_reset_sync``    ``clk``   ``rst_n``    ``rst_n_stage``, ``hold0``, ``hold1``, then ``hs_reset`` and
                                                 ``core_reset`` (section 3.2)
 ``u_core_reset_pclk``    ``pclk``  ``rst_n``    the bridge's copy of the core reset
 ``u_apb_reset_sync``     ``pclk``  ``presetn``  the bridge
