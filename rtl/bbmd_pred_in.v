@@ -159,6 +159,13 @@ module bbmd_pred_in #(
 
     assign orig_start = shape_ok & shape_first;
 
+    // Originals are written at once, the other shape beats are queued
+    wire original_write;
+    wire shape_push;
+
+    assign original_write = shape_ok & (shape_pass == 4'd0);
+    assign shape_push     = shape_ok & (shape_pass != 4'd0);
+
     always @(posedge clk) begin
         if (core_reset) begin
             shape_pass   <= 4'd0;
@@ -304,7 +311,7 @@ module bbmd_pred_in #(
         for (lane = 0; lane < DEPTH; lane = lane + 1) begin : g_queue
             bbmd_clock_gate u_queue_gate (
                 .clk       (clk),
-                .enable    (shape_ok & (queue_write == lane)),
+                .enable    (shape_push & (queue_write == lane)),
                 .scan_en   (scan_en),
                 .gated_clk (queue_clk[lane])
             );
@@ -336,7 +343,6 @@ module bbmd_pred_in #(
     wire [2:0]   head_index;
     wire         head_bank;
     wire         head_b;
-    wire         head_original;
     wire         head_list1;
     wire [2:0]   head_shape;
     wire         head_bi;
@@ -347,18 +353,17 @@ module bbmd_pred_in #(
     assign head_index    = queue_index[queue_read];
     assign head_bank     = queue_bank[queue_read];
     assign head_b        = queue_b[queue_read];
-    assign head_original = (head_pass == 4'd0);
     assign head_list1    = (head_pass >= 4'd8);
     assign head_shape    = head_list1 ? head_pass[2:0] : head_pass[2:0] - 3'd1;
     assign head_bi       = head_list1 & (head_shape <= 3'd3);
-    assign head_store    = ~head_original & ~head_list1 & (head_shape <= 3'd3);
+    assign head_store    = ~head_list1 & (head_shape <= 3'd3);
 
     // ========================================================================
     // Bank ownership
     // ========================================================================
 
-    // A bank is taken by the original of its macroblock and given back by
-    // the decision once it has read the costs.
+    // A bank is taken by the first prediction beat of its macroblock and
+    // given back by the decision once it has read the costs.
     reg [1:0] bank_busy;
 
     // ========================================================================
@@ -368,8 +373,8 @@ module bbmd_pred_in #(
     // The stage holds one prediction beat until its blocks are dispatched:
     // blocks 2k and 2k+1 in its own list, then for list 1 of shapes 0 to 3
     // the two bi-predictive blocks. The original and list-0 words stay on the
-    // memory outputs meanwhile. A direct access to the same bank overwrites
-    // them, so the stage then reads its words again before going on.
+    // memory outputs meanwhile. An access from the port register to the same
+    // bank overwrites them, so the stage then reads its words again.
     reg [255:0] stage_data;
     reg         stage_valid;
     reg         stage_stale;
@@ -383,33 +388,37 @@ module bbmd_pred_in #(
 
     wire [2:0] direct_lanes;
     wire [2:0] shape_lanes;
-    wire       direct_on_stage;
-    wire       direct_on_head;
+    wire       port_access;
+    wire       port_bank;
+    wire       port_on_stage;
+    wire       port_on_head;
     wire       stage_finish;
     wire       stage_reread;
     wire       pop;
 
     assign direct_lanes    = direct_valid ? 3'd2 : 3'd0;
     assign shape_lanes     = LANE_COUNT - direct_lanes;
-    assign direct_on_stage = (direct_cur_read | direct_l0_access) & (direct_parity == stage_bank);
-    assign direct_on_head  = (direct_cur_read | direct_l0_access) & (direct_parity == head_bank);
+    assign port_access     = direct_cur_read | direct_l0_access | original_write;
+    assign port_bank       = original_write ? shape_parity : direct_parity;
+    assign port_on_stage   = port_access & (port_bank == stage_bank);
+    assign port_on_head    = port_access & (port_bank == head_bank);
 
     assign stage_finish = ~stage_valid |
                           (~stage_stale & ({1'b0, stage_next} + {1'b0, shape_lanes} >= {1'b0, stage_total}));
 
-    assign stage_reread = stage_valid & stage_stale & ~direct_on_stage;
+    assign stage_reread = stage_valid & stage_stale & ~port_on_stage;
 
     assign pop = (queue_count != 3'd0) &
                  stage_finish &
-                 ~direct_on_head &
-                 ~(head_original & (head_index == 3'd0) & bank_busy[head_bank]);
+                 ~port_on_head &
+                 ~((head_pass == 4'd1) & (head_index == 3'd0) & bank_busy[head_bank]);
 
     always @(posedge clk) begin
         if (core_reset) begin
             bank_busy <= 2'b00;
         end else begin
             for (i = 0; i < 2; i = i + 1) begin
-                if (pop & head_original & (head_index == 3'd0) & (head_bank == i[0])) begin
+                if (pop & (head_pass == 4'd1) & (head_index == 3'd0) & (head_bank == i[0])) begin
                     bank_busy[i] <= 1'b1;
                 end else if (bank_release & (release_bank == i[0])) begin
                     bank_busy[i] <= 1'b0;
@@ -424,20 +433,20 @@ module bbmd_pred_in #(
             queue_write <= 2'd0;
             queue_count <= 3'd0;
         end else begin
-            if (shape_ok) begin
+            if (shape_push) begin
                 queue_write <= queue_write + 2'd1;
             end
             if (pop) begin
                 queue_read <= queue_read + 2'd1;
             end
-            queue_count <= queue_count + {2'd0, shape_ok} - {2'd0, pop};
+            queue_count <= queue_count + {2'd0, shape_push} - {2'd0, pop};
         end
     end
 
     wire stage_load;
     wire stage_clk;
 
-    assign stage_load = pop & ~head_original;
+    assign stage_load = pop;
 
     bbmd_clock_gate u_stage_gate (
         .clk       (clk),
@@ -472,7 +481,7 @@ module bbmd_pred_in #(
                 stage_stale <= ~stage_reread;
             end else begin
                 stage_next  <= stage_next + shape_lanes;
-                stage_stale <= direct_on_stage;
+                stage_stale <= port_on_stage;
             end
         end
     end
@@ -484,7 +493,6 @@ module bbmd_pred_in #(
     // Shape side: the popped head, or the stage reading its words again
     wire       shape_access;
     wire       shape_bank;
-    wire       shape_write_cur;
     wire       shape_use_l0;
     wire       shape_write_l0;
     wire [2:0] shape_index_sel;
@@ -492,7 +500,6 @@ module bbmd_pred_in #(
 
     assign shape_access    = pop | stage_reread;
     assign shape_bank      = pop ? head_bank : stage_bank;
-    assign shape_write_cur = pop & head_original;
     assign shape_write_l0  = pop & head_store;
     assign shape_use_l0    = pop ? (head_store | head_bi) : (stage_list1 & (stage_shape <= 3'd3));
     assign shape_index_sel = pop ? head_index : stage_index;
@@ -504,31 +511,34 @@ module bbmd_pred_in #(
     assign shape_l0_addr  = {1'b0, shape_group_sel, shape_index_sel};
     assign direct_l0_addr = {3'b100, beat_index};
 
+    // Port side: a direct read or an original write, on the port's bank
+    wire [1:0] port_bank_hit;
     wire [1:0] direct_bank_hit;
     wire [1:0] shape_bank_hit;
 
+    assign port_bank_hit   = {port_bank, ~port_bank};
     assign direct_bank_hit = {direct_parity, ~direct_parity};
     assign shape_bank_hit  = {shape_bank, ~shape_bank};
 
-    wire [1:0] cur_direct;
+    wire [1:0] cur_port;
     wire [1:0] cur_shape;
     wire [1:0] l0_direct;
     wire [1:0] l0_shape;
 
-    assign cur_direct = direct_bank_hit & {2{direct_cur_read}};
-    assign cur_shape  = shape_bank_hit & {2{shape_access}};
-    assign l0_direct  = direct_bank_hit & {2{direct_l0_access}};
-    assign l0_shape   = shape_bank_hit & {2{shape_access & shape_use_l0}};
+    assign cur_port  = port_bank_hit & {2{direct_cur_read | original_write}};
+    assign cur_shape = shape_bank_hit & {2{shape_access}};
+    assign l0_direct = direct_bank_hit & {2{direct_l0_access}};
+    assign l0_shape  = shape_bank_hit & {2{shape_access & shape_use_l0}};
 
-    assign cur0_ce    = cur_direct[0] | cur_shape[0];
-    assign cur0_we    = cur_shape[0] & shape_write_cur;
-    assign cur0_addr  = cur_direct[0] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
-    assign cur0_wdata = head_data;
+    assign cur0_ce    = cur_port[0] | cur_shape[0];
+    assign cur0_we    = cur_port[0] & original_write;
+    assign cur0_addr  = cur_port[0] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
+    assign cur0_wdata = port_data;
 
-    assign cur1_ce    = cur_direct[1] | cur_shape[1];
-    assign cur1_we    = cur_shape[1] & shape_write_cur;
-    assign cur1_addr  = cur_direct[1] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
-    assign cur1_wdata = head_data;
+    assign cur1_ce    = cur_port[1] | cur_shape[1];
+    assign cur1_we    = cur_port[1] & original_write;
+    assign cur1_addr  = cur_port[1] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
+    assign cur1_wdata = port_data;
 
     assign l00_ce     = l0_direct[0] | l0_shape[0];
     assign l00_we     = l0_direct[0] ? direct_store : shape_write_l0;
@@ -706,7 +716,7 @@ module bbmd_pred_in #(
     wire [2:0] count_next;
     wire       space_ok;
 
-    assign count_next = queue_count + {2'd0, shape_ok} - {2'd0, pop};
+    assign count_next = queue_count + {2'd0, shape_push} - {2'd0, pop};
     assign space_ok   = ({1'b0, count_next} + {3'd0, pred_ready} + 4'd1) <= DEPTH_COUNT;
 
     always @(posedge clk) begin
