@@ -189,24 +189,31 @@ module bbmd_decision (
 
     reg  ctx_ready;
     reg  taken;
+    reg  take_pulse;
     reg  pre_done;
     reg  chain_busy;
+    reg  final_write;
     wire chain_start;
-    wire final_write;
 
-    assign stage_take = ctx_ready & stage_valid & ~taken;
+    // The take leaves a register. The staged data are copied at the edge
+    // that ends the take, while the stage still holds them.
+    wire take_request = ctx_ready & stage_valid & ~taken;
+
+    assign stage_take = take_pulse;
 
     always @(posedge clk) begin
         if (core_reset) begin
-            ctx_ready <= 1'b0;
-            taken     <= 1'b0;
+            ctx_ready  <= 1'b0;
+            taken      <= 1'b0;
+            take_pulse <= 1'b0;
         end else begin
+            take_pulse <= take_request;
             if (dctx_valid) begin
                 ctx_ready <= 1'b1;
             end else if (final_write) begin
                 ctx_ready <= 1'b0;
             end
-            if (stage_take) begin
+            if (take_request) begin
                 taken <= 1'b1;
             end else if (final_write) begin
                 taken <= 1'b0;
@@ -222,7 +229,7 @@ module bbmd_decision (
 
     bbmd_clock_gate u_copy_gate (
         .clk       (clk),
-        .enable    (stage_take),
+        .enable    (take_pulse),
         .scan_en   (scan_en),
         .gated_clk (copy_clk)
     );
@@ -243,51 +250,76 @@ module bbmd_decision (
     // Direct costs
     // ========================================================================
 
+    // Costs are registered on entry, because they come from the far end of
+    // the cost writer.
+    reg        dcost_held_valid;
+    reg [3:0]  dcost_held_block;
+    reg [15:0] dcost_held;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            dcost_held_valid <= 1'b0;
+        end else begin
+            dcost_held_valid <= dcost_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        dcost_held_block <= dcost_block;
+        dcost_held       <= dcost;
+    end
+
     reg [16:0] direct_sum [0:3];
     reg [15:0] direct_seen;
     reg [18:0] direct_cost_total;
 
     wire all_direct = &direct_seen;
 
-    integer d;
     always @(posedge clk) begin
         if (core_reset | final_write) begin
-            direct_seen <= 16'd0;
-            for (d = 0; d < 4; d = d + 1) begin
-                direct_sum[d] <= 17'd0;
-            end
-        end else if (dcost_valid) begin
-            direct_seen[dcost_block] <= 1'b1;
-            direct_sum[dcost_block[3:2]] <= direct_sum[dcost_block[3:2]] + {1'b0, dcost};
+            direct_seen       <= 16'd0;
+            direct_cost_total <= 19'd0;
+        end else if (dcost_held_valid) begin
+            direct_seen[dcost_held_block] <= 1'b1;
+            direct_cost_total             <= direct_cost_total + {3'd0, dcost_held};
         end
     end
 
-    always @(posedge clk) begin
-        if (chain_start) begin
-            direct_cost_total <= {2'b00, direct_sum[0]} + {2'b00, direct_sum[1]} +
-                                 {2'b00, direct_sum[2]} + {2'b00, direct_sum[3]};
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_direct_sum
+            always @(posedge clk) begin
+                if (core_reset | final_write) begin
+                    direct_sum[q] <= 17'd0;
+                end else if (dcost_held_valid & (dcost_held_block[3:2] == q)) begin
+                    direct_sum[q] <= direct_sum[q] + {1'b0, dcost_held};
+                end
+            end
         end
-    end
+    endgenerate
 
     // ========================================================================
     // Pass issue
     // ========================================================================
 
-    // A pass loads the own vectors of its eighteen partitions into the unit
-    // registers. Nine predictor and cost units take list 0 and then list 1,
-    // so the cost stage reads the unit registers up to three cycles after
-    // the issue, and issues are at least three cycles apart.
-    wire       issue;
-    wire [2:0] issue_ctx;
-
+    // Nine predictor and cost units take list 0 and then list 1 of a pass,
+    // so issues are at least three cycles apart. A pass takes eight cycles
+    // after its issue:
+    //   1  predictor, list 0
+    //   2  predictor, list 1; code length, list 0
+    //   3  code length, list 1; lambda product, list 0
+    //   4  lambda product, list 1; SATD plus the list-0 vector costs
+    //   5  plus the list-1 vector costs, candidate keys
+    //   6  lowest key of each group of four
+    //   7  lowest of the three groups
+    //   8  decision, at whose edge the next quadrant is issued
     reg  [2:0] pre_step;
-    wire       decide;
-    wire [1:0] decide_quadrant;
+    reg  [7:0] stage_live;
+    reg  [2:0] stage_ctx [1:8];
 
     always @(posedge clk) begin
         if (core_reset) begin
             pre_step <= 3'd0;
-        end else if (stage_take) begin
+        end else if (take_pulse) begin
             pre_step <= 3'd1;
         end else if (pre_step != 3'd0 && pre_step != 3'd5) begin
             pre_step <= pre_step + 3'd1;
@@ -296,13 +328,58 @@ module bbmd_decision (
         end
     end
 
-    // Macroblock pass at step 1, quadrant 0 at step 4, chain passes after
-    // each quadrant decision.
-    assign issue     = (pre_step == 3'd1) | (pre_step == 3'd4) |
-                       (decide & (decide_quadrant != 2'd3));
-    assign issue_ctx = (pre_step == 3'd1) ? CTX_MB :
-                       (pre_step == 3'd4) ? 3'd0 :
-                                            {1'b0, decide_quadrant + 2'd1};
+    // Context issued in this cycle, one-hot: quadrants 0 to 3, macroblock.
+    // Quadrant q+1 is issued in the cycle that decides quadrant q, and the
+    // last quadrant's decision cycle is the final write.
+    reg  [4:0] issue_sel;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            issue_sel   <= 5'd0;
+            final_write <= 1'b0;
+        end else begin
+            issue_sel[4] <= take_pulse;
+            issue_sel[0] <= (pre_step == 3'd3);
+            issue_sel[1] <= chain_start;
+            issue_sel[2] <= stage_live[6] & (stage_ctx[7] == 3'd1);
+            issue_sel[3] <= stage_live[6] & (stage_ctx[7] == 3'd2);
+            final_write  <= stage_live[6] & (stage_ctx[7] == 3'd3);
+        end
+    end
+
+    wire       issue     = |issue_sel;
+    wire [2:0] issue_ctx = issue_sel[4] ? CTX_MB :
+                           issue_sel[3] ? 3'd3 :
+                           issue_sel[2] ? 3'd2 :
+                           issue_sel[1] ? 3'd1 :
+                                          3'd0;
+
+    // Quadrant decided in this cycle, one-hot
+    wire [3:0] decide_sel = {final_write, issue_sel[3:1]};
+    wire       decide     = |decide_sel;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            stage_live <= 8'd0;
+        end else begin
+            stage_live <= {stage_live[6:0], issue};
+        end
+    end
+
+    integer t;
+    always @(posedge clk) begin
+        stage_ctx[1] <= issue_ctx;
+        for (t = 2; t <= 8; t = t + 1) begin
+            stage_ctx[t] <= stage_ctx[t-1];
+        end
+    end
+
+    // Context one-hot of the list-1 load cycle
+    reg [4:0] load1_sel;
+
+    always @(posedge clk) begin
+        load1_sel <= issue_sel;
+    end
 
     // Vector index of partition slot u in quadrant q: 0 8x8, 1 and 2 8x4,
     // 3 and 4 4x8, 5 to 8 4x4. The macroblock pass puts 16x16, the two
@@ -324,171 +401,159 @@ module bbmd_decision (
         end
     endfunction
 
-    wire unit_clk;
+    // Own vectors of the nine units, list 0 loaded at the issue edge and
+    // list 1 one edge later, so the predictors read them straight from
+    // registers. The cost stage reads the same vectors one cycle later.
+    wire own_clk;
+    wire cost_vector_clk;
 
-    bbmd_clock_gate u_unit_gate (
+    bbmd_clock_gate u_own_gate (
         .clk       (clk),
-        .enable    (issue),
+        .enable    (issue | stage_live[0]),
         .scan_en   (scan_en),
-        .gated_clk (unit_clk)
+        .gated_clk (own_clk)
     );
 
-    reg [269:0] unit_vector0;
-    reg [269:0] unit_vector1;
+    bbmd_clock_gate u_cost_vector_gate (
+        .clk       (clk),
+        .enable    (stage_live[0] | stage_live[1]),
+        .scan_en   (scan_en),
+        .gated_clk (cost_vector_clk)
+    );
+
+    reg [269:0] own_vector;
+    reg [233:0] cost_vector;
 
     genvar u;
+    genvar c;
     generate
         for (u = 0; u < 9; u = u + 1) begin : g_issue_unit
-            always @(posedge unit_clk) begin
-                case (issue_ctx)
-                    3'd0: begin
-                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(0, u) +: 30];
-                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(0, u)) +: 30];
-                    end
-                    3'd1: begin
-                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(1, u) +: 30];
-                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(1, u)) +: 30];
-                    end
-                    3'd2: begin
-                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(2, u) +: 30];
-                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(2, u)) +: 30];
-                    end
-                    3'd3: begin
-                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(3, u) +: 30];
-                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(3, u)) +: 30];
-                    end
-                    default: begin
-                        unit_vector0[30*u +: 30] <= vectors[30*slot_vector_index(4, u) +: 30];
-                        unit_vector1[30*u +: 30] <= vectors[30*(41 + slot_vector_index(4, u)) +: 30];
-                    end
-                endcase
+            wire [29:0] pick0 [0:4];
+            wire [29:0] pick1 [0:4];
+
+            for (c = 0; c < 5; c = c + 1) begin : g_context
+                assign pick0[c] = {30{issue_sel[c]}} & vectors[30*slot_vector_index(c, u) +: 30];
+                assign pick1[c] = {30{load1_sel[c]}} & vectors[30*(41 + slot_vector_index(c, u)) +: 30];
+            end
+
+            wire [29:0] first  = pick0[0] | pick0[1] | pick0[2] | pick0[3] | pick0[4];
+            wire [29:0] second = pick1[0] | pick1[1] | pick1[2] | pick1[3] | pick1[4];
+
+            always @(posedge own_clk) begin
+                own_vector[30*u +: 30] <= stage_live[0] ? second : first;
+            end
+
+            always @(posedge cost_vector_clk) begin
+                cost_vector[26*u +: 26] <= own_vector[30*u +: 26];
             end
         end
     endgenerate
 
-    // Pass tags through the seven cycles of a pass: predictor list 0, then
-    // list 1 with the code length of list 0, code length and lambda product,
-    // lambda product, candidate sums, and the two compare stages.
-    reg [6:0] stage_live;
-    reg [2:0] stage_ctx [1:7];
+    // ========================================================================
+    // Decided motion
+    // ========================================================================
 
-    integer t;
-    always @(posedge clk) begin
-        if (core_reset) begin
-            stage_live <= 7'd0;
-        end else begin
-            stage_live <= {stage_live[5:0], issue};
+    // Best slot of the pass in the pipeline, from the second compare stage
+    // or, for quadrant 0, from the chain start. The select is also kept
+    // one-hot by quadrant and slot (bit 10 * quadrant + slot), so that the
+    // decided vectors are taken from the staged copy in one AND-OR.
+    reg  [9:0]  best_onehot;
+    reg  [39:0] best_sel;
+    reg  [3:0]  best_slot;
+    reg  [19:0] best_cost;
+
+    // Block i takes the 8x8 vector, the 8x4 vector of its row, the 4x8
+    // vector of its column or its own 4x4 vector. Slot 8 reads the 8x8 pair.
+    wire [61:0] decide_motion [0:3];
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_decide
+            wire [61:0] quadrant_motion [0:3];
+
+            for (q = 0; q < 4; q = q + 1) begin : g_quadrant
+                wire [9:0]  sel = best_sel[10*q +: 10];
+                wire [61:0] direct = direct_motion[62*q +: 62];
+
+                wire [29:0] list0 = ({30{sel[0] | sel[8]}} & vectors[30*slot_vector_index(q, 0) +: 30]) |
+                                    ({30{sel[1]}} & vectors[30*slot_vector_index(q, 1 + b/2) +: 30]) |
+                                    ({30{sel[2]}} & vectors[30*slot_vector_index(q, 3 + b%2) +: 30]) |
+                                    ({30{sel[3]}} & vectors[30*slot_vector_index(q, 5 + b) +: 30]) |
+                                    ({30{sel[9]}} & direct[29:0]);
+                wire [29:0] list1 = ({30{sel[4] | sel[8]}} & vectors[30*(41 + slot_vector_index(q, 0)) +: 30]) |
+                                    ({30{sel[5]}} & vectors[30*(41 + slot_vector_index(q, 1 + b/2)) +: 30]) |
+                                    ({30{sel[6]}} & vectors[30*(41 + slot_vector_index(q, 3 + b%2)) +: 30]) |
+                                    ({30{sel[7]}} & vectors[30*(41 + slot_vector_index(q, 5 + b)) +: 30]) |
+                                    ({30{sel[9]}} & direct[60:31]);
+                wire        used0 = (|sel[3:0]) | sel[8] | (sel[9] & direct[30]);
+                wire        used1 = (|sel[8:4]) | (sel[9] & direct[61]);
+
+                assign quadrant_motion[q] = {used1, list1, used0, list0};
+            end
+
+            assign decide_motion[b] = quadrant_motion[0] | quadrant_motion[1] |
+                                      quadrant_motion[2] | quadrant_motion[3];
         end
-    end
-
-    always @(posedge clk) begin
-        stage_ctx[1] <= issue_ctx;
-        for (t = 2; t <= 7; t = t + 1) begin
-            stage_ctx[t] <= stage_ctx[t-1];
-        end
-    end
-
-    // The predictor works on the issued pass for two cycles.
-    reg [2:0] pred_ctx;
-
-    always @(posedge clk) begin
-        if (issue) begin
-            pred_ctx <= issue_ctx;
-        end
-    end
-
-    wire pred_list = stage_live[1];
-    wire cost_list = stage_live[2];
+    endgenerate
 
     // ========================================================================
     // Neighbour frame
     // ========================================================================
 
-    // Six positions around the partitions of the pass, {avail, motion}:
-    // left of the top row and of the bottom row, above-left, above the two
-    // columns, and above-right. Decided quadrants are read back from the
-    // write-back register, which was loaded at the issue edge.
-    wire        frame_mb = (pred_ctx == CTX_MB);
-    reg  [62:0] frame_left0;
-    reg  [62:0] frame_left1;
-    reg  [62:0] frame_corner;
-    reg  [62:0] frame_top0;
-    reg  [62:0] frame_top1;
-    reg  [62:0] frame_top2;
-
-    wire [62:0] left_block [0:3];
-    wire [62:0] above_block [0:3];
+    // Blocks around a pass, {avail, motion}: the left and above macroblocks,
+    // C or D already chosen by availability, the decided blocks in the
+    // write-back registers, and the blocks being decided now.
+    wire [62:0] around [0:31];
     wire [62:0] above_right_block = {avail_above_right, above_right_motion};
     wire [62:0] above_left_block  = {avail_above_left, above_left_motion};
-    wire [62:0] own_block [0:15];
 
-    genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_outside
-            assign left_block[b]  = {avail_left,  left_motion[62*b +: 62]};
-            assign above_block[b] = {avail_above, above_motion[62*b +: 62]};
+            assign around[b]     = {avail_left,  left_motion[62*b +: 62]};
+            assign around[4 + b] = {avail_above, above_motion[62*b +: 62]};
         end
         for (b = 0; b < 16; b = b + 1) begin : g_inside
-            assign own_block[b] = {1'b1, wb_motion[62*b +: 62]};
+            assign around[13 + b] = {1'b1, wb_motion[62*b +: 62]};
+        end
+        for (b = 1; b < 4; b = b + 1) begin : g_recent
+            assign around[28 + b] = {1'b1, decide_motion[b]};
         end
     endgenerate
 
-    always @(*) begin
-        case (pred_ctx)
-            3'd0: begin
-                frame_left0  = left_block[0];
-                frame_left1  = left_block[1];
-                frame_corner = above_left_block;
-                frame_top0   = above_block[0];
-                frame_top1   = above_block[1];
-                frame_top2   = above_block[2];
-            end
-            3'd1: begin
-                frame_left0  = own_block[1];
-                frame_left1  = own_block[3];
-                frame_corner = above_block[1];
-                frame_top0   = above_block[2];
-                frame_top1   = above_block[3];
-                frame_top2   = above_right_block;
-            end
-            3'd2: begin
-                frame_left0  = left_block[2];
-                frame_left1  = left_block[3];
-                frame_corner = left_block[1];
-                frame_top0   = own_block[2];
-                frame_top1   = own_block[3];
-                frame_top2   = own_block[6];
-            end
-            3'd3: begin
-                frame_left0  = own_block[9];
-                frame_left1  = own_block[11];
-                frame_corner = own_block[3];
-                frame_top0   = own_block[6];
-                frame_top1   = own_block[7];
-                frame_top2   = 63'd0;
-            end
-            default: begin
-                frame_left0  = left_block[0];
-                frame_left1  = left_block[2];
-                frame_corner = above_left_block;
-                frame_top0   = above_block[0];
-                frame_top1   = above_block[2];
-                frame_top2   = above_right_block;
-            end
-        endcase
-    end
+    assign around[8]  = avail_above_right ? above_right_block : above_left_block;
+    assign around[9]  = avail_above_right ? above_right_block : around[5];
+    assign around[10] = avail_above_right ? above_right_block : around[6];
+    assign around[11] = avail_above ? around[6] : above_left_block;
+    assign around[12] = avail_above ? around[5] : above_left_block;
 
-    // ========================================================================
-    // Predictor and vector cost units
-    // ========================================================================
+    // Frame positions: 0 left of the top row, 1 left of the bottom row, 2
+    // above the left column, 3 above the right column, then the C neighbour
+    // (or D in its place) of the 8x8 class (4), of the 4x8 left class (5),
+    // of the right column class (6) and of the lower 8x4 (7). The table
+    // gives the entry of 'around' for each pass. Blocks of the quadrant
+    // being decided come from the decision at the issue edge (phase 0) and
+    // from the write-back registers one edge later (phase 1).
+    function integer frame_entry;
+        input integer position;
+        input integer pass;
+        input integer phase;
+        integer recent;
+        begin
+            recent = (phase == 0) ? 28 : 13 + 4*(pass - 1);
+            case (position)
+                0:       frame_entry = (pass == 4) ? 0  : (pass == 0) ? 0  : (pass == 2) ? 2  : recent + 1;
+                1:       frame_entry = (pass == 4) ? 2  : (pass == 0) ? 1  : (pass == 2) ? 3  : recent + 3;
+                2:       frame_entry = (pass == 4) ? 4  : (pass == 0) ? 4  : (pass == 1) ? 6  : (pass == 2) ? 15 : 19;
+                3:       frame_entry = (pass == 4) ? 6  : (pass == 0) ? 5  : (pass == 1) ? 7  : (pass == 2) ? 16 : 20;
+                4:       frame_entry = (pass == 4) ? 8  : (pass == 0) ? 11 : (pass == 1) ? 9  : (pass == 2) ? recent + 2 : 16;
+                5:       frame_entry = (pass == 4) ? 11 : (pass == 0) ? 12 : (pass == 1) ? 7  : (pass == 2) ? 16 : 20;
+                6:       frame_entry = (pass == 4) ? 9  : (pass == 0) ? 6  : (pass == 1) ? 10 : (pass == 2) ? recent + 2 : 19;
+                default: frame_entry = (pass == 4) ? 1  : (pass == 0) ? 0  : (pass == 2) ? 2  : recent + 1;
+            endcase
+        end
+    endfunction
 
-    wire [13:0] unit_mvp_x [0:8];
-    wire [11:0] unit_mvp_y [0:8];
-    reg  [233:0] unit_mvp;
-    wire [13:0] unit_cost  [0:8];
-    reg  [125:0] unit_cost0;
-
-    // Neighbour {avail, used, ref, y, x} in the list of the predictor cycle
+    // Neighbour {avail, used, ref, y, x} in one list
     function [31:0] frame_list;
         input [62:0] entry;
         input        list_one;
@@ -497,80 +562,114 @@ module bbmd_decision (
         end
     endfunction
 
-    wire [31:0] left0     = frame_list(frame_left0,    pred_list);
-    wire [31:0] left1     = frame_list(frame_left1,    pred_list);
-    wire [31:0] corner    = frame_list(frame_corner,   pred_list);
-    wire [31:0] top0      = frame_list(frame_top0,     pred_list);
-    wire [31:0] top1      = frame_list(frame_top1,     pred_list);
-    wire [31:0] top2      = frame_list(frame_top2,     pred_list);
-    wire [31:0] mb_left1  = frame_list(left_block[1],  pred_list);
-    wire [31:0] mb_above1 = frame_list(above_block[1], pred_list);
+    // List 0 is loaded at the issue edge and list 1 one edge later, so the
+    // predictors read {avail, used, ref, y, x} straight from registers.
+    wire frame_clk;
 
-    wire [29:0] pred_vector [0:8];
-    wire [29:0] cost_vector [0:8];
-    wire [31:0] own         [0:8];
+    bbmd_clock_gate u_frame_gate (
+        .clk       (clk),
+        .enable    (issue | stage_live[0]),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk)
+    );
+
+    wire [31:0] frame [0:7];
+
+    genvar p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_frame
+            wire [31:0] first_pick  [0:4];
+            wire [31:0] second_pick [0:4];
+
+            for (c = 0; c < 5; c = c + 1) begin : g_context
+                assign first_pick[c]  = {32{issue_sel[c]}} & frame_list(around[frame_entry(p, c, 0)], 1'b0);
+                assign second_pick[c] = {32{load1_sel[c]}} & frame_list(around[frame_entry(p, c, 1)], 1'b1);
+            end
+
+            wire [31:0] first  = first_pick[0] | first_pick[1] | first_pick[2] |
+                                 first_pick[3] | first_pick[4];
+            wire [31:0] second = second_pick[0] | second_pick[1] | second_pick[2] |
+                                 second_pick[3] | second_pick[4];
+
+            reg [31:0] position;
+
+            always @(posedge frame_clk) begin
+                position <= stage_live[0] ? second : first;
+            end
+
+            assign frame[p] = position;
+        end
+    endgenerate
+
+    // ========================================================================
+    // Predictor and vector cost units
+    // ========================================================================
+
+    // Macroblock pass in the predictor
+    reg pred_mb;
+
+    always @(posedge clk) begin
+        pred_mb <= issue_sel[4] | (stage_live[0] & (stage_ctx[1] == CTX_MB));
+    end
+
+    wire [13:0]  unit_mvp_x [0:8];
+    wire [11:0]  unit_mvp_y [0:8];
+    reg  [233:0] unit_mvp;
+    wire [13:0]  unit_cost  [0:8];
+    wire [29:0]  own        [0:8];
 
     generate
         for (u = 0; u < 9; u = u + 1) begin : g_own
-            assign pred_vector[u] = pred_list ? unit_vector1[30*u +: 30] : unit_vector0[30*u +: 30];
-            assign cost_vector[u] = cost_list ? unit_vector1[30*u +: 30] : unit_vector0[30*u +: 30];
-            assign own[u]         = {2'b11, pred_vector[u]};
-        end
+            assign own[u] = own_vector[30*u +: 30];
 
-        for (u = 0; u < 9; u = u + 1) begin : g_unit
-            reg [31:0] nb_a;
-            reg [31:0] nb_b;
-            reg [31:0] nb_c;
-            reg [31:0] nb_d;
+            // Neighbours {avail, used, ref, y, x}; C already stands for D
+            // where C is missing.
+            reg  [31:0] nb_a;
+            reg  [31:0] nb_b;
+            reg  [31:0] nb_c;
 
             always @(*) begin
                 case (u)
                     0, 1: begin
-                        nb_a = left0;
-                        nb_b = top0;
-                        nb_c = top2;
-                        nb_d = corner;
+                        nb_a = frame[0];
+                        nb_b = frame[2];
+                        nb_c = frame[4];
                     end
                     2: begin
-                        nb_a = left1;
-                        nb_b = own[1];
-                        nb_c = 32'd0;
-                        nb_d = frame_mb ? mb_left1 : left0;
+                        nb_a = frame[1];
+                        nb_b = {2'b11, own[1]};
+                        nb_c = frame[7];
                     end
                     3, 5: begin
-                        nb_a = left0;
-                        nb_b = top0;
-                        nb_c = top1;
-                        nb_d = corner;
+                        nb_a = frame[0];
+                        nb_b = frame[2];
+                        nb_c = frame[5];
                     end
                     4: begin
-                        nb_a = own[3];
-                        nb_b = top1;
-                        nb_c = top2;
-                        nb_d = frame_mb ? mb_above1 : top0;
+                        nb_a = {2'b11, own[3]};
+                        nb_b = frame[3];
+                        nb_c = frame[6];
                     end
                     6: begin
-                        nb_a = own[5];
-                        nb_b = top1;
-                        nb_c = top2;
-                        nb_d = top0;
+                        nb_a = {2'b11, own[5]};
+                        nb_b = frame[3];
+                        nb_c = frame[6];
                     end
                     7: begin
-                        nb_a = left1;
-                        nb_b = own[5];
-                        nb_c = own[6];
-                        nb_d = left0;
+                        nb_a = frame[1];
+                        nb_b = {2'b11, own[5]};
+                        nb_c = {2'b11, own[6]};
                     end
                     default: begin
-                        nb_a = own[7];
-                        nb_b = own[6];
-                        nb_c = 32'd0;
-                        nb_d = own[5];
+                        nb_a = {2'b11, own[7]};
+                        nb_b = {2'b11, own[6]};
+                        nb_c = {2'b11, own[5]};
                     end
                 endcase
             end
 
-            wire [2:0] mode = (frame_mb && u < 5) ? u[2:0] : 3'd0;
+            // Partition modes 1 to 4 of the 16x8 and 8x16 partitions
+            wire [2:0] mode = (pred_mb && u > 0 && u < 5) ? u[2:0] : 3'd0;
 
             bbmd_mv_pred u_pred (
                 .a_avail (nb_a[31]),
@@ -588,12 +687,12 @@ module bbmd_decision (
                 .c_ref   (nb_c[29:26]),
                 .c_x     (nb_c[13:0]),
                 .c_y     (nb_c[25:14]),
-                .d_avail (nb_d[31]),
-                .d_used  (nb_d[30]),
-                .d_ref   (nb_d[29:26]),
-                .d_x     (nb_d[13:0]),
-                .d_y     (nb_d[25:14]),
-                .ref_idx (pred_vector[u][29:26]),
+                .d_avail (1'b0),
+                .d_used  (1'b0),
+                .d_ref   (4'd0),
+                .d_x     (14'd0),
+                .d_y     (12'd0),
+                .ref_idx (own[u][29:26]),
                 .mode    (mode),
                 .mvp_x   (unit_mvp_x[u]),
                 .mvp_y   (unit_mvp_y[u])
@@ -605,8 +704,8 @@ module bbmd_decision (
 
             bbmd_mv_cost u_cost (
                 .clk    (clk),
-                .mv_x   (cost_vector[u][13:0]),
-                .mv_y   (cost_vector[u][25:14]),
+                .mv_x   (cost_vector[26*u +: 14]),
+                .mv_y   (cost_vector[26*u + 14 +: 12]),
                 .mvp_x  (unit_mvp[26*u +: 14]),
                 .mvp_y  (unit_mvp[26*u + 14 +: 12]),
                 .lambda (lambda),
@@ -617,20 +716,12 @@ module bbmd_decision (
     endgenerate
 
     wire mvp_clk;
-    wire cost0_clk;
 
     bbmd_clock_gate u_mvp_gate (
         .clk       (clk),
         .enable    (stage_live[0] | stage_live[1]),
         .scan_en   (scan_en),
         .gated_clk (mvp_clk)
-    );
-
-    bbmd_clock_gate u_cost0_gate (
-        .clk       (clk),
-        .enable    (stage_live[3]),
-        .scan_en   (scan_en),
-        .gated_clk (cost0_clk)
     );
 
     integer unit_index;
@@ -640,23 +731,16 @@ module bbmd_decision (
         end
     end
 
-    // List-0 lambda products wait one cycle for those of list 1.
-    integer cost_index;
-    always @(posedge cost0_clk) begin
-        for (cost_index = 0; cost_index < 9; cost_index = cost_index + 1) begin
-            unit_cost0[14*cost_index +: 14] <= unit_cost[cost_index];
-        end
-    end
-
     // ========================================================================
     // Candidate costs
     // ========================================================================
 
-    wire        cost_mb       = (stage_ctx[5] == CTX_MB);
-    wire [1:0]  cost_quadrant = stage_ctx[5][1:0];
+    // The list-0 lambda products are added to the SATD sums while those of
+    // list 1 are formed, and list 1 is added one cycle later.
     reg  [3:0]  used;
-    reg  [19:0] candidate_satd  [0:9];
-    reg  [16:0] candidate_bits  [0:9];
+    wire [19:0] candidate_satd [0:9];
+    reg  [16:0] list0_bits     [0:9];
+    reg  [16:0] list1_bits     [0:9];
     reg         candidate_legal [0:9];
 
     function [16:0] sum2;
@@ -677,91 +761,145 @@ module bbmd_decision (
         end
     endfunction
 
-    reg [152:0] cost_quad_satd;
-    reg [8:0]   cost_remove;
+    wire       sum_mb       = (stage_ctx[4] == CTX_MB);
+    wire [1:0] sum_quadrant = stage_ctx[4][1:0];
+
+    reg [152:0] sum_quad_satd;
+    reg [8:0]   sum_remove;
 
     always @(*) begin
-        case (cost_quadrant)
+        case (sum_quadrant)
             2'd0: begin
-                cost_quad_satd = quad_satd[152:0];
-                cost_remove    = remove[8:0];
+                sum_quad_satd = quad_satd[152:0];
+                sum_remove    = remove[8:0];
             end
             2'd1: begin
-                cost_quad_satd = quad_satd[305:153];
-                cost_remove    = remove[17:9];
+                sum_quad_satd = quad_satd[305:153];
+                sum_remove    = remove[17:9];
             end
             2'd2: begin
-                cost_quad_satd = quad_satd[458:306];
-                cost_remove    = remove[26:18];
+                sum_quad_satd = quad_satd[458:306];
+                sum_remove    = remove[26:18];
             end
             default: begin
-                cost_quad_satd = quad_satd[611:459];
-                cost_remove    = remove[35:27];
+                sum_quad_satd = quad_satd[611:459];
+                sum_remove    = remove[35:27];
             end
         endcase
     end
 
-    integer k;
-    always @(*) begin
-        // Vector costs
-        candidate_bits[0] = {3'd0, unit_cost0[0 +: 14]};
-        candidate_bits[1] = sum2(unit_cost0[14 +: 14], unit_cost0[28 +: 14]);
-        candidate_bits[2] = sum2(unit_cost0[42 +: 14], unit_cost0[56 +: 14]);
-        candidate_bits[3] = cost_mb ? sum4(unit_cost0[14 +: 14], unit_cost0[28 +: 14], unit_cost[1], unit_cost[2]) :
-                                      sum4(unit_cost0[70 +: 14], unit_cost0[84 +: 14], unit_cost0[98 +: 14], unit_cost0[112 +: 14]);
-        candidate_bits[4] = {3'd0, unit_cost[0]};
-        candidate_bits[5] = sum2(unit_cost[1], unit_cost[2]);
-        candidate_bits[6] = sum2(unit_cost[3], unit_cost[4]);
-        candidate_bits[7] = cost_mb ? sum4(unit_cost0[42 +: 14], unit_cost0[56 +: 14], unit_cost[3], unit_cost[4]) :
-                                      sum4(unit_cost[5], unit_cost[6], unit_cost[7], unit_cost[8]);
-        candidate_bits[8] = sum2(unit_cost0[0 +: 14], unit_cost[0]);
-        candidate_bits[9] = 17'd0;
+    // SATD sums, macroblock sums indexed 3 * shape + prediction
+    wire [18:0] mb_slot_satd [0:8];
 
-        // SATD sums, macroblock sums indexed 3 * shape + prediction
-        if (cost_mb) begin
-            candidate_satd[0] = {1'b0, mb_satd[19*0 +: 19]};
-            candidate_satd[1] = {1'b0, mb_satd[19*3 +: 19]};
-            candidate_satd[2] = {1'b0, mb_satd[19*6 +: 19]};
-            candidate_satd[3] = {1'b0, mb_satd[19*5 +: 19]};
-            candidate_satd[4] = {1'b0, mb_satd[19*1 +: 19]};
-            candidate_satd[5] = {1'b0, mb_satd[19*4 +: 19]};
-            candidate_satd[6] = {1'b0, mb_satd[19*7 +: 19]};
-            candidate_satd[7] = {1'b0, mb_satd[19*8 +: 19]};
-            candidate_satd[8] = {1'b0, mb_satd[19*2 +: 19]};
-        end else begin
-            for (k = 0; k < 9; k = k + 1) begin
-                candidate_satd[k] = {3'd0, cost_quad_satd[17*k +: 17]};
-            end
+    assign mb_slot_satd[0] = mb_satd[19*0 +: 19];
+    assign mb_slot_satd[1] = mb_satd[19*3 +: 19];
+    assign mb_slot_satd[2] = mb_satd[19*6 +: 19];
+    assign mb_slot_satd[3] = mb_satd[19*5 +: 19];
+    assign mb_slot_satd[4] = mb_satd[19*1 +: 19];
+    assign mb_slot_satd[5] = mb_satd[19*4 +: 19];
+    assign mb_slot_satd[6] = mb_satd[19*7 +: 19];
+    assign mb_slot_satd[7] = mb_satd[19*8 +: 19];
+    assign mb_slot_satd[8] = mb_satd[19*2 +: 19];
+
+    genvar k;
+    generate
+        for (k = 0; k < 9; k = k + 1) begin : g_candidate_satd
+            assign candidate_satd[k] = sum_mb ? {1'b0, mb_slot_satd[k]} :
+                                                {3'd0, sum_quad_satd[17*k +: 17]};
         end
-        candidate_satd[9] = {3'd0, direct_sum[cost_quadrant]};
+    endgenerate
+
+    assign candidate_satd[9] = {3'd0, direct_sum[sum_quadrant]};
+
+    integer n;
+    always @(*) begin
+        // List-0 vector costs, read in the list-0 sum cycle
+        list0_bits[0] = {3'd0, unit_cost[0]};
+        list0_bits[1] = sum2(unit_cost[1], unit_cost[2]);
+        list0_bits[2] = sum2(unit_cost[3], unit_cost[4]);
+        list0_bits[3] = sum_mb ? sum2(unit_cost[1], unit_cost[2]) :
+                                 sum4(unit_cost[5], unit_cost[6], unit_cost[7], unit_cost[8]);
+        list0_bits[4] = 17'd0;
+        list0_bits[5] = 17'd0;
+        list0_bits[6] = 17'd0;
+        list0_bits[7] = sum_mb ? sum2(unit_cost[3], unit_cost[4]) : 17'd0;
+        list0_bits[8] = {3'd0, unit_cost[0]};
+        list0_bits[9] = 17'd0;
 
         // Removals: list 1 and direct in a P slice, reference mismatch,
         // direct range, and the vector budget with one vector kept for
         // each quadrant still to come.
-        for (k = 0; k < 9; k = k + 1) begin
-            if (cost_mb) begin
-                candidate_legal[k] = (b_slice | (k < 3)) &
-                                     ({1'b0, slot_vectors(k[3:0])} <= budget);
+        for (n = 0; n < 9; n = n + 1) begin
+            if (sum_mb) begin
+                candidate_legal[n] = (b_slice | (n < 3)) &
+                                     ({1'b0, slot_vectors(n[3:0])} <= budget);
             end else begin
-                candidate_legal[k] = (b_slice | (k < 4)) &
-                                     ~cost_remove[k] &
-                                     ({1'b0, used} + {2'b00, slot_vectors(k[3:0])} + {3'b000, 2'd3 - cost_quadrant} <= {1'b0, budget});
+                candidate_legal[n] = (b_slice | (n < 4)) &
+                                     ~sum_remove[n] &
+                                     ({1'b0, used} + {2'b00, slot_vectors(n[3:0])} + {3'b000, 2'd3 - sum_quadrant} <= {1'b0, budget});
             end
         end
-        candidate_legal[9] = ~cost_mb & (stage_ctx[5] != 3'd0) & b_slice &
-                             ~range_fail[cost_quadrant] &
-                             ({1'b0, used} + {3'b000, direct_count[cost_quadrant]} + {3'b000, 2'd3 - cost_quadrant} <= {1'b0, budget});
+        candidate_legal[9] = ~sum_mb & (stage_ctx[4] != 3'd0) & b_slice &
+                             ~range_fail[sum_quadrant] &
+                             ({1'b0, used} + {3'b000, direct_count[sum_quadrant]} + {3'b000, 2'd3 - sum_quadrant} <= {1'b0, budget});
+    end
+
+    wire partial_clk;
+
+    bbmd_clock_gate u_partial_gate (
+        .clk       (clk),
+        .enable    (stage_live[3]),
+        .scan_en   (scan_en),
+        .gated_clk (partial_clk)
+    );
+
+    reg [19:0] partial [0:9];
+    reg [9:0]  partial_legal;
+    reg        key_mb;
+
+    integer m;
+    always @(posedge partial_clk) begin
+        for (m = 0; m < 10; m = m + 1) begin
+            partial[m]       <= candidate_satd[m] + {3'd0, list0_bits[m]};
+            partial_legal[m] <= candidate_legal[m];
+        end
+        key_mb <= sum_mb;
+    end
+
+    always @(*) begin
+        // List-1 vector costs, read in the list-1 sum cycle
+        list1_bits[0] = 17'd0;
+        list1_bits[1] = 17'd0;
+        list1_bits[2] = 17'd0;
+        list1_bits[3] = key_mb ? sum2(unit_cost[1], unit_cost[2]) : 17'd0;
+        list1_bits[4] = {3'd0, unit_cost[0]};
+        list1_bits[5] = sum2(unit_cost[1], unit_cost[2]);
+        list1_bits[6] = sum2(unit_cost[3], unit_cost[4]);
+        list1_bits[7] = key_mb ? sum2(unit_cost[3], unit_cost[4]) :
+                                 sum4(unit_cost[5], unit_cost[6], unit_cost[7], unit_cost[8]);
+        list1_bits[8] = {3'd0, unit_cost[0]};
+        list1_bits[9] = 17'd0;
     end
 
     // Key {removed, cost, rank}: the lowest key wins, so a removed candidate
     // never wins against a legal one and ties go to the lower candidate index.
+    wire key_clk;
+
+    bbmd_clock_gate u_key_gate (
+        .clk       (clk),
+        .enable    (stage_live[4]),
+        .scan_en   (scan_en),
+        .gated_clk (key_clk)
+    );
+
     reg [24:0] key [0:9];
 
-    always @(posedge clk) begin
-        for (k = 0; k < 10; k = k + 1) begin
-            key[k] <= {~candidate_legal[k],
-                       candidate_satd[k] + {3'd0, candidate_bits[k]},
-                       cost_mb ? mb_rank(k[3:0]) : k[3:0]};
+    integer j;
+    always @(posedge key_clk) begin
+        for (j = 0; j < 10; j = j + 1) begin
+            key[j] <= {~partial_legal[j],
+                       partial[j] + {3'd0, list1_bits[j]},
+                       key_mb ? mb_rank(j[3:0]) : j[3:0]};
         end
     end
 
@@ -769,12 +907,12 @@ module bbmd_decision (
     // Minimum of ten, two stages
     // ========================================================================
 
+    // Lowest of four keys as {one-hot position, key}
     function [28:0] lowest4;
         input [24:0] key0;
         input [24:0] key1;
         input [24:0] key2;
         input [24:0] key3;
-        input [3:0]  base;
         reg          lt01, lt02, lt03, lt12, lt13, lt23;
         begin
             lt01 = key0 < key1;
@@ -784,38 +922,71 @@ module bbmd_decision (
             lt13 = key1 < key3;
             lt23 = key2 < key3;
             if (lt01 & lt02 & lt03)
-                lowest4 = {base, key0};
+                lowest4 = {4'b0001, key0};
             else if (~lt01 & lt12 & lt13)
-                lowest4 = {base + 4'd1, key1};
+                lowest4 = {4'b0010, key1};
             else if (~lt02 & ~lt12 & lt23)
-                lowest4 = {base + 4'd2, key2};
+                lowest4 = {4'b0100, key2};
             else
-                lowest4 = {base + 4'd3, key3};
+                lowest4 = {4'b1000, key3};
         end
     endfunction
 
+    wire group_clk;
+
+    bbmd_clock_gate u_group_gate (
+        .clk       (clk),
+        .enable    (stage_live[5]),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+    );
+
     reg [28:0] group_best [0:2];
 
-    always @(posedge clk) begin
-        group_best[0] <= lowest4(key[0], key[1], key[2], key[3], 4'd0);
-        group_best[1] <= lowest4(key[4], key[5], key[6], key[7], 4'd4);
-        group_best[2] <= (key[8] < key[9]) ? {4'd8, key[8]} : {4'd9, key[9]};
+    always @(posedge group_clk) begin
+        group_best[0] <= lowest4(key[0], key[1], key[2], key[3]);
+        group_best[1] <= lowest4(key[4], key[5], key[6], key[7]);
+        group_best[2] <= (key[8] < key[9]) ? {4'b0001, key[8]} : {4'b0010, key[9]};
     end
 
-    wire        lt01 = group_best[0][24:0] < group_best[1][24:0];
-    wire        lt02 = group_best[0][24:0] < group_best[2][24:0];
-    wire        lt12 = group_best[1][24:0] < group_best[2][24:0];
-    // The removed flag and the rank only order the keys.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [28:0] pass_best = (lt01 & lt02)  ? group_best[0] :
-                            (~lt01 & lt12) ? group_best[1] :
-                                             group_best[2];
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [3:0]  pass_slot = pass_best[28:25];
-    wire [19:0] pass_cost = pass_best[23:4];
+    wire lt01 = group_best[0][24:0] < group_best[1][24:0];
+    wire lt02 = group_best[0][24:0] < group_best[2][24:0];
+    wire lt12 = group_best[1][24:0] < group_best[2][24:0];
 
-    wire pass_done = stage_live[6];
-    wire [2:0] pass_ctx = stage_ctx[7];
+    wire [2:0] group_wins;
+
+    assign group_wins[0] = lt01 & lt02;
+    assign group_wins[1] = ~lt01 & lt12;
+    assign group_wins[2] = ~group_wins[0] & ~group_wins[1];
+
+    wire [9:0]  pass_onehot = {{2{group_wins[2]}} & group_best[2][26:25],
+                               {4{group_wins[1]}} & group_best[1][28:25],
+                               {4{group_wins[0]}} & group_best[0][28:25]};
+    wire [3:0]  pass_slot   = {group_wins[2],
+                               group_wins[1],
+                               (group_wins[0] & (group_best[0][27] | group_best[0][28])) |
+                               (group_wins[1] & (group_best[1][27] | group_best[1][28])),
+                               (group_wins[0] & (group_best[0][26] | group_best[0][28])) |
+                               (group_wins[1] & (group_best[1][26] | group_best[1][28])) |
+                               (group_wins[2] & group_best[2][26])};
+    wire [19:0] pass_cost   = ({20{group_wins[0]}} & group_best[0][23:4]) |
+                              ({20{group_wins[1]}} & group_best[1][23:4]) |
+                              ({20{group_wins[2]}} & group_best[2][23:4]);
+
+    // The 8x8 total beats the macroblock-level choice when the last
+    // quadrant's cost is below the margin left by the first three, so the
+    // final decision needs no compare of its own.
+    reg  [20:0] split_margin;
+    wire [2:0]  below_margin;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_margin
+            assign below_margin[k] = ~split_margin[20] & ({1'b0, group_best[k][23:4]} < split_margin);
+        end
+    endgenerate
+
+    wire split_legal = (budget >= 4'd4);
+    wire pass_split  = split_legal & (|(group_wins & below_margin));
 
     // ========================================================================
     // Precomputed results
@@ -823,17 +994,20 @@ module bbmd_decision (
 
     reg [3:0]  mb_best_slot;
     reg [19:0] mb_best_cost;
-    reg [3:0]  q0_best_slot;
+    reg [9:0]  q0_best_onehot;
     reg [19:0] q0_best_cost;
+
+    wire pass_done = stage_live[7];
+    wire [2:0] pass_ctx = stage_ctx[8];
 
     always @(posedge clk) begin
         if (pass_done & (pass_ctx == CTX_MB)) begin
-            mb_best_slot <= pass_slot;
-            mb_best_cost <= pass_cost;
+            mb_best_slot <= best_slot;
+            mb_best_cost <= best_cost;
         end
         if (pass_done & (pass_ctx == 3'd0)) begin
-            q0_best_slot <= pass_slot;
-            q0_best_cost <= pass_cost;
+            q0_best_onehot <= best_onehot;
+            q0_best_cost   <= best_cost;
         end
     end
 
@@ -858,16 +1032,6 @@ module bbmd_decision (
                          ({2'b00, direct_count[0]} + 4'd3 <= budget);
     wire direct0_wins  = direct0_legal & ({3'd0, direct_sum[0]} < q0_best_cost);
 
-    wire chain_pass = pass_done & (pass_ctx != CTX_MB) & (pass_ctx != 3'd0);
-
-    assign decide          = chain_start | chain_pass;
-    assign decide_quadrant = chain_start ? 2'd0 : pass_ctx[1:0];
-
-    wire [3:0]  decide_slot = chain_start ? (direct0_wins ? 4'd9 : q0_best_slot) : pass_slot;
-    wire [19:0] decide_cost = chain_start ? (direct0_wins ? {3'd0, direct_sum[0]} : q0_best_cost) : pass_cost;
-    wire [2:0]  decide_vectors = (decide_slot == 4'd9) ? {1'b0, direct_count[decide_quadrant]} :
-                                                         slot_vectors(decide_slot);
-
     always @(posedge clk) begin
         if (core_reset | final_write) begin
             chain_busy <= 1'b0;
@@ -876,96 +1040,93 @@ module bbmd_decision (
         end
     end
 
-    // Motion of the four blocks of the decided quadrant, {list 1, list 0}
-    // with {used, ref, y, x} for each list.
-    function [61:0] slot_block;
-        input [3:0]  slot;
-        input [29:0] vector0;
-        input [29:0] vector1;
-        input [61:0] direct;
-        begin
-            if (slot == 4'd9)
-                slot_block = direct;
-            else if (slot == 4'd8)
-                slot_block = {1'b1, vector1, 1'b1, vector0};
-            else if (slot[2])
-                slot_block = {1'b1, vector1, 31'd0};
-            else
-                slot_block = {31'd0, 1'b1, vector0};
-        end
-    endfunction
+    wire best_clk;
 
-    reg [61:0] decide_motion [0:3];
-    reg [61:0] decide_direct;
+    bbmd_clock_gate u_best_gate (
+        .clk       (clk),
+        .enable    (chain_start | stage_live[6]),
+        .scan_en   (scan_en),
+        .gated_clk (best_clk)
+    );
 
-    always @(*) begin
-        case (decide_quadrant)
-            2'd0:    decide_direct = direct_motion[61:0];
-            2'd1:    decide_direct = direct_motion[123:62];
-            2'd2:    decide_direct = direct_motion[185:124];
-            default: decide_direct = direct_motion[247:186];
-        endcase
+    reg split_wins;
+
+    // Quadrant of the pass in the second compare stage, one-hot
+    reg [3:0] pass_quadrant;
+
+    always @(posedge clk) begin
+        pass_quadrant <= {stage_ctx[6] == 3'd3, stage_ctx[6] == 3'd2,
+                          stage_ctx[6] == 3'd1, stage_ctx[6] == 3'd0};
     end
 
-    // Block i takes the 8x8 vector, the 8x4 vector of its row, the 4x8
-    // vector of its column or its own 4x4 vector. Slot 8 reads the 8x8 pair.
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : g_decide
-            reg [29:0] vector0;
-            reg [29:0] vector1;
+    always @(posedge best_clk) begin
+        if (chain_start) begin
+            best_onehot <= direct0_wins ? 10'b10_0000_0000 : q0_best_onehot;
+            best_sel    <= {30'd0, direct0_wins ? 10'b10_0000_0000 : q0_best_onehot};
+            best_cost   <= direct0_wins ? {3'd0, direct_sum[0]} : q0_best_cost;
+        end else begin
+            best_onehot <= pass_onehot;
+            best_sel    <= {{10{pass_quadrant[3]}} & pass_onehot,
+                            {10{pass_quadrant[2]}} & pass_onehot,
+                            {10{pass_quadrant[1]}} & pass_onehot,
+                            {10{pass_quadrant[0]}} & pass_onehot};
+            best_slot   <= pass_slot;
+            best_cost   <= pass_cost;
+            split_wins  <= pass_split;
+        end
+    end
 
-            always @(*) begin
-                case (decide_slot[1:0])
-                    2'd0: begin
-                        vector0 = unit_vector0[30*(0) +: 30];
-                        vector1 = unit_vector1[30*(0) +: 30];
-                    end
-                    2'd1: begin
-                        vector0 = unit_vector0[30*(1 + b/2) +: 30];
-                        vector1 = unit_vector1[30*(1 + b/2) +: 30];
-                    end
-                    2'd2: begin
-                        vector0 = unit_vector0[30*(3 + b%2) +: 30];
-                        vector1 = unit_vector1[30*(3 + b%2) +: 30];
-                    end
-                    default: begin
-                        vector0 = unit_vector0[30*(5 + b) +: 30];
-                        vector1 = unit_vector1[30*(5 + b) +: 30];
-                    end
-                endcase
-                decide_motion[b] = slot_block(decide_slot, vector0, vector1, decide_direct);
+    // Vectors, sub-type and prediction of the decided slot
+    wire [1:0] decide_flags = ({2{best_sel[9]}}  & {direct_motion[61],  direct_motion[30]}) |
+                              ({2{best_sel[19]}} & {direct_motion[123], direct_motion[92]}) |
+                              ({2{best_sel[29]}} & {direct_motion[185], direct_motion[154]}) |
+                              ({2{best_sel[39]}} & {direct_motion[247], direct_motion[216]});
+    wire [1:0] decide_direct_count = {1'b0, decide_flags[1]} + {1'b0, decide_flags[0]};
+
+    wire [2:0] decide_vectors = ({3{best_onehot[0] | best_onehot[4]}} & 3'd1) |
+                                ({3{best_onehot[3] | best_onehot[7]}} & 3'd4) |
+                                ({3{|{best_onehot[8], best_onehot[6:5], best_onehot[2:1]}}} & 3'd2) |
+                                ({3{best_onehot[9]}} & {1'b0, decide_direct_count});
+    wire [2:0] decide_sub     = ({3{best_onehot[0] | best_onehot[4] | best_onehot[8]}} & 3'd1) |
+                                ({3{best_onehot[1] | best_onehot[5]}} & 3'd2) |
+                                ({3{best_onehot[2] | best_onehot[6]}} & 3'd3) |
+                                ({3{best_onehot[3] | best_onehot[7]}} & 3'd4);
+    wire [1:0] decide_pred    = ({2{|best_onehot[3:0]}} & 2'd1) |
+                                ({2{|best_onehot[7:4]}} & 2'd2) |
+                                ({2{best_onehot[8]}} & 2'd3) |
+                                ({2{best_onehot[9]}} & decide_flags);
+
+    reg [4:0]  quadrant_byte [0:2];
+    reg [19:0] chain_cost;
+
+    wire [19:0] chain_total = chain_cost + best_cost;
+
+    generate
+        for (q = 0; q < 3; q = q + 1) begin : g_quadrant_byte
+            always @(posedge clk) begin
+                if (decide_sel[q]) begin
+                    quadrant_byte[q] <= {decide_pred, decide_sub};
+                end
             end
         end
     endgenerate
 
-    // Header byte of the quadrant: {prediction, sub-type}
-    wire [2:0] decide_sub  = (decide_slot == 4'd9) ? 3'd0 :
-                             (decide_slot == 4'd8) ? 3'd1 :
-                                                     {1'b0, decide_slot[1:0]} + 3'd1;
-    wire [1:0] decide_pred = (decide_slot == 4'd9) ?
-                             {decide_direct[61], decide_direct[30]} :
-                             slot_prediction(1'b0, decide_slot);
-
-    reg [4:0]  quadrant_byte [0:3];
-    reg [19:0] chain_cost;
-
     always @(posedge clk) begin
-        if (decide) begin
-            quadrant_byte[decide_quadrant] <= {decide_pred, decide_sub};
-        end
-        if (chain_start) begin
-            chain_cost <= decide_cost;
+        if (issue_sel[1]) begin
+            chain_cost <= best_cost;
         end else if (decide) begin
-            chain_cost <= chain_cost + decide_cost;
+            chain_cost <= chain_total;
         end
     end
 
     // The quadrant 0 pass of the precompute sees no vectors in use.
+    wire [3:0] used_total = used + {1'b0, decide_vectors};
+
     always @(posedge clk) begin
         if (core_reset | final_write) begin
             used <= 4'd0;
         end else if (decide) begin
-            used <= used + {1'b0, decide_vectors};
+            used <= used_total;
         end
     end
 
@@ -973,22 +1134,8 @@ module bbmd_decision (
     // Macroblock-level compare
     // ========================================================================
 
-    reg        compare1;
-    reg        compare2;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            compare1 <= 1'b0;
-            compare2 <= 1'b0;
-        end else begin
-            compare1 <= chain_pass & (pass_ctx == 3'd3);
-            compare2 <= compare1;
-        end
-    end
-
-    assign final_write = compare2;
-
-    // Direct 16x16 or P_Skip against the best of 16x16, 16x8 and 8x16
+    // Direct 16x16 or P_Skip against the best of 16x16, 16x8 and 8x16, once
+    // the direct costs are in
     wire        skip_legal   = ~b_slice | (~(|range_fail) & (direct_total <= budget));
     wire [3:0]  skip_vectors = b_slice ? direct_total : 4'd1;
     wire        skip_wins    = skip_legal & ({1'b0, direct_cost_total} <= mb_best_cost);
@@ -998,21 +1145,23 @@ module bbmd_decision (
     reg  [3:0]  first_vectors;
 
     always @(posedge clk) begin
-        if (compare1) begin
+        if (chain_start) begin
             first_skip    <= skip_wins;
             first_cost    <= skip_wins ? {1'b0, direct_cost_total} : mb_best_cost;
             first_vectors <= skip_wins ? skip_vectors : {1'b0, slot_vectors(mb_best_slot)};
         end
     end
 
+    always @(posedge clk) begin
+        split_margin <= {1'b0, first_cost} - {1'b0, chain_cost};
+    end
+
     // Then against the 8x8 total
-    wire       split_legal = (budget >= 4'd4);
-    wire       split_wins  = split_legal & (chain_cost < first_cost);
-    wire [3:0] mb_type     = split_wins ? 4'd4 :
-                             first_skip ? 4'd0 :
-                                          {2'b00, mb_shape(mb_best_slot)};
-    wire [3:0] final_vectors = split_wins ? used : first_vectors;
-    wire [19:0] final_cost   = split_wins ? chain_cost : first_cost;
+    wire [3:0]  mb_type       = split_wins ? 4'd4 :
+                                first_skip ? 4'd0 :
+                                             {2'b00, mb_shape(mb_best_slot)};
+    wire [3:0]  final_vectors = split_wins ? used_total : first_vectors;
+    wire [19:0] final_cost    = split_wins ? chain_total : first_cost;
 
     // ========================================================================
     // Write-back motion
@@ -1063,7 +1212,7 @@ module bbmd_decision (
 
             bbmd_clock_gate u_wb_gate (
                 .clk       (clk),
-                .enable    ((decide & (decide_quadrant == q)) | mb_write),
+                .enable    (decide_sel[q] | mb_write),
                 .scan_en   (scan_en),
                 .gated_clk (wb_clk)
             );
@@ -1088,7 +1237,15 @@ module bbmd_decision (
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_byte
-            assign final_byte[q] = split_wins ? {3'd0, quadrant_byte[q]} :
+            wire [4:0] chain_byte;
+
+            if (q == 3) begin : g_last
+                assign chain_byte = {decide_pred, decide_sub};
+            end else begin : g_earlier
+                assign chain_byte = quadrant_byte[q];
+            end
+
+            assign final_byte[q] = split_wins ? {3'd0, chain_byte} :
                                    first_skip ? {3'd0, direct_motion[62*q + 61], direct_motion[62*q + 30], 3'd0} :
                                                 {3'd0, best_pred, 3'd1};
         end

@@ -305,6 +305,7 @@ module bbmd_decision_unit_tb;
     // ========================================================================
 
     integer latency;
+    integer loop_cycles [0:MACROBLOCKS-1];
 
     always @(posedge clk) begin
         if (wb_valid) begin
@@ -315,16 +316,13 @@ module bbmd_decision_unit_tb;
                 errors = errors + 1;
             end
             latency = cycle - last_dcost[decided];
+            loop_cycles[decided] = latency;
             if (latency > longest)
                 longest = latency;
-            // The bound applies when the staged costs and the context were
-            // in at least 23 cycles before the last direct cost.
-            // Largest context lead that still lengthened the loop
             if (latency < loop_floor)
                 loop_floor = latency;
-            if (last_dcost[decided] - bank_time[decided] >= 25 && !output_busy[decided] &&
-                latency > 25 && last_dcost[decided] - ctx_time[decided] > late_gap)
-                late_gap = last_dcost[decided] - ctx_time[decided];
+            // The bound applies when the staged costs and the context were
+            // in at least 25 and 23 cycles before the last direct cost.
             if (last_dcost[decided] - ctx_time[decided] >= 23 &&
                 last_dcost[decided] - bank_time[decided] >= 25 &&
                 !output_busy[decided]) begin
@@ -336,6 +334,25 @@ module bbmd_decision_unit_tb;
             decided <= decided + 1;
         end
     end
+
+    // Largest context and bank leads that still lengthened the loop
+    integer late_bank = -1000;
+    integer late_index;
+
+    task automatic late_leads;
+        begin
+            for (late_index = 0; late_index < MACROBLOCKS; late_index = late_index + 1) begin
+                if (loop_cycles[late_index] > loop_floor && !output_busy[late_index]) begin
+                    if (last_dcost[late_index] - bank_time[late_index] >= 25 &&
+                        last_dcost[late_index] - ctx_time[late_index] > late_gap)
+                        late_gap = last_dcost[late_index] - ctx_time[late_index];
+                    if (last_dcost[late_index] - ctx_time[late_index] >= 23 &&
+                        last_dcost[late_index] - bank_time[late_index] > late_bank)
+                        late_bank = last_dcost[late_index] - bank_time[late_index];
+                end
+            end
+        end
+    endtask
 
     // ========================================================================
     // Decision port
@@ -399,12 +416,17 @@ module bbmd_decision_unit_tb;
             $display("timeout: %0d decided, %0d received, %0d done", decided, received, done_count);
             errors = errors + 1;
         end
+        late_leads;
         $display("FIGURE loop_cycles_max %0d", longest);
         $display("FIGURE loop_cycles_ready %0d to %0d", shortest_ready, longest_ready);
         if (late_gap < 0)
             $display("FIGURE context_lead_too_short none");
         else
             $display("FIGURE context_lead_too_short %0d", late_gap);
+        if (late_bank < 0)
+            $display("FIGURE bank_lead_too_short none");
+        else
+            $display("FIGURE bank_lead_too_short %0d", late_bank);
         if (longest_ready > 29) begin
             $display("loop bound of 29 cycles exceeded");
             errors = errors + 1;
