@@ -164,8 +164,6 @@ module bbmd_stage_load (
 
     wire        cost_word = word_valid & (word_index < 7'd28);
     wire        vector_word = word_valid & ~(word_index < 7'd28);
-    wire [2:0]  word_shape = word_index[4:2];
-    wire [1:0]  word_quadrant = word_index[1:0];
 
     function [16:0] quad_sum;
         input [63:0] word;
@@ -175,15 +173,49 @@ module bbmd_stage_load (
         end
     endfunction
 
-    wire [16:0] l0_sum = quad_sum(l0_word);
-    wire [16:0] l1_sum = quad_sum(l1_word);
-    wire [16:0] bi_sum = quad_sum(bi_word);
+    // The sums of four blocks are registered before they are accumulated.
+    reg       sum_valid;
+    reg [4:0] sum_index;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= cost_word;
+        end
+    end
+
+    always @(posedge clk) begin
+        sum_index <= word_index[4:0];
+    end
+
+    wire sum_clk;
+
+    bbmd_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (cost_word),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clk)
+    );
+
+    reg [16:0] l0_sum;
+    reg [16:0] l1_sum;
+    reg [16:0] bi_sum;
+
+    always @(posedge sum_clk) begin
+        l0_sum <= quad_sum(l0_word);
+        l1_sum <= quad_sum(l1_word);
+        bi_sum <= quad_sum(bi_word);
+    end
+
+    wire [2:0]  sum_shape = sum_index[4:2];
+    wire [1:0]  sum_quadrant = sum_index[1:0];
 
     // ========================================================================
     // Macroblock sums of shapes 0 to 2
     // ========================================================================
 
-    wire shape_word = cost_word & (word_shape < 3'd3);
+    wire shape_word = sum_valid & (sum_shape < 3'd3);
     wire shape_acc_clk;
     wire mb_shift_clk;
 
@@ -196,7 +228,7 @@ module bbmd_stage_load (
 
     bbmd_clock_gate u_mb_shift_gate (
         .clk       (clk),
-        .enable    (shape_word & (word_quadrant == 2'd3)),
+        .enable    (shape_word & (sum_quadrant == 2'd3)),
         .scan_en   (scan_en),
         .gated_clk (mb_shift_clk)
     );
@@ -205,7 +237,7 @@ module bbmd_stage_load (
     reg  [18:0] l1_acc;
     reg  [18:0] bi_acc;
 
-    wire        first_quadrant = (word_quadrant == 2'd0);
+    wire        first_quadrant = (sum_quadrant == 2'd0);
     wire [18:0] l0_total = (first_quadrant ? 19'd0 : l0_acc) + {2'b00, l0_sum};
     wire [18:0] l1_total = (first_quadrant ? 19'd0 : l1_acc) + {2'b00, l1_sum};
     wire [18:0] bi_total = (first_quadrant ? 19'd0 : bi_acc) + {2'b00, bi_sum};
@@ -229,7 +261,7 @@ module bbmd_stage_load (
     // Quadrant sums of shapes 3 to 6
     // ========================================================================
 
-    wire sub_word = cost_word & ~(word_shape < 3'd3);
+    wire sub_word = sum_valid & ~(sum_shape < 3'd3);
     wire quad_shift_clk;
     wire bi_shift_clk;
 
@@ -242,7 +274,7 @@ module bbmd_stage_load (
 
     bbmd_clock_gate u_bi_shift_gate (
         .clk       (clk),
-        .enable    (sub_word & (word_shape == 3'd3)),
+        .enable    (sub_word & (sum_shape == 3'd3)),
         .scan_en   (scan_en),
         .gated_clk (bi_shift_clk)
     );
