@@ -466,6 +466,8 @@ module blackbuck_md_tb;
   int  pred_offer;
   int  late_pass_mb;
   int  late_pass_until;
+  int  tail_mb;
+  int  tail_until;
   bit  first_beat_pending;
   bit  first_beat_taken;
   int  first_beat_edge;
@@ -570,6 +572,8 @@ module blackbuck_md_tb;
     pred_offer = OFFER_NONE;
     late_pass_mb = -1;
     late_pass_until = -1;
+    tail_mb = -1;
+    tail_until = -1;
     mv_valid = 1'b0;
     mv_offer = OFFER_NONE;
     col_valid = 1'b0;
@@ -1082,6 +1086,18 @@ module blackbuck_md_tb;
       can_direct = 0;
 
     can_shape = shape_mb < n_mb && (shape_beat > 0 || shape_may_start(shape_mb));
+
+    // Under stalls the last pass of S(n) is sometimes held until D(n) has
+    // begun, so that the two streams of one bank meet.
+    if (stall_mode && can_shape && shape_beat == mb_shape_beats[shape_mb] - 8 && tail_mb != shape_mb) begin
+      tail_mb = shape_mb;
+      tail_until = -1;
+      if (chance(RNG_PRED, 30))
+        tail_until = edge_count + round_trip + 100;
+    end
+    if (stall_mode && tail_mb == shape_mb && shape_beat == mb_shape_beats[shape_mb] - 8 && edge_count < tail_until
+        && !(direct_mb > shape_mb || (direct_mb == shape_mb && direct_beat >= 2)))
+      can_shape = 0;
     if (!can_direct && !can_shape) begin
       idle_pred();
       return;
@@ -1534,6 +1550,20 @@ module blackbuck_md_tb;
     epoch = core_epoch;
     for (int p = 0; p < n_pictures; p++) begin
       set_index = picture_set(p);
+
+      // first use of each set after a reset: every register as the bench left it
+      if (p < 2)
+        for (int r = 0; r < 20; r++) begin
+          apb_read(set_register_address(r), data, slave_error);
+          if (epoch != core_epoch)
+            return;
+          if (slave_error || data !== shadow[set_index][r])
+            report_error($sformatf("set %0d register %03h reads %08h (PSLVERR %0d) before picture %0d, expected %08h",
+                                   set_index, set_register_address(r), data, slave_error, p, shadow[set_index][r]));
+          if (order_mode)
+            service_injection();
+        end
+
       for (int r = 0; r < 20; r++) begin
         value = case_pictures[20*p + r];
         if (value != shadow[set_index][r]) begin
@@ -1549,6 +1579,8 @@ module blackbuck_md_tb;
           shadow[set_index][r] = value;
           if (stall_mode && chance(RNG_APB, 20))
             random_access(0);
+          if (order_mode)
+            service_injection();
         end
       end
 
