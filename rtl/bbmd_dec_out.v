@@ -105,47 +105,140 @@ module bbmd_dec_out (
         end
     endfunction
 
+
+    // ========================================================================
+    // Group table of the macroblock
+    // ========================================================================
+
+    reg        busy;
+    reg        beat_ready;
+    reg        padding;
+
+    wire start = result_valid & ~busy & ~result_taken & ~beat_ready;
+
+    // The table is held from the start, so that the entry generator works
+    // from its own registers. An 8x4 group steps by two blocks.
+    reg [3:0] table_base   [0:7];
+    reg [2:0] table_size   [0:7];
+    reg [7:0] table_stride;
+    reg [7:0] table_nonempty;
+
+    wire table_clk;
+
+    bbmd_clock_gate u_table_gate (
+        .clk       (clk),
+        .enable    (start),
+        .scan_en   (scan_en),
+        .gated_clk (table_clk)
+    );
+
+    integer e;
+    always @(posedge table_clk) begin
+        for (e = 0; e < 8; e = e + 1) begin
+            table_base[e]   <= group_base[e];
+            table_size[e]   <= group_size[e];
+            table_stride[e] <= (group_sub[e] == 3'd2);
+        end
+        table_nonempty <= group_nonempty;
+    end
+
     // ========================================================================
     // Entry generator
     // ========================================================================
 
-    reg        busy;
+    // One entry a cycle as {block, list} into the entry register, which the
+    // beat buffer reads one cycle later.
     reg        header_pending;
     reg        generating;
-    reg        padding;
     reg [2:0]  group;
     reg [1:0]  part;
-    reg [1:0]  fill;
-    reg        beat_ready;
-    reg        beat_last;
-    reg [127:0] beat_data;
+    reg        entry_valid;
+    reg        entry_last;
+    reg [4:0]  entry_index;
+
+    wire       beat_shift;
+
+    // Generation begins one cycle after the start, from the held table.
+    reg        table_loaded;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            table_loaded <= 1'b0;
+        end else begin
+            table_loaded <= start;
+        end
+    end
+
+    wire [3:0] first = first_group(table_nonempty);
+
+    wire [3:0] part_block = table_base[group] +
+                            (table_stride[group] ? {1'b0, part, 1'b0} : {2'b00, part});
+    wire [3:0] following  = first_group(table_nonempty & (8'hfe << group));
+    wire       part_last  = ({1'b0, part} + 3'd1 == table_size[group]);
+    wire       group_last = part_last & following[3];
+
+    wire       entry_free = ~entry_valid | (beat_shift & ~padding);
+    wire       produce    = generating & entry_free;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            generating  <= 1'b0;
+            entry_valid <= 1'b0;
+        end else begin
+            if (table_loaded) begin
+                generating <= ~first[3];
+                group      <= first[2:0];
+                part       <= 2'd0;
+            end else if (produce) begin
+                if (part_last) begin
+                    part  <= 2'd0;
+                    group <= following[2:0];
+                end else begin
+                    part <= part + 2'd1;
+                end
+                if (group_last) begin
+                    generating <= 1'b0;
+                end
+            end
+
+            if (produce) begin
+                entry_valid <= 1'b1;
+            end else if (beat_shift & ~padding) begin
+                entry_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (produce) begin
+            entry_index <= {part_block, group[0]};
+            entry_last  <= group_last;
+        end
+    end
+
+    // ========================================================================
+    // Beat buffer
+    // ========================================================================
 
     // No beat leaves while the handshake register is held in reset.
-    wire out_load = (~dec_valid | dec_ready) & ~hs_reset;
+    wire out_load    = (~dec_valid | dec_ready) & ~hs_reset;
     wire send_header = busy & header_pending & out_load;
     wire send_beat   = ~send_header & beat_ready & out_load;
 
-    wire start = result_valid & ~busy & ~result_taken & ~beat_ready;
+    reg [1:0]  fill;
+    reg        beat_last;
+    reg [127:0] beat_data;
 
-    // Sub-partition offset inside the group: 8x4 steps by two blocks
-    wire [3:0] part_block = group_base[group] +
-                            ((group_sub[group] == 3'd2) ? {1'b0, part, 1'b0} : {2'b00, part});
-    wire       part_list  = group[0];
-    wire [31:0] entry       = {1'b0, part_list, list_vector[{part_block, part_list}]};
+    // Entries, then zero entries to complete the last beat
+    assign beat_shift = ~beat_ready & (entry_valid | padding);
 
-    wire [3:0] following  = first_group(group_nonempty & (8'hfe << group));
-    wire [3:0] first      = first_group(group_nonempty);
-    wire       part_last  = ({1'b0, part} + 3'd1 == group_size[group]);
-    wire       entry_last = part_last & following[3];
-
-    wire shift = ~beat_ready & (generating | padding);
-    wire beat_full = shift & (fill == 2'd3);
+    wire beat_full = beat_shift & (fill == 2'd3);
+    wire [31:0] entry = {1'b0, entry_index[0], list_vector[entry_index]};
 
     always @(posedge clk) begin
         if (core_reset) begin
             busy           <= 1'b0;
             header_pending <= 1'b0;
-            generating     <= 1'b0;
             padding        <= 1'b0;
             fill           <= 2'd0;
             beat_ready     <= 1'b0;
@@ -157,41 +250,28 @@ module bbmd_dec_out (
             if (start) begin
                 busy           <= 1'b1;
                 header_pending <= 1'b1;
-                generating     <= ~first[3];
-                group          <= first[2:0];
-                part           <= 2'd0;
             end else if (send_header) begin
                 header_pending <= 1'b0;
             end
 
-            // One entry a cycle, then zero entries to complete the last beat
-            if (shift) begin
+            if (beat_shift) begin
                 fill <= fill + 2'd1;
-                if (generating) begin
-                    if (part_last) begin
-                        part  <= 2'd0;
-                        group <= following[2:0];
-                    end else begin
-                        part <= part + 2'd1;
-                    end
-                    if (entry_last) begin
-                        generating <= 1'b0;
-                        padding    <= (fill != 2'd3);
-                    end
-                end else if (fill == 2'd3) begin
+                if (~padding & entry_last & (fill != 2'd3)) begin
+                    padding <= 1'b1;
+                end else if (padding & (fill == 2'd3)) begin
                     padding <= 1'b0;
                 end
             end
 
             if (beat_full) begin
                 beat_ready <= 1'b1;
-                beat_last  <= generating ? entry_last : 1'b1;
+                beat_last  <= padding | entry_last;
             end else if (send_beat) begin
                 beat_ready <= 1'b0;
             end
 
             // The header has left and every entry is in the beat buffer.
-            if (busy & ~generating & ~padding & ~header_pending) begin
+            if (busy & ~table_loaded & ~generating & ~entry_valid & ~padding & ~header_pending) begin
                 busy         <= 1'b0;
                 result_taken <= 1'b1;
             end
@@ -202,13 +282,13 @@ module bbmd_dec_out (
 
     bbmd_clock_gate u_beat_gate (
         .clk       (clk),
-        .enable    (shift),
+        .enable    (beat_shift),
         .scan_en   (scan_en),
         .gated_clk (beat_clk)
     );
 
     always @(posedge beat_clk) begin
-        beat_data <= {generating ? entry : 32'd0, beat_data[127:32]};
+        beat_data <= {padding ? 32'd0 : entry, beat_data[127:32]};
     end
 
     // ========================================================================
