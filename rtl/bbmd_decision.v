@@ -500,55 +500,116 @@ module bbmd_decision (
     // Neighbour frame
     // ========================================================================
 
-    // Blocks around a pass, {avail, motion}: the left and above macroblocks,
-    // C or D already chosen by availability, the decided blocks in the
-    // write-back registers, and the blocks being decided now.
+    // Blocks around a pass, {avail, motion}. Where C may be missing, D is
+    // already chosen in its place by the availability flags.
+    localparam LEFT       = 0;    // left macroblock, blocks (3, y)
+    localparam ABOVE      = 4;    // above macroblock, blocks (x, 3)
+    localparam AR_ELSE_AL = 8;    // above-right, else above-left
+    localparam AR_ELSE_A1 = 9;    // above-right, else above block 1
+    localparam AR_ELSE_A2 = 10;   // above-right, else above block 2
+    localparam A2_ELSE_AL = 11;   // above block 2, else above-left
+    localparam A1_ELSE_AL = 12;   // above block 1, else above-left
+    localparam OWN        = 13;   // write-back registers, blocks 0 to 15
+    localparam DECIDING   = 28;   // blocks 1 to 3 of the quadrant decided now
+
     wire [62:0] around [0:31];
     wire [62:0] above_right_block = {avail_above_right, above_right_motion};
     wire [62:0] above_left_block  = {avail_above_left, above_left_motion};
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_outside
-            assign around[b]     = {avail_left,  left_motion[62*b +: 62]};
-            assign around[4 + b] = {avail_above, above_motion[62*b +: 62]};
+            assign around[LEFT + b]  = {avail_left,  left_motion[62*b +: 62]};
+            assign around[ABOVE + b] = {avail_above, above_motion[62*b +: 62]};
         end
         for (b = 0; b < 16; b = b + 1) begin : g_inside
-            assign around[13 + b] = {1'b1, wb_motion[62*b +: 62]};
+            assign around[OWN + b] = {1'b1, wb_motion[62*b +: 62]};
         end
-        for (b = 1; b < 4; b = b + 1) begin : g_recent
-            assign around[28 + b] = {1'b1, decide_motion[b]};
+        for (b = 1; b < 4; b = b + 1) begin : g_deciding
+            assign around[DECIDING + b] = {1'b1, decide_motion[b]};
         end
     endgenerate
 
-    assign around[8]  = avail_above_right ? above_right_block : above_left_block;
-    assign around[9]  = avail_above_right ? above_right_block : around[5];
-    assign around[10] = avail_above_right ? above_right_block : around[6];
-    assign around[11] = avail_above ? around[6] : above_left_block;
-    assign around[12] = avail_above ? around[5] : above_left_block;
+    assign around[AR_ELSE_AL] = avail_above_right ? above_right_block : above_left_block;
+    assign around[AR_ELSE_A1] = avail_above_right ? above_right_block : around[ABOVE + 1];
+    assign around[AR_ELSE_A2] = avail_above_right ? above_right_block : around[ABOVE + 2];
+    assign around[A2_ELSE_AL] = avail_above ? around[ABOVE + 2] : above_left_block;
+    assign around[A1_ELSE_AL] = avail_above ? around[ABOVE + 1] : above_left_block;
 
     // Frame positions: 0 left of the top row, 1 left of the bottom row, 2
-    // above the left column, 3 above the right column, then the C neighbour
-    // (or D in its place) of the 8x8 class (4), of the 4x8 left class (5),
-    // of the right column class (6) and of the lower 8x4 (7). The table
-    // gives the entry of 'around' for each pass. Blocks of the quadrant
-    // being decided come from the decision at the issue edge (phase 0) and
-    // from the write-back registers one edge later (phase 1).
+    // above the left column, 3 above the right column, then C (or D) of the
+    // 8x8 and upper 8x4 (4), of the left 4x8 and 4x4 (5), of the right
+    // column (6), and D of the lower 8x4 (7). Blocks of the quadrant just
+    // decided come from the decision at the issue edge (phase 0) and from
+    // the write-back registers one edge later (phase 1).
     function integer frame_entry;
         input integer position;
         input integer pass;
         input integer phase;
         integer recent;
         begin
-            recent = (phase == 0) ? 28 : 13 + 4*(pass - 1);
+            recent = (phase == 0) ? DECIDING : OWN + 4*(pass - 1);
             case (position)
-                0:       frame_entry = (pass == 4) ? 0  : (pass == 0) ? 0  : (pass == 2) ? 2  : recent + 1;
-                1:       frame_entry = (pass == 4) ? 2  : (pass == 0) ? 1  : (pass == 2) ? 3  : recent + 3;
-                2:       frame_entry = (pass == 4) ? 4  : (pass == 0) ? 4  : (pass == 1) ? 6  : (pass == 2) ? 15 : 19;
-                3:       frame_entry = (pass == 4) ? 6  : (pass == 0) ? 5  : (pass == 1) ? 7  : (pass == 2) ? 16 : 20;
-                4:       frame_entry = (pass == 4) ? 8  : (pass == 0) ? 11 : (pass == 1) ? 9  : (pass == 2) ? recent + 2 : 16;
-                5:       frame_entry = (pass == 4) ? 11 : (pass == 0) ? 12 : (pass == 1) ? 7  : (pass == 2) ? 16 : 20;
-                6:       frame_entry = (pass == 4) ? 9  : (pass == 0) ? 6  : (pass == 1) ? 10 : (pass == 2) ? recent + 2 : 19;
-                default: frame_entry = (pass == 4) ? 1  : (pass == 0) ? 0  : (pass == 2) ? 2  : recent + 1;
+                0:
+                    case (pass)
+                        0:       frame_entry = LEFT;
+                        2:       frame_entry = LEFT + 2;
+                        4:       frame_entry = LEFT;
+                        default: frame_entry = recent + 1;
+                    endcase
+                1:
+                    case (pass)
+                        0:       frame_entry = LEFT + 1;
+                        2:       frame_entry = LEFT + 3;
+                        4:       frame_entry = LEFT + 2;
+                        default: frame_entry = recent + 3;
+                    endcase
+                2:
+                    case (pass)
+                        0:       frame_entry = ABOVE;
+                        1:       frame_entry = ABOVE + 2;
+                        2:       frame_entry = OWN + 2;
+                        3:       frame_entry = OWN + 6;
+                        default: frame_entry = ABOVE;
+                    endcase
+                3:
+                    case (pass)
+                        0:       frame_entry = ABOVE + 1;
+                        1:       frame_entry = ABOVE + 3;
+                        2:       frame_entry = OWN + 3;
+                        3:       frame_entry = OWN + 7;
+                        default: frame_entry = ABOVE + 2;
+                    endcase
+                4:
+                    case (pass)
+                        0:       frame_entry = A2_ELSE_AL;
+                        1:       frame_entry = AR_ELSE_A1;
+                        2:       frame_entry = recent + 2;
+                        3:       frame_entry = OWN + 3;
+                        default: frame_entry = AR_ELSE_AL;
+                    endcase
+                5:
+                    case (pass)
+                        0:       frame_entry = A1_ELSE_AL;
+                        1:       frame_entry = ABOVE + 3;
+                        2:       frame_entry = OWN + 3;
+                        3:       frame_entry = OWN + 7;
+                        default: frame_entry = A2_ELSE_AL;
+                    endcase
+                6:
+                    case (pass)
+                        0:       frame_entry = ABOVE + 2;
+                        1:       frame_entry = AR_ELSE_A2;
+                        2:       frame_entry = recent + 2;
+                        3:       frame_entry = OWN + 6;
+                        default: frame_entry = AR_ELSE_A1;
+                    endcase
+                default:
+                    case (pass)
+                        0:       frame_entry = LEFT;
+                        2:       frame_entry = LEFT + 2;
+                        4:       frame_entry = LEFT + 1;
+                        default: frame_entry = recent + 1;
+                    endcase
             endcase
         end
     endfunction
