@@ -159,11 +159,14 @@ module bbmd_pred_in #(
 
     assign orig_start = shape_ok & shape_first;
 
-    // Originals are written at once, the other shape beats are queued
+    // Originals and the list-0 beats of shapes 0 to 3 are written at once,
+    // and every prediction beat is queued for the lanes.
     wire original_write;
+    wire shape_store;
     wire shape_push;
 
     assign original_write = shape_ok & (shape_pass == 4'd0);
+    assign shape_store    = shape_ok & (shape_pass >= 4'd1) & (shape_pass <= 4'd4);
     assign shape_push     = shape_ok & (shape_pass != 4'd0);
 
     always @(posedge clk) begin
@@ -346,7 +349,6 @@ module bbmd_pred_in #(
     wire         head_list1;
     wire [2:0]   head_shape;
     wire         head_bi;
-    wire         head_store;
 
     assign head_data     = queue_data[queue_read];
     assign head_pass     = queue_pass[queue_read];
@@ -356,7 +358,6 @@ module bbmd_pred_in #(
     assign head_list1    = (head_pass >= 4'd8);
     assign head_shape    = head_list1 ? head_pass[2:0] : head_pass[2:0] - 3'd1;
     assign head_bi       = head_list1 & (head_shape <= 3'd3);
-    assign head_store    = ~head_list1 & (head_shape <= 3'd3);
 
     // ========================================================================
     // Bank ownership
@@ -388,8 +389,10 @@ module bbmd_pred_in #(
 
     wire [2:0] direct_lanes;
     wire [2:0] shape_lanes;
-    wire       port_access;
+    wire       port_cur;
+    wire       port_l0;
     wire       port_bank;
+    wire       stage_bi;
     wire       port_on_stage;
     wire       port_on_head;
     wire       stage_finish;
@@ -398,10 +401,12 @@ module bbmd_pred_in #(
 
     assign direct_lanes    = direct_valid ? 3'd2 : 3'd0;
     assign shape_lanes     = LANE_COUNT - direct_lanes;
-    assign port_access     = direct_cur_read | direct_l0_access | original_write;
-    assign port_bank       = original_write ? shape_parity : direct_parity;
-    assign port_on_stage   = port_access & (port_bank == stage_bank);
-    assign port_on_head    = port_access & (port_bank == head_bank);
+    assign port_cur        = direct_cur_read | original_write;
+    assign port_l0         = direct_l0_access | shape_store;
+    assign port_bank       = (original_write | shape_store) ? shape_parity : direct_parity;
+    assign stage_bi        = stage_list1 & (stage_shape <= 3'd3);
+    assign port_on_stage   = (port_cur | (port_l0 & stage_bi)) & (port_bank == stage_bank);
+    assign port_on_head    = (port_cur | (port_l0 & head_bi)) & (port_bank == head_bank);
 
     assign stage_finish = ~stage_valid |
                           (~stage_stale & ({1'b0, stage_next} + {1'b0, shape_lanes} >= {1'b0, stage_total}));
@@ -494,40 +499,38 @@ module bbmd_pred_in #(
     wire       shape_access;
     wire       shape_bank;
     wire       shape_use_l0;
-    wire       shape_write_l0;
     wire [2:0] shape_index_sel;
     wire [1:0] shape_group_sel;
 
     assign shape_access    = pop | stage_reread;
     assign shape_bank      = pop ? head_bank : stage_bank;
-    assign shape_write_l0  = pop & head_store;
-    assign shape_use_l0    = pop ? (head_store | head_bi) : (stage_list1 & (stage_shape <= 3'd3));
+    assign shape_use_l0    = pop ? head_bi : stage_bi;
     assign shape_index_sel = pop ? head_index : stage_index;
     assign shape_group_sel = pop ? head_shape[1:0] : stage_shape[1:0];
 
     wire [5:0] shape_l0_addr;
-    wire [5:0] direct_l0_addr;
+    wire [5:0] port_l0_addr;
+    wire [1:0] port_shape;
 
-    assign shape_l0_addr  = {1'b0, shape_group_sel, shape_index_sel};
-    assign direct_l0_addr = {3'b100, beat_index};
+    assign shape_l0_addr = {1'b0, shape_group_sel, shape_index_sel};
+    assign port_shape    = shape_pass[1:0] - 2'd1;
+    assign port_l0_addr  = shape_store ? {1'b0, port_shape, beat_index} : {3'b100, beat_index};
 
-    // Port side: a direct read or an original write, on the port's bank
+    // Port side: a direct access, an original write or a list-0 store
     wire [1:0] port_bank_hit;
-    wire [1:0] direct_bank_hit;
     wire [1:0] shape_bank_hit;
 
     assign port_bank_hit   = {port_bank, ~port_bank};
-    assign direct_bank_hit = {direct_parity, ~direct_parity};
     assign shape_bank_hit  = {shape_bank, ~shape_bank};
 
     wire [1:0] cur_port;
     wire [1:0] cur_shape;
-    wire [1:0] l0_direct;
+    wire [1:0] l0_port;
     wire [1:0] l0_shape;
 
-    assign cur_port  = port_bank_hit & {2{direct_cur_read | original_write}};
+    assign cur_port  = port_bank_hit & {2{port_cur}};
     assign cur_shape = shape_bank_hit & {2{shape_access}};
-    assign l0_direct = direct_bank_hit & {2{direct_l0_access}};
+    assign l0_port   = port_bank_hit & {2{port_l0}};
     assign l0_shape  = shape_bank_hit & {2{shape_access & shape_use_l0}};
 
     assign cur0_ce    = cur_port[0] | cur_shape[0];
@@ -540,15 +543,15 @@ module bbmd_pred_in #(
     assign cur1_addr  = cur_port[1] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
     assign cur1_wdata = port_data;
 
-    assign l00_ce     = l0_direct[0] | l0_shape[0];
-    assign l00_we     = l0_direct[0] ? direct_store : shape_write_l0;
-    assign l00_addr   = l0_direct[0] ? direct_l0_addr : shape_l0_addr;
-    assign l00_wdata  = l0_direct[0] ? port_data : head_data;
+    assign l00_ce     = l0_port[0] | l0_shape[0];
+    assign l00_we     = l0_port[0] & (direct_store | shape_store);
+    assign l00_addr   = l0_port[0] ? port_l0_addr : shape_l0_addr;
+    assign l00_wdata  = port_data;
 
-    assign l01_ce     = l0_direct[1] | l0_shape[1];
-    assign l01_we     = l0_direct[1] ? direct_store : shape_write_l0;
-    assign l01_addr   = l0_direct[1] ? direct_l0_addr : shape_l0_addr;
-    assign l01_wdata  = l0_direct[1] ? port_data : head_data;
+    assign l01_ce     = l0_port[1] | l0_shape[1];
+    assign l01_we     = l0_port[1] & (direct_store | shape_store);
+    assign l01_addr   = l0_port[1] ? port_l0_addr : shape_l0_addr;
+    assign l01_wdata  = port_data;
 
     // ========================================================================
     // Predictions
