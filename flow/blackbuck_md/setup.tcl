@@ -1,0 +1,105 @@
+# ============================================================================
+# setup.tcl
+# Block settings of Blackbuck-MD for every flow stage
+# ============================================================================
+
+# Read by Yosys and OpenROAD alike, so it holds plain settings only.
+
+set design         blackbuck_md
+set lanes          2
+set build          build/flow
+set kit            $::env(FLOW_HOME)/platforms/asap7
+set threads        8
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# The first flavour gives the flops, taps and clock buffers.
+set flavours       {L R SL}
+set slvt_share_max 0.25
+
+proc kit_libs {corner} {
+    set dir $::kit/lib/NLDM
+    set files {}
+    foreach flavour $::flavours {
+        set vt ${flavour}VT
+        lappend files \
+            $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+set macro_masters  {fakeram7_64x256 fakeram7_128x64 fakeram7_256x34 fakeram_256x64}
+set macro_libs     [lmap name $macro_masters {string cat $kit/lib/NLDM/$name.lib}]
+
+set tech_lef       $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [lmap flavour $flavours {string cat $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef}]
+set macro_lefs     [lmap name $macro_masters {string cat $kit/lef/$name.lef}]
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH.
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *DC_ASAP7*}
+
+set tie_high       {TIEHIx1_ASAP7_75t_L H}
+set tie_low        {TIELOx1_ASAP7_75t_L L}
+set buffer_cell    BUFx2_ASAP7_75t_R
+set tap_cell       TAPCELL_ASAP7_75t_L
+set site           asap7sc7p5t
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set clock_period   909
+set abc_load_ff    3.898
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set utilization    0.52
+set aspect         2.0
+set halo           2.0
+set channel        6.0
+set strip          10.0
+# Cell area that placement adds to the scan netlist, as a share
+set repair_growth  0.10
+set core_margin    1.08
+
+# Macro columns from west to east, each listed from north to south
+set columns {
+    L3 {u_col_mem2  u_col_mem3  u_cost_bi_mem0}
+    L2 {u_col_mem0  u_col_mem1  u_cost_l0_mem1}
+    L1 {u_cur_mem0  u_cur_mem1  u_cost_l0_mem0}
+    R1 {u_l0_mem0   u_l0_mem1   u_cost_l1_mem0}
+    R2 {u_above_mem0 u_above_mem1 u_cost_l1_mem1}
+    R3 {u_above_mem2 u_above_mem3 u_cost_bi_mem1}
+}
+
+set pin_layer_ns   M5
+set pin_layer_ew   M4
+set pin_tracks_ns  3
+
+set min_layer      M2
+set max_layer      M7
+set clock_min_layer M5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density  0.62
+set scan_chains    8
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Strap width, pitch of one net and offset of the first strap, in um
+set grid_m5        {0.216  5.400  1.350}
+set grid_m8        {1.600  8.100  2.000}
+set grid_m9        {1.600 10.800  2.000}

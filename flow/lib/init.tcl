@@ -1,0 +1,123 @@
+# ============================================================================
+# init.tcl
+# OpenROAD session setup shared by every stage
+# ============================================================================
+
+source flow/$::env(BLOCK)/setup.tcl
+set_thread_count $threads
+
+proc read_libraries {corner} {
+    foreach lib [concat [kit_libs $corner] $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+proc read_lefs {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+}
+
+proc load_stage {stage} {
+    read_libraries SS
+    read_db $::build/$stage.odb
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+}
+
+proc set_kit_rc {} {
+    source $::kit/setRC.tcl
+    # The kit gives M8 and M9 no resistance; these are its extraction rules.
+    set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.5e-01
+    set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.5e-01
+    set_wire_rc -clock -layer M5
+}
+
+proc elapsed {start} {
+    return [format "%.1f" [expr {([clock milliseconds] - $start) / 60000.0}]]
+}
+
+# Reads a mode's constraints and stops on any warning, such as a name that
+# matches nothing.
+proc read_constraints {mode} {
+    sta::redirect_string_begin
+    read_sdc constraints/$::design.$mode.sdc
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+        error "constraints: constraints/$::design.$mode.sdc does not read cleanly"
+    }
+}
+
+# Stops on an unconstrained endpoint, an unclocked register, a register with
+# several clocks or a combinational loop.
+proc check_constraints {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set messages [sta::redirect_string_end]
+    if {$messages ne ""} {
+        puts [join [lrange [split $messages \n] 0 20] \n]
+        error "constraints: check_setup is not clean"
+    }
+    puts "constraints: check_setup is clean"
+}
+
+# Stops on a macro outside the core or off the manufacturing grid, turned by
+# a quarter, or within another macro's halo.
+proc check_macros {halo} {
+    set block  [ord::get_db_block]
+    set grid   [[ord::get_db_tech] getManufacturingGrid]
+    set keep   [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    set core   [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ni {R0 MY} || [$box xMin] % $grid || [$box yMin] % $grid
+                || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "[$inst getName] at [$inst getLocation] [$inst getOrient]"
+        }
+        foreach other $macros {
+            set obox [$other getBBox]
+            if {$other ne $inst && [$obox xMin] < [$box xMax] + $keep && [$obox xMax] > [$box xMin] - $keep
+                    && [$obox yMin] < [$box yMax] + $keep && [$obox yMax] > [$box yMin] - $keep} {
+                lappend faults "[$inst getName] within the halo of [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "macros: [llength $faults] illegal, [join [lrange $faults 0 3] {; }]"
+    }
+    puts "macros: [llength $macros] placed legally"
+}
+
+# Stops on a supply pin off its net or a supply net in pieces. Every cell,
+# tap and macro of the kit has one VDD and one VSS pin.
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set insts [llength [$block getInsts]]
+    foreach net {VDD VSS} {
+        set pins [llength [[$block findNet $net] getITerms]]
+        if {$pins != $insts} {
+            foreach inst [$block getInsts] {
+                set pin [$inst findITerm $net]
+                if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+                    error "supplies: $net of [$inst getName] is not connected"
+                }
+            }
+        }
+        if {![check_power_grid -net $net]} {
+            error "supplies: the $net grid is not in one piece"
+        }
+    }
+    puts "supplies: every supply pin connected, both grids in one piece"
+}

@@ -1,0 +1,23 @@
+# ============================================================================
+# picture.tcl
+# PNG of a stage database for the run records
+# ============================================================================
+
+# xvfb-run openroad -no_splash -gui -exit flow/lib/picture.tcl
+# with STAGE and PICTURE in the environment
+
+read_db build/flow/$::env(STAGE).odb
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [$block getDbUnitsPerMicron]
+
+gui::set_display_controls "Layers/*"         visible false
+gui::set_display_controls "Layers/M4"        visible true
+gui::set_display_controls "Layers/M5"        visible true
+gui::set_display_controls "Layers/M8"        visible true
+gui::set_display_controls "Instances/*"      visible true
+gui::set_display_controls "Misc/Regions"     visible true
+
+# save_image needs the area: without it the picture comes out empty.
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    -width 1600 $::env(PICTURE)

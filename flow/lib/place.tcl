@@ -1,0 +1,61 @@
+# ============================================================================
+# place.tcl
+# Placement stages: global, repair and detailed
+# ============================================================================
+
+source flow/lib/init.tcl
+source flow/lib/scan.tcl
+set stage $::env(STAGE)
+set start [clock milliseconds]
+
+proc prepare {from} {
+    load_stage $from
+    read_constraints func
+    set_kit_rc
+    set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
+    set_dont_use $::dont_use
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+if {$stage eq "gplace"} {
+    prepare floorplan
+    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+    # Chains follow the placement, so they are stitched now.
+    stitch_scan_chains $scan_chains
+    check_constraints
+
+    estimate_parasitics -placement
+    report_worst_slack -max
+    save_stage gplace
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+if {$stage eq "resize"} {
+    prepare gplace
+    estimate_parasitics -placement
+    repair_design
+    report_worst_slack -max
+    save_stage resize
+}
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+if {$stage eq "place"} {
+    prepare resize
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    estimate_parasitics -placement
+    save_stage place
+}
+
+puts "$stage: done in [elapsed $start] min"
