@@ -468,6 +468,8 @@ module blackbuck_md_tb;
   int  late_pass_until;
   int  tail_mb;
   int  tail_until;
+  int  late_orig_mb;
+  int  late_orig_delay;
   bit  first_beat_pending;
   bit  first_beat_taken;
   int  first_beat_edge;
@@ -495,6 +497,7 @@ module blackbuck_md_tb;
   int  t_last_mv     [0:MAX_MB-1];
   int  t_col         [0:MAX_MB-1];
   int  t_first_dreq  [0:MAX_MB-1];
+  int  t_costed_direct [0:MAX_MB-1];
   int  t_dreq_valid  [0:MAX_MB-1];
   int  t_dec_header  [0:MAX_MB-1];
 
@@ -564,6 +567,7 @@ module blackbuck_md_tb;
       t_last_mv[m]     = -1;
       t_col[m]         = -1;
       t_first_dreq[m]  = -1;
+      t_costed_direct[m] = -1;
       t_dreq_valid[m]  = -1;
       t_dec_header[m]  = -1;
     end
@@ -574,6 +578,8 @@ module blackbuck_md_tb;
     late_pass_until = -1;
     tail_mb = -1;
     tail_until = -1;
+    late_orig_mb = -1;
+    late_orig_delay = -1;
     mv_valid = 1'b0;
     mv_offer = OFFER_NONE;
     col_valid = 1'b0;
@@ -637,6 +643,8 @@ module blackbuck_md_tb;
         end
       end
       OFFER_DIRECT: begin
+        if (direct_beat == ((mb_b_slice[direct_mb] && case_dreq[4*direct_mb][61]) ? 15 : 7))
+          t_costed_direct[direct_mb] = edge_count;
         direct_beat++;
         if (direct_beat == mb_direct_beats[direct_mb]) begin
           open_loop_check(direct_mb);
@@ -1086,6 +1094,20 @@ module blackbuck_md_tb;
       can_direct = 0;
 
     can_shape = shape_mb < n_mb && (shape_beat > 0 || shape_may_start(shape_mb));
+
+    // Under stalls the first beat of S(n+1) sometimes waits until about the
+    // write-back of n, which follows its last shape beat by about 125 cycles
+    // or its last costed direct beat by about 36, so that the above-row fetch
+    // of n+1 meets the write of n.
+    if (stall_mode && can_shape && shape_beat == 0 && shape_mb >= 1 && late_orig_mb != shape_mb) begin
+      late_orig_mb = shape_mb;
+      late_orig_delay = chance(RNG_PRED, 40) ? random_below(RNG_PRED, 5) - 2 : -1000;
+    end
+    if (stall_mode && shape_beat == 0 && shape_mb >= 1 && late_orig_mb == shape_mb && late_orig_delay > -1000
+        && (t_costed_direct[shape_mb - 1] < 0
+            || edge_count + 1 < t_last_shape[shape_mb - 1] + 122 + late_orig_delay
+            || edge_count + 1 < t_costed_direct[shape_mb - 1] + 33 + late_orig_delay))
+      can_shape = 0;
 
     // Under stalls the last pass of S(n) is sometimes held until D(n) has
     // begun, so that the two streams of one bank meet.
