@@ -107,14 +107,10 @@ module bbmd_satd_lane #(
     end
 
     // ========================================================================
-    // Stage 2: row transform and magnitude
+    // Stage 2: row transform
     // ========================================================================
 
-    // A negative coefficient is kept as its one's complement and its sign
-    // bit, and the sign bits are added back in stage 3, which saves an
-    // incrementer on every coefficient.
-    wire [11:0] magnitude [0:15];
-    wire [15:0] negative;
+    wire [12:0] coefficient [0:15];
 
     generate
         for (y = 0; y < 4; y = y + 1) begin : g_row
@@ -123,7 +119,6 @@ module bbmd_satd_lane #(
             wire signed [11:0] sum23;
             wire signed [11:0] dif01;
             wire signed [11:0] dif23;
-            wire signed [12:0] coef [0:3];
 
             for (x = 0; x < 4; x = x + 1) begin : g_take
                 assign value[x] = stage1[x][11*y+10:11*y];
@@ -134,15 +129,10 @@ module bbmd_satd_lane #(
             assign dif01 = value[0] - value[1];
             assign dif23 = value[2] - value[3];
 
-            assign coef[0] = sum01 + sum23;
-            assign coef[1] = sum01 - sum23;
-            assign coef[2] = dif01 - dif23;
-            assign coef[3] = dif01 + dif23;
-
-            for (x = 0; x < 4; x = x + 1) begin : g_magnitude
-                assign negative[4*y+x]  = coef[x][12];
-                assign magnitude[4*y+x] = coef[x][11:0] ^ {12{coef[x][12]}};
-            end
+            assign coefficient[4*y]   = sum01 + sum23;
+            assign coefficient[4*y+1] = sum01 - sum23;
+            assign coefficient[4*y+2] = dif01 - dif23;
+            assign coefficient[4*y+3] = dif01 + dif23;
         end
     endgenerate
 
@@ -155,44 +145,87 @@ module bbmd_satd_lane #(
         .gated_clk (gclk2)
     );
 
-    reg [11:0]         stage2 [0:15];
-    reg [15:0]         negative2;
+    reg [12:0]         stage2 [0:15];
     reg [TAG_BITS-1:0] tag2;
 
     always @(posedge gclk2) begin
         for (i = 0; i < 16; i = i + 1) begin
-            stage2[i] <= magnitude[i];
+            stage2[i] <= coefficient[i];
         end
-        negative2 <= negative;
-        tag2      <= tag1;
+        tag2 <= tag1;
     end
 
     // ========================================================================
-    // Stage 3: sums of four and sign count
+    // Stage 3: magnitudes reduced to two carry-save words
     // ========================================================================
 
-    wire [13:0] quarter [0:3];
-
-    generate
-        for (x = 0; x < 4; x = x + 1) begin : g_quarter
-            wire [12:0] pair0;
-            wire [12:0] pair1;
-
-            assign pair0      = {1'b0, stage2[4*x]}   + {1'b0, stage2[4*x+1]};
-            assign pair1      = {1'b0, stage2[4*x+2]} + {1'b0, stage2[4*x+3]};
-            assign quarter[x] = {1'b0, pair0} + {1'b0, pair1};
-        end
-    endgenerate
-
-    reg [4:0] sign_count;
-
-    integer sign_index;
+    // A negative coefficient enters as its one's complement and its sign bit
+    // is added back at weight 1: two of them as a seventeenth operand, the
+    // others in bit 0 of the carry words, which is always free. Every word is
+    // 16 bits wide and carries out of bit 15 are dropped, which is exact
+    // because the total is below 65,536.
+    reg [15:0] operand [0:16];
+    reg [15:0] level1  [0:11];
+    reg [15:0] level2  [0:7];
+    reg [15:0] level3  [0:5];
+    reg [15:0] level4  [0:3];
+    reg [15:0] level5  [0:2];
+    reg [15:0] csa_sum;
+    reg [15:0] csa_carry;
+    reg [15:0] sign;
 
     always @(*) begin
-        sign_count = 5'd0;
-        for (sign_index = 0; sign_index < 16; sign_index = sign_index + 1) begin
-            sign_count = sign_count + {4'd0, negative2[sign_index]};
+        for (i = 0; i < 16; i = i + 1) begin
+            sign[i]    = stage2[i][12];
+            operand[i] = {4'd0, stage2[i][11:0] ^ {12{stage2[i][12]}}};
         end
+        operand[16] = {14'd0, sign[14] & sign[15], sign[14] ^ sign[15]};
+    end
+
+    // Six levels of 3:2 compressors: 17, 12, 8, 6, 4, 3, 2 words
+    always @(*) begin
+        for (i = 0; i < 5; i = i + 1) begin
+            level1[2*i]   = operand[3*i] ^ operand[3*i+1] ^ operand[3*i+2];
+            level1[2*i+1] = {(operand[3*i][14:0] & operand[3*i+1][14:0]) |
+                             (operand[3*i][14:0] & operand[3*i+2][14:0]) |
+                             (operand[3*i+1][14:0] & operand[3*i+2][14:0]), sign[i]};
+        end
+        level1[10] = operand[15];
+        level1[11] = operand[16];
+
+        for (i = 0; i < 4; i = i + 1) begin
+            level2[2*i]   = level1[3*i] ^ level1[3*i+1] ^ level1[3*i+2];
+            level2[2*i+1] = {(level1[3*i][14:0] & level1[3*i+1][14:0]) |
+                             (level1[3*i][14:0] & level1[3*i+2][14:0]) |
+                             (level1[3*i+1][14:0] & level1[3*i+2][14:0]), sign[5+i]};
+        end
+
+        for (i = 0; i < 2; i = i + 1) begin
+            level3[2*i]   = level2[3*i] ^ level2[3*i+1] ^ level2[3*i+2];
+            level3[2*i+1] = {(level2[3*i][14:0] & level2[3*i+1][14:0]) |
+                             (level2[3*i][14:0] & level2[3*i+2][14:0]) |
+                             (level2[3*i+1][14:0] & level2[3*i+2][14:0]), sign[9+i]};
+        end
+        level3[4] = level2[6];
+        level3[5] = level2[7];
+
+        for (i = 0; i < 2; i = i + 1) begin
+            level4[2*i]   = level3[3*i] ^ level3[3*i+1] ^ level3[3*i+2];
+            level4[2*i+1] = {(level3[3*i][14:0] & level3[3*i+1][14:0]) |
+                             (level3[3*i][14:0] & level3[3*i+2][14:0]) |
+                             (level3[3*i+1][14:0] & level3[3*i+2][14:0]), sign[11+i]};
+        end
+
+        level5[0] = level4[0] ^ level4[1] ^ level4[2];
+        level5[1] = {(level4[0][14:0] & level4[1][14:0]) |
+                     (level4[0][14:0] & level4[2][14:0]) |
+                     (level4[1][14:0] & level4[2][14:0]), sign[13]};
+        level5[2] = level4[3];
+
+        csa_sum   = level5[0] ^ level5[1] ^ level5[2];
+        csa_carry = {(level5[0][14:0] & level5[1][14:0]) |
+                     (level5[0][14:0] & level5[2][14:0]) |
+                     (level5[1][14:0] & level5[2][14:0]), 1'b0};
     end
 
     wire gclk3;
@@ -204,35 +237,27 @@ module bbmd_satd_lane #(
         .gated_clk (gclk3)
     );
 
-    reg [13:0]         stage3 [0:3];
-    reg [4:0]          sign3;
+    reg [15:0]         sum3;
+    reg [15:0]         carry3;
     reg [TAG_BITS-1:0] tag3;
 
     always @(posedge gclk3) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            stage3[i] <= quarter[i];
-        end
-        sign3 <= sign_count;
-        tag3  <= tag2;
+        sum3   <= csa_sum;
+        carry3 <= csa_carry;
+        tag3   <= tag2;
     end
 
     // ========================================================================
-    // Stage 4: total and halving
+    // Stage 4: carry-propagate add and halving
     // ========================================================================
 
-    wire [15:0] half0;
-    wire [15:0] half1;
     wire [15:0] total;
 
-    assign half0 = {2'b00, stage3[0]} + {2'b00, stage3[1]} + {11'd0, sign3};
-    assign half1 = {2'b00, stage3[2]} + {2'b00, stage3[3]};
-    assign total = half0 + half1;
+    assign total = sum3 + carry3;
 
     always @(posedge clk) begin
-        if (valid3) begin
-            out_satd <= total >> 1;
-            out_tag  <= tag3;
-        end
+        out_satd <= total >> 1;
+        out_tag  <= tag3;
     end
 
 endmodule
