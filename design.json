@@ -29,36 +29,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "blackbuck_md_tb",
-    "files": ["tb/blackbuck_md_tb.sv"],
+    "files": [
+      "tb/blackbuck_md_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=1",
       "+test=temporal",
       "+test=pslice",
       "+test=edges",
       "+test=wide",
-      "+test=order",
+      "+test=boundary",
       "+test=mvlimit",
+      "+test=order",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=short_reset"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/blackbuck_md.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeram7_256x34", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram7_256x34",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/blackbuck_md/setup.tcl", "sdc": ["constraints/blackbuck_md.func.sdc"]},
-  "goal": {"figure": "bench_mb_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/blackbuck_md/setup.tcl",
+    "sdc": [
+      "constraints/blackbuck_md.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mb_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

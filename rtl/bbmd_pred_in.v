@@ -138,6 +138,12 @@ module bbmd_pred_in #(
     // Direct stream still owed by the macroblock of each bank
     reg [1:0] direct_pending;
 
+    // Request of n+1 that came while D(n) was still open
+    reg       open_pending;
+    reg       pending_b;
+    reg       pending_l0;
+    reg       pending_l1;
+
     wire shape_first;
     wire shape_ok;
     wire direct_ok;
@@ -156,6 +162,22 @@ module bbmd_pred_in #(
                        (beat_index == direct_index);
 
     assign direct_last = (beat_index == 3'd7) & (direct_second | ~direct_b);
+
+    // The request of n+1 can leave while the unused list-1 pass of D(n) is
+    // still arriving, so it opens the stream only once D(n) has ended.
+    wire open_request;
+    wire stream_free;
+    wire start_open;
+    wire open_b;
+    wire open_l0;
+    wire open_l1;
+
+    assign open_request = dreq_open | open_pending;
+    assign stream_free  = ~direct_open | (direct_ok & direct_last);
+    assign start_open   = open_request & stream_free;
+    assign open_b       = open_pending ? pending_b : dreq_b_slice;
+    assign open_l0      = open_pending ? pending_l0 : dreq_pred_l0;
+    assign open_l1      = open_pending ? pending_l1 : dreq_pred_l1;
 
     assign orig_start = shape_ok & shape_first;
 
@@ -200,21 +222,42 @@ module bbmd_pred_in #(
             direct_b      <= 1'b0;
             direct_l0     <= 1'b0;
             direct_l1     <= 1'b0;
-        end else if (dreq_open) begin
-            direct_open   <= 1'b1;
-            direct_second <= 1'b0;
-            direct_index  <= 3'd0;
-            direct_b      <= dreq_b_slice;
-            direct_l0     <= dreq_pred_l0;
-            direct_l1     <= dreq_pred_l1;
-        end else if (direct_ok) begin
-            direct_index <= direct_index + 3'd1;
-            if (direct_last) begin
-                direct_open   <= 1'b0;
-                direct_parity <= ~direct_parity;
-            end else if (beat_index == 3'd7) begin
-                direct_second <= 1'b1;
+        end else begin
+            if (direct_ok) begin
+                direct_index <= direct_index + 3'd1;
+                if (direct_last) begin
+                    direct_open   <= 1'b0;
+                    direct_parity <= ~direct_parity;
+                end else if (beat_index == 3'd7) begin
+                    direct_second <= 1'b1;
+                end
             end
+            if (start_open) begin
+                direct_open   <= 1'b1;
+                direct_second <= 1'b0;
+                direct_index  <= 3'd0;
+                direct_b      <= open_b;
+                direct_l0     <= open_l0;
+                direct_l1     <= open_l1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            open_pending <= 1'b0;
+        end else if (start_open) begin
+            open_pending <= 1'b0;
+        end else if (dreq_open) begin
+            open_pending <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (dreq_open) begin
+            pending_b  <= dreq_b_slice;
+            pending_l0 <= dreq_pred_l0;
+            pending_l1 <= dreq_pred_l1;
         end
     end
 
@@ -697,10 +740,10 @@ module bbmd_pred_in #(
     wire [2:0] next_index;
     wire       next_costed_second;
 
-    assign next_open          = dreq_open | (direct_open & ~(direct_ok & direct_last));
-    assign next_second        = ~dreq_open & (direct_second | (direct_ok & (beat_index == 3'd7)));
-    assign next_index         = dreq_open ? 3'd0 : (direct_ok ? direct_index + 3'd1 : direct_index);
-    assign next_costed_second = dreq_open ? (dreq_b_slice & dreq_pred_l1) : (direct_b & direct_l1);
+    assign next_open          = start_open | (direct_open & ~(direct_ok & direct_last));
+    assign next_second        = ~start_open & (direct_second | (direct_ok & (beat_index == 3'd7)));
+    assign next_index         = start_open ? 3'd0 : (direct_ok ? direct_index + 3'd1 : direct_index);
+    assign next_costed_second = start_open ? (open_b & open_l1) : (direct_b & direct_l1);
 
     wire last_due;
     wire before_last_due;
