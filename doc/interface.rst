@@ -139,7 +139,10 @@ The beats of one macroblock form two streams on the same port.
 
 Beats of D(n) may be interleaved with beats of S(n+1) in any way. The first
 beat of S(n+1) must follow the last beat of S(n), and the first beat of
-S(n+2) must follow the last beat of D(n).
+S(n+2) must follow the last beat of D(n). The first beat of D(n) must follow
+the last original beat of n, because direct costs are taken against the
+stored original. A direct beat that comes earlier is costed against the
+original words present at the time, and nothing hangs.
 
 The engine keeps the position that it expects next in each stream. A beat
 that breaks one of the rules below is accepted, dropped, and sets
@@ -372,7 +375,10 @@ a bridge to answer.
 ------------------------
 
 The first APB access whose setup phase is in the first ``pclk`` cycle after
-``presetn`` rises completes normally. The first beat offered on any input
+``presetn`` rises completes normally. The bridge sees the end of a core reset
+through its own ``pclk`` reset synchronizer, two ``pclk`` edges after
+``rst_n`` rises. An access that starts before then completes with
+``apb_pslverr`` high and no effect, and the next one completes normally. The first beat offered on any input
 port in the first cycle in which its ready is high after a core reset is
 accepted.
 

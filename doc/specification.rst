@@ -112,29 +112,33 @@ its own candidate. ``bbmd_neighbor`` and ``bbmd_col_fifo`` fetch the
 above-row and colocated motion of n+1. A temporal request does not depend on
 n and may leave before the loop ends.
 
-The steps of the loop are given in the following table.
+The steps of the loop, as built, are given in the following table.
 
 ======  =================  ===================================================
 Cycles  Unit               Step after the last direct cost
 ======  =================  ===================================================
-1       ``bbmd_decision``  Direct costs into the staging registers
-24      ``bbmd_decision``  Quadrants 0 to 3 in order, 6 cycles each (neighbour
-                           select and median, difference and code length,
-                           lambda product and sum, minimum of the ten
+1       ``bbmd_decision``  Direct costs into the entry registers
+1       ``bbmd_decision``  Direct 8x8 sums of the quadrants
+2       ``bbmd_decision``  Quadrant 0 choice (its other candidates are
+                           precomputed) and its decision cycle
+24      ``bbmd_decision``  Quadrants 1 to 3 in order, 8 cycles each
+                           (registered neighbour frame, predictor, difference
+                           and code length, lambda product and sum for list 0
+                           and then list 1 on shared units, minimum of the ten
                            candidates as two stages of 4-way compares)
-2       ``bbmd_decision``  Macroblock-level compare (direct or skip against
-                           the precomputed best and the 8x8 total)
-1       ``bbmd_decision``  Motion write-back and left-neighbour update
+1       ``bbmd_decision``  Macroblock-level compare and motion write-back
+                           (``wb_valid``)
 4       ``bbmd_direct``    Spatial direct derivation for macroblock n+1
 1       ``bbmd_direct``    Request register
-33                         Total, of 36 allowed
+34                         Total, of 36 allowed
 ======  =================  ===================================================
 
-The first four steps end at ``wb_valid`` after 28 cycles, within the 29 of
+The decision steps end at ``wb_valid`` after 28 cycles, within the 29 of
 section 3.4, and the last two take 5 of the 7 cycles allowed from
 ``wb_valid`` to ``dreq_valid``. A direct beat reaches its cost in at most 7
 cycles, so the request of n+1 is valid at most 7 + 36 = 43 cycles after the
-edge that transfers the last direct beat of n.
+edge that transfers the last direct beat of n. The workload run of the
+testbench measures the loop at the ports on every macroblock.
 
 2.4 Round trip
 --------------
