@@ -11,10 +11,8 @@ set block [ord::get_db_block]
 set die   [$block getDieArea]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Cells, macros, fences and pins only: the grid would hide them.
 gui::set_display_controls "Layers/*"         visible false
-gui::set_display_controls "Layers/M4"        visible true
-gui::set_display_controls "Layers/M5"        visible true
-gui::set_display_controls "Layers/M8"        visible true
 gui::set_display_controls "Instances/*"      visible true
 gui::set_display_controls "Misc/Regions"     visible true
 
