@@ -376,9 +376,12 @@ a bridge to answer.
 
 The first APB access whose setup phase is in the first ``pclk`` cycle after
 ``presetn`` rises completes normally. The bridge sees the end of a core reset
-through its own ``pclk`` reset synchronizer, two ``pclk`` edges after
-``rst_n`` rises. An access that starts before then completes with
-``apb_pslverr`` high and no effect, and the next one completes normally. The first beat offered on any input
+through its own ``pclk`` reset synchronizer, which releases at the second
+``pclk`` edge after ``rst_n`` rises. The bridge registers the APB inputs and
+acts one edge after it samples them. An access whose setup phase is sampled
+at the first ``pclk`` edge after ``rst_n`` rises therefore completes with
+``apb_pslverr`` high and no effect, and one sampled at the second edge or
+later completes normally. The first beat offered on any input
 port in the first cycle in which its ready is high after a core reset is
 accepted.
 

@@ -312,7 +312,9 @@ class Case:
             row = i // width
             local = []
             for bx, by, phase in field:
-                local.append((bx + 3 * wave(4 * col + phase),
+                # The wave repeats every 8 columns, so a step every 32
+                # columns keeps above-row entries 32 columns apart distinct.
+                local.append((bx + 3 * wave(4 * col + phase) + 4 * ((col // 32) % 2),
                               by + 2 * wave(5 * row + phase)))
 
             intent = make_intent(rng, opts, b_slice, local)
@@ -414,10 +416,10 @@ class Case:
 # Cases
 # ============================================================================
 
-def spatial_workload(name, seed, counts, lambdas, description):
+def spatial_workload(name, seed, counts, lambdas, description, width=8):
     case = Case(name, seed, description)
     for count, lam in zip(counts, lambdas):
-        case.picture(lam, True, True, 8, count)
+        case.picture(lam, True, True, width, count)
     return case
 
 
@@ -484,7 +486,8 @@ def case_edges():
 
 def case_wide():
     return spatial_workload("wide", 67, (243,), (10,),
-                            "width 240, a little more than one row")
+                            "width 240, a little more than one row",
+                            width=240)
 
 
 def case_boundary():
