@@ -30,9 +30,10 @@ proc save_stage {stage} {
 
 proc set_kit_rc {} {
     source $::kit/setRC.tcl
-    # The kit gives M8 and M9 no resistance; these are its extraction rules.
-    set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.5e-01
-    set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.5e-01
+    # The kit gives M8 and M9 no resistance, so they take its extraction
+    # rules' figures.
+    set_layer_rc -layer M8 -resistance 8.4e-03
+    set_layer_rc -layer M9 -resistance 8.9e-03
     set_wire_rc -clock -layer M5
 }
 
