@@ -12,6 +12,7 @@ SETUP   := flow/$(BLOCK)/setup.tcl flow/lib/init.tcl
 
 export BLOCK
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := $(shell tclsh flow/lib/rtl_files.tcl design.json)
 
