@@ -85,6 +85,16 @@ set percent   [expr {100.0 * $used / $core_area}]
 result utilization [expr {abs($percent - 100.0 * $utilization) <= 2.0}] \
     [format "%.2f %% of the core (target %.0f %%, within 2 points)" $percent [expr {100.0 * $utilization}]]
 
+set slvt 0
+foreach inst $cells {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt
+    }
+}
+set share [expr {double($slvt) / [llength $cells]}]
+result slvt_share [expr {$share <= $slvt_share_max}] \
+    [format "%d of %d cells are SLVT, %.1f %% (at most %.0f %%)" $slvt [llength $cells] [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
+
 # ============================================================================
 # Macros
 # ============================================================================

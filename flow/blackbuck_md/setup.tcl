@@ -42,7 +42,7 @@ set cell_lefs      [lmap flavour $flavours {string cat $kit/lef/asap7sc7p5t_28_$
 set macro_lefs     [lmap name $macro_masters {string cat $kit/lef/$name.lef}]
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH.
-set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *DC_ASAP7*}
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 set tie_high       {TIEHIx1_ASAP7_75t_L H}
 set tie_low        {TIELOx1_ASAP7_75t_L L}
