@@ -112,10 +112,14 @@ module bbmd_regs (
     // A write to the next set or to SET_CTRL waits while that set still has
     // macroblocks in the engine. No access is performed in an orig_start
     // cycle, because the set in use may switch at that edge. A SCALE read
-    // shares the table port with the direct unit and waits for it.
-    wire held    = access_write & (in_set_space | (access_addr == ADDR_SET_CTRL)) &
-                   next_busy;
-    wire scale_wait = scale_read & is_scale & ~access_write;
+    // waits until the registered table index holds its own address, which
+    // takes a cycle of the pending access without a read by the direct unit
+    // or a set switch.
+    reg  table_own;
+
+    wire held       = access_write & (in_set_space | (access_addr == ADDR_SET_CTRL)) &
+                      next_busy;
+    wire scale_wait = is_scale & ~access_write & ~table_own;
     wire perform    = pending & ~held & ~orig_start & ~scale_wait;
 
     wire write_op = perform & access_write;
@@ -152,10 +156,24 @@ module bbmd_regs (
     // Macroblocks in flight per set
     // ========================================================================
 
+    // The end of a decision is counted a cycle late, which only delays the
+    // release of a held write by that cycle.
+    reg dec_done_q;
+    reg dec_set_q;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            dec_done_q <= 1'b0;
+        end else begin
+            dec_done_q <= dec_done;
+        end
+        dec_set_q <= dec_set;
+    end
+
     wire start0 = orig_start & ~take_set;
     wire start1 = orig_start &  take_set;
-    wire done0  = dec_done   & ~dec_set;
-    wire done1  = dec_done   &  dec_set;
+    wire done0  = dec_done_q & ~dec_set_q;
+    wire done1  = dec_done_q &  dec_set_q;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -255,10 +273,23 @@ module bbmd_regs (
         end
     endgenerate
 
-    wire [4:0] scale_select = scale_read ? {scale_set, scale_index} :
-                                           {next_set, access_addr[3:0]};
+    // Table index
+    reg  [4:0] table_select;
 
-    assign scale_entry = scale_table[{scale_select, 4'd0} +: 16];
+    always @(posedge clk) begin
+        table_select <= scale_read ? {scale_set, scale_index} :
+                                     {next_set, access_addr[3:0]};
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            table_own <= 1'b0;
+        end else begin
+            table_own <= pending & ~scale_read & ~orig_start;
+        end
+    end
+
+    assign scale_entry = scale_table[{table_select, 4'd0} +: 16];
 
     // ========================================================================
     // Status and macroblock counter
@@ -279,7 +310,7 @@ module bbmd_regs (
             mb_done <= 16'd0;
         end else begin
             status <= (status & ~status_clear) | status_events;
-            if (dec_done) begin
+            if (dec_done_q) begin
                 mb_done <= mb_done + 16'd1;
             end
         end

@@ -212,7 +212,7 @@ def main():
 
     sources = [os.path.join(ROOT, "rtl", name) for name in (
         "bbmd_direct.v", "bbmd_neighbor.v", "bbmd_col_fifo.v", "bbmd_sequencer.v",
-        "bbmd_regs.v", "bbmd_mv_pred.v", "bbmd_sync.v", "bbmd_clock_gate.v",
+        "bbmd_regs.v", "bbmd_sync.v", "bbmd_clock_gate.v",
         "bbmd_sram_256x34.v", "bbmd_sram_256x64.v")]
     sources += [os.path.join(ROOT, "tb", "models", name) for name in (
         "ICGx1_ASAP7_75t_R.v", "fakeram7_256x34.v", "fakeram_256x64.v")]
