@@ -41,27 +41,53 @@ module bbmd_sequencer (
     reg [7:0]  following_col;
     reg [15:0] following_row;
 
-    wire [7:0]  use_width = set_in_use ? set_width[15:8]  : set_width[7:0];
-    wire [15:0] use_count = set_in_use ? set_count[31:16] : set_count[15:0];
+    // Picture size of the set in use, registered twice on its way to the
+    // compares. The reset values are those of a set after reset.
+    reg [7:0]  use_width;
+    reg [15:0] use_count;
+    reg        count_zero;
+    reg [15:0] last_index;
+    reg        width_zero;
+    reg [7:0]  last_col;
 
-    wire [16:0] index_plus = {1'b0, mb_index} + 17'd1;
-    wire [8:0]  col_plus   = {1'b0, mb_col} + 9'd1;
+    always @(posedge clk) begin
+        if (core_reset) begin
+            use_width  <= 8'd1;
+            use_count  <= 16'd1;
+            count_zero <= 1'b0;
+            last_index <= 16'd0;
+            width_zero <= 1'b0;
+            last_col   <= 8'd0;
+        end else begin
+            use_width  <= set_in_use ? set_width[15:8]  : set_width[7:0];
+            use_count  <= set_in_use ? set_count[31:16] : set_count[15:0];
+            count_zero <= (use_count == 16'd0);
+            last_index <= use_count - 16'd1;
+            width_zero <= (use_width == 8'd0);
+            last_col   <= use_width - 8'd1;
+        end
+    end
 
-    // Registered one cycle behind the position, which is enough because
-    // originals are at least eight beats apart.
+    // The position is compared with the registered picture size, so spent
+    // and the following position settle four cycles after an original
+    // starts. Originals are at least eight beats apart.
+    wire [15:0] index_plus = mb_index + 16'd1;
+    wire [7:0]  col_plus   = mb_col + 8'd1;
+    wire        row_end    = width_zero | (mb_col >= last_col);
+
     always @(posedge clk) begin
         if (core_reset) begin
             spent <= 1'b1;
         end else if (!orig_start) begin
-            spent <= (index_plus >= {1'b0, use_count});
+            spent <= count_zero | (mb_index >= last_index);
         end
 
-        following_index <= index_plus[15:0];
-        if (col_plus >= {1'b0, use_width}) begin
+        following_index <= index_plus;
+        if (row_end) begin
             following_col <= 8'd0;
             following_row <= mb_row + 16'd1;
         end else begin
-            following_col <= col_plus[7:0];
+            following_col <= col_plus;
             following_row <= mb_row;
         end
     end
