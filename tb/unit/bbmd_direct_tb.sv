@@ -374,6 +374,7 @@ module bbmd_direct_tb;
         integer p;
         integer i;
         reg [31:0] unused;
+        reg [31:0] readback;
         wait (running);
         for (p = 0; p < PICTURES; p = p + 1) begin
             while (started_count < p) @(negedge clk);
@@ -383,10 +384,29 @@ module bbmd_direct_tb;
             for (i = 0; i < 16; i = i + 1) begin
                 reg_access(1'b1, 10'h010 + i[9:0], picture_case[20*p + 4 + i][16:0], unused);
             end
+
+            // Read back while the direct unit scales with the set in use
+            for (i = 0; i < 16; i = i + 1) begin
+                reg_access(1'b0, 10'h010 + i[9:0], 17'd0, readback);
+                if (readback !== (picture_case[20*p + 4 + i] & 32'h0001_F7FF)) begin
+                    errors = errors + 1;
+                    $display("ERROR picture %0d SCALE[%0d] read %h, expected %h", p, i, readback,
+                             picture_case[20*p + 4 + i] & 32'h0001_F7FF);
+                end
+            end
             reg_access(1'b1, 10'h002, 17'd1, unused);
             armed_count = p + 1;
         end
         software_done = 1'b1;
+    end
+
+    // A SCALE read that meets a table read of the direct unit waits for it.
+    integer scale_meets = 0;
+
+    always @(posedge clk) begin
+        if (u_regs.pending & u_regs.is_scale & ~u_regs.access_write & u_direct.scale_read) begin
+            scale_meets = scale_meets + 1;
+        end
     end
 
     // ========================================================================
@@ -630,10 +650,15 @@ module bbmd_direct_tb;
         if ((latency_seen == 0) | (latency_max > 7)) begin
             errors = errors + 1;
         end
+        if (scale_meets == 0) begin
+            errors = errors + 1;
+            $display("ERROR no SCALE read met a table read of the direct unit");
+        end
         $display("macroblocks %0d, request beats %0d, range failures %0d",
                  MBS, beat_count, expect_ranges);
         $display("FIGURE wb_to_dreq_cycles %0d (max over %0d prefetched macroblocks)",
                  latency_max, latency_seen);
+        $display("SCALE reads that met a table read of the direct unit: %0d cycles", scale_meets);
         if (errors == 0) begin
             $display("PASS");
         end else begin
