@@ -115,6 +115,72 @@ module bbmd_decision (
     endfunction
 
     // ========================================================================
+    // Arithmetic
+    // ========================================================================
+
+    // Parallel-prefix sum, so that synthesis keeps a logarithmic carry path
+    function [23:0] fast_add;
+        input [23:0] first;
+        input [23:0] second;
+        input        carry_in;
+        reg   [23:0] generate_bits;
+        reg   [23:0] propagate_bits;
+        reg   [23:0] generate_next;
+        reg   [23:0] propagate_next;
+        integer      span;
+        integer      i;
+        begin
+            generate_bits    = first & second;
+            propagate_bits   = first ^ second;
+            generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+            for (span = 1; span < 24; span = span * 2) begin
+                generate_next  = generate_bits;
+                propagate_next = propagate_bits;
+                for (i = span; i < 24; i = i + 1) begin
+                    generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+                    propagate_next[i] = propagate_bits[i] & propagate_bits[i-span];
+                end
+                generate_bits  = generate_next;
+                propagate_bits = propagate_next;
+            end
+            fast_add = first ^ second ^ {generate_bits[22:0], carry_in};
+        end
+    endfunction
+
+    // Three operands through one carry-save level
+    function [23:0] add3;
+        input [23:0] first;
+        input [23:0] second;
+        input [23:0] third;
+        reg   [23:0] carry;
+        begin
+            carry = (first & second) | (first & third) | (second & third);
+            add3  = fast_add(first ^ second ^ third, carry << 1, 1'b0);
+        end
+    endfunction
+
+    // Unsigned compare as a tree of {less, equal} pairs
+    function less_than;
+        input [31:0] first;
+        input [31:0] second;
+        reg   [31:0] less;
+        reg   [31:0] equal;
+        integer      span;
+        integer      i;
+        begin
+            less  = ~first & second;
+            equal = ~(first ^ second);
+            for (span = 1; span < 32; span = span * 2) begin
+                for (i = 0; i + span < 32; i = i + 2 * span) begin
+                    less[i]  = less[i+span] | (equal[i+span] & less[i]);
+                    equal[i] = equal[i+span] & equal[i];
+                end
+            end
+            less_than = less[0];
+        end
+    endfunction
+
+    // ========================================================================
     // Direct context
     // ========================================================================
 
@@ -275,23 +341,31 @@ module bbmd_decision (
 
     wire all_direct = &direct_seen;
 
+    // Sums are formed 24 bits wide, and the bits above 18 are zero.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] direct_total_next = fast_add({5'd0, direct_cost_total}, {8'd0, dcost_held}, 1'b0);
+    wire [23:0] direct_sum_next [0:3];
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge clk) begin
         if (core_reset | final_write) begin
             direct_seen       <= 16'd0;
             direct_cost_total <= 19'd0;
         end else if (dcost_held_valid) begin
             direct_seen[dcost_held_block] <= 1'b1;
-            direct_cost_total             <= direct_cost_total + {3'd0, dcost_held};
+            direct_cost_total             <= direct_total_next[18:0];
         end
     end
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_direct_sum
+            assign direct_sum_next[q] = fast_add({7'd0, direct_sum[q]}, {8'd0, dcost_held}, 1'b0);
+
             always @(posedge clk) begin
                 if (core_reset | final_write) begin
                     direct_sum[q] <= 17'd0;
                 end else if (dcost_held_valid & (dcost_held_block[3:2] == q)) begin
-                    direct_sum[q] <= direct_sum[q] + {1'b0, dcost_held};
+                    direct_sum[q] <= direct_sum_next[q][16:0];
                 end
             end
         end
@@ -301,14 +375,15 @@ module bbmd_decision (
     // Pass issue
     // ========================================================================
 
-    // Nine predictor and cost units take list 0 and then list 1 of a pass,
-    // so issues are at least three cycles apart. A pass takes eight cycles
-    // after its issue:
-    //   1  predictor, list 0
-    //   2  predictor, list 1; code length, list 0
-    //   3  code length, list 1; lambda product, list 0
-    //   4  lambda product, list 1; SATD plus the list-0 vector costs
-    //   5  plus the list-1 vector costs, candidate keys
+    // Nine vector cost units take the two lists of a pass one after the
+    // other, so issues are at least three cycles apart. A pass takes eight
+    // cycles after its issue:
+    //   1  difference to the predictor, first list
+    //   2  difference, second list; code length, first list
+    //   3  code length, second list; lambda product, first list; SATD sums
+    //      into the partial registers
+    //   4  lambda product, second list; SATD plus the first-list costs
+    //   5  plus the second-list costs, candidate keys
     //   6  lowest key of each group of four
     //   7  lowest of the three groups
     //   8  decision, at whose edge the next quadrant is issued
@@ -401,11 +476,27 @@ module bbmd_decision (
         end
     endfunction
 
-    // Own vectors of the nine units, list 0 loaded at the issue edge and
-    // list 1 one edge later, so the predictors read them straight from
-    // registers. The cost stage reads the same vectors one cycle later.
+    // Own vectors of the nine units, one list loaded at the issue edge and
+    // the other one edge later, so the units read them straight from
+    // registers. Units 7 and 8 take list 1 first, so that two of the four
+    // 4x4 costs of each list arrive in each sum cycle. Entries 9 and 10 hold
+    // the vectors of units 5 and 6 in that order too, as neighbours of
+    // units 7 and 8.
+    function integer entry_unit;
+        input integer entry;
+        begin
+            entry_unit = (entry < 9) ? entry : entry - 4;
+        end
+    endfunction
+
+    function integer entry_list_first;
+        input integer entry;
+        begin
+            entry_list_first = (entry >= 7) ? 1 : 0;
+        end
+    endfunction
+
     wire own_clk;
-    wire cost_vector_clk;
 
     bbmd_clock_gate u_own_gate (
         .clk       (clk),
@@ -414,26 +505,20 @@ module bbmd_decision (
         .gated_clk (own_clk)
     );
 
-    bbmd_clock_gate u_cost_vector_gate (
-        .clk       (clk),
-        .enable    (stage_live[0] | stage_live[1]),
-        .scan_en   (scan_en),
-        .gated_clk (cost_vector_clk)
-    );
-
-    reg [269:0] own_vector;
-    reg [233:0] cost_vector;
+    reg [329:0] own_vector;
 
     genvar u;
     genvar c;
     generate
-        for (u = 0; u < 9; u = u + 1) begin : g_issue_unit
+        for (u = 0; u < 11; u = u + 1) begin : g_issue_unit
             wire [29:0] pick0 [0:4];
             wire [29:0] pick1 [0:4];
 
             for (c = 0; c < 5; c = c + 1) begin : g_context
-                assign pick0[c] = {30{issue_sel[c]}} & vectors[30*slot_vector_index(c, u) +: 30];
-                assign pick1[c] = {30{load1_sel[c]}} & vectors[30*(41 + slot_vector_index(c, u)) +: 30];
+                assign pick0[c] = {30{issue_sel[c]}} &
+                                  vectors[30*(41*entry_list_first(u) + slot_vector_index(c, entry_unit(u))) +: 30];
+                assign pick1[c] = {30{load1_sel[c]}} &
+                                  vectors[30*(41*(1 - entry_list_first(u)) + slot_vector_index(c, entry_unit(u))) +: 30];
             end
 
             wire [29:0] first  = pick0[0] | pick0[1] | pick0[2] | pick0[3] | pick0[4];
@@ -441,10 +526,6 @@ module bbmd_decision (
 
             always @(posedge own_clk) begin
                 own_vector[30*u +: 30] <= stage_live[0] ? second : first;
-            end
-
-            always @(posedge cost_vector_clk) begin
-                cost_vector[26*u +: 26] <= own_vector[30*u +: 26];
             end
         end
     endgenerate
@@ -614,17 +695,29 @@ module bbmd_decision (
         end
     endfunction
 
-    // Neighbour {avail, used, ref, y, x} in one list
+    // Neighbour {avail, valid, ref, y, x} in one list. A neighbour that is
+    // missing or does not use the list is not valid and has vector 0.
     function [31:0] frame_list;
         input [62:0] entry;
         input        list_one;
+        reg   [30:0] motion;
+        reg          valid;
         begin
-            frame_list = {entry[62], list_one ? entry[61:31] : entry[30:0]};
+            motion     = list_one ? entry[61:31] : entry[30:0];
+            valid      = entry[62] & motion[30];
+            frame_list = {entry[62], valid, motion[29:26], {26{valid}} & motion[25:0]};
         end
     endfunction
 
-    // List 0 is loaded at the issue edge and list 1 one edge later, so the
-    // predictors read {avail, used, ref, y, x} straight from registers.
+    // One list is loaded at the issue edge and the other one edge later.
+    // Entry 8 is position 1 with list 1 first, for unit 7.
+    function integer frame_position;
+        input integer entry;
+        begin
+            frame_position = (entry < 8) ? entry : 1;
+        end
+    endfunction
+
     wire frame_clk;
 
     bbmd_clock_gate u_frame_gate (
@@ -634,17 +727,19 @@ module bbmd_decision (
         .gated_clk (frame_clk)
     );
 
-    wire [31:0] frame [0:7];
+    wire [31:0] frame [0:8];
 
     genvar p;
     generate
-        for (p = 0; p < 8; p = p + 1) begin : g_frame
+        for (p = 0; p < 9; p = p + 1) begin : g_frame
             wire [31:0] first_pick  [0:4];
             wire [31:0] second_pick [0:4];
 
             for (c = 0; c < 5; c = c + 1) begin : g_context
-                assign first_pick[c]  = {32{issue_sel[c]}} & frame_list(around[frame_entry(p, c, 0)], 1'b0);
-                assign second_pick[c] = {32{load1_sel[c]}} & frame_list(around[frame_entry(p, c, 1)], 1'b1);
+                assign first_pick[c]  = {32{issue_sel[c]}} &
+                                        frame_list(around[frame_entry(frame_position(p), c, 0)], p == 8);
+                assign second_pick[c] = {32{load1_sel[c]}} &
+                                        frame_list(around[frame_entry(frame_position(p), c, 1)], p != 8);
             end
 
             wire [31:0] first  = first_pick[0] | first_pick[1] | first_pick[2] |
@@ -673,17 +768,16 @@ module bbmd_decision (
         pred_mb <= issue_sel[4] | (stage_live[0] & (stage_ctx[1] == CTX_MB));
     end
 
-    wire [13:0]  unit_mvp_x [0:8];
-    wire [11:0]  unit_mvp_y [0:8];
-    reg  [233:0] unit_mvp;
-    wire [13:0]  unit_cost  [0:8];
-    wire [29:0]  own        [0:8];
+    wire [13:0] unit_cost [0:8];
+    wire [29:0] own       [0:10];
 
     generate
-        for (u = 0; u < 9; u = u + 1) begin : g_own
+        for (u = 0; u < 11; u = u + 1) begin : g_own_entry
             assign own[u] = own_vector[30*u +: 30];
+        end
 
-            // Neighbours {avail, used, ref, y, x}; C already stands for D
+        for (u = 0; u < 9; u = u + 1) begin : g_own
+            // Neighbours {avail, valid, ref, y, x}; C already stands for D
             // where C is missing.
             reg  [31:0] nb_a;
             reg  [31:0] nb_b;
@@ -717,14 +811,14 @@ module bbmd_decision (
                         nb_c = frame[6];
                     end
                     7: begin
-                        nb_a = frame[1];
-                        nb_b = {2'b11, own[5]};
-                        nb_c = {2'b11, own[6]};
+                        nb_a = frame[8];
+                        nb_b = {2'b11, own[9]};
+                        nb_c = {2'b11, own[10]};
                     end
                     default: begin
                         nb_a = {2'b11, own[7]};
-                        nb_b = {2'b11, own[6]};
-                        nb_c = {2'b11, own[5]};
+                        nb_b = {2'b11, own[10]};
+                        nb_c = {2'b11, own[9]};
                     end
                 endcase
             end
@@ -732,120 +826,61 @@ module bbmd_decision (
             // Partition modes 1 to 4 of the 16x8 and 8x16 partitions
             wire [2:0] mode = (pred_mb && u > 0 && u < 5) ? u[2:0] : 3'd0;
 
-            bbmd_mv_pred u_pred (
-                .a_avail (nb_a[31]),
-                .a_used  (nb_a[30]),
-                .a_ref   (nb_a[29:26]),
-                .a_x     (nb_a[13:0]),
-                .a_y     (nb_a[25:14]),
-                .b_avail (nb_b[31]),
-                .b_used  (nb_b[30]),
-                .b_ref   (nb_b[29:26]),
-                .b_x     (nb_b[13:0]),
-                .b_y     (nb_b[25:14]),
-                .c_avail (nb_c[31]),
-                .c_used  (nb_c[30]),
-                .c_ref   (nb_c[29:26]),
-                .c_x     (nb_c[13:0]),
-                .c_y     (nb_c[25:14]),
-                .d_avail (1'b0),
-                .d_used  (1'b0),
-                .d_ref   (4'd0),
-                .d_x     (14'd0),
-                .d_y     (12'd0),
-                .ref_idx (own[u][29:26]),
-                .mode    (mode),
-                .mvp_x   (unit_mvp_x[u]),
-                .mvp_y   (unit_mvp_y[u])
-            );
-
             /* verilator lint_off UNUSEDSIGNAL */
             wire [5:0] unit_bits;
             /* verilator lint_on UNUSEDSIGNAL */
 
             bbmd_mv_cost u_cost (
-                .clk    (clk),
-                .mv_x   (cost_vector[26*u +: 14]),
-                .mv_y   (cost_vector[26*u + 14 +: 12]),
-                .mvp_x  (unit_mvp[26*u +: 14]),
-                .mvp_y  (unit_mvp[26*u + 14 +: 12]),
-                .lambda (lambda),
-                .bits   (unit_bits),
-                .cost   (unit_cost[u])
+                .clk     (clk),
+                .a_avail (nb_a[31]),
+                .a_valid (nb_a[30]),
+                .a_ref   (nb_a[29:26]),
+                .a_x     (nb_a[13:0]),
+                .a_y     (nb_a[25:14]),
+                .b_avail (nb_b[31]),
+                .b_valid (nb_b[30]),
+                .b_ref   (nb_b[29:26]),
+                .b_x     (nb_b[13:0]),
+                .b_y     (nb_b[25:14]),
+                .c_avail (nb_c[31]),
+                .c_valid (nb_c[30]),
+                .c_ref   (nb_c[29:26]),
+                .c_x     (nb_c[13:0]),
+                .c_y     (nb_c[25:14]),
+                .mode    (mode),
+                .ref_idx (own[u][29:26]),
+                .mv_x    (own[u][13:0]),
+                .mv_y    (own[u][25:14]),
+                .lambda  (lambda),
+                .bits    (unit_bits),
+                .cost    (unit_cost[u])
             );
         end
     endgenerate
-
-    wire mvp_clk;
-
-    bbmd_clock_gate u_mvp_gate (
-        .clk       (clk),
-        .enable    (stage_live[0] | stage_live[1]),
-        .scan_en   (scan_en),
-        .gated_clk (mvp_clk)
-    );
-
-    integer unit_index;
-    always @(posedge mvp_clk) begin
-        for (unit_index = 0; unit_index < 9; unit_index = unit_index + 1) begin
-            unit_mvp[26*unit_index +: 26] <= {unit_mvp_y[unit_index], unit_mvp_x[unit_index]};
-        end
-    end
 
     // ========================================================================
     // Candidate costs
     // ========================================================================
 
-    // The list-0 lambda products are added to the SATD sums while those of
-    // list 1 are formed, and list 1 is added one cycle later.
+    // The SATD sums are loaded into the partial registers a cycle ahead.
+    // The costs of the first list are then added (units 0 to 6 list 0,
+    // units 7 and 8 list 1), and those of the second list one cycle later,
+    // so no candidate takes more than two costs in one cycle.
     reg  [3:0]  used;
     wire [19:0] candidate_satd [0:9];
-    reg  [16:0] list0_bits     [0:9];
-    reg  [16:0] list1_bits     [0:9];
     reg         candidate_legal [0:9];
 
-    function [16:0] sum2;
-        input [13:0] first;
-        input [13:0] second;
-        begin
-            sum2 = {3'd0, first} + {3'd0, second};
-        end
-    endfunction
+    wire       load_mb       = (stage_ctx[3] == CTX_MB);
+    wire [1:0] load_quadrant = stage_ctx[3][1:0];
 
-    function [16:0] sum4;
-        input [13:0] first;
-        input [13:0] second;
-        input [13:0] third;
-        input [13:0] fourth;
-        begin
-            sum4 = {3'd0, first} + {3'd0, second} + {3'd0, third} + {3'd0, fourth};
-        end
-    endfunction
-
-    wire       sum_mb       = (stage_ctx[4] == CTX_MB);
-    wire [1:0] sum_quadrant = stage_ctx[4][1:0];
-
-    reg [152:0] sum_quad_satd;
-    reg [8:0]   sum_remove;
+    reg [152:0] load_quad_satd;
 
     always @(*) begin
-        case (sum_quadrant)
-            2'd0: begin
-                sum_quad_satd = quad_satd[152:0];
-                sum_remove    = remove[8:0];
-            end
-            2'd1: begin
-                sum_quad_satd = quad_satd[305:153];
-                sum_remove    = remove[17:9];
-            end
-            2'd2: begin
-                sum_quad_satd = quad_satd[458:306];
-                sum_remove    = remove[26:18];
-            end
-            default: begin
-                sum_quad_satd = quad_satd[611:459];
-                sum_remove    = remove[35:27];
-            end
+        case (load_quadrant)
+            2'd0:    load_quad_satd = quad_satd[152:0];
+            2'd1:    load_quad_satd = quad_satd[305:153];
+            2'd2:    load_quad_satd = quad_satd[458:306];
+            default: load_quad_satd = quad_satd[611:459];
         endcase
     end
 
@@ -865,33 +900,42 @@ module bbmd_decision (
     genvar k;
     generate
         for (k = 0; k < 9; k = k + 1) begin : g_candidate_satd
-            assign candidate_satd[k] = sum_mb ? {1'b0, mb_slot_satd[k]} :
-                                                {3'd0, sum_quad_satd[17*k +: 17]};
+            assign candidate_satd[k] = load_mb ? {1'b0, mb_slot_satd[k]} :
+                                                 {3'd0, load_quad_satd[17*k +: 17]};
         end
     endgenerate
 
-    assign candidate_satd[9] = {3'd0, direct_sum[sum_quadrant]};
+    assign candidate_satd[9] = {3'd0, direct_sum[load_quadrant]};
+
+    // Macroblock pass in the two sum cycles
+    reg partial_mb;
+    reg key_mb;
+
+    always @(posedge clk) begin
+        partial_mb <= load_mb;
+        key_mb     <= partial_mb;
+    end
+
+    // Removals: list 1 and direct in a P slice, reference mismatch, direct
+    // range, and the vector budget with one vector kept for each quadrant
+    // still to come.
+    wire [1:0] sum_quadrant = stage_ctx[4][1:0];
+
+    reg [8:0] sum_remove;
+
+    always @(*) begin
+        case (sum_quadrant)
+            2'd0:    sum_remove = remove[8:0];
+            2'd1:    sum_remove = remove[17:9];
+            2'd2:    sum_remove = remove[26:18];
+            default: sum_remove = remove[35:27];
+        endcase
+    end
 
     integer n;
     always @(*) begin
-        // List-0 vector costs, read in the list-0 sum cycle
-        list0_bits[0] = {3'd0, unit_cost[0]};
-        list0_bits[1] = sum2(unit_cost[1], unit_cost[2]);
-        list0_bits[2] = sum2(unit_cost[3], unit_cost[4]);
-        list0_bits[3] = sum_mb ? sum2(unit_cost[1], unit_cost[2]) :
-                                 sum4(unit_cost[5], unit_cost[6], unit_cost[7], unit_cost[8]);
-        list0_bits[4] = 17'd0;
-        list0_bits[5] = 17'd0;
-        list0_bits[6] = 17'd0;
-        list0_bits[7] = sum_mb ? sum2(unit_cost[3], unit_cost[4]) : 17'd0;
-        list0_bits[8] = {3'd0, unit_cost[0]};
-        list0_bits[9] = 17'd0;
-
-        // Removals: list 1 and direct in a P slice, reference mismatch,
-        // direct range, and the vector budget with one vector kept for
-        // each quadrant still to come.
         for (n = 0; n < 9; n = n + 1) begin
-            if (sum_mb) begin
+            if (partial_mb) begin
                 candidate_legal[n] = (b_slice | (n < 3)) &
                                      ({1'b0, slot_vectors(n[3:0])} <= budget);
             end else begin
@@ -900,46 +944,95 @@ module bbmd_decision (
                                      ({1'b0, used} + {2'b00, slot_vectors(n[3:0])} + {3'b000, 2'd3 - sum_quadrant} <= {1'b0, budget});
             end
         end
-        candidate_legal[9] = ~sum_mb & (stage_ctx[4] != 3'd0) & b_slice &
+        candidate_legal[9] = ~partial_mb & (stage_ctx[4] != 3'd0) & b_slice &
                              ~range_fail[sum_quadrant] &
                              ({1'b0, used} + {3'b000, direct_count[sum_quadrant]} + {3'b000, 2'd3 - sum_quadrant} <= {1'b0, budget});
     end
+
+    // Costs added to each candidate in the two sum cycles, two at most
+    wire [13:0] first_term  [0:9];
+    wire [13:0] second_term [0:9];
+    wire [13:0] third_term  [0:9];
+    wire [13:0] fourth_term [0:9];
+
+    assign first_term[0]  = unit_cost[0];
+    assign second_term[0] = 14'd0;
+    assign first_term[1]  = unit_cost[1];
+    assign second_term[1] = unit_cost[2];
+    assign first_term[2]  = unit_cost[3];
+    assign second_term[2] = unit_cost[4];
+    assign first_term[3]  = partial_mb ? unit_cost[1] : unit_cost[5];
+    assign second_term[3] = partial_mb ? unit_cost[2] : unit_cost[6];
+    assign first_term[4]  = 14'd0;
+    assign second_term[4] = 14'd0;
+    assign first_term[5]  = 14'd0;
+    assign second_term[5] = 14'd0;
+    assign first_term[6]  = 14'd0;
+    assign second_term[6] = 14'd0;
+    assign first_term[7]  = partial_mb ? unit_cost[3] : unit_cost[7];
+    assign second_term[7] = partial_mb ? unit_cost[4] : unit_cost[8];
+    assign first_term[8]  = unit_cost[0];
+    assign second_term[8] = 14'd0;
+    assign first_term[9]  = 14'd0;
+    assign second_term[9] = 14'd0;
+
+    assign third_term[0]  = 14'd0;
+    assign fourth_term[0] = 14'd0;
+    assign third_term[1]  = 14'd0;
+    assign fourth_term[1] = 14'd0;
+    assign third_term[2]  = 14'd0;
+    assign fourth_term[2] = 14'd0;
+    assign third_term[3]  = key_mb ? unit_cost[1] : unit_cost[7];
+    assign fourth_term[3] = key_mb ? unit_cost[2] : unit_cost[8];
+    assign third_term[4]  = unit_cost[0];
+    assign fourth_term[4] = 14'd0;
+    assign third_term[5]  = unit_cost[1];
+    assign fourth_term[5] = unit_cost[2];
+    assign third_term[6]  = unit_cost[3];
+    assign fourth_term[6] = unit_cost[4];
+    assign third_term[7]  = key_mb ? unit_cost[3] : unit_cost[5];
+    assign fourth_term[7] = key_mb ? unit_cost[4] : unit_cost[6];
+    assign third_term[8]  = unit_cost[0];
+    assign fourth_term[8] = 14'd0;
+    assign third_term[9]  = 14'd0;
+    assign fourth_term[9] = 14'd0;
 
     wire partial_clk;
 
     bbmd_clock_gate u_partial_gate (
         .clk       (clk),
-        .enable    (stage_live[3]),
+        .enable    (stage_live[2] | stage_live[3]),
         .scan_en   (scan_en),
         .gated_clk (partial_clk)
     );
 
     reg [19:0] partial [0:9];
     reg [9:0]  partial_legal;
-    reg        key_mb;
+
+    // Sums are formed 24 bits wide, and the bits above 19 are zero.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] partial_sum [0:9];
+    wire [23:0] key_sum     [0:9];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (k = 0; k < 10; k = k + 1) begin : g_sum
+            assign partial_sum[k] = add3({4'd0, partial[k]}, {10'd0, first_term[k]}, {10'd0, second_term[k]});
+            assign key_sum[k]     = add3({4'd0, partial[k]}, {10'd0, third_term[k]}, {10'd0, fourth_term[k]});
+        end
+    endgenerate
 
     integer m;
     always @(posedge partial_clk) begin
         for (m = 0; m < 10; m = m + 1) begin
-            partial[m]       <= candidate_satd[m] + {3'd0, list0_bits[m]};
-            partial_legal[m] <= candidate_legal[m];
+            partial[m] <= stage_live[3] ? partial_sum[m][19:0] : candidate_satd[m];
         end
-        key_mb <= sum_mb;
     end
 
-    always @(*) begin
-        // List-1 vector costs, read in the list-1 sum cycle
-        list1_bits[0] = 17'd0;
-        list1_bits[1] = 17'd0;
-        list1_bits[2] = 17'd0;
-        list1_bits[3] = key_mb ? sum2(unit_cost[1], unit_cost[2]) : 17'd0;
-        list1_bits[4] = {3'd0, unit_cost[0]};
-        list1_bits[5] = sum2(unit_cost[1], unit_cost[2]);
-        list1_bits[6] = sum2(unit_cost[3], unit_cost[4]);
-        list1_bits[7] = key_mb ? sum2(unit_cost[3], unit_cost[4]) :
-                                 sum4(unit_cost[5], unit_cost[6], unit_cost[7], unit_cost[8]);
-        list1_bits[8] = {3'd0, unit_cost[0]};
-        list1_bits[9] = 17'd0;
+    always @(posedge clk) begin
+        for (m = 0; m < 10; m = m + 1) begin
+            partial_legal[m] <= candidate_legal[m];
+        end
     end
 
     // Key {removed, cost, rank}: the lowest key wins, so a removed candidate
@@ -958,8 +1051,7 @@ module bbmd_decision (
     integer j;
     always @(posedge key_clk) begin
         for (j = 0; j < 10; j = j + 1) begin
-            key[j] <= {~partial_legal[j],
-                       partial[j] + {3'd0, list1_bits[j]},
+            key[j] <= {~partial_legal[j], key_sum[j][19:0],
                        key_mb ? mb_rank(j[3:0]) : j[3:0]};
         end
     end
@@ -976,12 +1068,12 @@ module bbmd_decision (
         input [24:0] key3;
         reg          lt01, lt02, lt03, lt12, lt13, lt23;
         begin
-            lt01 = key0 < key1;
-            lt02 = key0 < key2;
-            lt03 = key0 < key3;
-            lt12 = key1 < key2;
-            lt13 = key1 < key3;
-            lt23 = key2 < key3;
+            lt01 = less_than({7'd0, key0}, {7'd0, key1});
+            lt02 = less_than({7'd0, key0}, {7'd0, key2});
+            lt03 = less_than({7'd0, key0}, {7'd0, key3});
+            lt12 = less_than({7'd0, key1}, {7'd0, key2});
+            lt13 = less_than({7'd0, key1}, {7'd0, key3});
+            lt23 = less_than({7'd0, key2}, {7'd0, key3});
             if (lt01 & lt02 & lt03)
                 lowest4 = {4'b0001, key0};
             else if (~lt01 & lt12 & lt13)
@@ -1007,12 +1099,12 @@ module bbmd_decision (
     always @(posedge group_clk) begin
         group_best[0] <= lowest4(key[0], key[1], key[2], key[3]);
         group_best[1] <= lowest4(key[4], key[5], key[6], key[7]);
-        group_best[2] <= (key[8] < key[9]) ? {4'b0001, key[8]} : {4'b0010, key[9]};
+        group_best[2] <= less_than({7'd0, key[8]}, {7'd0, key[9]}) ? {4'b0001, key[8]} : {4'b0010, key[9]};
     end
 
-    wire lt01 = group_best[0][24:0] < group_best[1][24:0];
-    wire lt02 = group_best[0][24:0] < group_best[2][24:0];
-    wire lt12 = group_best[1][24:0] < group_best[2][24:0];
+    wire lt01 = less_than({7'd0, group_best[0][24:0]}, {7'd0, group_best[1][24:0]});
+    wire lt02 = less_than({7'd0, group_best[0][24:0]}, {7'd0, group_best[2][24:0]});
+    wire lt12 = less_than({7'd0, group_best[1][24:0]}, {7'd0, group_best[2][24:0]});
 
     wire [2:0] group_wins;
 
@@ -1042,7 +1134,8 @@ module bbmd_decision (
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_margin
-            assign below_margin[k] = ~split_margin[20] & ({1'b0, group_best[k][23:4]} < split_margin);
+            assign below_margin[k] = ~split_margin[20] &
+                                     less_than({12'd0, group_best[k][23:4]}, {11'd0, split_margin});
         end
     endgenerate
 
@@ -1091,7 +1184,7 @@ module bbmd_decision (
 
     wire direct0_legal = b_slice & ~range_fail[0] &
                          ({2'b00, direct_count[0]} + 4'd3 <= budget);
-    wire direct0_wins  = direct0_legal & ({3'd0, direct_sum[0]} < q0_best_cost);
+    wire direct0_wins  = direct0_legal & less_than({15'd0, direct_sum[0]}, {12'd0, q0_best_cost});
 
     always @(posedge clk) begin
         if (core_reset | final_write) begin
@@ -1160,7 +1253,12 @@ module bbmd_decision (
     reg [4:0]  quadrant_byte [0:2];
     reg [19:0] chain_cost;
 
-    wire [19:0] chain_total = chain_cost + best_cost;
+    // Sums are formed 24 bits wide, and the bits above 19 are zero.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] chain_sum = fast_add({4'd0, chain_cost}, {4'd0, best_cost}, 1'b0);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [19:0] chain_total = chain_sum[19:0];
 
     generate
         for (q = 0; q < 3; q = q + 1) begin : g_quadrant_byte
@@ -1199,7 +1297,7 @@ module bbmd_decision (
     // the direct costs are in
     wire        skip_legal   = ~b_slice | (~(|range_fail) & (direct_total <= budget));
     wire [3:0]  skip_vectors = b_slice ? direct_total : 4'd1;
-    wire        skip_wins    = skip_legal & ({1'b0, direct_cost_total} <= mb_best_cost);
+    wire        skip_wins    = skip_legal & ~less_than({12'd0, mb_best_cost}, {13'd0, direct_cost_total});
 
     reg         first_skip;
     reg  [19:0] first_cost;
@@ -1213,8 +1311,13 @@ module bbmd_decision (
         end
     end
 
+    // The difference is formed 24 bits wide, and bit 20 is its sign.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] margin = fast_add({4'd0, first_cost}, {4'd0, ~chain_cost}, 1'b1);
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge clk) begin
-        split_margin <= {1'b0, first_cost} - {1'b0, chain_cost};
+        split_margin <= {~margin[20], margin[19:0]};
     end
 
     // Then against the 8x8 total

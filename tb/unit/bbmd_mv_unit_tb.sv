@@ -16,8 +16,10 @@ module bbmd_mv_unit_tb;
     // neighbour as {y, x, ref, used, avail}.
     reg [163:0] pred_case [0:PRED_CASES-1];
 
-    // Cost case: {lambda, mvp_y, mvp_x, mv_y, mv_x, expected cost, bits}.
-    reg [79:0]  cost_case [0:COST_CASES-1];
+    // Cost case: {lambda, mv_y, mv_x, mode, ref_idx, c, b, a, expected cost,
+    // bits}, each neighbour as {y, x, ref, valid, avail} with its vector
+    // zero when it is not valid.
+    reg [159:0] cost_case [0:COST_CASES-1];
 
     initial begin
         $readmemh("mv_pred_cases.hex", pred_case);
@@ -63,20 +65,35 @@ module bbmd_mv_unit_tb;
     // Vector cost
     // ========================================================================
 
-    reg         clk = 1'b0;
-    reg  [79:0] cost_now;
-    wire [5:0]  bits;
-    wire [13:0] cost;
+    reg          clk = 1'b0;
+    reg  [159:0] cost_now;
+    wire [5:0]   bits;
+    wire [13:0]  cost;
 
     bbmd_mv_cost u_cost (
-        .clk    (clk),
-        .mv_x   (cost_now[33:20]),
-        .mv_y   (cost_now[45:34]),
-        .mvp_x  (cost_now[59:46]),
-        .mvp_y  (cost_now[71:60]),
-        .lambda (cost_now[79:72]),
-        .bits   (bits),
-        .cost   (cost)
+        .clk     (clk),
+        .a_avail (cost_now[20]),
+        .a_valid (cost_now[21]),
+        .a_ref   (cost_now[25:22]),
+        .a_x     (cost_now[39:26]),
+        .a_y     (cost_now[51:40]),
+        .b_avail (cost_now[52]),
+        .b_valid (cost_now[53]),
+        .b_ref   (cost_now[57:54]),
+        .b_x     (cost_now[71:58]),
+        .b_y     (cost_now[83:72]),
+        .c_avail (cost_now[84]),
+        .c_valid (cost_now[85]),
+        .c_ref   (cost_now[89:86]),
+        .c_x     (cost_now[103:90]),
+        .c_y     (cost_now[115:104]),
+        .ref_idx (cost_now[119:116]),
+        .mode    (cost_now[122:120]),
+        .mv_x    (cost_now[136:123]),
+        .mv_y    (cost_now[148:137]),
+        .lambda  (cost_now[156:149]),
+        .bits    (bits),
+        .cost    (cost)
     );
 
     // ========================================================================
@@ -97,10 +114,12 @@ module bbmd_mv_unit_tb;
             end
         end
 
-        // Bits appear one edge after the vectors and the cost one edge later,
-        // with lambda held over both edges.
+        // Bits appear two edges after the inputs and the cost one edge
+        // later, with lambda held over all three edges.
         for (i = 0; i < COST_CASES; i = i + 1) begin
             cost_now = cost_case[i];
+            #1 clk = 1'b1;
+            #1 clk = 1'b0;
             #1 clk = 1'b1;
             #1 clk = 1'b0;
             #1 clk = 1'b1;

@@ -122,15 +122,41 @@ def pred_case(rng):
 
 
 def cost_case(rng):
-    mv_x = signed_value(rng, 14)
-    mv_y = signed_value(rng, 12)
-    mvp_x = signed_value(rng, 14)
-    mvp_y = signed_value(rng, 12)
+    neighbours = []
+    word = 0
+    shared = [signed_value(rng, 14), signed_value(rng, 12)]
+    for slot in range(3):
+        n = {
+            "avail": rng.random() < 0.7,
+            "used": rng.random() < 0.8,
+            "ref": rng.choice([0, 0, 1, 2, rng.randint(0, 15)]),
+            "x": signed_value(rng, 14),
+            "y": signed_value(rng, 12),
+        }
+        if rng.random() < 0.2:
+            n["x"], n["y"] = shared
+        neighbours.append(n)
+        valid = n["avail"] and n["used"]
+        packed = (int(n["avail"]) | int(valid) << 1 | n["ref"] << 2
+                  | (field(n["x"], 14) << 6 | field(n["y"], 12) << 20
+                     if valid else 0))
+        word |= packed << (20 + 32 * slot)
+    # C stands for D already, so D is never taken here.
+    neighbours.append({"avail": False, "used": False, "ref": 0, "x": 0, "y": 0})
+    ref_idx = rng.choice([0, 0, 1, 2, rng.randint(0, 15)])
+    mode = rng.choice([0, 1, 2, 3, 4, 0, rng.randint(5, 7)])
+    mvp_x, mvp_y = predictor(neighbours, ref_idx, mode if mode < 5 else 0)
+    if rng.random() < 0.3:
+        mv_x = max(-(1 << 13), min((1 << 13) - 1, mvp_x + rng.randint(-9, 9)))
+        mv_y = max(-(1 << 11), min((1 << 11) - 1, mvp_y + rng.randint(-9, 9)))
+    else:
+        mv_x = signed_value(rng, 14)
+        mv_y = signed_value(rng, 12)
     lam = rng.choice([0, 1, 255, rng.randint(0, 255)])
     bits = vector_bits(mv_x, mv_y, mvp_x, mvp_y)
-    word = bits | (lam * bits) << 6
-    word |= field(mv_x, 14) << 20 | field(mv_y, 12) << 34
-    word |= field(mvp_x, 14) << 46 | field(mvp_y, 12) << 60 | lam << 72
+    word |= bits | (lam * bits) << 6
+    word |= ref_idx << 116 | mode << 120
+    word |= field(mv_x, 14) << 123 | field(mv_y, 12) << 137 | lam << 149
     return word
 
 
@@ -147,7 +173,7 @@ def main():
             out.write("%041x\n" % pred_case(rng))
     with open(os.path.join(BUILD, "mv_cost_cases.hex"), "w") as out:
         for _ in range(COST_CASES):
-            out.write("%020x\n" % cost_case(rng))
+            out.write("%040x\n" % cost_case(rng))
 
     sources = [os.path.join(ROOT, "rtl", "bbmd_mv_pred.v"),
                os.path.join(ROOT, "rtl", "bbmd_mv_cost.v"),
