@@ -162,62 +162,110 @@ module bbmd_stage_load (
     // Quadrant sums of one cost word
     // ========================================================================
 
-    wire        cost_word = word_valid & (word_index < 7'd28);
-    wire        vector_word = word_valid & ~(word_index < 7'd28);
+    // Every sum is split at a byte boundary and its halves are added in
+    // separate cycles, so that no carry runs over more than twelve bits.
+    wire cost_word = word_valid & (word_index < 7'd28);
+    wire vector_word = word_valid & ~(word_index < 7'd28);
 
-    function [16:0] quad_sum;
+    // Low and high bytes of the four costs, summed apart. The sum of four
+    // blocks is kept modulo 2^17, so the high part needs nine bits.
+    function [18:0] half_sums;
         input [63:0] word;
         begin
-            quad_sum = {1'b0, word[15:0]} + {1'b0, word[31:16]} +
-                       {1'b0, word[47:32]} + {1'b0, word[63:48]};
+            half_sums = {{1'b0, word[15:8]} + {1'b0, word[31:24]} +
+                         {1'b0, word[47:40]} + {1'b0, word[63:56]},
+                         {2'b00, word[7:0]} + {2'b00, word[23:16]} +
+                         {2'b00, word[39:32]} + {2'b00, word[55:48]}};
         end
     endfunction
 
-    // The sums of four blocks are registered before they are accumulated.
+    // Both halves joined into the sum of four blocks
+    function [16:0] joined;
+        input [18:0] halves;
+        begin
+            joined = {halves[18:10] + {7'd0, halves[9:8]}, halves[7:0]};
+        end
+    endfunction
+
+    reg       half_valid;
+    reg [4:0] half_index;
     reg       sum_valid;
-    reg [4:0] sum_index;
+    reg [2:0] sum_shape;
 
     always @(posedge clk) begin
         if (core_reset) begin
-            sum_valid <= 1'b0;
+            half_valid <= 1'b0;
+            sum_valid  <= 1'b0;
         end else begin
-            sum_valid <= cost_word;
+            half_valid <= cost_word;
+            sum_valid  <= half_valid;
         end
     end
 
     always @(posedge clk) begin
-        sum_index <= word_index[4:0];
+        half_index <= word_index[4:0];
+        sum_shape  <= half_index[4:2];
     end
 
+    wire half_clk;
     wire sum_clk;
 
-    bbmd_clock_gate u_sum_gate (
+    bbmd_clock_gate u_half_gate (
         .clk       (clk),
         .enable    (cost_word),
         .scan_en   (scan_en),
+        .gated_clk (half_clk)
+    );
+
+    bbmd_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (half_valid),
+        .scan_en   (scan_en),
         .gated_clk (sum_clk)
     );
+
+    reg [18:0] l0_half;
+    reg [18:0] l1_half;
+    reg [18:0] bi_half;
+
+    always @(posedge half_clk) begin
+        l0_half <= half_sums(l0_word);
+        l1_half <= half_sums(l1_word);
+        bi_half <= half_sums(bi_word);
+    end
 
     reg [16:0] l0_sum;
     reg [16:0] l1_sum;
     reg [16:0] bi_sum;
 
     always @(posedge sum_clk) begin
-        l0_sum <= quad_sum(l0_word);
-        l1_sum <= quad_sum(l1_word);
-        bi_sum <= quad_sum(bi_word);
+        l0_sum <= joined(l0_half);
+        l1_sum <= joined(l1_half);
+        bi_sum <= joined(bi_half);
     end
 
-    wire [2:0]  sum_shape = sum_index[4:2];
-    wire [1:0]  sum_quadrant = sum_index[1:0];
+    wire [2:0]  half_shape    = half_index[4:2];
+    wire [1:0]  half_quadrant = half_index[1:0];
 
     // ========================================================================
     // Macroblock sums of shapes 0 to 2
     // ========================================================================
 
-    wire shape_word = sum_valid & (sum_shape < 3'd3);
+    // The halves of the four quadrants are accumulated apart and joined
+    // when the macroblock sum is shifted in.
+    wire shape_word = half_valid & (half_shape < 3'd3);
     wire shape_acc_clk;
     wire mb_shift_clk;
+
+    reg  mb_shift_load;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            mb_shift_load <= 1'b0;
+        end else begin
+            mb_shift_load <= shape_word & (half_quadrant == 2'd3);
+        end
+    end
 
     bbmd_clock_gate u_shape_acc_gate (
         .clk       (clk),
@@ -228,31 +276,48 @@ module bbmd_stage_load (
 
     bbmd_clock_gate u_mb_shift_gate (
         .clk       (clk),
-        .enable    (shape_word & (sum_quadrant == 2'd3)),
+        .enable    (mb_shift_load),
         .scan_en   (scan_en),
         .gated_clk (mb_shift_clk)
     );
 
-    reg  [18:0] l0_acc;
-    reg  [18:0] l1_acc;
-    reg  [18:0] bi_acc;
+    // Each accumulator holds {high bytes, low bytes} as 11 and 12 bits. The
+    // macroblock sum is kept modulo 2^19.
+    reg  [22:0] l0_acc;
+    reg  [22:0] l1_acc;
+    reg  [22:0] bi_acc;
 
-    wire        first_quadrant = (sum_quadrant == 2'd0);
-    wire [18:0] l0_total = (first_quadrant ? 19'd0 : l0_acc) + {2'b00, l0_sum};
-    wire [18:0] l1_total = (first_quadrant ? 19'd0 : l1_acc) + {2'b00, l1_sum};
-    wire [18:0] bi_total = (first_quadrant ? 19'd0 : bi_acc) + {2'b00, bi_sum};
+    function [22:0] accumulated;
+        input [22:0] total;
+        input [18:0] halves;
+        input        first;
+        begin
+            accumulated[11:0]  = (first ? 12'd0 : total[11:0])  + {2'b00, halves[9:0]};
+            accumulated[22:12] = (first ? 11'd0 : total[22:12]) + {2'b00, halves[18:10]};
+        end
+    endfunction
+
+    function [18:0] macroblock_sum;
+        input [22:0] total;
+        begin
+            macroblock_sum = {total[22:12] + {7'd0, total[11:8]}, total[7:0]};
+        end
+    endfunction
+
+    wire first_quadrant = (half_quadrant == 2'd0);
 
     always @(posedge shape_acc_clk) begin
-        l0_acc <= l0_total;
-        l1_acc <= l1_total;
-        bi_acc <= bi_total;
+        l0_acc <= accumulated(l0_acc, l0_half, first_quadrant);
+        l1_acc <= accumulated(l1_acc, l1_half, first_quadrant);
+        bi_acc <= accumulated(bi_acc, bi_half, first_quadrant);
     end
 
     // Shape 2 is shifted in last, so it ends in the top entry.
     reg [170:0] mb_shift;
 
     always @(posedge mb_shift_clk) begin
-        mb_shift <= {bi_total, l1_total, l0_total, mb_shift[170:57]};
+        mb_shift <= {macroblock_sum(bi_acc), macroblock_sum(l1_acc), macroblock_sum(l0_acc),
+                     mb_shift[170:57]};
     end
 
     assign stage_mb_satd = mb_shift;
