@@ -146,15 +146,17 @@ module bbmd_dec_out (
     // Entry generator
     // ========================================================================
 
-    // One entry a cycle as {block, list} into the entry register, which the
-    // beat buffer reads one cycle later.
+    // One entry a cycle into the entry register, which the beat buffer reads
+    // one cycle later. The entry is held one-hot by block and list, because
+    // its select spreads over the whole motion word.
     reg        header_pending;
     reg        generating;
     reg [2:0]  group;
     reg [1:0]  part;
     reg        entry_valid;
     reg        entry_last;
-    reg [4:0]  entry_index;
+    reg        entry_list;
+    reg [31:0] entry_select;
 
     wire       beat_shift;
 
@@ -209,11 +211,19 @@ module bbmd_dec_out (
         end
     end
 
-    always @(posedge clk) begin
-        if (produce) begin
-            entry_index <= {part_block, group[0]};
-            entry_last  <= group_last;
-        end
+    wire entry_clk;
+
+    bbmd_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (produce),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
+        entry_select <= 32'd1 << {part_block, group[0]};
+        entry_list   <= group[0];
+        entry_last   <= group_last;
     end
 
     // ========================================================================
@@ -233,7 +243,16 @@ module bbmd_dec_out (
     assign beat_shift = ~beat_ready & (entry_valid | padding);
 
     wire beat_full = beat_shift & (fill == 2'd3);
-    wire [31:0] entry = {1'b0, entry_index[0], list_vector[entry_index]};
+    reg  [29:0] entry_vector;
+
+    integer v;
+    always @(*) begin
+        entry_vector = 30'd0;
+        for (v = 0; v < 32; v = v + 1)
+            entry_vector = entry_vector | ({30{entry_select[v]}} & list_vector[v]);
+    end
+
+    wire [31:0] entry = {1'b0, entry_list, entry_vector};
 
     always @(posedge clk) begin
         if (core_reset) begin
