@@ -118,7 +118,7 @@ module bbmd_decision (
     // Arithmetic
     // ========================================================================
 
-    // Parallel-prefix sum, so that synthesis keeps a logarithmic carry path
+    // Parallel-prefix sum, which offers synthesis a logarithmic carry path
     function [23:0] fast_add;
         input [23:0] first;
         input [23:0] second;

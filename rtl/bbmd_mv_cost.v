@@ -39,7 +39,7 @@ module bbmd_mv_cost (
     // Arithmetic
     // ========================================================================
 
-    // Parallel-prefix sum, so that synthesis keeps a logarithmic carry path
+    // Parallel-prefix sum, which offers synthesis a logarithmic carry path
     function [14:0] fast_add;
         input [14:0] first;
         input [14:0] second;
@@ -93,8 +93,8 @@ module bbmd_mv_cost (
         end
     endfunction
 
-    // Difference of two 14-bit vectors as {sign, magnitude or its
-    // complement}: a negative difference d is kept as ~d = |d| - 1.
+    // Difference of two 14-bit vectors as {sign, folded value}. A negative
+    // difference d is kept as ~d, which is |d| - 1.
     function [14:0] folded_difference;
         input [13:0] vector;
         input [13:0] predictor;
