@@ -45,8 +45,7 @@ Step  Units                                 Memories               Port
                                             cost_bi (write)
 5     ``bbmd_stage_load``                   cost_l0, cost_l1,
                                             cost_bi (read)
-6     ``bbmd_decision``, ``bbmd_mv_pred``,
-      ``bbmd_mv_cost``
+6     ``bbmd_decision``, ``bbmd_mv_cost``
 7     ``bbmd_dec_out``                                             ``dec_``
 8     ``bbmd_direct``, ``bbmd_neighbor``,   above, col             ``dreq_``,
       ``bbmd_col_fifo``                                            ``col_``
@@ -122,8 +121,8 @@ Cycles  Unit               Step after the last direct cost
 2       ``bbmd_decision``  Quadrant 0 choice (its other candidates are
                            precomputed) and its decision cycle
 24      ``bbmd_decision``  Quadrants 1 to 3 in order, 8 cycles each
-                           (registered neighbour frame, predictor, difference
-                           and code length, lambda product and sum for list 0
+                           (registered neighbour frame, difference to the
+                           predictor, code length, lambda product and sum for list 0
                            and then list 1 on shared units, minimum of the ten
                            candidates as two stages of 4-way compares)
 1       ``bbmd_decision``  Macroblock-level compare and motion write-back
@@ -175,8 +174,9 @@ Module                 Job
 ``bbmd_mv_in``         vector port register, parity check, vector writes
 ``bbmd_stage_load``    reads one macroblock's costs and vectors, forms partition sums
 ``bbmd_decision``      precompute, quadrant chain, macroblock-level compare, write-back
-``bbmd_mv_pred``       predictor of section 4.5 (combinational)
-``bbmd_mv_cost``       vector difference, code length and lambda product
+``bbmd_mv_pred``       predictor of section 4.5 (combinational), in ``bbmd_direct``
+``bbmd_mv_cost``       predictor rules, vector difference, code length and
+                       lambda product, three stages, in ``bbmd_decision``
 ``bbmd_dec_out``       decision beats on ``dec_``
 ``bbmd_direct``        spatial, temporal and P_Skip derivation, request beats on ``dreq_``
 ``bbmd_neighbor``      above-row memory, left-neighbour register, forwarding
@@ -1100,7 +1100,7 @@ Hadamard butterflies and the absolute sum of 16     ``bbmd_satd_lane``
 coefficients
 One step of the quadrant chain (section 2.3)        ``bbmd_decision``
 Temporal scaling, an 11-bit DistScaleFactor times   ``bbmd_direct``
-a 14-bit mvCol, two stages
+a 14-bit mvCol, Booth terms in carry-save form
 Memory read data into the partition sums            ``bbmd_stage_load``
 ==================================================  ====================
 
