@@ -55,6 +55,10 @@ set site           asap7sc7p5t
 # ============================================================================
 
 set clock_period   909
+# ABC fills every path up to its delay target, which leaves the register
+# overhead, wires and scan muxes as negative slack; the target keeps about
+# 200 ps of the period for them.
+set abc_delay      700
 set abc_load_ff    3.898
 
 # ============================================================================
@@ -93,6 +97,9 @@ set clock_min_layer M5
 # ============================================================================
 
 set place_density  0.62
+# Setup repair after placement aims past zero, since the clock tree and
+# routing still take slack.
+set setup_margin   20
 set scan_chains    8
 
 # ============================================================================

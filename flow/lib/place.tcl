@@ -41,7 +41,9 @@ if {$stage eq "resize"} {
     prepare gplace
     estimate_parasitics -placement
     repair_design
+    repair_timing -setup -setup_margin $::setup_margin -max_utilization [expr {100 * $::place_density}]
     report_worst_slack -max
+    report_tns
     save_stage resize
 }
 

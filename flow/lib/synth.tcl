@@ -77,7 +77,7 @@ set liberty_args {}
 foreach lib $slow_libs {
     lappend liberty_args -liberty $lib
 }
-abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $clock_period
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $abc_delay
 
 setundef -zero
 opt_clean -purge
