@@ -74,7 +74,7 @@ early: place
 # Every step runs, so that one failure does not hide the others.
 ci:
 	@status=0; \
-	signoff run $(SIGNOFF) --only lock,design,bench || status=1; \
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) --no-print-directory place || status=1; \
 	signoff run $(SIGNOFF) --early $(FLOW)/place.odb || status=1; \
 	openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
