@@ -431,6 +431,9 @@ def case_workload():
 def case_stalls():
     case = spatial_workload("stalls", 23, (16, 8), (8, 5),
                             "B slices, spatial direct, width 8")
+    # Reference indices that often differ between neighbours, so that the
+    # single-match and directional rules of the predictor decide.
+    case.picture(7, True, True, 6, 12, Options(ref_change=0.6))
     case.mv_order = "shuffled"
     case.repeats = 2
     return case
