@@ -293,49 +293,154 @@ module bbmd_pred_in #(
     wire direct_both;
     wire direct_store;
     wire direct_costed;
-    wire direct_average;
 
-    assign direct_both    = direct_b & direct_l0 & direct_l1;
-    assign direct_store   = direct_ok & ~direct_second & direct_both;
-    assign direct_average = direct_second & direct_both;
-    assign direct_costed  = direct_ok & (direct_second ? direct_l1 : ((direct_l0 | ~direct_b) & ~direct_both));
+    assign direct_both   = direct_b & direct_l0 & direct_l1;
+    assign direct_store  = direct_ok & ~direct_second & direct_both;
+    assign direct_costed = direct_ok & (direct_second ? direct_l1 : ((direct_l0 | ~direct_b) & ~direct_both));
 
-    wire direct_cur_read;
-    wire direct_l0_access;
+    // Port accesses: original writes, list-0 stores and direct stores
+    wire       port_cur;
+    wire       port_l0;
+    wire       port_bank;
+    wire [1:0] port_shape;
+    wire [5:0] port_l0_addr;
 
-    assign direct_cur_read  = direct_costed;
-    assign direct_l0_access = direct_store | (direct_costed & direct_average);
+    assign port_cur     = original_write;
+    assign port_l0      = shape_store | direct_store;
+    assign port_bank    = (original_write | shape_store) ? shape_parity : direct_parity;
+    assign port_shape   = shape_pass[1:0] - 2'd1;
+    assign port_l0_addr = shape_store ? {1'b0, port_shape, beat_index} : {3'b100, beat_index};
 
-    wire direct_clk;
+    // The original word, and for two lists the stored list-0 word, of the
+    // next costed beat are read into registers ahead of the beat, so a costed
+    // beat goes to the lanes at the edge after it reaches the port register.
+    // A beat whose words are not there yet waits in the hold register, and a
+    // second one waits in the port register with pred_ready low. Costed beats
+    // leave in order, and the last one of a stream always finds its words
+    // (pacing below), so every costed beat of a stream has left before the
+    // next stream opens and the stream registers describe them all.
+    reg [3:0] cost_count;
+    reg       hold_valid;
+    reg       hold_port;
+    reg       orig_ok;
+    reg       orig_busy;
+    reg       orig_parked;
+    reg       l0_ok;
+    reg       l0_busy;
+    reg       l0_parked;
 
-    bbmd_clock_gate u_direct_gate (
+    wire direct_ready;
+    wire dispatch_hold;
+    wire dispatch_port;
+    wire direct_dispatch;
+
+    assign direct_ready    = orig_ok & (l0_ok | ~direct_both);
+    assign dispatch_hold   = hold_valid & direct_ready;
+    assign dispatch_port   = direct_costed & ~hold_valid & direct_ready;
+    assign direct_dispatch = dispatch_hold | dispatch_port;
+
+    wire hold_load;
+    wire hold_valid_next;
+    wire hold_port_next;
+
+    assign hold_load       = (direct_costed & ~dispatch_port & (~hold_valid | dispatch_hold)) |
+                             (hold_port & dispatch_hold);
+    assign hold_valid_next = hold_load | (hold_valid & ~dispatch_hold);
+    assign hold_port_next  = (direct_costed & hold_valid & ~dispatch_hold) | (hold_port & ~dispatch_hold);
+
+    // With the words of beat j in the registers, the words of beat j+1 are
+    // read as well and left on the memory output until beat j leaves. A read
+    // in flight is for beat j+1 when the registers hold beat j, otherwise
+    // for beat j. Any other access to the memory spoils a parked word.
+    wire       fetch_live;
+    wire       fetch_more;
+    wire [2:0] orig_index;
+    wire [2:0] l0_index;
+
+    assign fetch_live = ~cost_count[3];
+    assign fetch_more = cost_count < 4'd7;
+    assign orig_index = cost_count[2:0] + {2'd0, orig_ok};
+    assign l0_index   = cost_count[2:0] + {2'd0, l0_ok};
+
+    // Next word on the memory output in this cycle
+    wire orig_ahead;
+    wire l0_ahead;
+
+    assign orig_ahead = orig_parked | (orig_busy & orig_ok);
+    assign l0_ahead   = l0_parked | (l0_busy & l0_ok);
+
+    // Port writes to the word that the registers hold after this edge. An
+    // original loads its data into them, so the words of the last costed
+    // beat, once fetched, stay valid until it arrives. A direct list-0 store
+    // only comes before every averaged beat, so it just makes them read the
+    // word again.
+    wire [3:0] held_count;
+    wire       orig_hit;
+    wire       l0_kill;
+
+    assign held_count = cost_count + {3'd0, direct_dispatch};
+    assign orig_hit   = ~held_count[3] & original_write & (shape_parity == direct_parity) &
+                        (beat_index == held_count[2:0]);
+    assign l0_kill    = direct_store & (beat_index == held_count[2:0]);
+
+    wire orig_load;
+    wire l0_load;
+    wire orig_ok_next;
+    wire l0_ok_next;
+
+    assign orig_load    = (orig_busy & ~orig_ok) | (direct_dispatch & orig_ahead);
+    assign l0_load      = (l0_busy & ~l0_ok) | (direct_dispatch & l0_ahead);
+    assign orig_ok_next = ~start_open & (orig_hit | orig_load | (orig_ok & ~direct_dispatch));
+    assign l0_ok_next   = ~start_open & ~l0_kill & (l0_load | (l0_ok & ~direct_dispatch));
+
+    // Reads wait for port writes to the same memory
+    wire orig_read;
+    wire l0_read;
+
+    assign orig_read = fetch_live & ~orig_busy & ~orig_parked & (~orig_ok | fetch_more) &
+                       ~(port_cur & (port_bank == direct_parity));
+    assign l0_read   = fetch_live & direct_both & ~l0_busy & ~l0_parked & (~l0_ok | fetch_more) &
+                       ~(port_l0 & (port_bank == direct_parity));
+
+    wire hold_clk;
+    wire orig_clk;
+    wire l0_clk;
+
+    bbmd_clock_gate u_hold_gate (
         .clk       (clk),
-        .enable    (direct_costed),
+        .enable    (hold_load),
         .scan_en   (scan_en),
-        .gated_clk (direct_clk)
+        .gated_clk (hold_clk)
     );
 
-    reg [255:0] direct_data;
-    reg [2:0]   direct_beat;
-    reg         direct_bank;
-    reg         direct_slice;
-    reg         direct_mix;
-    reg         direct_valid;
+    bbmd_clock_gate u_orig_gate (
+        .clk       (clk),
+        .enable    (orig_load | orig_hit),
+        .scan_en   (scan_en),
+        .gated_clk (orig_clk)
+    );
 
-    always @(posedge direct_clk) begin
-        direct_data  <= port_data;
-        direct_beat  <= beat_index;
-        direct_bank  <= direct_parity;
-        direct_slice <= direct_b;
-        direct_mix   <= direct_average;
+    bbmd_clock_gate u_l0_gate (
+        .clk       (clk),
+        .enable    (l0_load),
+        .scan_en   (scan_en),
+        .gated_clk (l0_clk)
+    );
+
+    reg [255:0] hold_data;
+    reg [255:0] fetch_orig;
+    reg [255:0] fetch_l0;
+
+    always @(posedge hold_clk) begin
+        hold_data <= port_data;
     end
 
-    always @(posedge clk) begin
-        if (core_reset) begin
-            direct_valid <= 1'b0;
-        end else begin
-            direct_valid <= direct_costed;
-        end
+    always @(posedge orig_clk) begin
+        fetch_orig <= orig_hit ? port_data : (direct_parity ? cur1_rdata : cur0_rdata);
+    end
+
+    always @(posedge l0_clk) begin
+        fetch_l0 <= direct_parity ? l01_rdata : l00_rdata;
     end
 
     // ========================================================================
@@ -402,6 +507,7 @@ module bbmd_pred_in #(
     assign head_shape    = head_list1 ? head_pass[2:0] : head_pass[2:0] - 3'd1;
     assign head_bi       = head_list1 & (head_shape <= 3'd3);
 
+
     // ========================================================================
     // Bank ownership
     // ========================================================================
@@ -416,12 +522,17 @@ module bbmd_pred_in #(
 
     // The stage holds one prediction beat until its blocks are dispatched:
     // blocks 2k and 2k+1 in its own list, then for list 1 of shapes 0 to 3
-    // the two bi-predictive blocks. The original and list-0 words stay on the
-    // memory outputs meanwhile. An access from the port register to the same
-    // bank overwrites them, so the stage then reads its words again.
+    // the two bi-predictive blocks. The list-0 word is registered in the
+    // cycle after its read, so the bi-predictive blocks leave one cycle
+    // later at the earliest. The original word stays on the memory output
+    // meanwhile. Another access to the same memory overwrites it, so the
+    // stage then reads it again.
     reg [255:0] stage_data;
+    reg [255:0] stage_l0;
     reg         stage_valid;
     reg         stage_stale;
+    reg         stage_l0_busy;
+    reg         stage_l0_ok;
     reg [2:0]   stage_index;
     reg         stage_bank;
     reg         stage_b;
@@ -432,33 +543,47 @@ module bbmd_pred_in #(
 
     wire [2:0] direct_lanes;
     wire [2:0] shape_lanes;
-    wire       port_cur;
-    wire       port_l0;
-    wire       port_bank;
     wire       stage_bi;
-    wire       port_on_stage;
-    wire       port_on_head;
+    wire [2:0] stage_limit;
+    wire [3:0] stage_reach;
+    wire       cur_taken_stage;
+    wire       cur_taken_head;
+    wire       l0_taken_head;
     wire       stage_finish;
     wire       stage_reread;
     wire       pop;
 
-    assign direct_lanes    = direct_valid ? 3'd2 : 3'd0;
-    assign shape_lanes     = LANE_COUNT - direct_lanes;
-    assign port_cur        = direct_cur_read | original_write;
-    assign port_l0         = direct_l0_access | shape_store;
-    assign port_bank       = (original_write | shape_store) ? shape_parity : direct_parity;
-    assign stage_bi        = stage_list1 & (stage_shape <= 3'd3);
-    assign port_on_stage   = (port_cur | (port_l0 & stage_bi)) & (port_bank == stage_bank);
-    assign port_on_head    = (port_cur | (port_l0 & head_bi)) & (port_bank == head_bank);
+    assign direct_lanes = direct_dispatch ? 3'd2 : 3'd0;
+    assign shape_lanes  = LANE_COUNT - direct_lanes;
+    assign stage_bi     = stage_list1 & (stage_shape <= 3'd3);
+    assign stage_limit  = (stage_bi & ~stage_l0_ok) ? 3'd2 : stage_total;
+    assign stage_reach  = {1'b0, stage_next} + {1'b0, shape_lanes};
 
-    assign stage_finish = ~stage_valid |
-                          (~stage_stale & ({1'b0, stage_next} + {1'b0, shape_lanes} >= {1'b0, stage_total}));
+    // Port writes come first, then direct fetches, then the stage
+    assign cur_taken_stage = (port_cur & (port_bank == stage_bank)) | (orig_read & (direct_parity == stage_bank));
+    assign cur_taken_head  = (port_cur & (port_bank == head_bank)) | (orig_read & (direct_parity == head_bank));
+    assign l0_taken_head   = (port_l0 & (port_bank == head_bank)) | (l0_read & (direct_parity == head_bank));
 
-    assign stage_reread = stage_valid & stage_stale & ~port_on_stage;
+    // The direct beat of this cycle decides late, so both outcomes are ready
+    wire [3:0] reach_free;
+    wire [3:0] reach_direct;
+    wire       finish_free;
+    wire       finish_direct;
+
+    assign reach_free    = {1'b0, stage_next} + {1'b0, LANE_COUNT};
+    assign reach_direct  = {1'b0, stage_next} + {1'b0, LANE_COUNT} - 4'd2;
+    assign finish_free   = ~stage_valid |
+                           (~stage_stale & (stage_limit == stage_total) & (reach_free >= {1'b0, stage_total}));
+    assign finish_direct = ~stage_valid |
+                           (~stage_stale & (stage_limit == stage_total) & (reach_direct >= {1'b0, stage_total}));
+    assign stage_finish  = direct_dispatch ? finish_direct : finish_free;
+
+    assign stage_reread = stage_valid & stage_stale & ~cur_taken_stage;
 
     assign pop = (queue_count != 3'd0) &
                  stage_finish &
-                 ~port_on_head &
+                 ~cur_taken_head &
+                 ~(head_bi & l0_taken_head) &
                  ~((head_pass == 4'd1) & (head_index == 3'd0) & bank_busy[head_bank]);
 
     always @(posedge clk) begin
@@ -493,6 +618,7 @@ module bbmd_pred_in #(
 
     wire stage_load;
     wire stage_clk;
+    wire stage_l0_clk;
 
     assign stage_load = pop;
 
@@ -501,6 +627,13 @@ module bbmd_pred_in #(
         .enable    (stage_load),
         .scan_en   (scan_en),
         .gated_clk (stage_clk)
+    );
+
+    bbmd_clock_gate u_stage_l0_gate (
+        .clk       (clk),
+        .enable    (stage_l0_busy),
+        .scan_en   (scan_en),
+        .gated_clk (stage_l0_clk)
     );
 
     always @(posedge stage_clk) begin
@@ -513,23 +646,33 @@ module bbmd_pred_in #(
         stage_total <= head_bi ? 3'd4 : 3'd2;
     end
 
+    always @(posedge stage_l0_clk) begin
+        stage_l0 <= stage_bank ? l01_rdata : l00_rdata;
+    end
+
     always @(posedge clk) begin
         if (core_reset) begin
-            stage_valid <= 1'b0;
-            stage_stale <= 1'b0;
-            stage_next  <= 3'd0;
-        end else if (stage_load) begin
-            stage_valid <= 1'b1;
-            stage_stale <= 1'b0;
-            stage_next  <= 3'd0;
-        end else if (stage_valid) begin
-            if (stage_finish) begin
-                stage_valid <= 1'b0;
-            end else if (stage_stale) begin
-                stage_stale <= ~stage_reread;
-            end else begin
-                stage_next  <= stage_next + shape_lanes;
-                stage_stale <= port_on_stage;
+            stage_valid   <= 1'b0;
+            stage_stale   <= 1'b0;
+            stage_next    <= 3'd0;
+            stage_l0_busy <= 1'b0;
+            stage_l0_ok   <= 1'b0;
+        end else begin
+            stage_l0_busy <= pop & head_bi;
+            stage_l0_ok   <= ~stage_load & (stage_l0_busy | stage_l0_ok);
+            if (stage_load) begin
+                stage_valid <= 1'b1;
+                stage_stale <= 1'b0;
+                stage_next  <= 3'd0;
+            end else if (stage_valid) begin
+                if (stage_finish) begin
+                    stage_valid <= 1'b0;
+                end else if (stage_stale) begin
+                    stage_stale <= ~stage_reread;
+                end else begin
+                    stage_next  <= (stage_reach >= {1'b0, stage_limit}) ? stage_limit : stage_reach[2:0];
+                    stage_stale <= cur_taken_stage;
+                end
             end
         end
     end
@@ -538,90 +681,130 @@ module bbmd_pred_in #(
     // Memory access
     // ========================================================================
 
-    // Shape side: the popped head, or the stage reading its words again
-    wire       shape_access;
+    // Shape side: the popped head, or the stage reading its original again
+    wire       shape_cur;
+    wire       shape_l0;
     wire       shape_bank;
-    wire       shape_use_l0;
     wire [2:0] shape_index_sel;
-    wire [1:0] shape_group_sel;
 
-    assign shape_access    = pop | stage_reread;
-    assign shape_bank      = pop ? head_bank : stage_bank;
-    assign shape_use_l0    = pop ? head_bi : stage_bi;
-    assign shape_index_sel = pop ? head_index : stage_index;
-    assign shape_group_sel = pop ? head_shape[1:0] : stage_shape[1:0];
+    assign shape_cur       = pop | stage_reread;
+    assign shape_l0        = pop & head_bi;
+    assign shape_bank      = stage_stale ? stage_bank : head_bank;
+    assign shape_index_sel = stage_stale ? stage_index : head_index;
 
     wire [5:0] shape_l0_addr;
-    wire [5:0] port_l0_addr;
-    wire [1:0] port_shape;
+    wire [5:0] fetch_l0_addr;
 
-    assign shape_l0_addr = {1'b0, shape_group_sel, shape_index_sel};
-    assign port_shape    = shape_pass[1:0] - 2'd1;
-    assign port_l0_addr  = shape_store ? {1'b0, port_shape, beat_index} : {3'b100, beat_index};
+    assign shape_l0_addr = {1'b0, head_shape[1:0], head_index};
+    assign fetch_l0_addr = {3'b100, l0_index};
 
-    // Port side: a direct access, an original write or a list-0 store
-    wire [1:0] port_bank_hit;
-    wire [1:0] shape_bank_hit;
+    // Port, fetch and shape accesses of each memory and bank
+    wire [1:0] port_hit;
+    wire [1:0] fetch_hit;
+    wire [1:0] shape_hit;
 
-    assign port_bank_hit   = {port_bank, ~port_bank};
-    assign shape_bank_hit  = {shape_bank, ~shape_bank};
+    assign port_hit  = {port_bank, ~port_bank};
+    assign fetch_hit = {direct_parity, ~direct_parity};
+    assign shape_hit = {shape_bank, ~shape_bank};
 
     wire [1:0] cur_port;
+    wire [1:0] cur_fetch;
     wire [1:0] cur_shape;
     wire [1:0] l0_port;
+    wire [1:0] l0_fetch;
     wire [1:0] l0_shape;
 
-    assign cur_port  = port_bank_hit & {2{port_cur}};
-    assign cur_shape = shape_bank_hit & {2{shape_access}};
-    assign l0_port   = port_bank_hit & {2{port_l0}};
-    assign l0_shape  = shape_bank_hit & {2{shape_access & shape_use_l0}};
+    assign cur_port  = port_hit & {2{port_cur}};
+    assign cur_fetch = fetch_hit & {2{orig_read}};
+    assign cur_shape = shape_hit & {2{shape_cur}};
+    assign l0_port   = port_hit & {2{port_l0}};
+    assign l0_fetch  = fetch_hit & {2{l0_read}};
+    assign l0_shape  = shape_hit & {2{shape_l0}};
 
-    assign cur0_ce    = cur_port[0] | cur_shape[0];
-    assign cur0_we    = cur_port[0] & original_write;
-    assign cur0_addr  = cur_port[0] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
+    assign cur0_ce    = cur_port[0] | cur_fetch[0] | cur_shape[0];
+    assign cur0_we    = cur_port[0];
+    assign cur0_addr  = cur_port[0]  ? {3'b000, beat_index} :
+                        cur_fetch[0] ? {3'b000, orig_index} :
+                                       {3'b000, shape_index_sel};
     assign cur0_wdata = port_data;
 
-    assign cur1_ce    = cur_port[1] | cur_shape[1];
-    assign cur1_we    = cur_port[1] & original_write;
-    assign cur1_addr  = cur_port[1] ? {3'b000, beat_index} : {3'b000, shape_index_sel};
+    assign cur1_ce    = cur_port[1] | cur_fetch[1] | cur_shape[1];
+    assign cur1_we    = cur_port[1];
+    assign cur1_addr  = cur_port[1]  ? {3'b000, beat_index} :
+                        cur_fetch[1] ? {3'b000, orig_index} :
+                                       {3'b000, shape_index_sel};
     assign cur1_wdata = port_data;
 
-    assign l00_ce     = l0_port[0] | l0_shape[0];
-    assign l00_we     = l0_port[0] & (direct_store | shape_store);
-    assign l00_addr   = l0_port[0] ? port_l0_addr : shape_l0_addr;
+    assign l00_ce     = l0_port[0] | l0_fetch[0] | l0_shape[0];
+    assign l00_we     = l0_port[0];
+    assign l00_addr   = l0_port[0]  ? port_l0_addr :
+                        l0_fetch[0] ? fetch_l0_addr :
+                                      shape_l0_addr;
     assign l00_wdata  = port_data;
 
-    assign l01_ce     = l0_port[1] | l0_shape[1];
-    assign l01_we     = l0_port[1] & (direct_store | shape_store);
-    assign l01_addr   = l0_port[1] ? port_l0_addr : shape_l0_addr;
+    assign l01_ce     = l0_port[1] | l0_fetch[1] | l0_shape[1];
+    assign l01_we     = l0_port[1];
+    assign l01_addr   = l0_port[1]  ? port_l0_addr :
+                        l0_fetch[1] ? fetch_l0_addr :
+                                      shape_l0_addr;
     assign l01_wdata  = port_data;
+
+    // ========================================================================
+    // Direct fetch state
+    // ========================================================================
+
+    wire orig_spoiled;
+    wire l0_spoiled;
+
+    assign orig_spoiled = (port_cur & (port_bank == direct_parity)) | (shape_cur & (shape_bank == direct_parity));
+    assign l0_spoiled   = (port_l0 & (port_bank == direct_parity)) | (shape_l0 & (head_bank == direct_parity));
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            cost_count  <= 4'd8;
+            hold_valid  <= 1'b0;
+            hold_port   <= 1'b0;
+            orig_ok     <= 1'b0;
+            orig_busy   <= 1'b0;
+            orig_parked <= 1'b0;
+            l0_ok       <= 1'b0;
+            l0_busy     <= 1'b0;
+            l0_parked   <= 1'b0;
+        end else begin
+            cost_count  <= start_open ? 4'd0 : cost_count + {3'd0, direct_dispatch};
+            hold_valid  <= hold_valid_next;
+            hold_port   <= hold_port_next;
+            orig_ok     <= orig_ok_next;
+            orig_busy   <= orig_read & ~start_open;
+            orig_parked <= ~start_open & ~direct_dispatch & orig_ahead & ~orig_spoiled;
+            l0_ok       <= l0_ok_next;
+            l0_busy     <= l0_read & ~start_open;
+            l0_parked   <= ~start_open & ~direct_dispatch & l0_ahead & ~l0_spoiled;
+        end
+    end
 
     // ========================================================================
     // Predictions
     // ========================================================================
 
-    wire [255:0] direct_orig;
-    wire [255:0] direct_l0_word;
+    wire [255:0] direct_l1_word;
     wire [255:0] direct_pred;
     wire [255:0] stage_orig;
-    wire [255:0] stage_l0_word;
     wire [255:0] stage_bi_pred;
 
-    assign direct_orig    = direct_bank ? cur1_rdata : cur0_rdata;
-    assign direct_l0_word = direct_bank ? l01_rdata : l00_rdata;
+    assign direct_l1_word = hold_valid ? hold_data : port_data;
     assign stage_orig     = stage_bank ? cur1_rdata : cur0_rdata;
-    assign stage_l0_word  = stage_bank ? l01_rdata : l00_rdata;
 
     bbmd_bi_average u_direct_average (
-        .pred_l0 (direct_l0_word),
-        .pred_l1 (direct_data),
-        .use_l0  (direct_mix),
+        .pred_l0 (fetch_l0),
+        .pred_l1 (direct_l1_word),
+        .use_l0  (direct_both),
         .use_l1  (1'b1),
         .pred    (direct_pred)
     );
 
     bbmd_bi_average u_shape_average (
-        .pred_l0 (stage_l0_word),
+        .pred_l0 (stage_l0),
         .pred_l1 (stage_data),
         .use_l0  (1'b1),
         .use_l1  (1'b1),
@@ -656,7 +839,7 @@ module bbmd_pred_in #(
 
             assign position    = stage_next + LANE_ID - direct_lanes;
             assign from_direct = (LANE_ID < direct_lanes);
-            assign from_stage  = ~from_direct & stage_dispatch & (position < stage_total);
+            assign from_stage  = ~from_direct & stage_dispatch & (position < stage_limit);
             assign next_valid  = from_direct | from_stage;
 
             assign stage_half_orig = position[0] ? stage_orig[255:128] : stage_orig[127:0];
@@ -665,10 +848,10 @@ module bbmd_pred_in #(
             assign stage_kind      = position[1] ? KIND_BI : (stage_list1 ? KIND_L1 : KIND_L0);
 
             if (lane < 2) begin : g_direct
-                assign next_orig = from_direct ? direct_orig[128*lane+127:128*lane] : stage_half_orig;
+                assign next_orig = from_direct ? fetch_orig[128*lane+127:128*lane] : stage_half_orig;
                 assign next_pred = from_direct ? direct_pred[128*lane+127:128*lane] : stage_half_pred;
                 assign next_tag  = from_direct ?
-                                   {direct_slice, direct_bank, KIND_DIRECT, 3'd0, direct_beat, LANE_ID[0]} :
+                                   {direct_b, direct_parity, KIND_DIRECT, 3'd0, cost_count[2:0], LANE_ID[0]} :
                                    {stage_b, stage_bank, stage_kind, stage_shape, stage_index, position[0]};
             end else begin : g_shape_only
                 assign next_orig = stage_half_orig;
@@ -703,8 +886,8 @@ module bbmd_pred_in #(
                 end
             end
 
-            assign lane_orig[128*lane+127:128*lane]          = orig_q;
-            assign lane_pred[128*lane+127:128*lane]          = pred_q;
+            assign lane_orig[128*lane+127:128*lane]                 = orig_q;
+            assign lane_pred[128*lane+127:128*lane]                 = pred_q;
             assign lane_tag[TAG_BITS*lane+TAG_BITS-1:TAG_BITS*lane] = tag_q;
         end
     endgenerate
@@ -716,15 +899,15 @@ module bbmd_pred_in #(
     // The decision takes one direct cost a cycle, and a costed direct beat
     // gives two. debt counts the costs that the cost writer will still hold
     // six cycles from now. The last costed beat of a stream must meet an
-    // empty queue to reach its cost within seven cycles of the port, so
-    // pred_ready is dropped in front of it until the queue has drained, and
-    // every other cycle while the beat before it is due.
+    // empty queue and find its words fetched to reach its cost within seven
+    // cycles of the port, so pred_ready is dropped in front of it until both
+    // hold, and every other cycle while the beat before it is due.
     reg [4:0] debt;
 
     wire [4:0] debt_next;
 
-    assign debt_next = (debt + (direct_costed ? 5'd2 : 5'd0) == 5'd0) ? 5'd0 :
-                       debt + (direct_costed ? 5'd2 : 5'd0) - 5'd1;
+    assign debt_next = (debt + (direct_dispatch ? 5'd2 : 5'd0) == 5'd0) ? 5'd0 :
+                       debt + (direct_dispatch ? 5'd2 : 5'd0) - 5'd1;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -745,31 +928,43 @@ module bbmd_pred_in #(
     assign next_index         = start_open ? 3'd0 : (direct_ok ? direct_index + 3'd1 : direct_index);
     assign next_costed_second = start_open ? (open_b & open_l1) : (direct_b & direct_l1);
 
+    // Words of the last costed beat in the registers two cycles from now
+    wire last_fetched;
+
+    assign last_fetched = (cost_count + {3'd0, direct_dispatch} == 4'd7) &
+                          (orig_ok_next | orig_read) &
+                          (~direct_both | l0_ok_next | l0_read);
+
     wire last_due;
     wire before_last_due;
     wire pace_ok;
 
     assign last_due        = next_open & (next_second == next_costed_second) & (next_index == 3'd7);
     assign before_last_due = next_open & (next_second == next_costed_second) & (next_index == 3'd6);
-    assign pace_ok         = last_due ? (debt_next <= 5'd1) : (before_last_due ? ~pred_ready : 1'b1);
+    assign pace_ok         = last_due ? ((debt_next <= 5'd1) & last_fetched) :
+                             (before_last_due ? ~pred_ready : 1'b1);
 
     // ========================================================================
     // Ready
     // ========================================================================
 
     // Two beats can still arrive after this decision: the one on the next
-    // edge and the one that the new value admits.
+    // edge and the one that the new value admits. A costed direct beat that
+    // arrives while the hold register stays full must wait in the port
+    // register, so the port closes one cycle ahead.
     wire [2:0] count_next;
     wire       space_ok;
+    wire       hold_ok;
 
     assign count_next = queue_count + {2'd0, shape_push} - {2'd0, pop};
     assign space_ok   = ({1'b0, count_next} + {3'd0, pred_ready} + 4'd1) <= DEPTH_COUNT;
+    assign hold_ok    = ~hold_port_next & ~(hold_valid_next & ~(orig_ok_next & (l0_ok_next | ~direct_both)));
 
     always @(posedge clk) begin
         if (hs_reset) begin
             pred_ready <= 1'b0;
         end else begin
-            pred_ready <= space_ok & pace_ok;
+            pred_ready <= space_ok & pace_ok & hold_ok;
         end
     end
 

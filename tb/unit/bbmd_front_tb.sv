@@ -277,11 +277,14 @@ module bbmd_front_tb;
 
     // Macroblock n lives in slot n % 8. Pass 0 is the original, 1 to 14 the
     // shape passes, 15 and 16 the direct passes.
-    reg [255:0] beat_data  [0:7][0:16][0:7];
-    reg [29:0]  vector     [0:7][0:1][0:40];
-    reg         mb_b       [0:MBS-1];
-    reg         mb_l0      [0:MBS-1];
-    reg         mb_l1      [0:MBS-1];
+    reg [255:0] beat_data   [0:7][0:16][0:7];
+    reg [29:0]  vector      [0:7][0:1][0:40];
+    reg         mb_b        [0:MBS-1];
+    reg         mb_l0       [0:MBS-1];
+    reg         mb_l1       [0:MBS-1];
+    reg         mb_early    [0:MBS-1];
+    integer     orig_edge   [0:7][0:7];
+    integer     direct_edge [0:7][0:1][0:7];
 
     function automatic [255:0] random_beat(input [255:0] near, input integer spread);
         reg [255:0] value;
@@ -310,6 +313,7 @@ module bbmd_front_tb;
             slot = n % 8;
             for (k = 0; k < 8; k = k + 1) begin
                 beat_data[slot][0][k] = random_beat(256'd0, 0);
+                orig_edge[slot][k]    = 32'h3fffffff;
             end
             for (pass = 1; pass <= 16; pass = pass + 1) begin
                 spread = ($urandom % 4 == 0) ? 0 : 1 + ($urandom % 40);
@@ -429,6 +433,7 @@ module bbmd_front_tb;
     integer dcost_count     = 0;
     reg [15:0] dcost_seen   = 16'd0;
     integer last_direct_edge [0:MBS-1];
+    integer overtaken       = 0;
     integer worst_direct    = 0;
     integer shape_dones     = 0;
     integer released        = 0;
@@ -465,6 +470,7 @@ module bbmd_front_tb;
                 mb_l0[n] = 1'b1;
                 mb_l1[n] = 1'b0;
             end
+            mb_early[n] = VIOLATION != 0 && ($urandom % 4) == 0;
         end
         for (n = 0; n < 3; n = n + 1) begin
             fill_mb(n);
@@ -503,6 +509,7 @@ module bbmd_front_tb;
                 if (offer_violation) begin
                     // nothing moves
                 end else if (offer_direct) begin
+                    direct_edge[d_mb % 8][d_pass - 15][d_index] = edge_count;
                     if (d_index == 7 && (d_pass == 16 || !mb_b[d_mb])) begin
                         last_direct_edge[d_mb] = edge_count;
                         d_active    = 1'b0;
@@ -517,6 +524,9 @@ module bbmd_front_tb;
                         d_index = d_index + 1;
                     end
                 end else begin
+                    if (s_pass == 0) begin
+                        orig_edge[s_mb % 8][s_index] = edge_count;
+                    end
                     if (s_index == 7 && s_pass == shape_passes(s_mb) - 1) begin
                         s_mb    = s_mb + 1;
                         s_pass  = 0;
@@ -586,11 +596,12 @@ module bbmd_front_tb;
     // ========================================================================
 
     // Request n once its original is in and the direct costs of n-1 are in.
-    // Every beat of D(n) then follows the original of n.
+    // An early macroblock is requested after its first original beat, so its
+    // direct beats may overtake the rest of the original.
     always @(posedge clk) begin
         dreq_open <= 1'b0;
         if (!core_reset && !d_active && requests < MBS &&
-            (s_mb > requests || (s_mb == requests && s_pass > 0)) &&
+            (s_mb > requests || (s_mb == requests && (s_pass > 0 || (mb_early[requests] && s_index > 0)))) &&
             dcost_mb >= requests && !dreq_open) begin
             dreq_open    <= 1'b1;
             dreq_b_slice <= mb_b[requests];
@@ -599,7 +610,7 @@ module bbmd_front_tb;
             // B slice with list 0 alone: the costs end before the list-1 pass
             last_direct_edge[requests] = 32'h3fffffff;
             d_active     = 1'b1;
-            d_wait       = GAPS != 0 ? 2 + ($urandom % 40) : 2;
+            d_wait       = mb_early[requests] ? 0 : (GAPS != 0 ? 2 + ($urandom % 40) : 2);
             requests     = requests + 1;
         end
     end
@@ -626,14 +637,25 @@ module bbmd_front_tb;
     // Direct cost check
     // ========================================================================
 
+    // A direct beat that overtook its original word is costed against
+    // whichever word the memory held, so only its arrival is checked.
     always @(posedge clk) begin
         if (!core_reset && dcost_valid) begin
             integer expected;
-            expected = block_cost(dcost_mb, 3, 0, integer'(dcost_block));
+            integer beat;
+            integer costed_pass;
+            reg     early_word;
+            expected    = block_cost(dcost_mb, 3, 0, integer'(dcost_block));
+            beat        = integer'(dcost_block) / 2;
+            costed_pass = (mb_b[dcost_mb] && mb_l1[dcost_mb]) ? 1 : 0;
+            early_word  = mb_early[dcost_mb] &&
+                          orig_edge[dcost_mb % 8][beat] > direct_edge[dcost_mb % 8][costed_pass][beat];
             if (dcost_seen[dcost_block]) begin
                 fail($sformatf("mb %0d direct block %0d twice", dcost_mb, dcost_block));
             end
-            if (integer'(dcost) != expected) begin
+            if (early_word) begin
+                overtaken = overtaken + 1;
+            end else if (integer'(dcost) != expected) begin
                 fail($sformatf("mb %0d direct block %0d cost %0d expected %0d",
                                dcost_mb, dcost_block, dcost, expected));
             end
@@ -858,9 +880,9 @@ module bbmd_front_tb;
         if (worst_direct > 7) begin
             fail($sformatf("last direct cost %0d cycles after the last direct beat", worst_direct));
         end
-        $display("front: LANES %0d, %0d macroblocks, %0d cycles each, last direct cost %0d cycles after the port, %0d bad beats, %0d bad vectors, %0d errors",
+        $display("front: LANES %0d, %0d macroblocks, %0d cycles each, last direct cost %0d cycles after the port, %0d bad beats, %0d bad vectors, %0d direct blocks ahead of their original, %0d errors",
                  LANES, MBS, (last_mb_edge - first_mb_edge) / MBS, worst_direct, order_sent,
-                 mv_order_sent, errors);
+                 mv_order_sent, overtaken, errors);
         if (errors == 0) begin
             $display("PASS bbmd_front LANES=%0d GAPS=%0d", LANES, GAPS);
         end else begin
