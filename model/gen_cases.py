@@ -433,7 +433,7 @@ def case_stalls():
                             "B slices, spatial direct, width 8")
     # Reference indices that often differ between neighbours, so that the
     # single-match and directional rules of the predictor decide.
-    case.picture(7, True, True, 6, 12, Options(ref_change=0.6))
+    case.picture(7, True, True, 6, 20, Options(ref_change=0.9))
     case.mv_order = "shuffled"
     case.repeats = 2
     return case
