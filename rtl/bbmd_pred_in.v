@@ -312,13 +312,12 @@ module bbmd_pred_in #(
     assign port_l0_addr = shape_store ? {1'b0, port_shape, beat_index} : {3'b100, beat_index};
 
     // The original word, and for two lists the stored list-0 word, of the
-    // next costed beat are read into registers ahead of the beat, so a costed
-    // beat goes to the lanes at the edge after it reaches the port register.
-    // A beat whose words are not there yet waits in the hold register, and a
-    // second one waits in the port register with pred_ready low. Costed beats
-    // leave in order, and the last one of a stream always finds its words
-    // (pacing below), so every costed beat of a stream has left before the
-    // next stream opens and the stream registers describe them all.
+    // next costed beat are read into registers ahead of it, so a costed beat
+    // goes to the lanes at the edge after the port register. A beat whose
+    // words are late waits in the hold register, a second one in the port
+    // register with pred_ready low. Costed beats leave in order and the last
+    // one of a stream always finds its words (pacing below), so none is left
+    // when the next stream opens.
     reg [3:0] cost_count;
     reg       hold_valid;
     reg       hold_port;
@@ -815,9 +814,9 @@ module bbmd_pred_in #(
     // Lane inputs
     // ========================================================================
 
-    // Direct blocks take the lowest lanes, so they never wait. Shape blocks
-    // fill the lanes above them in order, which keeps the blocks of every
-    // kind in order at the cost writer.
+    // Direct blocks take the lowest lanes and never wait for the stage.
+    // Shape blocks fill the lanes above them in order, which keeps the blocks
+    // of every kind in order at the cost writer.
     wire stage_dispatch;
 
     assign stage_dispatch = stage_valid & ~stage_stale;

@@ -7,7 +7,7 @@ module bbmd_satd_lane_tb;
 
     localparam BLOCKS  = 200000;
     // Cycles from the input register of the sender to the output register
-    localparam LATENCY = 5;
+    localparam LATENCY = 6;
 
     reg clk = 1'b0;
     reg core_reset = 1'b1;
