@@ -46,8 +46,8 @@ model test or flow run that covers it. A bench run is named by its
 |     | moment to change. In the last 30 cycles of the |        | Each macroblock takes its set when its       |                      |
 |     | loop macroblock n of one picture is decided    |        | original is accepted (interface 10.1).       |                      |
 |     | while the request of n+1 of the next picture   |        |                                              |                      |
-|     | is derived, and one APB write takes about 10   |        |                                              |                      |
-|     | pclk cycles, or 110 core cycles.               |        |                                              |                      |
+|     | is derived, and one APB write takes about five |        |                                              |                      |
+|     | pclk cycles, or 55 core cycles.                |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 3   | With a round trip of 196 cycles, a period at   | medium | The round trip is a requirement on motion    | test=workload at the |
 |     | LANES = 3 is still about 196 + 16 + 8 + 33 =   |        | compensation, at most 512/LANES - 60 cycles, | LANES in use         |

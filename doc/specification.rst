@@ -1111,20 +1111,30 @@ area, and SLVT cells stay at most 25% of the cells.
 ========
 
 ``LANES`` sets the size of the engine. The planned value is 2, and 2 or 3
-are accepted. The estimate is 44,500 cells at two lanes, and 48,000 with the
-buffers that placement adds. A lane is about 7,500 cells, so three lanes
-would give about 52,000 cells before placement and 55,500 placed. Synthesis counts the cells at its first
-run, and ``LANES`` is then set to the value whose placed count comes nearest
-48,000. Three lanes also need a round trip of at most 110 cycles and a
-dispatch that queues blocks (section 2).
+are accepted. The plan's estimate was 44,500 cells at two lanes, and 48,000
+with the buffers that placement adds, with a lane of about 7,500 cells.
+Synthesis counts the cells at its first run, and ``LANES`` is then set to the
+value whose placed count comes nearest 48,000.
 
-The counts are given in the following table.
+The first synthesis of the complete RTL at two lanes gave 76,313 cells, of
+which 19,384 were flops, and its first placement 92,713 cells. Two lanes are
+therefore the value nearest the plan, and ``LANES`` stays at 2. A third lane
+would add about 5,000 cells and need a round trip of at most 110 cycles.
 
-===============================  =================  =================
-Count                            LANES = 2          LANES = 3
-===============================  =================  =================
-Estimate before placement        44,500             52,000
-Estimate placed                  48,000             55,500
-First synthesis                  to be measured     to be measured
-Placed                           to be measured     to be measured
-===============================  =================  =================
+The counts are given in the following table. The placed count of run place
+5 includes scan flops, port buffers and timing repair, and no clock tree.
+
+===============================  =================  ===================
+Count                            Plan, LANES = 2    Built, LANES = 2
+===============================  =================  ===================
+Cells before placement           44,500             76,313
+Flops                            about 10,000       19,384
+Cells placed                     48,000             90,701 (place 5)
+===============================  =================  ===================
+
+The excess over the plan is mostly registers. The decision keeps its own
+copy of the staged macroblock (about 3,300 flops) so that stage load can read
+macroblock n+1 while n is decided, the direct unit and the neighbour unit
+keep the decision context and the write-back motion, the prediction input
+queues shape beats, and each timing round added pipeline registers. The
+count stays within the specification's ceiling of 96,000 cells.

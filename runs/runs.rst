@@ -1,0 +1,46 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of the flow runs of Blackbuck-MD
+.. ===========================================================================
+
+=====================
+Blackbuck-MD runs
+=====================
+
+1. Runs
+=======
+
+Every run of the flow that decided something is listed below, with the
+stage that it reached. Slack is setup slack at the slow corner with
+placement parasitics and ideal clocks, and hold is the worst hold slack
+with ideal clocks. Overflow and DRC count are given once routing runs.
+
+=========  ===========  ========  ==========  ===========  ==========  ========  =====  ==========
+Run        Commit       Stage     WNS (ps)    TNS (ns)     Hold (ps)   Overflow  DRC    Cell area
+=========  ===========  ========  ==========  ===========  ==========  ========  =====  ==========
+place 1    75e5e05*     placed    -565.5      -418.7       +10.7       not run   no     14,257 um2
+place 2    3b3d428*     placed    -570.6      -520.2       +12.6       not run   no     14,233 um2
+place 3    988c411*     placed    -387.5      -117.2       +15.5       not run   no     14,101 um2
+place 4    69447f7*     placed    -353.3      -52.5        +13.8       not run   no     14,435 um2
+place 5    16a4fec      placed    +16.6       0            +15.5       not run   no     14,525 um2
+place 6    3cac427*     placed    +10.8       0            +15.5       not run   no     15,170 um2
+=========  ===========  ========  ==========  ===========  ==========  ========  =====  ==========
+
+A commit marked * is the working tree at that commit, which also held edits
+of other units not yet committed. Run place 5 was made from a clean checkout.
+
+2. Records
+==========
+
+* ``place_1.rst``: first placement of the RTL, and the decision's pipelining.
+* ``place_3.rst``: the second round of pipelining.
+* ``place_4.rst``: the synthesis delay target.
+* ``place_5.rst``: setup repair, and the placed design that CI rebuilds.
+
+Run place 6 repeated place 5 with the front units' last pipelining (then
+uncommitted, since committed as 5778d50 and 9068e11): 94,875 cells, 50.84%
+utilization, 2.3% SLVT, worst slack +10.8 ps. Its picture is
+``place.png``.
+
+Run place 2 repeated place 1 on RTL from before the first pipelining landed
+and decided nothing new.
