@@ -26,7 +26,7 @@ The targets are those of the specification, as locked in
 | Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload` |
 | Decision loop, last direct beat to next request | at most 43 at the ports (36 from the last cost) | 39 of 43 at the ports | bench `test=workload` |
 | Bench runs | 12 pass | 12 of 12 pass | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | MEASURED_MUT | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passes | `signoff --only mutants` |
 | Line and branch coverage | 90% | passed | `signoff --only coverage` |
 | Cells as placed | about 48,000 (ceiling 96,000) | 90,701 (76,313 at synthesis) | run place 5 |
 | Utilization | 52% | 50.99% | run place 5 |
@@ -46,9 +46,10 @@ mutant and coverage bars, constraints for both modes, and the flow through
 placement with scan flops, eight stitched chains and clock gates.
 
 Open, each listed in `signoff/pending`: the clock tree, routing, GDS and
-the full sign-off run, and placed setup timing. The design is larger than
-the plan's estimate of 48,000 cells (see `doc/specification.rst`, section
-11).
+the full sign-off run, the shift simulation and the four-state reset run,
+and the mutant bar over all modules (25 of 30 caught, with the survivors'
+causes in the pending row). The design is larger than the plan's estimate
+of 48,000 cells (see `doc/specification.rst`, section 11).
 
 ## Tools
 
