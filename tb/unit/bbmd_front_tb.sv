@@ -283,6 +283,7 @@ module bbmd_front_tb;
     reg         mb_l0       [0:MBS-1];
     reg         mb_l1       [0:MBS-1];
     reg         mb_early    [0:MBS-1];
+    reg         mb_late     [0:MBS-1];
     integer     orig_edge   [0:7][0:7];
     integer     direct_edge [0:7][0:1][0:7];
 
@@ -471,6 +472,7 @@ module bbmd_front_tb;
                 mb_l1[n] = 1'b0;
             end
             mb_early[n] = VIOLATION != 0 && ($urandom % 4) == 0;
+            mb_late[n]  = GAPS != 0 && n + 1 < MBS && mb_b[n] && !mb_l1[n] && ($urandom % 2) == 0;
         end
         for (n = 0; n < 3; n = n + 1) begin
             fill_mb(n);
@@ -546,7 +548,8 @@ module bbmd_front_tb;
             // Next offer, held until it is taken
             if (!pred_valid || pred_ready) begin
                 can_shape  = (s_mb < MBS) && !(s_pass == 0 && s_index == 0 && direct_done < s_mb - 1);
-                can_direct = d_active && (d_wait == 0);
+                can_direct = d_active && (d_wait == 0) &&
+                             !(mb_late[d_mb] && d_pass == 16 && s_mb < d_mb + 2 && !(s_mb == d_mb + 1 && s_pass > 0));
                 take_direct = can_direct && (!can_shape || ($urandom % 2 == 0));
                 take_shape  = can_shape && !take_direct;
                 if (GAPS != 0 && ($urandom % 5 == 0)) begin
@@ -597,21 +600,34 @@ module bbmd_front_tb;
 
     // Request n once its original is in and the direct costs of n-1 are in.
     // An early macroblock is requested after its first original beat, so its
-    // direct beats may overtake the rest of the original.
+    // direct beats may overtake the rest of the original. A late macroblock
+    // holds its unused list-1 pass until the next original is in, so the next
+    // request leaves meanwhile and its stream follows when D(n-1) ends.
+    reg queued = 1'b0;
+
     always @(posedge clk) begin
         dreq_open <= 1'b0;
-        if (!core_reset && !d_active && requests < MBS &&
-            (s_mb > requests || (s_mb == requests && (s_pass > 0 || (mb_early[requests] && s_index > 0)))) &&
-            dcost_mb >= requests && !dreq_open) begin
+        if (!core_reset && queued && !d_active) begin
+            d_active = 1'b1;
+            d_wait   = GAPS != 0 ? ($urandom % 3) : 0;
+            queued   = 1'b0;
+        end else if (!core_reset && !queued && requests < MBS &&
+                     (!d_active || (mb_late[d_mb] && d_pass == 16)) &&
+                     (s_mb > requests || (s_mb == requests && (s_pass > 0 || (mb_early[requests] && s_index > 0)))) &&
+                     dcost_mb >= requests && !dreq_open) begin
             dreq_open    <= 1'b1;
             dreq_b_slice <= mb_b[requests];
             dreq_pred_l0 <= mb_l0[requests];
             dreq_pred_l1 <= mb_l1[requests];
             // B slice with list 0 alone: the costs end before the list-1 pass
             last_direct_edge[requests] = 32'h3fffffff;
-            d_active     = 1'b1;
-            d_wait       = mb_early[requests] ? 0 : (GAPS != 0 ? 2 + ($urandom % 40) : 2);
-            requests     = requests + 1;
+            if (d_active) begin
+                queued = 1'b1;
+            end else begin
+                d_active = 1'b1;
+                d_wait   = mb_early[requests] ? 0 : (GAPS != 0 ? 2 + ($urandom % 40) : 2);
+            end
+            requests = requests + 1;
         end
     end
 
