@@ -16,7 +16,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := $(shell tclsh flow/lib/rtl_files.tcl design.json)
 
-.PHONY: all synth floorplan gplace resize place report picture ci check-floorplan early clean
+.PHONY: all synth floorplan gplace resize place clock groute route final gds report picture \
+        ci check-floorplan early signoff own four-state scan-shift clock-report clean
 
 all: report
 
@@ -50,6 +51,34 @@ place: resize
 	    $(FLOW)/resize.stamp $(SETUP) $(SDC) flow/lib/place.tcl -- \
 	    openroad -no_init -exit flow/lib/place.tcl
 
+clock: place
+	@$(STAGE) clock $(FLOW)/clock.odb \
+	    $(FLOW)/place.stamp $(SETUP) $(SDC) flow/lib/clock.tcl flow/$(BLOCK)/clock.tcl -- \
+	    openroad -no_init -exit flow/lib/clock.tcl
+
+groute: clock
+	@STAGE=groute $(STAGE) groute $(FLOW)/groute.odb \
+	    $(FLOW)/clock.stamp $(SETUP) $(SDC) flow/lib/route.tcl -- \
+	    openroad -no_init -exit flow/lib/route.tcl
+
+route: groute
+	@STAGE=route $(STAGE) route $(FLOW)/route.odb \
+	    $(FLOW)/groute.stamp $(SETUP) $(SDC) flow/lib/route.tcl -- \
+	    openroad -no_init -exit flow/lib/route.tcl
+
+final: route
+	@STAGE=final $(STAGE) final $(FLOW)/final.odb \
+	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/route.tcl -- \
+	    openroad -no_init -exit flow/lib/route.tcl
+
+# The GDS is streamed by the platform's KLayout technology with every LEF
+# named from the DEF's folder. The kit ships no layout of its fakeram
+# macros, so they stay empty cells, as the platform allows.
+KIT := $(FLOW_HOME)/platforms/asap7
+gds: final
+	@$(STAGE) gds $(FLOW)/final.gds $(FLOW)/final.stamp flow/lib/gds.sh -- \
+	    flow/lib/gds.sh $(FLOW)
+
 report: place
 	@$(STAGE) report $(FLOW)/reports/place.txt \
 	    $(FLOW)/place.stamp $(SETUP) $(SDC) flow/lib/report.tcl -- \
@@ -70,6 +99,48 @@ check-floorplan: place
 
 early: place
 	signoff run $(SIGNOFF) --early $(FLOW)/place.odb
+
+# ============================================================================
+# Sign-off and the project's own checks
+# ============================================================================
+
+# Every step runs, so that one failure does not hide the others.
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory own || status=1; \
+	exit $$status
+
+own:
+	@status=0; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	exit $$status
+
+four-state:
+	scripts/four_state_reset.sh
+
+scan-shift: final
+	scripts/scan_shift.sh $(FLOW)/final.odb
+
+# One corner a session, so that neither corner's delays leak into the other
+clock-report: final
+	@status=0; \
+	for corner in SS FF; do \
+	    CORNER=$$corner openroad -no_init -exit scripts/clock_report.tcl \
+	        > $(FLOW)/reports/clock_$$corner.txt 2>&1 || status=1; \
+	    sed -n '/^corner/,$$p' $(FLOW)/reports/clock_$$corner.txt; \
+	done; \
+	exit $$status
+
+check-final: final
+	CHECK_ODB=$(FLOW)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
 
 # Every step runs, so that one failure does not hide the others.
 ci:

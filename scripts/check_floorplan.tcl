@@ -48,15 +48,19 @@ set die    [$block getDieArea]
 set core   [$block getCoreArea]
 set die_cx [expr {([$die xMin] + [$die xMax]) / 2}]
 
+# Filler cells of the routed database count as free area.
 set macros {}
 set cells  {}
 set taps   {}
+set fill   {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[string match TAPCELL* [$master getName]]} {
         lappend taps $inst
+    } elseif {[string match FILLER* [$master getName]]} {
+        lappend fill $inst
     } else {
         lappend cells $inst
     }
@@ -94,6 +98,17 @@ foreach inst $cells {
 set share [expr {double($slvt) / [llength $cells]}]
 result slvt_share [expr {$share <= $slvt_share_max}] \
     [format "%d of %d cells are SLVT, %.1f %% (at most %.0f %%)" $slvt [llength $cells] [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
+
+# Hold buffers are the cells that hold repair inserts, named hold*.
+set hold {}
+foreach inst $cells {
+    if {[string match hold* [$inst getName]]} {
+        lappend hold $inst
+    }
+}
+set hold_share [expr {[area_of $hold] / [area_of $cells]}]
+result hold_buffer_area [expr {$hold_share < 0.10}] \
+    [format "%d hold buffers, %.1f um2, %.2f %% of the cell area (under 10 %%)" [llength $hold] [area_of $hold] [expr {100 * $hold_share}]]
 
 # ============================================================================
 # Macros

@@ -7,9 +7,10 @@
 
 set design         blackbuck_md
 set lanes          2
-set build          build/flow
+# FLOW_BUILD moves a trial run's databases out of the way of the main one.
+set build          [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set kit            $::env(FLOW_HOME)/platforms/asap7
-set threads        8
+set threads        [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ============================================================================
 # Libraries
@@ -110,3 +111,28 @@ set scan_chains    8
 set grid_m5        {0.216  5.400  1.350}
 set grid_m8        {1.600  8.100  2.000}
 set grid_m9        {1.600 10.800  2.000}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# SLVT buffers keep the insertion of the 19,000-flop tree under 350 ps.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_gate_cell   ICGx4_ASAP7_75t_SL
+# Hold repair covers the shift paths too, whose Q to SI links have little
+# delay of their own, so the margin stays small and the buffer cap high.
+set hold_margin       5
+set hold_buffer_cap   30
+# Delay cells for hold, which the platform's *xp* pattern bars
+set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The platform's own capacity adjustment for global routing
+set routing_adjustment 0.25
+set route_setup_margin 10
+set route_threads      10
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -19,8 +19,23 @@ proc read_lefs {} {
     }
 }
 
-proc load_stage {stage} {
-    read_libraries SS
+# Timing repair after the clock tree sees both corners, so that hold is
+# repaired at the fast one.
+proc read_corner_libraries {} {
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [concat [kit_libs $corner] $::macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage {stage {corners SS}} {
+    if {$corners eq "SS"} {
+        read_libraries SS
+    } else {
+        read_corner_libraries
+    }
     read_db $::build/$stage.odb
 }
 

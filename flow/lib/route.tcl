@@ -1,0 +1,95 @@
+# ============================================================================
+# route.tcl
+# Routing stages: global route with repair, detailed route, fill
+# ============================================================================
+
+source flow/lib/init.tcl
+set stage $::env(STAGE)
+set start [clock milliseconds]
+
+proc prepare {from} {
+    load_stage $from {SS FF}
+    set ::clock_tree_built 1
+    read_constraints func
+    set_kit_rc
+    set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
+    set_dont_use $::dont_use
+}
+
+proc report_timing_summary {} {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+if {$stage eq "groute"} {
+    prepare clock
+    file mkdir $build/reports
+    set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+    set congestion $build/reports/congestion.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose
+    estimate_parasitics -global_routing
+    report_timing_summary
+
+    # Repair with routed parasitics, then route the changed nets again
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin -max_utilization [expr {100 * $place_density}]
+    unset_case_analysis [get_ports scan_en]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_cap
+    set_dont_use $hold_cells
+    set_case_analysis 0 [get_ports scan_en]
+
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+    check_placement -verbose
+
+    # The kit's technology LEF states no antenna rules, so this finds
+    # nothing and the stage records it.
+    check_antennas
+
+    estimate_parasitics -global_routing
+    report_timing_summary
+    save_stage groute
+}
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+if {$stage eq "route"} {
+    prepare groute
+    set_thread_count $route_threads
+    detailed_route \
+        -output_drc  $build/reports/route_drc.rpt \
+        -output_maze $build/reports/maze.log \
+        -bottom_routing_layer $min_layer \
+        -top_routing_layer $max_layer \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    check_antennas
+    save_stage route
+}
+
+# ============================================================================
+# Fill and final database
+# ============================================================================
+
+# Filler cells carry only the rails, so they go in after routing. Decap
+# cells are left out, because their M1 can break spacing to routed wires.
+if {$stage eq "final"} {
+    prepare route
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    save_stage final
+    write_def $build/final.def
+    write_verilog $build/final.v
+}
+
+puts "$stage: done in [elapsed $start] min"
