@@ -449,12 +449,29 @@ def temporal_scale():
     return [md.ScaleEntry(f, r, t) for f, r, t in table]
 
 
+def cycle_references(case, picture):
+    # refIdxCol 0 to 15 in turn over the inter records of one picture
+    ref = 0
+    for mb in case.macroblocks:
+        if mb["picture"] != picture:
+            continue
+        for q, record in enumerate(mb["records"]):
+            if not record.intra:
+                mb["records"][q] = md.ColRecord(record.mvx, record.mvy,
+                                                ref % 16, False)
+                ref += 1
+
+
 def case_temporal():
     case = Case("temporal", 37, "B slices, temporal direct")
     case.picture(14, True, False, 4, 8, scale=temporal_scale(),
                  ref_choices=(0, 1, 2, 3, 4, 6, 7, 8, 11))
     case.picture(6, True, False, 4, 8, scale=temporal_scale(),
                  ref_choices=(0, 1, 3, 5, 7, 9, 10, 12, 13))
+
+    # Every entry of both sets is read, so that none can be lost unseen.
+    cycle_references(case, 0)
+    cycle_references(case, 1)
 
     # DistScaleFactor 384 (SCALE[5]) and mvCol y = +1800 give mvL0 y = 2700
     mb = case.macroblocks[10]
@@ -513,6 +530,13 @@ def case_mvlimit():
     # 4x4 everywhere, so that a 14-vector macroblock leaves a budget of 2
     opts = Options(kinds={"8x8": 1}, subs={"4x4": 1}, base=(3, 5))
     case.picture(1, True, True, 2, 4, opts)
+
+    # Heavy noise in both lists, so that bi-prediction wins and the chosen
+    # costs lie between 2^13 and 2^15, where the upper carries of the cost
+    # sums are used
+    opts = Options(kinds={"16x16": 1, "8x8": 2}, subs={"8x8": 1}, bi=1.0,
+                   base=(100, 140), direct_noise=(40, 60))
+    case.picture(20, True, True, 4, 12, opts)
     case.mv_order = "shuffled"
     return case
 
@@ -547,8 +571,12 @@ def check_temporal(case, results, status):
     require(overflow["y0"] == 2047, case, "mvL0 y = 2700 clamped to 2047")
     records = [r for mb in case.macroblocks for r in mb["records"]]
     require(any(r.intra for r in records), case, "intra colocated blocks")
-    require(len(set(r.ref for r in records if not r.intra)) >= 6, case,
-            "several refIdxCol values")
+    for picture in range(len(case.pictures)):
+        used = set(r.ref for mb in case.macroblocks
+                   if mb["picture"] == picture
+                   for r in mb["records"] if not r.intra)
+        require(len(used) == 16, case,
+                "every refIdxCol value in picture %d" % picture)
     require(any(case.pictures[0].scale[r.ref].long_term
                 for r in records if not r.intra), case, "long-term entries")
     chosen = [d for d in (r.decision for r in results)
@@ -597,6 +625,11 @@ def check_mvlimit(case, results, status):
            for (q, index, reason) in r.decision.removed if q is None]
     require((10, "budget") in top, case, "8x8 removed below a budget of 4")
     require((md.MB_DIRECT, "budget") in top, case, "direct 16x16 over budget")
+    noisy_picture = [r.decision for r in results if r.picture == 3]
+    require(all(1 << 13 <= d.cost < 1 << 15 for d in noisy_picture), case,
+            "chosen costs from 2^13 to 2^15 in the noisy picture")
+    require(all(d.predictions == [md.PRED_BI] * 4 for d in noisy_picture),
+            case, "bi-prediction in the noisy picture")
 
 
 CHECKS = {

@@ -37,6 +37,9 @@ module blackbuck_md_tb;
   localparam int CLEAR_EDGE    = 4;
   localparam int LOOP_LIMIT    = 43;
   localparam int LOOP_SETUP    = 120;
+  localparam int PACE_SHAPE    = 128;
+  localparam int PACE_DIRECT   = 33;
+  localparam int LATE_COL      = 16;
   localparam int APB_TIMEOUT   = 4000;
   localparam real APB_HOLD_NS  = 0.5;
 
@@ -131,6 +134,8 @@ module blackbuck_md_tb;
   bit    stall_mode;
   bit    order_mode;
   bit    reset_mode;
+  bit    paced_mode;
+  bit    late_col_mode;
 
   // ==========================================================================
   // Random numbers
@@ -1109,6 +1114,18 @@ module blackbuck_md_tb;
             || edge_count + 1 < t_costed_direct[shape_mb - 1] + 33 + late_orig_delay))
       can_shape = 0;
 
+    // Paced runs offer the first beat of S(n+1) no earlier than PACE_SHAPE
+    // edges after the last shape beat of n and PACE_DIRECT edges after its
+    // last costed direct beat, moved by one edge either way from one
+    // macroblock to the next. The above-row fetch of n+1 then meets the
+    // write-back of n in every third macroblock and misses it by one edge in
+    // the others.
+    if (paced_mode && can_shape && shape_beat == 0 && shape_mb >= 1
+        && (t_costed_direct[shape_mb - 1] < 0
+            || edge_count + 1 < t_last_shape[shape_mb - 1] + PACE_SHAPE + shape_mb % 3 - 1
+            || edge_count + 1 < t_costed_direct[shape_mb - 1] + PACE_DIRECT + shape_mb % 3 - 1))
+      can_shape = 0;
+
     // Under stalls the last pass of S(n) is sometimes held until D(n) has
     // begun, so that the two streams of one bank meet.
     if (stall_mode && can_shape && shape_beat == mb_shape_beats[shape_mb] - 8 && tail_mb != shape_mb) begin
@@ -1166,12 +1183,22 @@ module blackbuck_md_tb;
       mv_data = random64(RNG_DATA);
   endtask
 
+  // Late-record runs hold the record of every odd macroblock until LATE_COL
+  // edges after the first request beat of the macroblock before it. The
+  // direct unit has then finished its neighbour fetch and waits for the
+  // record.
+  function automatic bit record_held(input int m);
+    if (!late_col_mode || m % 2 == 0)
+      return 0;
+    return t_first_dreq[m - 1] < 0 || edge_count + 1 < t_first_dreq[m - 1] + LATE_COL;
+  endfunction
+
   task automatic drive_col();
     logic [255:0] noise;
     if (col_valid)
       return;
     if (!streams_on || col_index >= col_total || (col_lazy && col_owner[col_index] > dreq_started + 1)
-        || (stall_mode && stall(2))) begin
+        || record_held(col_owner[col_index]) || (stall_mode && stall(2))) begin
       col_valid = 1'b0;
       if (stall_mode) begin
         noise = random_beat();
@@ -2040,6 +2067,8 @@ module blackbuck_md_tb;
     stall_mode = (test_name == "stalls");
     order_mode = (test_name == "order");
     reset_mode = (test_name == "core_reset");
+    paced_mode = (test_name == "pslice");
+    late_col_mode = (test_name == "temporal");
     restart_on_reset = 1;
 
     run_hash = text_hash($sformatf("%s/%0d", test_name, seed));
