@@ -85,9 +85,9 @@ report: place
 	    openroad -no_init -exit flow/lib/report.tcl
 	@cat $(FLOW)/reports/place.txt
 
-# The picture needs an X server, so it runs under xvfb (Debian's xvfb).
-picture: place
-	STAGE=place PICTURE=runs/place.png xvfb-run -a -s "-screen 0 1920x1080x24" \
+# The pictures need an X server, so they run under xvfb (Debian's xvfb).
+picture: final
+	STAGE=final PICTURE=runs/final.png xvfb-run -a -s "-screen 0 1920x1080x24" \
 	    openroad -no_splash -gui -exit flow/lib/picture.tcl
 
 # ============================================================================

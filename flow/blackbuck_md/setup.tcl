@@ -120,6 +120,7 @@ set grid_m9        {1.600 10.800  2.000}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_gate_cell   ICGx4_ASAP7_75t_SL
+set clock_gate_sinks  16
 # Hold repair covers the shift paths too, whose Q to SI links have little
 # delay of their own, so the margin stays small and the buffer cap high.
 set hold_margin       5

@@ -47,6 +47,7 @@ set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 puts "clock: hold repair after [elapsed $start] min"
 
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -137,3 +137,44 @@ proc check_supplies {} {
     }
     puts "supplies: every supply pin connected, both grids in one piece"
 }
+
+# Cells that repair and the clock tree add join no fence, so a buffer that
+# drives only the cells of one fenced group, such as a strip's leaf clock
+# buffer or the last hold buffer ahead of a strip flop, is put into that
+# group before each legalization. One pass only: repeated, it would pull
+# whole buffer chains of the cross-die path into a strip.
+proc join_fences {} {
+    set block  [ord::get_db_block]
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set group ""
+        set loads 0
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$pin getNet] getITerms] {
+                if {$load eq $pin} {
+                    continue
+                }
+                incr loads
+                set other [[$load getInst] getGroup]
+                if {$other eq "NULL" || ($group ne "" && $other ne $group)} {
+                    set group NONE
+                } elseif {$group eq ""} {
+                    set group $other
+                }
+            }
+        }
+        if {$loads && $group ni {"" NONE}} {
+            lappend joined $inst $group
+        }
+    }
+    foreach {inst group} $joined {
+        $group addInst $inst
+    }
+    puts "fences: [expr {[llength $joined] / 2}] cells joined the group they serve"
+}

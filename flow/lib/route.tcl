@@ -45,6 +45,7 @@ if {$stage eq "groute"} {
     set_case_analysis 0 [get_ports scan_en]
 
     global_route -start_incremental
+    join_fences
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
     check_placement -verbose
