@@ -716,8 +716,10 @@ Instance                 Clock     Input        Drives
 =======================  ========  ===========  ================================================
 
 The kit's scan flops have no reset pin, so the six flops of these
-synchronizers are the kit's flops with asynchronous reset and are the only
-flops outside the scan chains. What a reset of one domain alone does is
+synchronizers are the kit's flops with asynchronous reset. They and the four
+flops of the two ``bbmd_sync`` instances of the APB crossing are the only
+flops outside the scan chains, because the first stage of a synchronizer
+must not carry scan data. What a reset of one domain alone does is
 given in section 9 of the interface specification.
 
 6.3 APB crossing
@@ -744,8 +746,8 @@ Mode       ``clk``     ``pclk``             ``scan_en``  ``test_mode``  ``rst_n`
 =========  ==========  ===================  ===========  =============  ======================
 
 There are eight chains, stitched by placement and balanced within 2% in
-length. With about 10,000 flops each chain holds about 1,250, within 25 of
-the others, and a load takes 1,250 cycles or 12.5 us in ``shift``.
+length. With 21,373 scan flops after the clock stage each chain holds 2,671
+or 2,672, and a load takes 2,672 cycles or 26.7 us in ``shift``.
 
 Chain 7 ends with the ``pclk`` flops. One lockup latch
 (``DLLx1_ASAP7_75t_R``, transparent while ``clk`` is low) is placed between
@@ -757,7 +759,8 @@ because the wire to ``scan_out`` would load a node that must resolve.
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``bbmd_clock_gate``, with
 ``SE`` driven by ``scan_en``, so every gate is open in ``shift``. There is
 one gate for each register group of 32 flops or more that shares a load
-enable.
+enable. The clock stage splits each gate into copies (section 8), which keep
+the gate's enable and ``SE``.
 
 7. Floorplan
 ============
@@ -919,24 +922,37 @@ Port registers, both reference stages included      within 45 ps (5% of the
 Clock slew at register clock pins, typical corner   at most 60 ps
 ==================================================  =========================
 
-``clk`` enters at the middle of the south edge. The tree reaches about
-10,000 flops, the 18 macro clock pins and the clock gates. The Liberty views
-of the macros give no internal clock latency, so a macro clock pin is a sink
-like a flop (estimate). It loads 25 fF, as much as about 50 flop clock pins,
-and gets a leaf buffer of its own. The macro clock pins are taken off the
-tree builder's separate macro tree and driven from the register tree, so that
-SRAM-to-flop hold does not depend on a separate branch. Clock gates sit
-beside their register groups, below the trunk. The strips are the sinks
-farthest from the root and are held to the port window, so each strip gets a
-vertical branch of its own.
+``clk`` enters at the middle of the south edge. The tree reaches 21,373
+flops, the 18 macro clock pins and the clock gates. The Liberty views of the
+macros give no internal clock latency, so a macro clock pin is a sink like a
+flop (estimate).
 
-Clock wires use M5 to M7, with a non-default rule of double width and double
-spacing on the trunk. The farthest sinks, at the north corners of the
-strips, lie about 138 + 138 = 276 um from the root. A trunk with a
-``BUFx12f`` every 100 um takes about 45 ps a stage at the slow corner, about
-140 ps in all. A clock gate takes about 60 ps and two leaf levels about
-90 ps, so the insertion delay is about 290 ps (estimate), 60 ps under the
-limit.
+The RTL has 70 clock gates, and some of them gate over a thousand registers.
+Built by the tree builder as they stand, each gate becomes a leaf sink of
+the main tree with a subtree of its own below it, and the builder then pads
+every other branch with delay buffers to match. That tree reached 335 to
+469 ps at the slow corner on the placed design, and the gates' enable paths
+lost the 250 ps by which the gates were clocked ahead of their registers.
+The clock stage therefore splits every gate into ``ICGx4_ASAP7_75t_SL``
+copies, each driving at most 16 registers of one placement cluster directly,
+and builds trees only on the ``clk`` and ``pclk`` root nets. Every register
+then sits exactly one cell below a leaf of the same tree, either a leaf
+buffer or a gate copy, and no delay buffer is needed. The 70 gates become
+1,568 copies. Run record ``runs/clock_1.rst`` compares the trials.
+
+The macro clock pins are taken off the tree builder's separate macro tree.
+After the tree is built, each macro joins the tree net whose arrival, with
+its wire, comes nearest 30 ps before the registers' mean, because a macro's
+write pins need about 50 ps of hold at every corner (section 10.3). The
+leaf buffers of the edge strips are placed inside the strips' fences, since
+the strips are the sinks farthest from the root.
+
+Clock wires use M5 to M7, and the root nets take the non-default rule of
+double spacing. The buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in SLVT
+with a ``BUFx16f`` at the root. The farthest sinks, at the north corners of
+the strips, lie about 170 + 165 = 335 um from the root. On the placed design
+the registers of the bulk arrive at 280 to 320 ps at the slow corner with
+the late derate, and the strips and a few macros form the tail.
 
 9. Power grid and IR drop
 =========================

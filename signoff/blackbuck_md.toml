@@ -3,8 +3,10 @@
 # Sign-off configuration of the flat Blackbuck-MD block
 # ============================================================================
 
-include = "signoff/blackbuck_md.limits.toml"
-design  = "design.json"
+include  = "signoff/blackbuck_md.limits.toml"
+design   = "design.json"
+# About 115,000 placed cells: every tool gets three times its time-out.
+patience = 3
 
 # A trial run on an earlier stage's database: -D stage=place
 [vars]

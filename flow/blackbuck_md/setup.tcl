@@ -132,8 +132,12 @@ set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # Routing
 # ============================================================================
 
-# The platform's own capacity adjustment for global routing
+# The platform's own capacity adjustment for global routing. M6 is the
+# only horizontal layer over the macro columns, where it carries just the
+# grid's via stacks, so it keeps more of its tracks.
 set routing_adjustment 0.25
+set m6_adjustment      0.10
+set congestion_iterations 10
 set route_setup_margin 10
 set route_threads      10
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

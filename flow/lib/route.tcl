@@ -30,8 +30,12 @@ if {$stage eq "groute"} {
     prepare clock
     file mkdir $build/reports
     set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+    set_global_routing_layer_adjustment M6 $m6_adjustment
     set congestion $build/reports/congestion.rpt
-    global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose
+    # The last overflow is left to the detailed router, since each further
+    # congestion iteration takes minutes at this size.
+    global_route -congestion_iterations $congestion_iterations -allow_congestion \
+        -congestion_report_file $congestion -verbose
     estimate_parasitics -global_routing
     report_timing_summary
 
@@ -47,7 +51,7 @@ if {$stage eq "groute"} {
     global_route -start_incremental
     join_fences
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
     check_placement -verbose
 
     # The kit's technology LEF states no antenna rules, so this finds
