@@ -1288,8 +1288,11 @@ module blackbuck_md_tb;
     latch_transfers();
   endtask
 
+  // A falling clk at time 0 comes from the start value of clk and follows no
+  // rising edge, so it is not a step.
   always @(negedge clk)
-    clock_step();
+    if (edge_count > 0)
+      clock_step();
 
   // ==========================================================================
   // APB master
@@ -2095,7 +2098,13 @@ module blackbuck_md_tb;
 
     error_count = 0;
     edge_count = 0;
-    reset_low_at_edge = 1;
+    reset_low_at_edge = 0;
+    reset_tracking = 0;
+    reset_assert_edge = 0;
+    reset_release_edge = -1;
+    reset_seen = 0;
+    reset_transfers = 0;
+    reset_held = '{0, 0};
     streams_on = 0;
     start_request = 0;
     restart_count = 0;
@@ -2136,8 +2145,8 @@ module blackbuck_md_tb;
 
     clk = 1'b0;
     pclk = 1'b0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
     pred_data = '0;
     pred_tag = '0;
     mv_data = '0;
@@ -2177,6 +2186,12 @@ module blackbuck_md_tb;
     join_none
 
     // both resets at power-up
+    // Both resets fall before the first clk edge rather than start low, so the
+    // synchronizers see an asserting edge from any start state and edge 1 of
+    // the reset is the first clk edge.
+    #(clk_low_ns / 2.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
     wait_edges(24);
     rst_n = 1'b1;
     @(posedge pclk);
