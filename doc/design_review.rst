@@ -162,3 +162,86 @@ model test or flow run that covers it. A bench run is named by its
 |     | stream, so its decision never started.         |        | list-1 passes are sent, and the vector port  |                      |
 |     |                                                |        | carries 41 vectors (interface 3.2 and 5).    |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+
+3. Results
+==========
+
+What each covering test or run showed is given in the following table.
+Bench runs pass when their last line is ``BENCH PASS``, and every run below
+passed in the sign-off bench check unless the table says otherwise.
+
++-----+---------------------------+---------------------------------------------------------------+
+| No. | Test or run               | Result                                                        |
++=====+===========================+===============================================================+
+| 1   | model/test_model.py,      | The model never forms sub-8x8 bi-prediction. In test=mvlimit  |
+|     | test=mvlimit              | no macroblock pair decided by the engine carries over 16      |
+|     |                           | vectors, and every decision equals the model's.               |
++-----+---------------------------+---------------------------------------------------------------+
+| 2   | test=boundary             | Three pictures with different lambda, slice type and direct   |
+|     |                           | mode. Every macroblock is decided with its own set, equal to  |
+|     |                           | the model.                                                    |
++-----+---------------------------+---------------------------------------------------------------+
+| 3   | test=workload             | 213 cycles per macroblock at two lanes with a round trip of   |
+|     |                           | 150 cycles, against 256.                                      |
++-----+---------------------------+---------------------------------------------------------------+
+| 4   | test=wide                 | A row of 240 macroblocks and three more. The above-row motion |
+|     |                           | of each row is read back as written, and the decisions equal  |
+|     |                           | the model's.                                                  |
++-----+---------------------------+---------------------------------------------------------------+
+| 5   | model/test_model.py,      | A mismatched reference index removes its candidate and sets   |
+|     | test=mvlimit              | STATUS.REF_MISMATCH, read back over APB.                      |
++-----+---------------------------+---------------------------------------------------------------+
+| 6   | model/test_model.py,      | The DistScaleFactor 384 case gives 2700 at full width. The    |
+|     | test=temporal             | engine drops direct for the quadrant, sets                    |
+|     |                           | STATUS.DIRECT_RANGE and still sends 16 direct beats.          |
++-----+---------------------------+---------------------------------------------------------------+
+| 7   | test=core_reset           | Core resets at several phases with every handshake busy. The  |
+|     |                           | handshake outputs are low from edge 4 and no transfer lands   |
+|     |                           | in logic under reset.                                         |
++-----+---------------------------+---------------------------------------------------------------+
+| 8   | test=workload,            | Motion compensation sends macroblock n+2 as early as the rule |
+|     | test=order                | allows without a hang. Every injected order violation is      |
+|     |                           | dropped and flagged in STATUS.ORDER.                          |
++-----+---------------------------+---------------------------------------------------------------+
+| 9   | test=short_reset          | A two-cycle rst_n pulse between pclk edges during a write and |
+|     |                           | a read ends each access with apb_pslverr high, and an access  |
+|     |                           | in the next pclk cycle completes.                             |
++-----+---------------------------+---------------------------------------------------------------+
+| 10  | test=edges                | Pictures one, two and three macroblocks wide with spatial     |
+|     |                           | direct equal the model.                                       |
++-----+---------------------------+---------------------------------------------------------------+
+| 11  | test=apb_reset            | presetn during a write at several phases. A write whose       |
+|     |                           | request reached the core reads back changed, and the master   |
+|     |                           | sees the transfer aborted.                                    |
++-----+---------------------------+---------------------------------------------------------------+
+| 12  | placement                 | Sign-off's placement check passes on the placed and the       |
+|     |                           | routed databases, taps included, with the short rows beside   |
+|     |                           | the macros in use.                                            |
++-----+---------------------------+---------------------------------------------------------------+
+| 13  | placement                 | As for 12. The strips hold the two reference stages, their    |
+|     |                           | port buffers, leaf clock buffers and hold buffers.            |
++-----+---------------------------+---------------------------------------------------------------+
+| 14  | test=workload, placement  | The loop takes 39 of 43 cycles at the ports on every          |
+|     |                           | macroblock. Placed setup slack at SS was +10.8 ps (run place  |
+|     |                           | 6).                                                           |
++-----+---------------------------+---------------------------------------------------------------+
+| 15  | signoff ir                | IR_RESULT                                                     |
++-----+---------------------------+---------------------------------------------------------------+
+| 16  | model/test_model.py,      | A B slice always gives 16 direct beats, and with list 0 alone |
+|     | test=edges                | the direct prediction uses list 0 only.                       |
++-----+---------------------------+---------------------------------------------------------------+
+| 17  | test=core_reset,          | rst_n falling at four phases of the clk cycle reaches every   |
+|     | test=short_reset          | handshake flop at the same edge.                              |
++-----+---------------------------+---------------------------------------------------------------+
+| 18  | model/test_model.py,      | Every macroblock carries at most 15 vectors, and the fourth   |
+|     | test=mvlimit              | quadrant always has a legal candidate.                        |
++-----+---------------------------+---------------------------------------------------------------+
+| 19  | test=stalls               | Random ready stalls on dreq_ and dec_. Every beat is held     |
+|     |                           | until it is taken and none is lost.                           |
++-----+---------------------------+---------------------------------------------------------------+
+| 20  | test=order, test=stalls   | Shuffled and repeated vectors and a wrong parity. Vectors and |
+|     |                           | shape beats are matched to their macroblock.                  |
++-----+---------------------------+---------------------------------------------------------------+
+| 21  | test=pslice               | P slices end on 8 direct list-0 beats and are decided as the  |
+|     |                           | model decides them.                                           |
++-----+---------------------------+---------------------------------------------------------------+

@@ -139,5 +139,5 @@ set routing_adjustment 0.25
 set m6_adjustment      0.10
 set congestion_iterations 10
 set route_setup_margin 10
-set route_threads      10
+set route_threads      14
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

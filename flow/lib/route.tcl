@@ -73,8 +73,6 @@ if {$stage eq "route"} {
     detailed_route \
         -output_drc  $build/reports/route_drc.rpt \
         -output_maze $build/reports/maze.log \
-        -bottom_routing_layer $min_layer \
-        -top_routing_layer $max_layer \
         -drc_report_iter_step 5 \
         -verbose 1
     check_antennas
