@@ -778,6 +778,25 @@ the macros 12,700 um2, 19,800 um2 in all. The core is therefore
 138 um tall and 276 um wide (38,088 um2). The outline is derived again from
 the first placed area and is frozen with the RTL.
 
+The RTL is frozen at commit 9068e11. Its placement (run place 6, rebuilt
+from it as the start of run route 1) holds 15,169.8 um2 of cells, 257.6 um2 of taps and
+12,700.5 um2 of macros, 28,127.9 um2 in all. At 52% this needs a core of
+54,092 um2, which with 608 rows of 0.27 um and a width of twice the die
+height gives the frozen outline in the following table.
+
+=================  ========================  =======================
+Outline            Width x height (um)       Area (um2)
+=================  ========================  =======================
+Die                332.64 x 166.32           55,325
+Core               330.48 x 164.16           54,252
+=================  ========================  =======================
+
+The core margin is 1.08 um on every side. At that placed area the core is
+51.85% full. The clock tree and hold repair add about 3.5 points by the
+routed database, since run route 1 reached 54.4% on the earlier outline of
+335.88 x 167.94 um, which the estimate from the netlist had set. The frozen
+outline is not yet set in the flow, which still builds that earlier one.
+
 7.2 Columns
 -----------
 

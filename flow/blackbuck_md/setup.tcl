@@ -139,5 +139,9 @@ set routing_adjustment 0.25
 set m6_adjustment      0.10
 set congestion_iterations 10
 set route_setup_margin 10
-set route_threads      14
+# The router took 47 GB on 14 threads in its second pass and was stopped
+# by the kernel, so it runs on 12 threads and, for the first routed run,
+# ends after its first pass.
+set route_threads      12
+set route_iterations   1
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

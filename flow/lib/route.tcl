@@ -73,6 +73,7 @@ if {$stage eq "route"} {
     detailed_route \
         -output_drc  $build/reports/route_drc.rpt \
         -output_maze $build/reports/maze.log \
+        -droute_end_iter $route_iterations \
         -drc_report_iter_step 5 \
         -verbose 1
     check_antennas
