@@ -87,8 +87,9 @@ registers inside the block, so they must arrive within the same 364 and
 ====================
 
 ``clk`` (909 ps) enters at the middle of the south edge and ``pclk`` (10 ns,
-asynchronous to ``clk``) beside it. The insertion delay of ``clk`` is about
-290 ps by estimate and at most 350 ps by target. The chip tree must deliver
+asynchronous to ``clk``) beside it. The insertion delay of ``clk`` is at
+most 350 ps by target. ``make clock-report`` gives the arrival of each
+macro and each edge register group at both corners. The chip tree must deliver
 ``clk`` to the block so that the block's port registers and those of its
 neighbours meet the delays of section 3, and the measured insertion delay is
 to be taken from the clock report.
@@ -137,18 +138,8 @@ load, and is to be measured from the workload run.
 8. Open items
 =============
 
-The block is not yet signed off. The figures that integration needs and that
-are not measured yet are listed in the following table.
+The block is not yet signed off. The figures of the first routed run
+(route 1, ``runs/route_1.rst``) are listed in the following table, and each
+miss stands in ``signoff/pending``.
 
-=========================================================================  ==============
-Figure                                                                     Value
-=========================================================================  ==============
-Outline and pin coordinates                                                to be measured
-Placed cell count and utilization                                          to be measured
-Setup and hold slack in ``func`` and ``shift`` at SS and FF                to be measured
-Clock insertion delay and skew of each macro and each edge register group  to be measured
-Power in the workload run                                                  to be measured
-Static IR drop on VDD and VSS                                              to be measured
-DRC and LVS                                                                to be measured
-Scan chain lengths                                                         to be measured
-=========================================================================  ==============
+INTEGRATION_TABLE

@@ -11,9 +11,10 @@ Blackbuck-MD runs
 =======
 
 Every run of the flow that decided something is listed below, with the
-stage that it reached. Slack is setup slack at the slow corner with
-placement parasitics and ideal clocks, and hold is the worst hold slack
-with ideal clocks. Overflow and DRC count are given once routing runs.
+stage that it reached. Up to placement, slack is setup slack at the slow
+corner with placement parasitics and ideal clocks, and hold is the worst
+hold slack with ideal clocks. For a routed run the figures are sign-off's,
+with extracted parasitics, the worst over both modes and corners.
 
 =========  ===========  ========  ==========  ===========  ==========  ========  =====  ==========
 Run        Commit       Stage     WNS (ps)    TNS (ns)     Hold (ps)   Overflow  DRC    Cell area
@@ -24,7 +25,12 @@ place 3    988c411*     placed    -387.5      -117.2       +15.5       not run  
 place 4    69447f7*     placed    -353.3      -52.5        +13.8       not run   no     14,435 um2
 place 5    16a4fec      placed    +16.6       0            +15.5       not run   no     14,525 um2
 place 6    3cac427*     placed    +10.8       0            +15.5       not run   no     15,170 um2
+clock 1    091a7b9      clock     +13.0 (1)   0 (1)        -8.9 (1)    not run   no     16,711 um2
+route 1    ROUTE1_COMMIT  ROUTE1_ROW
 =========  ===========  ========  ==========  ===========  ==========  ========  =====  ==========
+
+(1) Clock stage with placement parasitics and propagated clocks, setup at
+SS and hold at FF, from the flow's own timing.
 
 A commit marked * is the working tree at that commit, which also held edits
 of other units not yet committed. Run place 5 was made from a clean checkout.
@@ -36,6 +42,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 * ``place_3.rst``: the second round of pipelining.
 * ``place_4.rst``: the synthesis delay target.
 * ``place_5.rst``: setup repair, and the placed design that CI rebuilds.
+* ``clock_1.rst``: clock tree trials, and the split clock gates.
+* ``route_1.rst``: the first routed run and the complete sign-off run.
 
 Run place 6 repeated place 5 with the front units' last pipelining (then
 uncommitted, since committed as 5778d50 and 9068e11): 94,875 cells, 50.84%

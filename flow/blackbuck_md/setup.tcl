@@ -144,4 +144,4 @@ set route_setup_margin 10
 # ends after its first pass.
 set route_threads      12
 set route_iterations   1
-set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
