@@ -17,7 +17,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(shell tclsh flow/lib/rtl_files.tcl design.json)
 
 .PHONY: all synth floorplan gplace resize place clock groute route final gds report picture \
-        ci check-floorplan early signoff own four-state scan-shift clock-report clean
+        views ci check-floorplan early signoff own four-state scan-shift clock-report clean
 
 all: report
 
@@ -78,6 +78,17 @@ KIT := $(FLOW_HOME)/platforms/asap7
 gds: final
 	@$(STAGE) gds $(FLOW)/final.gds $(FLOW)/final.stamp flow/lib/gds.sh -- \
 	    flow/lib/gds.sh $(FLOW)
+
+# Hand-off views, one corner a session, so that the fast model gets only
+# the fast delays
+views: gds
+	@VIEW_CORNER=SS $(STAGE) views_SS $(FLOW)/views/$(BLOCK)_SS.lib \
+	    $(FLOW)/final.stamp $(SETUP) $(SDC) flow/lib/views.tcl -- \
+	    openroad -no_init -exit flow/lib/views.tcl
+	@VIEW_CORNER=FF $(STAGE) views_FF $(FLOW)/views/$(BLOCK)_FF.lib \
+	    $(FLOW)/views_SS.stamp $(SETUP) $(SDC) flow/lib/views.tcl -- \
+	    openroad -no_init -exit flow/lib/views.tcl
+	cp $(FLOW)/final.gds $(FLOW)/views/$(BLOCK).gds
 
 report: place
 	@$(STAGE) report $(FLOW)/reports/place.txt \

@@ -25,7 +25,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) eq "placement"} {
 } elseif {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
+    # Extraction alone leaves the timer without parasitics, so they go
+    # through a SPEF file.
+    file mkdir $build/reports
+    set spef $build/reports/clock_$corner.spef
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }
 report_worst_slack -max -digits 1
 

@@ -28,4 +28,4 @@ if {$::env(STAGE) in {route final}} {
 
 # save_image needs the area: without it the picture comes out empty.
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    -width 1600 $::env(PICTURE)
+    -width 1000 $::env(PICTURE)
