@@ -221,11 +221,14 @@ passed in the sign-off bench check unless the table says otherwise.
 | 13  | placement                 | As for 12. The strips hold the two reference stages, their    |
 |     |                           | port buffers, leaf clock buffers and hold buffers.            |
 +-----+---------------------------+---------------------------------------------------------------+
-| 14  | test=workload, placement  | The loop takes 39 of 43 cycles at the ports on every          |
-|     |                           | macroblock. Placed setup slack at SS was +10.8 ps (run place  |
-|     |                           | 6).                                                           |
+| 14  | test=workload, placement, | The loop takes 39 of 43 cycles at the ports on every          |
+|     | signoff slack             | macroblock. Placed setup slack at SS was +10.8 ps (run place  |
+|     |                           | 6). Routed, sign-off reads -72.9 ps at SS (run route 2), the  |
+|     |                           | worst path is load_quadrant to key_sum in the decision unit.  |
 +-----+---------------------------+---------------------------------------------------------------+
-| 15  | signoff ir                | IR_RESULT                                                     |
+| 15  | signoff ir                | Run route 2: static drop 0.56% on VDD (3.94 mV) and 1.60% on  |
+|     |                           | VSS (11.2 mV) at 126 mW, within 2%. The macro power is an     |
+|     |                           | estimate from typical-only views.                             |
 +-----+---------------------------+---------------------------------------------------------------+
 | 16  | model/test_model.py,      | A B slice always gives 16 direct beats, and with list 0 alone |
 |     | test=edges                | the direct prediction uses list 0 only.                       |
@@ -236,8 +239,8 @@ passed in the sign-off bench check unless the table says otherwise.
 | 18  | model/test_model.py,      | Every macroblock carries at most 15 vectors, and the fourth   |
 |     | test=mvlimit              | quadrant always has a legal candidate.                        |
 +-----+---------------------------+---------------------------------------------------------------+
-| 19  | test=stalls               | Random ready stalls on dreq_ and dec_. Every beat is held     |
-|     |                           | until it is taken and none is lost.                           |
+| 19  | test=stalls               | Random ready stalls on ``dreq_ready`` and ``dec_ready``.      |
+|     |                           | Every beat is held until it is taken and none is lost.        |
 +-----+---------------------------+---------------------------------------------------------------+
 | 20  | test=order, test=stalls   | Shuffled and repeated vectors and a wrong parity. Vectors and |
 |     |                           | shape beats are matched to their macroblock.                  |

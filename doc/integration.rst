@@ -10,8 +10,9 @@ Blackbuck-MD integration notes
 1. Block
 ========
 
-Blackbuck-MD is a flat hard block in ASAP7, about 276 um wide and 138 um
-tall, with its 18 SRAM macros inside. The chip carries two instances, one
+Blackbuck-MD is a flat hard block in ASAP7, 335.88 um wide and 167.94 um
+tall in run route 1, with its 18 SRAM macros inside. The outline derived at
+the RTL freeze, 332.64 x 166.32 um, replaces it in the next routed run. The chip carries two instances, one
 for each encoding pipe. Signals use M1 to M7 and the supply uses an M8 and
 M9 mesh, whose straps are the block's supply pins. The figures below that
 are not yet measured on the routed block say so. Ports and registers are
@@ -21,23 +22,31 @@ derived in the Blackbuck-MD specification.
 2. Hand-off views
 =================
 
-The Makefile builds every view from a clean checkout with the installed
-tools. The views are listed in the following table.
+``make views`` builds every view from a clean checkout with the installed
+tools, into ``build/flow/views``. The views are listed in the following
+table.
 
-==========  =======================  ==================================================
-View        File                     Content
-==========  =======================  ==================================================
-GDS         ``blackbuck_md.gds``     layout with the kit's cells and macros
-LEF         ``blackbuck_md.lef``     abstract with pins, M1 to M7 obstructed over the
-                                     whole block, M8 and M9 supply straps as pins
-Liberty     ``blackbuck_md_*.lib``   timing model of the ports at the slow, typical
-                                     and fast corners
-Netlist     ``blackbuck_md.v``       scan-inserted gate-level netlist
-SPEF        ``blackbuck_md.spef``    parasitics extracted from the routed block
-SDC         ``blackbuck_md.*.sdc``   constraints of the ``func`` and ``shift`` modes
-==========  =======================  ==================================================
+==========  ===========================  ==============================================
+View        File                         Content
+==========  ===========================  ==============================================
+GDS         ``blackbuck_md.gds``         layout with the kit's cells, the macros as
+                                         empty cells (the kit ships no layout of them)
+LEF         ``blackbuck_md.lef``         abstract with the signal pins, obstructions
+                                         over the occupied layers, and the M9 supply
+                                         straps as pins
+Liberty     ``blackbuck_md_SS.lib``,     timing model of the ports at the slow and the
+            ``blackbuck_md_FF.lib``      fast corner, each written in a session of its
+                                         own
+Netlist     ``blackbuck_md.v``           scan-inserted gate-level netlist without tap
+                                         and fill cells
+SPEF        ``blackbuck_md.spef``        parasitics extracted with the kit's rules
+SDC         ``blackbuck_md.*.sdc``       constraints of the ``func`` and ``shift``
+                                         modes
+==========  ===========================  ==============================================
 
-The kit's SRAM views are typical only. Every port of the block is
+The timing models are written from the functional constraints without the
+driving cell of the clock ports, so that the chip's own clock drive is not
+counted twice. The kit's SRAM views are typical only. Every port of the block is
 registered, so no port-to-port path runs through a macro, but the Liberty
 model inherits the estimate wherever a macro lies on a path that it
 describes. A clock report is delivered for each macro and each edge register
@@ -47,23 +56,23 @@ group.
 =======
 
 The pins of each edge are given in the following table, in the team's pin
-order. North and south pins lie over the middle 74.6 um of their edges.
+order. The exact pin coordinates are those of the LEF view.
 
 =======  =====  ======  =============================================================
-Edge     Pins   Layer   Order
+Edge     Pins   Layer   Order, west to east or south to north
 =======  =====  ======  =============================================================
-North    398    M5      west to east ``mv_``, ``pred_``, ``dreq_``, ``pred_`` in the
-                        middle
-South    371    M5      west to east ``col_``, ``apb_``, ``pclk``, ``presetn``,
-                        ``clk``, ``rst_n``, scan and test pins, ``dec_``, with
-                        ``clk`` at the middle
-West     513    M4      ``ref_in[0]`` to ``ref_in[512]`` from the south, evenly spread
+North    398    M5      ``mv_``, ``pred_`` (data and tag bits interleaved),
+                        ``dreq_``, from x = 110.8 to 225.1 um
+South    371    M5      ``col_``, scan and test pins, ``rst_n``, ``clk``, ``pclk``,
+                        ``presetn``, ``apb_``, ``dec_``, from x = 122.7 to
+                        229.3 um, with ``clk`` at the middle of the edge
+West     513    M4      ``ref_in[0]`` to ``ref_in[512]`` from y = 10.24 to 157.69 um
 East     513    M4      ``ref_out[i]`` at the height of ``ref_in[i]``
 =======  =====  ======  =============================================================
 
-The reference bus follows the neighbours' order, one bit every 0.269 um, so
+The reference bus follows the neighbours' order, one bit every 0.288 um, so
 the integer search to the west and its neighbour to the east abut the block
-with straight wires. The exact pin coordinates are those of the LEF view.
+with straight wires.
 
 The external delays that the block assumes at its ports are given in the
 following table. They count from the mean clock arrival at the block's port
@@ -127,19 +136,37 @@ P_Skip request.
 7. Power
 ========
 
-VDD and VSS are the M9 straps, 0.40 um wide with a pitch of 8.64 um for each
+VDD and VSS are the M9 straps, 1.6 um wide with a pitch of 10.8 um for each
 net, over the full height of the block. The chip grid must reach every strap
 along its length. The block's own budget is a static drop of 2% on each
 rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
 above them adds to it and must be budgeted at the chip level. The power of
-one block is estimated at 114 mW, 84 mW of which is the macros' sign-off
-load, and is to be measured from the workload run.
+one block is 126 mW by sign-off's power check on the workload of run route
+2, with the macros' power as estimates.
 
 8. Open items
 =============
 
-The block is not yet signed off. The figures of the first routed run
-(route 1, ``runs/route_1.rst``) are listed in the following table, and each
-miss stands in ``signoff/pending``.
+The block is not yet signed off. The figures that matter at the chip level,
+from the complete sign-off run on run route 2 (``runs/route_2.rst``), are
+listed in the following table, and each miss stands in ``signoff/pending``.
 
-INTEGRATION_TABLE
+=======================================  ==========================  =========
+Figure                                   Run route 2                 Target
+=======================================  ==========================  =========
+Setup slack, ``func``, SS                -72.9 ps                    0
+Hold slack, ``func``, FF                 -19.6 ps                    0
+Hold slack, ``shift``, SS                -172.9 ps                   0
+``clk`` insertion at SS, earliest to     250.9 to 406.4 ps           350 ps
+latest sink
+``clk`` insertion at FF                  167.3 to 280.5 ps           350 ps
+Skew at SS and FF                        155.5 and 113.1 ps          80 ps
+Port registers from the mean at SS       up to 65.7 ps (east strip)  45.5 ps
+Static drop, VDD and VSS                 0.56% and 1.60%             2%
+Power, workload                          126 mW (estimate)
+DRC markers and LVS shorts               727 and 358                 none
+=======================================  ==========================  =========
+
+The mean arrival of ``clk`` over all its sinks is 296.8 ps at SS and
+194.0 ps at FF by ``make clock-report``. The chip tree must allow for it
+until the block's tree meets its insertion target.

@@ -823,7 +823,8 @@ lanes directly.
 -------------------
 
 The widths across the core, from west to east, are given in the following
-table. A column is as wide as its widest macro and two halos.
+table for the outline of run route 1 (core 333.72 x 165.78 um). A column is
+as wide as its widest macro and two halos, and the spine takes the rest.
 
 ===========  ==========  ============================================
 Region       Width (um)  Content
@@ -834,31 +835,30 @@ Channel      6.00
 L2           20.72       16.72 + 2 x 2
 Channel      6.00
 L1           37.25       33.25 + 2 x 2
-Spine        74.62       the rest
+Spine        132.34      the rest
 R1           37.25       33.25 + 2 x 2
 Channel      6.00
 R2           20.72       16.72 + 2 x 2
 Channel      6.00
 R3           20.72       16.72 + 2 x 2
 East strip   10.00       ``u_ref_east``
-Total        276.00
+Total        333.72
 ===========  ==========  ============================================
 
-The strips take 20 um, the columns 157.38 um and the channels 24 um, which
-leaves 74.62 um for the spine. The L1 and R1 stacks are
-46.8 + 46.8 + 21.6 = 115.2 um tall, 127.2 um with halos, which leaves 10.8 um
-of rows above and below them. The other stacks are 42 + 42 + 21.6 = 105.6 um
-tall, 117.6 um with halos, which leaves 20.4 um. In L2 and L3 the rows beside
-the 256x34 macros are 7.79 um wide. ASAP7's tap cell is also the end cap of
+The strips take 20 um, the columns 157.38 um and the channels 24 um. The
+plan's first estimate, a core 276 um wide, left 74.62 um for the spine. The
+placed netlist is about twice the estimate's cell area (section 11), so the
+outline grew and the whole of the growth went to the spine. The L1 and R1
+stacks are 46.8 + 46.8 + 21.6 = 115.2 um tall, 127.2 um with halos, and the
+other stacks 42 + 42 + 21.6 = 105.6 um, 117.6 um with halos. With halos
+the L1 and R1 stacks stand from y = 20.3 to 147.5 um and the others from
+25.1 to 142.7 um, which leaves rows above and below them. In L2 and L3 the rows beside the
+256x34 macros are 7.79 um wide. ASAP7's tap cell is also the end cap of
 every row segment, so these short rows are tapped at both ends and stay
 usable.
 
-The spine has 74.62 x 138 = 10,298 um2 of rows, and the rows above and below
-L1 and R1 add 2 x 37.25 x 10.8 = 805 um2, 11,100 um2 in all. The 6,800 um2 of
-logic fills 61% of it.
-
-Each strip has 10 x 138 = 1,380 um2 of rows. It holds 513 scan flops
-(0.3645 um2) and 513 port buffers (``BUFx2``, 0.0729 um2), 224 um2 or 16%,
+Each strip has 10 x 165.78 = 1,658 um2 of rows. It holds 513 scan flops
+(0.3645 um2) and 513 port buffers (``BUFx2``, 0.0729 um2), 224 um2 or 14%,
 with one bit to a row beside its pin. The rest of the strip takes the hold
 buffers of the input stage and the strip's clock buffers.
 
@@ -873,9 +873,11 @@ Macros obstruct M1 to M4, M5 and M7 run north to south, and M8 carries the
 supply mesh, so M6 is the only layer that crosses a macro from west to east.
 The kit's M6 pitch is 0.064 um. The via stacks of the grid take 16 of every
 135 M6 tracks (11.9%, section 9.4). The 513 bits of the reference bus are
-spread evenly over the 138 um of the edges and run straight across, so the
-bits that pass over a column's macros are 513 times the height of the macros
-over 138. The signals of the outer columns cross the inner ones and are
+spread evenly over the edges and run straight across, so the bits that pass
+over a column's macros are 513 times the height of the macros over the
+span of the bus. The table was derived for the plan's outline, 138 um tall.
+On the outline of run route 1 the bus spans 147.5 um, so fewer bits cross
+each column than the table gives. The signals of the outer columns cross the inner ones and are
 counted in full, with every signal pin of their macros: 520 for a 64x256,
 137 for a 128x64, 78 for a 256x34 and 138 for a 256x64. The demand and
 capacity of each column are given in the following table.
@@ -919,10 +921,11 @@ East     ``ref_out[0]`` to ``ref_out[512]``                513   bit i at the he
                                                                  ``ref_in[i]``
 =======  ================================================  ====  ==================================
 
-North and south pins are at least three M5 tracks (0.144 um) apart. The 398
-north pins then need 57.3 um, and the M5 straps leave about 65 um of the
-spine's 74.62 um free. The reference bus follows the neighbours' order,
-ascending from the south, one bit every 0.269 um. The supply pins are the M9
+North and south pins are at least three M5 tracks (0.144 um) apart, and
+they skip the M5 straps. The 398 north pins span 114.3 um and the 371 south
+pins 106.6 um of the spine's 132.34 um in run route 1. The reference bus
+follows the neighbours' order, ascending from the south, one bit every
+0.288 um from y = 10.24 to 157.69 um. The supply pins are the M9
 straps of section 9.
 
 8. Clock tree
@@ -987,11 +990,11 @@ Layer   Direction   Width (um)  Pitch of a  Use
                                 net (um)
 ======  ==========  ==========  ==========  ==============================================
 M1, M2  horizontal  0.018       0.54        rails on every cell row
-M5      vertical    0.216       4.32        straps over cells and macros, which reach the
+M5      vertical    0.216       5.40        straps over cells and macros, which reach the
                                             macros' M4 pins
 M6, M7                                      via stacks between M5 and M8 only
-M8      horizontal  0.40        8.64        mesh
-M9      vertical    0.40        8.64        mesh, and the block's supply pins over their
+M8      horizontal  1.60        8.10        mesh
+M9      vertical    1.60        10.80       mesh, and the block's supply pins over their
                                             full length
 ======  ==========  ==========  ==========  ==============================================
 
@@ -1019,47 +1022,33 @@ does. Per square it is 1.268 ohm on M1, 0.832 on M2, 0.463 on M5 and 0.401
 on M7. The kit gives no figure for M8 and M9, which are taken as M7. A via cut is 17.2 ohm on V1 to V3, 11.8 on V4 and V5,
 8.2 on V6 and V7, and 6.3 on V8.
 
-The M5 pitch is set by the narrowest macro. A 256x34 macro is 8.93 um wide
-and draws 6.13 mA. Two straps of each net must cross it at any offset, so
-the pitch may be at most (8.93 - 0.216) / 2 = 4.36 um, and 4.32 um (16 rows)
-is used. Each strap then carries 3.06 mA over 42 um, 73 uA/um. Fed from M8
-every 8.64 um, a strap of 0.216 um (2.14 ohm/um) drops
-73 uA/um x 2.14 ohm/um x 8.64^2 / 8 = 1.5 mV, where a strap of 0.12 um would
-drop 2.6 mV. The M8 pitch of 8.64 um, twice the M5 pitch, sets that feed
-spacing and costs 11.9% of the M6 tracks (section 9.4). M9 has the same
-pitch, which keeps the M8 drop beside a 256x34 macro under 3 mV.
+The M5 pitch of 5.40 um (20 rows) puts at least one strap of each net over
+the narrowest macro, a 256x34 of 8.93 um, at any offset, and two over most
+of them. A single strap then carries the macro's 6.13 mA over its 42 um,
+146 uA/um. Fed from M8 every 8.10 um, a strap of 0.216 um (2.14 ohm/um)
+drops 146 uA/um x 2.14 ohm/um x 8.10^2 / 8 = 2.6 mV. The wide M8 and M9
+straps keep the mesh's own share small.
 
-For the logic, 30 mW at 0.7 V over the 11,100 um2 of the spine is
-3.9 uA/um2, and the
-lanes are taken at twice that, 7.7 uA/um2. The drop along the path from an
-M9 pin to the load is estimated in the following table for that logic and
-for a 256x34 macro placed midway between two M9 straps.
+Sign-off measured the drop on the routed database of run route 2, at 126 mW
+with the workload's activity and the macros' power as estimates. The
+results are given in the following table.
 
-=====================================================  ==========  ==========
-Segment                                                Logic (mV)  256x34
-                                                                   (mV)
-=====================================================  ==========  ==========
-M1 and M2 rails between M5 straps (27.9 ohm/um)        0.27
-Via stack from M2 to M5 (46.2 ohm)                     0.83
-Vias from M5 to the macro's M4 pins                                0.22
-M5 strap between M8 straps                             0.67        1.46
-Via stacks from M5 to M8 (about 15 cuts a level)       0.54        1.18
-M8 strap between M9 straps                             0.62        2.72
-Vias from M8 to M9 (25 cuts)                           0.15        0.16
-Total                                                  3.1         5.8
-=====================================================  ==========  ==========
+=======  ==================  ==================
+Net      Worst drop (mV)     Share of 0.7 V
+=======  ==================  ==================
+VDD      3.94                0.56%
+VSS      11.2                1.60%
+=======  ==================  ==================
 
-The logic around the macro adds its own M8 and M9 share, about 0.8 mV, so
-the worst drop is about 6.6 mV, 47% of the budget. The margin covers the
-macro power, which rests on typical-only views, the logic power, which is not
-measured yet, and the via counts, which the grid generator chooses. The drop
-is checked first over the 256x34 macros, which are narrow and sit under the
-fewest straps.
+Both rails are within the 2% limit. The margin on VSS is 2.8 mV, and it
+covers the macro power only as far as the typical-only views are right.
 
 9.4 Cost in tracks
 ------------------
 
-Where the via stacks land, the grid takes 16 of every 135 M6 tracks (11.9%)
+The track costs below were derived for the plan's pitches of 4.32 um on M5
+and 8.64 um on M8 and M9. The built pitches are wider, so the costs are
+lower. Where the via stacks land, the grid takes 16 of every 135 M6 tracks (11.9%)
 under the M8 straps and 10 of every 67.5 M7 tracks (15%) along the M5
 straps. The M5 straps themselves take 12 of every 90 M5 tracks (13%).
 

@@ -13,8 +13,10 @@ Run route 1: clock tree, routing and sign-off
 The flow of the frozen RTL (commit 9068e11) from the placed database of run
 place 6 through the clock stage (split clock gates, section 8 of the
 specification), global route with repair, detailed route on 14 threads,
-fill and the GDS. The flow scripts are those of commit COMMIT_ROUTE. The
-complete sign-off run followed on the final database.
+fill and the GDS. The flow scripts are those of commit cfe63e4. The
+complete sign-off run on its final database was cut off when the machine
+was replaced, and the databases were lost with it. Run route 2 rebuilt the
+same flow from an empty build folder and carries the sign-off run.
 
 2. Clock stage
 ==============
@@ -85,10 +87,24 @@ router's table shows (eolKeepOut 12,489 and shorts 4,827 on M2).
 
 The second attempt ran on 12 threads with the router's end iteration set
 to 1, which still ran the second pass. A 16 GB swap file was added to the
-machine by hand while it ran, so that the second pass could finish; the
-flow itself does not depend on it. DETAIL_ROUTE_2
+machine while it ran, so that the second pass could finish. At this
+thread count the router needs it on a machine of 48 GB. The second pass ended with 6,637
+violations after 94.3 minutes, at a peak of 47.6 GB. The largest classes
+are given in the following table.
+
+========================  ==========
+Class                     Violations
+========================  ==========
+M2 end-of-line keepout    2,235
+M3 metal spacing          794
+other                     3,608
+Total                     6,637
+========================  ==========
+
+Fill then placed 736,764 filler cells, and the GDS was streamed.
 
 5. Sign-off
 ===========
 
-SIGNOFF_SECTION
+No sign-off run of route 1 finished. The figures above are the flow's own,
+with global-route parasitics.

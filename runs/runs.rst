@@ -16,21 +16,34 @@ corner with placement parasitics and ideal clocks, and hold is the worst
 hold slack with ideal clocks. For a routed run the figures are sign-off's,
 with extracted parasitics, the worst over both modes and corners.
 
-=========  ===========  ========  ==========  ===========  ==========  ========  =====  ==========
-Run        Commit       Stage     WNS (ps)    TNS (ns)     Hold (ps)   Overflow  DRC    Cell area
-=========  ===========  ========  ==========  ===========  ==========  ========  =====  ==========
-place 1    75e5e05*     placed    -565.5      -418.7       +10.7       not run   no     14,257 um2
-place 2    3b3d428*     placed    -570.6      -520.2       +12.6       not run   no     14,233 um2
-place 3    988c411*     placed    -387.5      -117.2       +15.5       not run   no     14,101 um2
-place 4    69447f7*     placed    -353.3      -52.5        +13.8       not run   no     14,435 um2
-place 5    16a4fec      placed    +16.6       0            +15.5       not run   no     14,525 um2
-place 6    3cac427*     placed    +10.8       0            +15.5       not run   no     15,170 um2
-clock 1    091a7b9      clock     +13.0 (1)   0 (1)        -8.9 (1)    not run   no     16,711 um2
-route 1    ROUTE1_COMMIT  ROUTE1_ROW
-=========  ===========  ========  ==========  ===========  ==========  ========  =====  ==========
+=========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
+Run        Commit    Stage     WNS (ps)    TNS (ns)    Hold (ps)   Overflow  DRC         Cell area
+=========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
+place 1    75e5e05*  placed    -565.5      -418.7      +10.7       not run   not run     14,257 um2
+place 2    3b3d428*  placed    -570.6      -520.2      +12.6       not run   not run     14,233 um2
+place 3    988c411*  placed    -387.5      -117.2      +15.5       not run   not run     14,101 um2
+place 4    69447f7*  placed    -353.3      -52.5       +13.8       not run   not run     14,435 um2
+place 5    16a4fec   placed    +16.6       0           +15.5       not run   not run     14,525 um2
+place 6    3cac427*  placed    +10.8       0           +15.5       not run   not run     15,170 um2
+clock 1    091a7b9   clock     +13.0 (1)   0 (1)       -8.9 (1)    not run   not run     16,711 um2
+route 1    cfe63e4   GDS       -35.6 (2)   -0.85 (2)   -20.2 (2)   0         6,637 (3)   not read
+route 2    cfe63e4   sign-off  -72.9       -3.40       -172.9 (5)  0         727 (4)     17,149 um2
+=========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
 SS and hold at FF, from the flow's own timing.
+
+(2) After repair at global route, with global-route parasitics, from the
+flow's own timing. No sign-off run of route 1 finished.
+
+(3) The router's violations after its second pass.
+
+(4) Markers of the kit's DRC deck in the 116 windows that sign-off ran,
+over 11 rules. The router left 6,615 violations, and LVS found 358
+shorts.
+
+(5) Shift mode at SS, on paths from ``pclk`` to ``clk`` registers. The
+worst hold in ``func`` is -19.6 ps at FF.
 
 A commit marked * is the working tree at that commit, which also held edits
 of other units not yet committed. Run place 5 was made from a clean checkout.
@@ -43,7 +56,13 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 * ``place_4.rst``: the synthesis delay target.
 * ``place_5.rst``: setup repair, and the placed design that CI rebuilds.
 * ``clock_1.rst``: clock tree trials, and the split clock gates.
-* ``route_1.rst``: the first routed run and the complete sign-off run.
+* ``route_1.rst``: the first routed run, whose sign-off run did not finish.
+* ``route_2.rst``: the same flow rebuilt from an empty build folder, and the
+  complete sign-off run, with excerpts of the reports in ``route_2/``.
+
+``signoff.csv`` holds the main figures of the complete sign-off run of run
+route 2, as ``signoff run --record`` wrote them, and the record check
+compares later runs with it.
 
 Run place 6 repeated place 5 with the front units' last pipelining (then
 uncommitted, since committed as 5778d50 and 9068e11): 94,875 cells, 50.84%
