@@ -133,7 +133,8 @@ frozen       n/a         nothing is frozen
 ===========  ==========  ==================================================
 
 The ir item failed only because the pending row written before the run
-expected a miss, and that row is now removed.
+expected a miss. With that row removed, ``signoff run --only ir`` on the
+same database passed, 2 of 2 items.
 
 The worst slack of each mode and corner is given in the following table,
 with the worst paths in ``route_2/paths.txt``.

@@ -15,7 +15,8 @@ It is built flat in ASAP7 with 18 SRAM macros.
 The design is **not signed off**. Run route 2 took it through the clock
 tree, routing and fill to a GDS, and the complete sign-off run on it ended
 SIGNOFF FAIL. The only failed item was a pending row for the IR drop, which
-passes and whose row is now removed. Every other miss is listed in
+passes. With the row removed, the IR check alone passed on the same
+database. Every other miss is listed in
 `signoff/pending` with its figure. The figures
 below name the run that made them.
 
