@@ -16,8 +16,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := $(shell tclsh flow/lib/rtl_files.tcl design.json)
 
-.PHONY: all synth floorplan gplace resize place clock groute route final gds report picture \
-        views ci check-floorplan early signoff own four-state scan-shift clock-report clean
+.PHONY: all synth floorplan gplace resize place clock groute route eco final gds report picture \
+        views ci check-floorplan early signoff own four-state scan-shift clock-report pin-order check-final clean
 
 all: report
 
@@ -66,9 +66,16 @@ route: groute
 	    $(FLOW)/groute.stamp $(SETUP) $(SDC) flow/lib/route.tcl -- \
 	    openroad -no_init -exit flow/lib/route.tcl
 
-final: route
+# Repair of slew, capacitance, setup and hold on the extracted parasitics
+# of the routed database, and the changed nets routed again
+eco: route
+	@$(STAGE) eco $(FLOW)/eco.odb \
+	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl -- \
+	    openroad -no_init -exit flow/lib/eco.tcl
+
+final: eco
 	@STAGE=final $(STAGE) final $(FLOW)/final.odb \
-	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/route.tcl -- \
+	    $(FLOW)/eco.stamp $(SETUP) $(SDC) flow/lib/route.tcl -- \
 	    openroad -no_init -exit flow/lib/route.tcl
 
 # The GDS is streamed by the platform's KLayout technology with every LEF
@@ -118,7 +125,7 @@ early: place
 # Every step runs, so that one failure does not hide the others.
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) -j 12 || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	exit $$status
 
@@ -146,6 +153,10 @@ clock-report: final
 	done; \
 	exit $$status
 
+# The pin order document, generated from the routed database
+pin-order: final
+	ODB=$(FLOW)/final.odb openroad -no_init -exit scripts/pin_order.tcl
+
 check-final: final
 	CHECK_ODB=$(FLOW)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -153,12 +164,17 @@ check-final: final
 # Continuous integration
 # ============================================================================
 
-# Every step runs, so that one failure does not hide the others.
+# The function checks run beside the flow, each sign-off run in a folder of
+# its own, and every step runs, so that one failure does not hide the others.
 ci:
+	@mkdir -p build
 	@status=0; \
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants || status=1; \
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 \
+	    --out build/signoff_function > build/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory place || status=1; \
-	signoff run $(SIGNOFF) --early $(FLOW)/place.odb || status=1; \
+	wait $$function || status=1; \
+	cat build/ci_function.log; \
+	signoff run $(SIGNOFF) --early $(FLOW)/place.odb --out build/signoff_early || status=1; \
 	openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 

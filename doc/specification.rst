@@ -252,6 +252,11 @@ is v = 0, shape 1 is 1 and 2, shape 2 is 3 and 4, shape 3 is 5 to 8,
 shape 4 is 9 to 16, shape 5 is 17 to 24, shape 6 is 25 to 40. The written
 bit is cleared for all 41 words when the bank is released.
 
+``bbmd_stage_load`` keeps only bits 29:0 of a vector word, so the written
+bit reaches no port. A fault in the written-bit registers of
+``bbmd_cost_writer`` (``written_l0``, ``written_l1``), in their writes or in
+their reset, therefore cannot be seen at the ports, and no test can detect it.
+
 A block's motion (section 4.4) is packed in 62 bits, used in the above memory
 (bits 63:62 zero) and on every internal bus:
 
@@ -450,6 +455,13 @@ too. The predictor mvp is then (H.264, section 8.4.1.3):
 3. If exactly one of refIdxA, refIdxB and refIdxC equals r, mvp is the vector
    of that neighbour. Otherwise mvp is the median of mvA, mvB and mvC,
    component by component.
+
+For 4x4 block 1 of a quadrant, A is block 0 of the same candidate, always
+available and in the same list. The candidate is legal only when both blocks
+carry one reference index (section 4.7), so rule 3 then selects A or the
+median and never C. A fault in the single-C term of the unit that costs this
+block (``g_own[6]`` in ``bbmd_decision``) therefore changes only the cost of a
+removed candidate, which no port shows.
 
 4.6 Vector cost and candidate cost
 ----------------------------------
@@ -792,10 +804,11 @@ Core               330.48 x 164.16           54,252
 =================  ========================  =======================
 
 The core margin is 1.08 um on every side. At that placed area the core is
-51.85% full. The clock tree and hold repair add about 3.5 points by the
-routed database, since run route 1 reached 54.4% on the earlier outline of
-335.88 x 167.94 um, which the estimate from the netlist had set. The frozen
-outline is not yet set in the flow, which still builds that earlier one.
+51.85% full. Utilization belongs to the floorplan, so it is judged on the
+placed design before the clock tree. The clock tree and hold repair add
+about 3.5 points by the routed database, since run route 1 reached 54.4% on
+the earlier outline of 335.88 x 167.94 um, which the estimate from the
+netlist had set. The flow builds the frozen outline from run route 3 on.
 
 7.2 Columns
 -----------
@@ -823,8 +836,8 @@ lanes directly.
 -------------------
 
 The widths across the core, from west to east, are given in the following
-table for the outline of run route 1 (core 333.72 x 165.78 um). A column is
-as wide as its widest macro and two halos, and the spine takes the rest.
+table for the frozen outline (core 330.48 x 164.16 um). A column is as wide
+as its widest macro and two halos, and the spine takes the rest.
 
 ===========  ==========  ============================================
 Region       Width (um)  Content
@@ -835,14 +848,14 @@ Channel      6.00
 L2           20.72       16.72 + 2 x 2
 Channel      6.00
 L1           37.25       33.25 + 2 x 2
-Spine        132.34      the rest
+Spine        129.10      the rest
 R1           37.25       33.25 + 2 x 2
 Channel      6.00
 R2           20.72       16.72 + 2 x 2
 Channel      6.00
 R3           20.72       16.72 + 2 x 2
 East strip   10.00       ``u_ref_east``
-Total        333.72
+Total        330.48
 ===========  ==========  ============================================
 
 The strips take 20 um, the columns 157.38 um and the channels 24 um. The
@@ -851,13 +864,13 @@ placed netlist is about twice the estimate's cell area (section 11), so the
 outline grew and the whole of the growth went to the spine. The L1 and R1
 stacks are 46.8 + 46.8 + 21.6 = 115.2 um tall, 127.2 um with halos, and the
 other stacks 42 + 42 + 21.6 = 105.6 um, 117.6 um with halos. With halos
-the L1 and R1 stacks stand from y = 20.3 to 147.5 um and the others from
-25.1 to 142.7 um, which leaves rows above and below them. In L2 and L3 the rows beside the
+the L1 and R1 stacks stand from y = 19.6 to 146.8 um and the others from
+24.4 to 142.0 um, which leaves rows above and below them. In L2 and L3 the rows beside the
 256x34 macros are 7.79 um wide. ASAP7's tap cell is also the end cap of
 every row segment, so these short rows are tapped at both ends and stay
 usable.
 
-Each strip has 10 x 165.78 = 1,658 um2 of rows. It holds 513 scan flops
+Each strip has 10 x 164.16 = 1,642 um2 of rows. It holds 513 scan flops
 (0.3645 um2) and 513 port buffers (``BUFx2``, 0.0729 um2), 224 um2 or 14%,
 with one bit to a row beside its pin. The rest of the strip takes the hold
 buffers of the input stage and the strip's clock buffers.
@@ -923,10 +936,12 @@ East     ``ref_out[0]`` to ``ref_out[512]``                513   bit i at the he
 
 North and south pins are at least three M5 tracks (0.144 um) apart, and
 they skip the M5 straps. The 398 north pins span 114.3 um and the 371 south
-pins 106.6 um of the spine's 132.34 um in run route 1. The reference bus
-follows the neighbours' order, ascending from the south, one bit every
-0.288 um from y = 10.24 to 157.69 um. The supply pins are the M9
-straps of section 9.
+pins 106.6 um of the spine's 129.10 um. The reference bus follows the
+neighbours' order, ascending from the south, one bit every 0.288 um from
+y = 9.47 to 156.92 um. The supply pins are the M9 straps of section 9. The
+position and order of every pin are given in the pin order document,
+which ``scripts/pin_order.tcl`` generates from the routed database, and
+the floorplan check holds each placed database to it.
 
 8. Clock tree
 =============
@@ -956,25 +971,54 @@ every other branch with delay buffers to match. That tree reached 335 to
 469 ps at the slow corner on the placed design, and the gates' enable paths
 lost the 250 ps by which the gates were clocked ahead of their registers.
 The clock stage therefore splits every gate into ``ICGx4_ASAP7_75t_SL``
-copies, each driving at most 16 registers of one placement cluster directly,
-and builds trees only on the ``clk`` and ``pclk`` root nets. Every register
-then sits exactly one cell below a leaf of the same tree, either a leaf
-buffer or a gate copy, and no delay buffer is needed. The 70 gates become
-1,568 copies. Run record ``runs/clock_1.rst`` compares the trials.
+copies, each driving at most 16 registers of one placement cluster directly.
+A group is split again while its registers spread more than 20 um in x plus
+y, because a copy that reached across the die gave clock slews of up to
+211 ps at the slow corner in run route 2. Every register then sits exactly
+one cell below a leaf of the same tree, either a leaf buffer or a gate copy,
+and no delay buffer is needed. Run record ``runs/clock_1.rst`` compares the
+trials.
 
-The macro clock pins are taken off the tree builder's separate macro tree.
-After the tree is built, each macro joins the tree net whose arrival, with
-its wire, comes nearest 30 ps before the registers' mean, because a macro's
-write pins need about 50 ps of hold at every corner (section 10.3). The
-leaf buffers of the edge strips are placed inside the strips' fences, since
-the strips are the sinks farthest from the root.
+The tree builder builds trees on the ``clk`` and ``pclk`` root nets and on
+one net for each edge strip. The other sinks are attached to the built
+``clk`` tree as follows.
+
+=====================  ===========================================================
+Sinks                  Attachment
+=====================  ===========================================================
+Macro clock pins       one ``BUFx4_ASAP7_75t_SL`` each, just outside the halo in
+                       front of the pin, tapped into the ``clk`` tree where the
+                       macro arrives 20 ps before the register mean
+Edge strip registers   a tree of their own from a ``BUFx16f_ASAP7_75t_SL`` at the
+                       strip's middle, whose input is tapped into the ``clk`` tree
+                       where the strip's registers arrive at the register mean
+``pclk`` registers     a chain of ``BUFx2_ASAP7_75t_SL`` stages at the ``pclk``
+                       pin, which brings them to the ``clk`` register mean
+=====================  ===========================================================
+
+The macros are taken off the tree builder's separate macro tree, which
+would clock them well ahead of the registers that read them. They arrive
+20 ps early because a macro's write pins need about 50 ps of hold at every
+corner (section 10.3). The strips are the sinks farthest from the root, and
+on the tree builder's own tree their registers arrived 30 to 40 ps after the
+mean (run route 2), which broke the port register target. A tap is chosen
+among the buffer outputs of the ``clk`` tree by its arrival, the wire to the
+tapped input and the delay from that input to its sinks. Each of five passes
+measures these with placement parasitics and corrects the next choice, and
+every tap keeps the driver that measured nearest its aim.
+
+In ``shift`` both clocks come from the tester in phase. The ``pclk`` tree
+alone reaches its registers about 90 ps after the pin, 200 ps before
+``clk``, so every path between the domains in ``shift`` failed hold by up
+to 173 ps at the slow corner (run route 2). The chain puts the ``pclk``
+registers at the ``clk`` register mean. In ``func`` the clocks are
+asynchronous and the chain only moves the APB port budgets, which count
+from the ``pclk`` mean arrival.
 
 Clock wires use M5 to M7, and the root nets take the non-default rule of
 double spacing. The buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in SLVT
-with a ``BUFx16f`` at the root. The farthest sinks, at the north corners of
-the strips, lie about 170 + 165 = 335 um from the root. On the placed design
-the registers of the bulk arrive at 280 to 320 ps at the slow corner with
-the late derate, and the strips and a few macros form the tail.
+with a ``BUFx16f`` at each root. The farthest sinks, at the north corners of
+the strips, lie about 170 + 165 = 335 um from the root.
 
 9. Power grid and IR drop
 =========================
@@ -992,11 +1036,17 @@ Layer   Direction   Width (um)  Pitch of a  Use
 M1, M2  horizontal  0.018       0.54        rails on every cell row
 M5      vertical    0.216       5.40        straps over cells and macros, which reach the
                                             macros' M4 pins
-M6, M7                                      via stacks between M5 and M8 only
+M6, M7                                      via stacks between M5 and M8 only, seven
+                                            cut rows each
 M8      horizontal  1.60        8.10        mesh
 M9      vertical    1.60        10.80       mesh, and the block's supply pins over their
                                             full length
 ======  ==========  ==========  ==========  ==============================================
+
+The stack from M5 to M8 takes its M6 and M7 pads from its cut array. A full
+array under the 1.6 um M8 strap made M6 pads 1.5 um tall, against the
+rule's maximum of 0.64 um (M6.W.2, 582 markers in run route 2). Seven rows
+at the 0.078 um cut pitch give pads of 0.52 um.
 
 9.2 Load
 --------

@@ -80,14 +80,38 @@ proc area_of {insts} {
 # ============================================================================
 
 set ratio [expr {[$die dx] / double([$die dy])}]
-result aspect [expr {abs($ratio - $aspect) < 0.001}] [format "die %.3f x %.3f um, width over height %.4f (target %.1f)" \
-    [um [$die dx]] [um [$die dy]] $ratio $aspect]
+lassign $die_outline outline_width outline_height
+result outline [expr {abs([um [$die dx]] - $outline_width) < 0.001 && abs([um [$die dy]] - $outline_height) < 0.001
+        && abs($ratio - $aspect) < 0.001}] \
+    [format "die %.3f x %.3f um, width over height %.4f (frozen %.2f x %.2f um)" \
+    [um [$die dx]] [um [$die dy]] $ratio $outline_width $outline_height]
 
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-set used      [expr {[area_of $cells] + [area_of $taps] + [area_of $macros]}]
-set percent   [expr {100.0 * $used / $core_area}]
+# Utilization belongs to the floorplan, so it is judged on the placed design
+# before the clock tree. A later database reports its own figure beside it.
+proc utilization_of {block} {
+    set core [$block getCoreArea]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match FILLER* [$master getName]]} {
+            set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+        }
+    }
+    return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+}
+
+set placed_odb $build/place.odb
+if {[file normalize $odb] eq [file normalize $placed_odb]} {
+    set percent [utilization_of $block]
+    set later ""
+} else {
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $placed_odb
+    set percent [utilization_of [[$placed_db getChip] getBlock]]
+    set later [format ", %.2f %% in [file tail $odb]" [utilization_of $block]]
+}
 result utilization [expr {abs($percent - 100.0 * $utilization) <= 2.0}] \
-    [format "%.2f %% of the core (target %.0f %%, within 2 points)" $percent [expr {100.0 * $utilization}]]
+    [format "%.2f %% of the core at placement (target %.0f %%, within 2 points)%s" $percent [expr {100.0 * $utilization}] $later]
 
 set slvt 0
 foreach inst $cells {
@@ -99,10 +123,11 @@ set share [expr {double($slvt) / [llength $cells]}]
 result slvt_share [expr {$share <= $slvt_share_max}] \
     [format "%d of %d cells are SLVT, %.1f %% (at most %.0f %%)" $slvt [llength $cells] [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
 
-# Hold buffers are the cells that hold repair inserts, named hold*.
+# Hold buffers are the cells that hold repair inserts, named hold and a
+# number, which the core reset's hold0 and hold1 flops are not.
 set hold {}
 foreach inst $cells {
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
         lappend hold $inst
     }
 }
@@ -551,6 +576,26 @@ if {[dict size $seen] != $scan} {
 }
 result scan_chains [expr {![llength $wrong]}] \
     "$scan_chains chains of $shortest to $longest flops: [expr {[llength $wrong] ? [lrange $wrong 0 3] : {whole and balanced}}]"
+
+# ============================================================================
+# Pin table
+# ============================================================================
+
+# The pins are fixed at the floorplan, so the placed database is held to the
+# table that scripts/pin_order.tcl writes from the routed one. PIN_TABLE
+# names another table.
+set pin_order_procs 1
+source scripts/pin_order.tcl
+set table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "doc/pin_order.rst"}]
+if {[catch {pin_rows $block} rows]} {
+    set differences [list $rows]
+    set rows {}
+} else {
+    set differences [compare_pin_table $rows $table]
+}
+set count [llength $differences]
+result pin_table [expr {!$count}] "[llength $rows] signal ports against $table:\
+    [expr {$count ? "$count [expr {$count == 1 ? {difference} : {differences}}], [join [lrange $differences 0 2] {; }]" : {the same}}]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -88,17 +88,73 @@ dict for {clock list} $arrivals {
 }
 
 # ============================================================================
-# Macros and edge register groups
+# Register means
+# ============================================================================
+
+proc slew {name} {
+    return [get_property [get_pins $name] slew_max]
+}
+
+set register_mean {}
+set sink_clock    {}
+puts ""
+dict for {clock list} $arrivals {
+    set values {}
+    set worst  0.0
+    foreach item $list {
+        lassign $item name kind value
+        dict set sink_clock $name $clock
+        if {$kind eq "register"} {
+            lappend values $value
+            set worst [expr {max($worst, [slew $name])}]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    dict set register_mean $clock $mean
+    puts [format "%s %s: %d registers, mean arrival %.1f ps, worst clock slew %.1f ps" \
+        $corner $clock [llength $values] $mean $worst]
+}
+puts "Skew is the arrival less the register mean of the same clock. Times in ps."
+
+# ============================================================================
+# Macros
 # ============================================================================
 
 puts ""
-puts [format "%-32s %9s" macro arrival]
+puts [format "%-24s %-16s %9s %9s %9s" macro model arrival skew slew]
+set masters {}
 foreach item [dict get $arrivals clk] {
     lassign $item name kind value
-    if {$kind eq "macro"} {
-        puts [format "%-32s %9.1f" [file dirname $name] $value]
+    if {$kind ne "macro"} {
+        continue
     }
+    set master [[[$block findInst [file dirname $name]] getMaster] getName]
+    dict lappend masters $master [file dirname $name]
+    puts [format "%-24s %-16s %9.1f %+9.1f %9.1f" [file dirname $name] $master $value \
+        [expr {$value - [dict get $register_mean clk]}] [slew $name]]
 }
+
+# Clock pins of the macro models. The timer gives the pin capacitance but
+# no min_period, so that is read from the Liberty file.
+puts ""
+puts [format "%-16s %6s %16s %16s" model macros "clk capacitance" "min_period"]
+foreach master [lsort [dict keys $masters]] {
+    set capacitance [get_property [get_lib_pins $master/clk] capacitance]
+    set stream [open [get_property [get_lib_cells $master] filename]]
+    set model  [read $stream]
+    close $stream
+    set period "none"
+    if {[regexp {pin\s*\(\s*"?clk"?\s*\)\s*\{[^\}]*min_period\s*:\s*([0-9.eE+-]+)} $model -> value]} {
+        regexp {time_unit\s*:\s*"([0-9.]+)(ps|ns)"} $model -> amount unit
+        set period [format "%.1f ps" [expr {$value * $amount * ($unit eq "ns" ? 1000.0 : 1.0)}]]
+    }
+    puts [format "%-16s %6d %13.1f fF %16s" $master [llength [dict get $masters $master]] $capacitance $period]
+}
+puts "The models have no clock path inside the macro, so no insertion delay is modelled behind clk."
+
+# ============================================================================
+# Edge register groups
+# ============================================================================
 
 # A port register is the first register behind an input port or the last
 # ahead of an output port, through buffers and inverters only.
@@ -129,10 +185,9 @@ proc port_registers {bterm} {
     return $found
 }
 
-set values [lmap item [dict get $arrivals clk] {lindex $item 2}]
-set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 puts ""
-puts [format "%-10s %6s %9s %9s %9s   (clk mean %.1f)" group flops earliest mean latest $mean]
+puts [format "%36s%-22s%-19s%7s" "" arrival "skew to mean" slew]
+puts [format "%-10s %-6s %6s %9s %9s %9s %9s %9s %9s" group clock flops earliest mean latest earliest latest worst]
 foreach {group patterns} {
     pred_  {pred_*}
     mv_    {mv_*}
@@ -153,10 +208,18 @@ foreach {group patterns} {
     if {![llength $registers]} {
         error "clock report: no registers at $group ports"
     }
+    set clocks [lsort -unique [lmap name $registers {dict get $sink_clock $name}]]
+    if {[llength $clocks] != 1} {
+        error "clock report: $group registers on clocks $clocks"
+    }
     set values [lmap name $registers {arrival $name}]
-    puts [format "%-10s %6d %9.1f %9.1f %9.1f" $group [llength $values] \
-        [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] \
-        [tcl::mathfunc::max {*}$values]]
+    set low    [tcl::mathfunc::min {*}$values]
+    set high   [tcl::mathfunc::max {*}$values]
+    set mean   [dict get $register_mean $clocks]
+    set worst  [tcl::mathfunc::max {*}[lmap name $registers {slew $name}]]
+    puts [format "%-10s %-6s %6d %9.1f %9.1f %9.1f %+9.1f %+9.1f %9.1f" $group $clocks [llength $values] \
+        $low [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] $high \
+        [expr {$low - $mean}] [expr {$high - $mean}] $worst]
 }
 
 puts ""

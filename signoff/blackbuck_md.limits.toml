@@ -89,3 +89,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_mb_cycles"
 max = 256
+
+# Outline at the RTL freeze: 332.64 x 166.32 um, twice as wide as tall,
+# 52% utilization of the core by cells, taps and macros after placement
+
+[[goal]]
+figure = "die_area_um2"
+min = 55300
+max = 55350

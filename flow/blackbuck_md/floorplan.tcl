@@ -35,43 +35,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set placed_area [expr {$cell_area * (1.0 + $repair_growth)}]
-
-# A row beside the macros has about six segments, each with two end caps,
-# and a tap every 50 um between them (25 um from row to row).
-set site_height 0.27
-set tap_area    [expr {0.108 * $site_height}]
-
-proc core_height_for {area} {
-    global aspect core_margin
-    # (aspect * H - 2m) * (H - 2m) = area, solved for the die height H
-    set a $aspect
-    set b [expr {-2.0 * $core_margin * ($a + 1.0)}]
-    set c [expr {4.0 * $core_margin * $core_margin - $area}]
-    return [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-}
-
-set taps 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_area   [expr {($placed_area + $macro_area + $taps * $tap_area) / $utilization}]
-    set die_height  [core_height_for $core_area]
-    set rows        [expr {($die_height - 2 * $core_margin) / $site_height}]
-    set taps        [expr {$rows * (12 + ($aspect * $die_height) / 50.0)}]
-}
 
 # ============================================================================
 # Outline
 # ============================================================================
 
-# The die height is a whole number of rows over the margins, and the width
-# exactly twice the height.
-set rows         [expr {int(ceil(($die_height - 2 * $core_margin) / $site_height))}]
-set die_height   [expr {$rows * $site_height + 2 * $core_margin}]
-set die_width    [expr {$aspect * $die_height}]
-set core_lx      $core_margin
-set core_ly      $core_margin
-set core_ux      [expr {$core_lx + [snap_down [expr {$die_width - 2 * $core_margin}] 0.054]}]
-set core_uy      [expr {$core_ly + $rows * $site_height}]
+# The outline is the one frozen with the RTL. The core keeps a whole number
+# of rows inside the margins.
+lassign $die_outline die_width die_height
+set rows    [expr {int(round(($die_height - 2 * $core_margin) / $site_height))}]
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + [snap_down [expr {$die_width - 2 * $core_margin}] 0.054]}]
+set core_uy [expr {$core_ly + $rows * $site_height}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -79,8 +55,9 @@ initialize_floorplan \
     -site      $site
 source $kit/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2 (%.1f um2 with repair), macros %.1f um2, about %d taps" \
-    $cell_area $placed_area $macro_area [expr {int($taps)}]]
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.1f %% of the core before taps and repair" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
     $die_width $die_height [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 

@@ -10,7 +10,8 @@ set lanes          2
 # FLOW_BUILD moves a trial run's databases out of the way of the main one.
 set build          [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set kit            $::env(FLOW_HOME)/platforms/asap7
-set threads        [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+# Every stage runs on a fixed thread count, so that a rerun repeats exactly.
+set threads        8
 
 # ============================================================================
 # Libraries
@@ -66,14 +67,16 @@ set abc_load_ff    3.898
 # Floorplan
 # ============================================================================
 
+# Outline frozen with the RTL, derived in the specification from the placed
+# area at 52% utilization
+set die_outline    {332.64 166.32}
 set utilization    0.52
 set aspect         2.0
+set core_margin    1.08
+set site_height    0.27
 set halo           2.0
 set channel        6.0
 set strip          10.0
-# Cell area that placement adds to the scan netlist, as a share
-set repair_growth  0.10
-set core_margin    1.08
 
 # Macro columns from west to east, each listed from north to south
 set columns {
@@ -97,7 +100,13 @@ set clock_min_layer M5
 # Placement
 # ============================================================================
 
-set place_density  0.62
+# The padded standard cells fill about 52% of the free rows, so a target
+# just above that spreads them over the whole free core rather than packing
+# the spine.
+set place_density  0.56
+set cell_padding   1
+# Repair stops at this share of the core, in %
+set max_utilization 62
 # Setup repair after placement aims past zero, since the clock tree and
 # routing still take slack.
 set setup_margin   20
@@ -111,6 +120,8 @@ set scan_chains    8
 set grid_m5        {0.216  5.400  1.350}
 set grid_m8        {1.600  8.100  2.000}
 set grid_m9        {1.600 10.800  2.000}
+# Cut rows of the stack from M5 to M8: seven rows make M6 pads 0.52 um tall
+set grid_stack_rows 7
 
 # ============================================================================
 # Clock tree
@@ -132,16 +143,15 @@ set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # Routing
 # ============================================================================
 
-# The platform's own capacity adjustment for global routing. M6 is the
-# only horizontal layer over the macro columns, where it carries just the
-# grid's via stacks, so it keeps more of its tracks.
-set routing_adjustment 0.25
-set m6_adjustment      0.10
+# Capacity kept back from global routing, per layer. The detailed router
+# spends much of M2 and M3 on pin access, so those layers give global
+# routing less of their tracks. M6 is the only horizontal layer over the
+# macro columns, where it carries just the grid's via stacks, so it keeps
+# more of its tracks.
+set routing_adjustment {M2 0.50 M3 0.40 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
 set congestion_iterations 10
 set route_setup_margin 10
-# The router took 47 GB on 14 threads in its second pass and was stopped
-# by the kernel, so it runs on 12 threads and, for the first routed run,
-# ends after its first pass.
+# Router memory grows with its thread count: 12 threads need about 44 GB.
 set route_threads      12
-set route_iterations   1
+set route_iterations   64
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -35,7 +35,7 @@ report_worst_slack -min -digits 1
 # Setup and hold repair
 # ============================================================================
 
-repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $place_density}]
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 puts "clock: setup repair after [elapsed $start] min"
 
 # Hold repair also sees the shift paths: with the scan enable free, every

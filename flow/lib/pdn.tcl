@@ -26,10 +26,12 @@ foreach {layer setting} [list M5 $grid_m5 M8 $grid_m8 M9 $grid_m9] {
 }
 
 # Via arrays at the kit's cut pitch, since pdngen's own spacing breaks the
-# V6 and V8 rules above M5.
+# V6 and V8 rules above M5. The stack from M5 to M8 takes its pads on M6
+# and M7 from the cut array, and M6 may be at most 0.64 um tall, so the
+# array under each M8 strap is cut to a few rows.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $grid_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================

@@ -22,7 +22,9 @@ proc prepare {from} {
 
 if {$stage eq "gplace"} {
     prepare floorplan
-    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+    # The padding stays with the global placer: the detailed placer of this
+    # OpenROAD build crashes in its group placement once any cell is padded.
+    global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
     # Chains follow the placement, so they are stitched now.
     stitch_scan_chains $scan_chains
@@ -39,9 +41,18 @@ if {$stage eq "gplace"} {
 
 if {$stage eq "resize"} {
     prepare gplace
+
+    # Synthesis maps every constant to one tie cell, so each load gets a
+    # tie cell of its own beside it.
+    foreach tie [list $::tie_low $::tie_high] {
+        lassign $tie cell port
+        set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+        repair_tie_fanout -separation 0.5 $library/$cell/$port
+    }
+
     estimate_parasitics -placement
     repair_design
-    repair_timing -setup -setup_margin $::setup_margin -max_utilization [expr {100 * $::place_density}]
+    repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization
     report_worst_slack -max
     report_tns
     save_stage resize

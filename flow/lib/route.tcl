@@ -29,8 +29,9 @@ proc report_timing_summary {} {
 if {$stage eq "groute"} {
     prepare clock
     file mkdir $build/reports
-    set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
-    set_global_routing_layer_adjustment M6 $m6_adjustment
+    foreach {layer adjustment} $routing_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
     set congestion $build/reports/congestion.rpt
     # The last overflow is left to the detailed router, since each further
     # congestion iteration takes minutes at this size.
@@ -41,7 +42,7 @@ if {$stage eq "groute"} {
 
     # Repair with routed parasitics, then route the changed nets again
     repair_design
-    repair_timing -setup -setup_margin $route_setup_margin -max_utilization [expr {100 * $place_density}]
+    repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
     unset_case_analysis [get_ports scan_en]
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_cap
@@ -72,9 +73,7 @@ if {$stage eq "route"} {
     set_thread_count $route_threads
     detailed_route \
         -output_drc  $build/reports/route_drc.rpt \
-        -output_maze $build/reports/maze.log \
         -droute_end_iter $route_iterations \
-        -drc_report_iter_step 5 \
         -verbose 1
     check_antennas
     save_stage route
@@ -87,7 +86,7 @@ if {$stage eq "route"} {
 # Filler cells carry only the rails, so they go in after routing. Decap
 # cells are left out, because their M1 can break spacing to routed wires.
 if {$stage eq "final"} {
-    prepare route
+    prepare eco
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

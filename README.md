@@ -99,12 +99,14 @@ changes.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, placement and setup repair |
-| `make final` | clock tree, global and detailed routing, fill |
+| `make final` | clock tree, global and detailed routing, the ECO stage, fill |
+| `make eco` | repair of slew, capacitance, setup and hold on the extracted parasitics of the routed database, and the changed nets routed again |
 | `make gds` | GDS streamed with the platform's KLayout technology |
 | `make signoff` | everything to GDS, then `signoff run` and the own checks |
 | `make own` | the own checks below |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make picture` | `runs/final.png` of the routed database (needs Debian's xvfb) |
+| `make pin-order` | `doc/pin_order.rst`, the pin order generated from the routed database |
 
 From an empty build folder, `make gds` takes about three hours on 8
 threads, 12 in detailed routing (run route 2). The router peaks at 47.7 GB
