@@ -205,11 +205,18 @@ proc fence {name lx ux ports} {
             lappend members {*}[port_side_cells [$term getNet]]
         }
     }
-    set members [lsort -unique $members]
+    # Members join in the order of their names. Sorted as object handles
+    # they came in another order on every run, and the detailed placer,
+    # which legalizes a group in that order, then placed a few cells
+    # differently.
+    set unique {}
     foreach inst $members {
-        $group addInst $inst
+        dict set unique [$inst getName] $inst
     }
-    puts "floorplan: [llength $members] cells of $name fenced in x $lx to $ux"
+    foreach cell [lsort [dict keys $unique]] {
+        $group addInst [dict get $unique $cell]
+    }
+    puts "floorplan: [dict size $unique] cells of $name fenced in x $lx to $ux"
 }
 
 fence u_ref_west $core_lx [expr {$core_lx + $strip}] ref_in*

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# ECO stage: repair on extracted parasitics, then reroute
+# ECO stage: in-place repair on extracted parasitics
 # ============================================================================
 
 source flow/lib/init.tcl
@@ -44,96 +44,36 @@ report_timing_summary
 # Repair
 # ============================================================================
 
-# Cells as routed, so that only new, resized and moved cells are
-# legalized and rerouted afterwards
+# The router's memory grows with the share of the die that it has worked
+# on, and on a routed database it passed 38 GB a fifth of the way through
+# its first pass, so the routed design cannot be routed again on this
+# machine. Every repair here keeps each cell's place and layout: only the
+# threshold flavour of a cell changes, which the routing does not see.
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getGroup]]
+    dict set before [$inst getName] [list [$inst getLocation] [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}]]
 }
 
+# A cell swap marks its nets for the global router, which must be set up
+# for that, or the swap crashes.
 global_route -start_incremental
 source flow/$::env(BLOCK)/eco.tcl
+global_route -end_incremental -allow_congestion
 puts "eco: repair after [elapsed $start] min"
 
-set block   [ord::get_db_block]
-set changed {}
-set locked  {}
+set moved {}
+set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
+    if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [$inst getLocation] [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}]]} {
+        lappend moved $name
     }
+}
+if {[llength $moved] || [llength [$block getInsts]] != [dict size $before]} {
+    error "eco: [llength $moved] cells added, moved or resized, which would need routing: [lrange $moved 0 4]"
 }
 
-# New cells that serve a strip and lie in it join its fence. Cells as
-# routed keep the group they had, and a repair buffer out on the long wire
-# to a strip stays where repair put it.
-join_fences
-foreach inst [$block getInsts] {
-    set group [$inst getGroup]
-    if {$group eq "NULL"} {
-        continue
-    }
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        set keep [expr {[lindex [dict get $before $name] 2] eq $group}]
-    } else {
-        set region [lindex [[$group getRegion] getBoundaries] 0]
-        lassign [$inst getLocation] x y
-        set keep [expr {$x >= [$region xMin] && $x < [$region xMax]}]
-    }
-    if {!$keep} {
-        $group removeInst $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again from new guides.
-set nets {}
-foreach inst $changed {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets $net 1
-        }
-    }
-}
-foreach net [dict keys $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -allow_congestion
-puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-set_thread_count $route_threads
-detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
-set_thread_count $threads
-save_stage eco
-
-# Timing of the rerouted design, extracted again
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-}
 report_timing_summary
+save_stage eco
 puts "eco: done in [elapsed $start] min"

@@ -50,7 +50,29 @@ if {$stage eq "groute"} {
     set_case_analysis 0 [get_ports scan_en]
 
     global_route -start_incremental
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            dict set members [$inst getName] 1
+        }
+    }
     join_fences
+
+    # A new cell joins a strip's fence only where repair put it inside the
+    # strip. Pulled in from afar, a repeater of the bus left its wire
+    # unbuffered, and the detailed placer then spread the whole east strip
+    # along the edge (37 um a cell, run route 3 before this rule).
+    foreach inst [[ord::get_db_block] getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [dict exists $members [$inst getName]]} {
+            continue
+        }
+        set region [lindex [[$group getRegion] getBoundaries] 0]
+        lassign [$inst getLocation] x y
+        if {$x < [$region xMin] || $x >= [$region xMax]} {
+            $group removeInst $inst
+        }
+    }
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
     check_placement -verbose
