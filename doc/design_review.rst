@@ -162,6 +162,79 @@ model test or flow run that covers it. A bench run is named by its
 |     | stream, so its decision never started.         |        | list-1 passes are sent, and the vector port  |                      |
 |     |                                                |        | carries 41 vectors (interface 3.2 and 5).    |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 22  | The flow built the outline of the netlist      | high   | The flow sets the frozen outline. The        | check-floorplan, run |
+|     | estimate, 335.88 x 167.94 um, while the RTL    |        | floorplan check holds the die to it and      | route 3              |
+|     | freeze derived 332.64 x 166.32 um, so every    |        | judges utilization on the placed design      |                      |
+|     | later figure was on the wrong die. Utilization |        | before the tree, with the routed figure      |                      |
+|     | was judged on the routed database, where the   |        | reported beside it.                          |                      |
+|     | tree and hold repair add about 3.5 points      |        |                                              |                      |
+|     | (54.42% in run route 2).                       |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 23  | The router left 6,615 violations after two     | high   | The placement density is 0.56, just above    | run route 3,         |
+|     | passes, 5,330 of them in the spine and 3,357   |        | the padded cells' share of the free rows, so | detailed route       |
+|     | in front of column R1, on M2 to M4, while      |        | the cells spread over the whole free core.   |                      |
+|     | global routing used 31% of the tracks with no  |        | Global routing keeps back 50% of M2 and 40%  |                      |
+|     | overflow. Placement packed the spine at its    |        | of M3 for pin access. Partial blockages in   |                      |
+|     | density of 0.62 and left the areas between and |        | front of the macro pins were tried and       |                      |
+|     | below the west columns nearly empty.           |        | dropped: the global placer counted them      |                      |
+|     |                                                |        | inside both strip fences and diverged.       |                      |
+|     |                                                |        | Padding cannot reach the detailed placer,    |                      |
+|     |                                                |        | which crashes in its group placement once a  |                      |
+|     |                                                |        | cell is padded.                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 24  | The router stopped after its second pass       | medium | The debug output is gone and the router runs | run route 3,         |
+|     | because 12 threads needed 47.7 GB with swap.   |        | to zero violations or 64 passes on 12        | detailed route       |
+|     | Its memory grows with the share of the die it  |        | threads, with swap on the machine. On a      |                      |
+|     | has routed, not with its debug output: without |        | routed database its memory grows faster      |                      |
+|     | the maze log it held 14.2 GB at 10% of the     |        | still (38 GB a fifth of the way through its  |                      |
+|     | first pass, as before.                         |        | first pass on 6 threads), so the ECO stage   |                      |
+|     |                                                |        | does not route again. The cause of the       |                      |
+|     |                                                |        | growth is not found.                         |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 25  | 582 M6.W.2 markers repeat at the M5 strap      | high   | The stack's cut array has seven rows, so its | signoff drc          |
+|     | pitch and half the M8 pitch: the M5-to-M8 via  |        | M6 pads are 0.52 um tall (specification      |                      |
+|     | stacks took M6 pads 1.5 um tall from the full  |        | 9.1).                                        |                      |
+|     | cut array under the 1.6 um M8 strap, against a |        |                                              |                      |
+|     | maximum of 0.64 um.                            |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 26  | The routed tree had 155.5 ps of skew and 406.4 | high   | A buffer per macro and a tree per strip,     | make clock-report,   |
+|     | ps of insertion at SS. Macros were attached to |        | each tapped into the clk tree at the         | signoff clocks       |
+|     | leaf nets by a guess of 1 ps/um (u_above_mem2  |        | register mean by measured arrival; gate      |                      |
+|     | at 382.2 ps), the east strip arrived up to 69  |        | copies limited to 20 um of spread            |                      |
+|     | ps after the mean, and gate copies that        |        | (specification 8).                           |                      |
+|     | reached across the die had clock slews of up   |        |                                              |                      |
+|     | to 211 ps at SS.                               |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 27  | In shift both clocks come in phase, but pclk   | high   | A chain of delay stages at the pclk pin      | signoff slack        |
+|     | reached its registers at about 90 ps and clk   |        | brings the pclk registers to the clk         |                      |
+|     | at about 297 ps, so pclk-to-clk paths failed   |        | register mean (specification 8).             |                      |
+|     | hold by up to 172.9 ps at SS and scan_out[7]   |        |                                              |                      |
+|     | by 86.7 ps.                                    |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 28  | 5,735 of the 12,750 hold buffers of run route  | medium | After the tree each chain is restitched so   | make check-final     |
+|     | 2 sat on scan links only, between neighbouring |        | that the flops of one leaf follow each       |                      |
+|     | flops on different leaves of the tree, most of |        | other. Hold repair at the clock stage found  |                      |
+|     | them in the crowded spine.                     |        | 1,870 endpoints against 5,345.               |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 29  | Setup missed by 72.9 ps at SS and 548 pins     | high   | An ECO stage on extracted parasitics swaps   | signoff slack,       |
+|     | broke the slew limit, and nothing repaired the |        | threshold flavours in place, faster for      | signoff electrical   |
+|     | design after detailed routing.                 |        | setup and slower for hold. The routed        |                      |
+|     |                                                |        | database cannot be routed again on this      |                      |
+|     |                                                |        | machine (finding 24), so buffering for slew, |                      |
+|     |                                                |        | capacitance and hold stays with the repair   |                      |
+|     |                                                |        | at global route.                             |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 30  | Synthesis mapped every constant 0 to one TIELO | medium | Each tie load gets a tie cell of its own     | signoff electrical   |
+|     | cell, whose net crossed the die with a slew of |        | beside it after global placement.            |                      |
+|     | 2.965 ns.                                      |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 31  | Runs route 1 and 2 diverged at global route    | medium | Every stage runs on a fixed thread count, 8, | CI on a clean clone  |
+|     | from equal clock-stage figures, and the thread |        | and 12 in detailed routing. The strip fences | against run route 3  |
+|     | count came from the environment.               |        | take their members in name order, since the  |                      |
+|     |                                                |        | order of object handles changed from run to  |                      |
+|     |                                                |        | run and moved 10 cells in detailed           |                      |
+|     |                                                |        | placement.                                   |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 
 3. Results
 ==========

@@ -943,6 +943,18 @@ position and order of every pin are given in the pin order document,
 which ``scripts/pin_order.tcl`` generates from the routed database, and
 the floorplan check holds each placed database to it.
 
+7.6 Placement
+-------------
+
+The global placer pads every cell by one site on each side and aims at a
+density of 0.56, just above the padded cells' share of the free rows
+(51.6%). The cells therefore spread over the whole free core, between and
+below the columns too, rather than packing the spine, where the router met
+most of its violations in run route 2. The detailed placer takes no
+padding, since it crashes in its group placement once a cell is padded.
+Every constant load gets a tie cell of its own beside it after global
+placement.
+
 8. Clock tree
 =============
 
@@ -1212,3 +1224,18 @@ macroblock n+1 while n is decided, the direct unit and the neighbour unit
 keep the decision context and the write-back motion, the prediction input
 queues shape beats, and each timing round added pipeline registers. The
 count stays within the specification's ceiling of 96,000 cells.
+
+12. ECO stage
+=============
+
+The ECO stage repairs the routed database on parasitics extracted with the
+kit's rules, before fill. The router's memory grows with the share of the
+die that it has worked on, and on a routed database it held 38 GB a fifth
+of the way through its first pass on 6 threads, so the routed design
+cannot be routed again on a machine of 48 GB. The stage therefore changes
+only the threshold flavour of cells, which keeps every cell's place, pins
+and wires. Setup is repaired with faster flavours, and the floorplan check then
+holds the SLVT share to 25%. For hold, the cell that drives a failing endpoint takes the next
+slower flavour where its setup slack allows. The stage stops with an error
+if any cell was added, moved or resized otherwise.
+

@@ -26,6 +26,8 @@ if {$::env(STAGE) in {route final}} {
     gui::set_display_controls "Nets/Ground"  visible false
 }
 
-# save_image needs the area: without it the picture comes out empty.
+# save_image needs the area: without it the picture comes out empty. Below
+# about 1,600 pixels the cells are too small to be drawn.
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1000}]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    -width 1000 $::env(PICTURE)
+    -width $width $::env(PICTURE)
