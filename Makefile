@@ -87,7 +87,7 @@ gds: final
 	    flow/lib/gds.sh $(FLOW)
 
 # Hand-off views, one corner a session, so that the fast model gets only
-# the fast delays
+# the fast delays, then read back in fresh sessions
 views: gds
 	@VIEW_CORNER=SS $(STAGE) views_SS $(FLOW)/views/$(BLOCK)_SS.lib \
 	    $(FLOW)/final.stamp $(SETUP) $(SDC) flow/lib/views.tcl -- \
@@ -95,7 +95,15 @@ views: gds
 	@VIEW_CORNER=FF $(STAGE) views_FF $(FLOW)/views/$(BLOCK)_FF.lib \
 	    $(FLOW)/views_SS.stamp $(SETUP) $(SDC) flow/lib/views.tcl -- \
 	    openroad -no_init -exit flow/lib/views.tcl
+	@VIEW_CORNER=SS VIEW_MODE=shift $(STAGE) views_shift $(FLOW)/views/$(BLOCK).shift.sdc \
+	    $(FLOW)/views_SS.stamp $(SETUP) $(SDC) flow/lib/views.tcl -- \
+	    openroad -no_init -exit flow/lib/views.tcl
 	cp $(FLOW)/final.gds $(FLOW)/views/$(BLOCK).gds
+	@for part in abstract netlist; do \
+	    VIEW_CHECK=$$part openroad -no_init -exit flow/lib/views_check.tcl 2>&1 \
+	        | tee $(FLOW)/logs/views_$$part.log | grep '^views:' || exit 1; \
+	    ! grep -q '^\[ERROR\|^Error' $(FLOW)/logs/views_$$part.log || exit 1; \
+	done
 
 report: place
 	@$(STAGE) report $(FLOW)/reports/place.txt \

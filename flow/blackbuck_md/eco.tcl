@@ -18,54 +18,15 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence "vt_swap"
 # Hold
 # ============================================================================
 
-# Hold repair would insert buffers. Instead the cell that drives a failing
-# endpoint takes the next slower flavour (SLVT to LVT, LVT to RVT), and
-# goes back where that costs setup.
+# Hold repair would insert buffers. Instead the cells of a failing path
+# take the next slower flavour (SLVT to LVT, LVT to RVT), from the endpoint
+# back to the launching flop, until the path meets its margin. A swap that
+# costs setup anywhere through the cell is undone.
 proc slower_master {master} {
     set name [$master getName]
     foreach {from to} {_SL _L _L _R} {
         if {[regsub "${from}\$" $name $to slower]} {
             return [[ord::get_db] findMaster $slower]
-        }
-    }
-    return NULL
-}
-
-proc failing_hold_endpoints {margin} {
-    sta::redirect_string_begin
-    report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-        -slack_max $margin -format end -digits 3
-    set text [sta::redirect_string_end]
-    set found {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+/\S+)\s+(?:\([^)]*\)\s+)?[-\d.]+\s+[-\d.]+\s+(-?[\d.]+)} $line -> pin slack]} {
-            lappend found $pin
-        }
-    }
-    return $found
-}
-
-proc driver_of {endpoint} {
-    set block    [ord::get_db_block]
-    set endpoint [string map {\\ {}} $endpoint]
-    set slash    [string last / $endpoint]
-    # The database keeps the brackets of register names escaped.
-    set name     [string range $endpoint 0 [expr {$slash - 1}]]
-    set inst     [$block findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst $name]
-    }
-    if {$inst eq "NULL"} {
-        return NULL
-    }
-    set pin [$inst findITerm [string range $endpoint [expr {$slash + 1}] end]]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-        return NULL
-    }
-    set net [$pin getNet]
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
         }
     }
     return NULL
@@ -87,37 +48,66 @@ proc setup_slack_of {inst} {
     return $worst
 }
 
+# Cells of a path from the endpoint back to the register or port that
+# launches it, the endpoint's own cell left out
+proc path_cells {path_end} {
+    set cells {}
+    set pins [[$path_end path] pins]
+    set end_inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+    foreach pin [lrange $pins 1 end] {
+        if {[$pin is_top_level_port]} {
+            break
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            break
+        }
+        if {$inst ne $end_inst && $inst ni $cells} {
+            lappend cells $inst
+        }
+        if {[$master isSequential]} {
+            break
+        }
+    }
+    return $cells
+}
+
 set swapped 0
 for {set pass 0} {$pass < $eco_hold_passes} {incr pass} {
-    set endpoints [failing_hold_endpoints $eco_hold_margin]
-    if {![llength $endpoints]} {
+    set path_ends [find_timing_paths -path_delay min -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    if {![llength $path_ends]} {
         break
     }
+
+    # A swap updates the timing, which frees the path ends, so the paths
+    # are read before the first swap.
+    set failing {}
+    foreach path_end $path_ends {
+        lappend failing [get_full_name [[$path_end vertex] pin]] [path_cells $path_end]
+    }
     set changed 0
-    foreach endpoint $endpoints {
-        set driver [driver_of $endpoint]
-        if {$driver eq "NULL"} {
-            puts "eco: $endpoint has no driver in the database"
-            continue
-        }
-        set inst   [$driver getInst]
-        set master [$inst getMaster]
-        set slower [slower_master $master]
-        if {$slower eq "NULL" || [$master isBlock]} {
-            puts "eco: $endpoint, driver [$inst getName] ([$master getName]) has no slower flavour"
-            continue
-        }
-        $inst swapMaster $slower
-        set slack [setup_slack_of $inst]
-        if {$slack < $eco_setup_margin} {
-            $inst swapMaster $master
-            puts "eco: $endpoint, driver [$inst getName] kept, setup would drop to [format %.1f $slack] ps"
-        } else {
-            incr changed
+    foreach {endpoint cells} $failing {
+        foreach inst $cells {
+            if {[get_property [get_pins $endpoint] slack_min] >= $eco_hold_margin} {
+                break
+            }
+            set master [$inst getMaster]
+            set slower [slower_master $master]
+            if {$slower eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $slower
+            if {[setup_slack_of $inst] < $eco_setup_margin} {
+                $inst swapMaster $master
+            } else {
+                incr changed
+            }
         }
     }
     incr swapped $changed
-    puts "eco: hold pass $pass, [llength $endpoints] endpoints under $eco_hold_margin ps, $changed drivers slower"
+    puts "eco: hold pass $pass, [expr {[llength $failing] / 2}] endpoints under $eco_hold_margin ps, $changed cells slower"
     if {!$changed} {
         break
     }
