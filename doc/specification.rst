@@ -252,10 +252,14 @@ is v = 0, shape 1 is 1 and 2, shape 2 is 3 and 4, shape 3 is 5 to 8,
 shape 4 is 9 to 16, shape 5 is 17 to 24, shape 6 is 25 to 40. The written
 bit is cleared for all 41 words when the bank is released.
 
-``bbmd_stage_load`` keeps only bits 29:0 of a vector word, so the written
-bit reaches no port. A fault in the written-bit registers of
-``bbmd_cost_writer`` (``written_l0``, ``written_l1``), in their writes or in
-their reset, therefore cannot be seen at the ports, and no test can detect it.
+The written bits are held in registers of ``bbmd_cost_writer``
+(``written_l0`` and ``written_l1``, one bit for each vector word of each
+bank), and their only load is bit 30 of a vector word as it is read.
+``bbmd_stage_load`` keeps only bits 29:0 of a vector word, and its cost sums
+take only words 0 to 27, which never carry the bit. The written bit therefore
+reaches no port. A fault in these registers, in their writes or in their
+reset, cannot be seen at the ports, and no test can detect it. A write that
+sets the bit of the other bank and a bit that stays cleared are examples.
 
 A block's motion (section 4.4) is packed in 62 bits, used in the above memory
 (bits 63:62 zero) and on every internal bus:
@@ -458,10 +462,20 @@ too. The predictor mvp is then (H.264, section 8.4.1.3):
 
 For 4x4 block 1 of a quadrant, A is block 0 of the same candidate, always
 available and in the same list. The candidate is legal only when both blocks
-carry one reference index (section 4.7), so rule 3 then selects A or the
-median and never C. A fault in the single-C term of the unit that costs this
-block (``g_own[6]`` in ``bbmd_decision``) therefore changes only the cost of a
-removed candidate, which no port shows.
+carry one reference index (section 4.7), so A matches r and rule 3 selects A
+or the median and never C. In the unit that costs this block (``g_own[6]`` in
+``bbmd_decision``) the single-C term is ``~a_match & ~b_match & c_match``,
+which is 0 for every legal candidate whatever B and C are. A fault in its B
+or C operand, or the term stuck at 0, therefore changes only the cost of a
+removed candidate. The unit's cost is not used in the macroblock pass.
+
+A removed candidate can be chosen in a quadrant only when every candidate
+of the quadrant is removed. The vector limit keeps one vector for each
+quadrant still to be chosen, so 8x8 with list 0 stays legal in every
+quadrant while the budget is 4 or more. Below 4 the 8x8 macroblock candidate
+is removed and the quadrant choices are dropped, so no port shows such a
+fault. A fault in the A operand, or the term stuck at 1, changes the cost of
+legal candidates too.
 
 4.6 Vector cost and candidate cost
 ----------------------------------

@@ -28,6 +28,8 @@ place 6    3cac427*  placed    +10.8       0           +15.5       not run   not
 clock 1    091a7b9   clock     +13.0 (1)   0 (1)       -8.9 (1)    not run   not run     16,711 um2
 route 1    cfe63e4   GDS       -35.6 (2)   -0.85 (2)   -20.2 (2)   0         6,637 (3)   not read
 route 2    cfe63e4   sign-off  -72.9       -3.40       -172.9 (5)  0         727 (4)     17,149 um2
+route 3a   e411b4a   groute    -227.1 (2)  not read    not read    not read  not run     not read
+route 3    e411b4a+  droute    -23.6 (2)   -0.09 (2)   -5.6 (2)    0         2,667 (6)   not read
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -45,6 +47,12 @@ shorts.
 (5) Shift mode at SS, on paths from ``pclk`` to ``clk`` registers. The
 worst hold in ``func`` is -19.6 ps at FF.
 
+(6) The router's violations 30% of the way through its third pass, when
+the machine was shut down.
+
+A commit marked + is that commit's flow with the global-route rule of
+commit 554bfe8.
+
 A commit marked * is the working tree at that commit, which also held edits
 of other units not yet committed. Run place 5 was made from a clean checkout.
 
@@ -59,6 +67,9 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 * ``route_1.rst``: the first routed run, whose sign-off run did not finish.
 * ``route_2.rst``: the same flow rebuilt from an empty build folder, and the
   complete sign-off run, with excerpts of the reports in ``route_2/``.
+* ``route_3.rst``: the frozen outline, the spread placement and the new
+  clock tree, cut off in detailed routing, and its failed first global
+  route (route 3a).
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 2, as ``signoff run --record`` wrote them, and the record check
