@@ -172,8 +172,9 @@ check-final: final
 # Continuous integration
 # ============================================================================
 
-# The function checks run beside the flow, each sign-off run in a folder of
-# its own, and every step runs, so that one failure does not hide the others.
+# The function checks run beside the flow, and the floorplan check beside
+# the early sign-off run, each sign-off run in a folder of its own. Every
+# step runs, so that one failure does not hide the others.
 ci:
 	@mkdir -p build
 	@status=0; \
@@ -182,8 +183,10 @@ ci:
 	$(MAKE) --no-print-directory place || status=1; \
 	wait $$function || status=1; \
 	cat build/ci_function.log; \
+	openroad -no_init -exit scripts/check_floorplan.tcl > build/ci_floorplan.log 2>&1 & floorplan=$$!; \
 	signoff run $(SIGNOFF) --early $(FLOW)/place.odb --out build/signoff_early || status=1; \
-	openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	wait $$floorplan || status=1; \
+	cat build/ci_floorplan.log; \
 	exit $$status
 
 clean:

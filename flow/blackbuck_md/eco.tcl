@@ -113,3 +113,119 @@ for {set pass 0} {$pass < $eco_hold_passes} {incr pass} {
     }
 }
 puts "eco: $swapped cells swapped to a slower flavour for hold"
+
+# Where no cell of the path has a slower flavour left, the endpoint's own
+# register takes the flavour whose hold time suits it best.
+proc flavours_of {master} {
+    set base  [regsub {_(SL|L|R)$} [$master getName] {}]
+    set found {}
+    foreach flavour {R L SL} {
+        set other [[ord::get_db] findMaster ${base}_$flavour]
+        if {$other ne "NULL"} {
+            lappend found $other
+        }
+    }
+    return $found
+}
+
+proc hold_slack_of {inst} {
+    set worst 1e9
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] eq "NULL" || [[$pin getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set path_ends [find_timing_paths -path_delay min -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $eco_hold_margin]
+set registers {}
+foreach path_end $path_ends {
+    lappend registers [sta::sta_to_db_inst [[[$path_end vertex] pin] instance]]
+}
+foreach inst [lsort -unique $registers] {
+    set first    [$inst getMaster]
+    set best     $first
+    set best_hold [hold_slack_of $inst]
+    foreach master [flavours_of $first] {
+        $inst swapMaster $master
+        set hold [hold_slack_of $inst]
+        if {$hold > $best_hold && [setup_slack_of $inst] >= $eco_setup_margin} {
+            set best      $master
+            set best_hold $hold
+        }
+    }
+    $inst swapMaster $best
+    if {$best ne $first} {
+        puts "eco: [$inst getName] from [$first getName] to [$best getName], hold [format %.1f $best_hold] ps"
+    }
+}
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# A net over the slew limit gets a faster flavour of its driver, which
+# drives harder in the same footprint, unless that costs hold.
+proc faster_master {master} {
+    set name [$master getName]
+    foreach {from to} {_R _L _L _SL} {
+        if {[regsub "${from}\$" $name $to faster]} {
+            return [[ord::get_db] findMaster $faster]
+        }
+    }
+    return NULL
+}
+
+proc slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 2
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend drivers [$other getInst]
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
+set faster 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set drivers [slew_drivers]
+    set changed 0
+    foreach inst $drivers {
+        set master [$inst getMaster]
+        set other  [faster_master $master]
+        if {$other eq "NULL" || [$master isBlock]} {
+            continue
+        }
+        $inst swapMaster $other
+        if {[hold_slack_of $inst] < $eco_hold_margin} {
+            $inst swapMaster $master
+        } else {
+            incr changed
+        }
+    }
+    incr faster $changed
+    puts "eco: slew pass $pass, [llength $drivers] drivers of nets over the limit, $changed faster"
+    if {!$changed} {
+        break
+    }
+}
+puts "eco: $faster drivers swapped to a faster flavour for slew"

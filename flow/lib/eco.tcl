@@ -49,15 +49,38 @@ report_timing_summary
 # its first pass, so the routed design cannot be routed again on this
 # machine. Every repair here keeps each cell's place and layout: only the
 # threshold flavour of a cell changes, which the routing does not see.
-set before {}
+set before   {}
+set original {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}]]
+    dict set original [$inst getName] [$inst getMaster]
 }
 
 # A cell swap marks its nets for the global router, which must be set up
 # for that, or the swap crashes.
 global_route -start_incremental
 source flow/$::env(BLOCK)/eco.tcl
+
+# The vt_swap sequence of repair_timing still sized one cell up in run
+# route 4. A cell that changed its footprint keeps its old one, in the new
+# flavour where the kit has it.
+foreach inst [[ord::get_db_block] getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]
+            || [regsub {_(SL|L|R)$} $master {}] eq [lindex [dict get $before $name] 1]} {
+        continue
+    }
+    set keep [dict get $original $name]
+    if {[regexp {_(SL|L|R)$} $master -> flavour]} {
+        set flavoured [[ord::get_db] findMaster [lindex [dict get $before $name] 1]_$flavour]
+        if {$flavoured ne "NULL"} {
+            set keep $flavoured
+        }
+    }
+    $inst swapMaster $keep
+    puts "eco: $name back from $master to [$keep getName]"
+}
 global_route -end_incremental -allow_congestion
 puts "eco: repair after [elapsed $start] min"
 

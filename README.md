@@ -91,20 +91,24 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff` on the lock, design, bench, coverage and mutant checks,
-the flow through placement, `signoff --early` on the placed database, and
-the floorplan check. Each stage reruns only when the content of its inputs
-changes.
+It runs `signoff` on the lock, design, bench, coverage and mutant checks
+beside the flow through placement, then `signoff --early` on the placed
+database and the floorplan check. Each stage reruns only when the content
+of its inputs changes. On a clean clone of commit 7917b14 with an empty
+HOME, `.ci/run` passed in 1,448 s (24.1 minutes), while a flow run in global
+routing shared the machine. Placement is most of it: in run route 4 the
+stages to the placed database took 1,222 s (synthesis 137, floorplan 143,
+global placement 817, repair 101 and detailed placement 24).
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, placement and setup repair |
 | `make final` | clock tree, global and detailed routing, the ECO stage, fill |
-| `make eco` | repair of slew, capacitance, setup and hold on the extracted parasitics of the routed database, and the changed nets routed again |
+| `make eco` | setup and hold repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing |
 | `make gds` | GDS streamed with the platform's KLayout technology |
 | `make signoff` | everything to GDS, then `signoff run` and the own checks |
 | `make own` | the own checks below |
-| `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode written back resolved, then each view read back in a fresh session |
 | `make picture` | `runs/final.png` of the routed database (needs Debian's xvfb) |
 | `make pin-order` | `doc/pin_order.rst`, the pin order generated from the routed database |
 
