@@ -66,12 +66,13 @@ route: groute
 	    $(FLOW)/groute.stamp $(SETUP) $(SDC) flow/lib/route.tcl -- \
 	    openroad -no_init -exit flow/lib/route.tcl
 
-# Repair of slew, capacitance, setup and hold on the extracted parasitics
-# of the routed database, and the changed nets routed again
+# Repair of setup, hold and slew on the extracted parasitics of the routed
+# database by threshold-flavour swaps, applied to the routed database in a
+# session of its own
 eco: route
 	@$(STAGE) eco $(FLOW)/eco.odb \
-	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl -- \
-	    openroad -no_init -exit flow/lib/eco.tcl
+	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/$(BLOCK)/eco.tcl -- \
+	    sh -c "openroad -no_init -exit flow/lib/eco.tcl && openroad -no_init -exit flow/lib/eco_apply.tcl"
 
 final: eco
 	@STAGE=final $(STAGE) final $(FLOW)/final.odb \

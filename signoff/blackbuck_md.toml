@@ -107,6 +107,15 @@ scheme = "reset"
 from   = ["presetn"]
 reason = "APB reset, asserted at once and released two edges later in pclk"
 
+# The chains are restitched by clock leaf after the tree, which picks the
+# last pclk flop of chain 7, so this entry follows the layout. It comes
+# first, so that the qualified entry below does not take the same flop.
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_bridge.req_addr[4]_reg"]
+to     = ["scan_out"]
+reason = "last pclk flop of scan chain 7; scan_out carries data only in shift mode, where both clocks run in phase from the tester"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_bridge.req_reg", "u_regs.ack_reg"]
@@ -122,8 +131,3 @@ scheme = "qualified"
 from   = ["u_regs.ack_rdata[*]_reg"]
 reason = "held by the register block while the acknowledgement is high; the bridge loads them on the synchronized acknowledgement"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_apb_bridge.pwrite_q_reg"]
-to     = ["scan_out"]
-reason = "last pclk flop of scan chain 7; scan_out carries data only in shift mode, where both clocks run in phase from the tester"

@@ -98,5 +98,19 @@ if {[llength $moved] || [llength [$block getInsts]] != [dict size $before]} {
 }
 
 report_timing_summary
-save_stage eco
-puts "eco: done in [elapsed $start] min"
+
+# The incremental global route of this session drops the detailed wires of
+# every net on a swapped cell (865 nets in run route 4), so the swaps are
+# written out and applied to the routed database in a session without the
+# router (flow/lib/eco_apply.tcl).
+set swaps [open $build/reports/eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$master ne [dict get $original [$inst getName]]} {
+        puts $swaps "[$inst getName] [$master getName]"
+        incr count
+    }
+}
+close $swaps
+puts "eco: $count swaps written after [elapsed $start] min"

@@ -1,0 +1,52 @@
+# ============================================================================
+# eco_apply.tcl
+# Applies the ECO stage's swaps to the routed database
+# ============================================================================
+
+source flow/lib/init.tcl
+set start [clock milliseconds]
+
+read_lefs
+read_db $build/route.odb
+set block [ord::get_db_block]
+
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+set unrouted [unrouted_nets $block]
+
+# Each swap must keep the cell's footprint, so that the routing stands.
+set swaps [open $build/reports/eco_swaps.txt]
+set count 0
+while {[gets $swaps line] >= 0} {
+    if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+        error "eco: swap line '$line' not read"
+    }
+    set inst   [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco: swap $line names no cell or master"
+    }
+    set old [[$inst getMaster] getName]
+    if {[regsub {_(SL|L|R)$} $old {}] ne [regsub {_(SL|L|R)$} $master_name {}]} {
+        error "eco: $name would change its footprint from $old to $master_name"
+    }
+    $inst swapMaster $master
+    incr count
+}
+close $swaps
+
+if {[unrouted_nets $block] != $unrouted} {
+    error "eco: the swaps left [expr {[unrouted_nets $block] - $unrouted}] more nets without wires"
+}
+save_stage eco
+puts "eco: $count swaps applied, every routed net kept its wires, in [elapsed $start] min"

@@ -1,0 +1,161 @@
+.. ===========================================================================
+.. route_4.rst
+.. Routed run on the frozen outline, with the ECO stage and sign-off
+.. ===========================================================================
+
+====================================================
+Run route 4: routed to convergence, ECO and sign-off
+====================================================
+
+1. Run
+======
+
+Run route 4 is the flow of commit 6242b20 built by ``make gds`` from an
+empty build folder on a new machine, on 8 threads up to global routing and
+12 in detailed routing, with a 24 GB swap file. It repeats run route 3 with
+the strip fences' members in name order and with the ECO stage, which run
+route 3 did not reach.
+
+2. Placement and clock tree
+===========================
+
+The stages up to the clock tree gave the figures of run route 3 (its record,
+section 2): setup -227.7 ps after global placement and +20.1 ps after
+repair, 51.56% utilization at placement, 79 TIELO and 9 TIEHI cells, 12
+``pclk`` delay stages, 18,885 scan inputs moved, 4,878 hold buffers, and
++3.7 ps of setup and +2.8 ps of hold at the clock stage. The floorplan
+check passed all 17 items on the placed database. The stage times were
+137 s for synthesis, 143 s for the floorplan, 817 s for global placement,
+101 s for repair, 24 s for detailed placement and 840 s for the clock tree.
+
+3. Global route
+===============
+
+Global routing ended with no overflow at 35.35% of the tracks and
+1,510,926 um of wire, about 0.04% off run route 3. The layers' usage is
+given below, from the router's report.
+
+::
+
+    M2              702273        350005           49.84%             0 /  0 /  0
+    M3             1086555        532523           49.01%             0 /  0 /  0
+    M4             1130573        530161           46.89%             0 /  0 /  0
+    M5             1161956        319427           27.49%             0 /  0 /  0
+    M6             1320836        480547           36.38%             0 /  0 /  0
+    M7             1010290         53908            5.34%             0 /  0 /  0
+    Total          6412483       2266571           35.35%             0 /  0 /  0
+
+Repair with global-route parasitics fixed 533 slew violations with 1,093
+buffers, repaired 295 setup endpoints and inserted 153 hold buffers. The
+detailed placer then moved cells by 2,965 um in all and by 21.5 um at most.
+
+==========================  ===========  ===========  ===========  ============
+Step                        WNS (ps)     TNS (ps)     Hold (ps)    Hold buffers
+==========================  ===========  ===========  ===========  ============
+route 3, after repair       -23.6        -93.2        -5.6         143
+route 4, before repair      -56.4        -2,052.6     -6.8
+route 4, after repair       -29.8        -217.4       -2.4         153
+==========================  ===========  ===========  ===========  ============
+
+The figures before repair differ from run route 3, since the fences' new
+member order moved a few cells at detailed placement.
+
+4. Detailed route
+=================
+
+The router ran on 12 threads to zero violations in seven passes and 52.0
+minutes, at a peak of 44.4 GB, without touching swap. Its passes are given
+in the following table, beside the first two of run route 3.
+
+======  ===========  ============  ===========  ================
+Pass    Violations   Route 3       Time (min)   Memory (GB)
+======  ===========  ============  ===========  ================
+1       28,731       28,158        18.2         41.0 peak
+2       3,120        3,308         20.1         44.4 peak
+3       1,623                      9.0          39.0
+4       64                         4.2          38.8
+5       1                          0.3          38.8
+6       1                          0.0          38.8
+7       0                          0.3          38.8
+======  ===========  ============  ===========  ================
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 09:15:31, elapsed time = 00:51:57, memory = 38768.56 (MB), peak = 44423.51 (MB)
+
+The first pass left three quarters of its violations on M2 (eolKeepOut
+8,712, recheck 5,084, short 2,336), as in run route 2, but the third pass
+brought them below 100. The spread placement and the layer adjustments of
+run route 3 therefore let the router converge, where run route 2 stopped
+at 6,615 after its second pass. The first pass's markers were not kept, so
+their share in the spine was not measured.
+
+5. ECO stage
+============
+
+The ECO stage extracted the routed database with the kit's rules (2.6
+minutes), read the SPEF at both corners and repaired by threshold-flavour
+swaps only, which keep every cell's footprint and pins. The first attempt
+stopped on the stage's own check, since ``repair_timing -sequence
+"vt_swap"`` had sized one buffer up (``place20937``, ``BUFx5`` to
+``BUFx6f``). From commit ee38311 such a cell goes back to its footprint in
+the new flavour, and the stage also swaps the endpoint register where no
+path cell can slow further, and drivers of nets over the slew limit. The
+steps of the second attempt are listed below.
+
+::
+
+    eco: hold pass 0, 144 endpoints under 3 ps, 155 cells slower
+    eco: hold pass 1, 7 endpoints under 3 ps, 4 cells slower
+    eco: hold pass 2, 4 endpoints under 3 ps, 1 cells slower
+    eco: u_direct.s2_mvp0_y\[0\]_reg from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, hold -1.3 ps
+    eco: slew pass 0, 68 drivers of nets over the limit, 65 faster
+    eco: slew pass 1, 23 drivers of nets over the limit, 7 faster
+    eco: place20937 back from BUFx6f_ASAP7_75t_SL to BUFx5_ASAP7_75t_SL
+
+``repair_timing`` swapped 52 cells to faster flavours for setup. The
+flow's own timing before and after the stage, with the extracted
+parasitics, is given in the following table.
+
+=====================  ==============  ==============
+Figure                 Before          After
+=====================  ==============  ==============
+Setup, SS (ps)         -39.3 (58)      +5.8
+Setup TNS, SS (ps)     -394.0          0
+Hold, SS (ps)          +6.3            +21.1
+Setup, FF (ps)         +202.8          +202.8
+Hold, FF (ps)          -21.2 (144)     -8.8
+Worst slew, SS (ps)    421.3           379.4
+=====================  ==============  ==============
+
+The database of that attempt lost its wires on 865 nets. Sign-off's LVS
+check found them as 978 open nets, such as ``net18041``, whose pin on
+``place18040`` no longer reached ``_073798_``, and 26 shapes of the
+database that were missing from the GDS.
+
+::
+
+    fail opens: 978 of 106103 nets open: net18041 (place18040/A on M1 at 129.421 83.502 um does not reach _073798_/A), ...
+
+Every such net touched a swapped cell. ``global_route -end_incremental``,
+which the session needs so that a swap does not crash, reroutes the nets
+that a swap marks and drops their detailed wires. The sign-off run was
+stopped, and from the next commit the stage writes its swaps to a file and
+applies them to the routed database in a second session without the
+router, which checks that every routed net keeps its wires:
+
+::
+
+    eco: 277 swaps applied, every routed net kept its wires, in 0.1 min
+
+The worst remaining hold path at FF is a scan link from the east strip's
+``u_ref_east.q[295]_reg`` to ``u_decision.g_own[2].u_cost.folded_x[10]_reg``
+on a direct wire, whose capture register is clocked 60 ps after the strip's.
+No cell on it has a slower flavour, and the capture register's slower
+flavour gains 2.8 ps at the cost of setup below its margin. Only a hold
+buffer would close it, and a buffer needs the routed database routed again.
+
+«SIGNOFF»
+
