@@ -54,7 +54,24 @@ corner. With several corners loaded in one session, the fast model would
 take the slow clock-to-output delays and hide hold misses at the chip level,
 so each corner has its own session.
 
-«VIEWS»
+The views of run route 4 were read back in fresh OpenROAD sessions by
+``make views``, the abstract with both timing models and the netlist
+against the kit's and the macros' abstracts. What they hold is given in the
+following table.
+
+===========  ===============================================================
+View         Read back
+===========  ===============================================================
+LEF          ``blackbuck_md``, 332.640 x 166.320 um, 1,795 signal pins (1,026
+             shapes on M4, 769 on M5), VDD and VSS with 61 shapes on M9 and
+             41 on M8, obstructions on M1 to M9
+Liberty SS   ``blackbuck_md_SS``, 29,330.7 um2, 1,810 pins; ``clk`` to
+             ``dec_valid`` on the rising edge, 423.1 ps at the smallest load
+Liberty FF   ``blackbuck_md_FF``, the same area and pins; ``clk`` to
+             ``dec_valid`` 251.8 ps at the smallest load
+Netlist      links against the kit's and the macros' abstracts, 103,632
+             instances, 1,795 ports, each a pin of the LEF view
+===========  ===============================================================
 
 3. Pins
 =======
@@ -118,7 +135,41 @@ given in the following table. The chip tree must deliver ``clk`` so that
 the block's port registers and those of its neighbours meet the budgets of
 section 4 with this insertion counted.
 
-«CLOCKS»
+=======  ======  =======  ===========  ========  ===========  ===========
+Corner   Clock   Sinks    Earliest     Mean of   Latest       Worst slew
+                          (ps)         registers (ps)         (ps)
+                                       (ps)
+=======  ======  =======  ===========  ========  ===========  ===========
+SS       clk     21,312   244.2        307.9     377.4        50.4
+SS       pclk    89       314.4        325.3     333.8        40.3
+FF       clk     21,312   156.9        200.5     266.7        42.5
+FF       pclk    89       191.5        199.8     207.2        34.6
+=======  ======  =======  ===========  ========  ===========  ===========
+
+The figures are those of run route 4 (``runs/route_4.rst``). The arrival of
+each edge register group at SS is given in the following table, as
+``make clock-report`` prints it, with the skew counted from the register
+mean of its clock.
+
+==========  ======  ======  ==========  ========  ==========  ===========
+Group       Clock   Flops   Earliest    Mean      Latest      Skew to the
+                            (ps)        (ps)      (ps)        mean (ps)
+==========  ======  ======  ==========  ========  ==========  ===========
+``pred_``   clk     266     268.7       316.3     325.6       -39.2 to +17.7
+``mv_``     clk     66      280.0       307.1     322.3       -27.9 to +14.4
+``dreq_``   clk     65      296.9       310.0     316.8       -10.9 to +8.9
+``dec_``    clk     126     280.9       307.0     331.6       -26.9 to +23.8
+``col_``    clk     138     282.3       297.5     315.7       -25.6 to +7.8
+``ref_in``  clk     513     296.9       301.1     309.2       -11.0 to +1.3
+``ref_out`` clk     513     323.4       329.8     340.9       +15.5 to +33.0
+``apb_``    pclk    50      323.0       326.9     333.8       -2.3 to +8.5
+==========  ======  ======  ==========  ========  ==========  ===========
+
+The macros' clock pins arrive from 244.2 ps (``u_col_mem0``) to 325.9 ps
+(``u_cost_l1_mem1``) at SS, and 156.9 to 210.6 ps at FF. The macro models
+have no clock path inside the macro, so a macro's arrival at its pin is its
+whole insertion (estimate, typical-only views). The full report, per macro
+and per group at both corners, is printed by ``make clock-report``.
 
 In ``func`` the ``pclk`` tree starts with a chain of delay stages, which
 brings the ``pclk`` registers to the ``clk`` register mean. This matters only
@@ -175,7 +226,27 @@ tester must expect that. Chain 7 ends with the 83 ``pclk`` flops, behind a
 lockup latch that is transparent while ``clk`` is low. Every clock gate is
 open while ``scan_en`` or ``test_mode`` is 1.
 
-«SCAN»
+The chains of run route 4, as ``make scan-shift`` traced them in the
+routed netlist and shifted them in a Verilator simulation of that netlist,
+are given in the following table. The order inside a chain follows the
+clock leaves, so it changes from one layout to the next, and the tester's
+patterns must be generated from the delivered netlist.
+
+=====  ======  =======  ==============================================  ==============================================
+Chain  Flops   Latches  First flop                                      Last flop
+=====  ======  =======  ==============================================  ==============================================
+0      2,671   0        ``u_regs.g_set[1].scale[248]_reg``              ``u_cost_writer.g_kind[0].slot_cost[0][6]_reg``
+1      2,672   0        ``u_cost_writer.g_kind[0].data_q[25]_reg``      ``u_decision.quad_satd[526]_reg``
+2      2,671   0        ``u_stage_load.stage_quad_satd[468]_reg``       ``u_direct.dreq_data[28]_reg``
+3      2,672   0        ``u_pred_in.cur0_wdata[243]_reg``               ``u_decision.g_own[7].nb_c[17]_reg``
+4      2,672   0        ``u_stage_load.stage_vectors[2244]_reg``        ``u_stage_load.stage_vectors[2272]_reg``
+5      2,671   0        ``u_decision.vectors[2132]_reg``                ``u_stage_load.stage_vectors[2076]_reg``
+6      2,672   0        ``u_stage_load.stage_vectors[2106]_reg``        ``u_decision.partial[4][10]_reg``
+7      2,672   1        ``u_decision.mb_satd[148]_reg``                 ``u_apb_bridge.req_addr[4]_reg``
+=====  ======  =======  ==============================================  ==============================================
+
+Every chain shifted its pattern through unchanged, with the inversions
+counted, in 5,408 cycles. No synchronizer flop is on a chain.
 
 10. Power
 =========
@@ -186,7 +257,21 @@ along its length. The block's own budget is a static drop of 2% on each
 rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
 above them adds to it and must be budgeted at the chip level.
 
-«POWER»
+Sign-off's static analysis of run route 4, with ideal supplies at the M9
+pin shapes (30 of VDD and 31 of VSS) and the activity of the workload run,
+gives the figures in the following table. The macros' power is the
+estimate of section 11, so the drop is an estimate too.
+
+========  ==========  ==============  ==============
+Rail      Power       Worst drop      Share of 2%
+========  ==========  ==============  ==============
+VDD       130 mW      5.61 mV, 0.80%  40%
+VSS       130 mW      5.84 mV, 0.83%  42%
+========  ==========  ==============  ==============
+
+The chip grid therefore has 1.2% of the supply, about 8.2 mV on each rail,
+for its own drop down to the block's M9 pins, if the chip holds the
+specification's 2% from its bumps to the cells.
 
 11. Macro models
 ================

@@ -1245,11 +1245,30 @@ count stays within the specification's ceiling of 96,000 cells.
 The ECO stage repairs the routed database on parasitics extracted with the
 kit's rules, before fill. The router's memory grows with the share of the
 die that it has worked on, and on a routed database it held 38 GB a fifth
-of the way through its first pass on 6 threads, so the routed design
-cannot be routed again on a machine of 48 GB. The stage therefore changes
-only the threshold flavour of cells, which keeps every cell's place, pins
-and wires. Setup is repaired with faster flavours, and the floorplan check then
-holds the SLVT share to 25%. For hold, the cell that drives a failing endpoint takes the next
-slower flavour where its setup slack allows. The stage stops with an error
-if any cell was added, moved or resized otherwise.
+of the way through its first pass on 6 threads, so the routed design is not
+routed again. The stage therefore changes only the threshold flavour of
+cells, which keeps every cell's place, pins and wires. Its steps are given
+in the following table.
 
+=====  ============================================================================
+Step   Change
+=====  ============================================================================
+1      Setup: ``repair_timing`` with the flavour swap alone, to a margin of 5 ps
+2      Hold: the cells of each path under 3 ps, from the endpoint back to the
+       launching register, take the next slower flavour one at a time while the
+       cell's own setup slack stays at 5 ps or more
+3      Hold: where no path cell can slow further, the endpoint register takes the
+       flavour with the best hold slack that keeps its setup margin
+4      Slew: the driver of each net over the limit takes the next faster flavour
+       while hold through it stays at 3 ps or more
+5      A cell that step 1 sized to another footprint goes back to its footprint,
+       in its new flavour
+=====  ============================================================================
+
+The session needs an incremental global route so that a swap does not
+crash, and that route drops the detailed wires of every net that a swap
+touches (865 nets in run route 4). The session therefore only writes its
+swaps to a file, and a second session without the router applies them to
+the routed database and checks that every routed net keeps its wires. The
+stage stops with an error if any cell was added or moved, or would change
+its footprint. The floorplan check holds the SLVT share to 25%.

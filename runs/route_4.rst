@@ -157,5 +157,104 @@ No cell on it has a slower flavour, and the capture register's slower
 flavour gains 2.8 ps at the cost of setup below its margin. Only a hold
 buffer would close it, and a buffer needs the routed database routed again.
 
-«SIGNOFF»
+6. Own checks
+=============
+
+The project's own checks on the final database gave the following
+results.
+
+==================  ======  ===========================================================
+Check               Result  Figures
+==================  ======  ===========================================================
+check-final         pass    17 of 17 items; utilization 51.56% placed and 55.17% routed,
+                            SLVT 6.3%, 5,031 hold buffers, 366.8 um2, 2.16% of the cell
+                            area
+clock-report        fail    skew 133.1 ps at SS and 109.8 ps at FF, latest sink 377.4 ps
+                            at SS and 266.7 ps at FF
+scan-shift          pass    8 chains of 2,671 or 2,672 flops shifted in 5,408 cycles
+four-state          pass
+views               pass    every view written and read back (integration notes,
+                            section 2)
+==================  ======  ===========================================================
+
+The clock report's lines for the earliest and the latest sink at SS are
+these.
+
+::
+
+    SS     clk      21312     244.2     377.4     133.1      80.0
+    SS clk: earliest sink u_col_mem0.u_macro/clk (macro) at 244.2 ps
+    SS clk: latest sink u_direct.s2_mvp1_y\[2\]_reg/CLK (register) at 377.4 ps
+
+The latest register sits behind the leaf buffer ``clkbuf_leaf_101_clk_regs``,
+whose stage takes 92.7 ps at SS, three times an ordinary leaf, after a
+``BUFx16f`` that drives 46.5 fF. Macros ``u_col_mem0`` and ``u_col_mem2``
+arrive 63 ps before the register mean, where the tap search aimed at 20 ps
+before it and reached only -35 ps with placement parasitics. The two
+extremes are thus a macro on its tap and a register behind one slow leaf,
+while every edge register group lies within 40 ps of the mean (integration
+notes, section 5).
+
+7. Sign-off
+===========
+
+The complete run, ``signoff run signoff/blackbuck_md.toml -j 12 --record``,
+ran on the final database of commit 7432446 and ended with this line.
+
+::
+
+    «VERDICTLINE»
+
+The result of each check is given in the following table, with the tool's
+summary lines in ``route_4/signoff.txt``.
+
+«CHECKTABLE»
+
+The worst slack of each mode and corner is given in the following table.
+
+=====  ======  ================  ==================
+Mode   Corner  Setup (ps)        Hold (ps)
+=====  ======  ================  ==================
+func   SS      +5.8              +18.6
+func   TT      +161.6            +5.5
+func   FF      +219.8            -8.8 (19 ends)
+shift  SS      +4,729.3          -10.7 (1 end)
+shift  TT      +4,780.2          -9.4 (4 ends)
+shift  FF      +4,807.8          -8.8 (38 ends)
+=====  ======  ================  ==================
+
+Against run route 2, setup at SS went from -72.9 to +5.8 ps, hold in
+``func`` at FF from -19.6 to -8.8 ps and in ``shift`` at SS from -172.9 to
+-10.7 ps. The router left no violation, and DRC and LVS pass. The static
+drop is 0.80% on VDD and 0.83% on VSS at 130 mW (0.56% and 1.60% in run
+route 2).
+
+The hold misses in ``shift`` are the scan link of section 5, which ``func``
+also times, and one path from ``u_regs.ack_reg`` through an RVT inverter
+into ``u_apb_bridge.u_ack_sync.sync_meta_reg``, which only ``shift`` times,
+since the clocks are asynchronous in ``func``. The ECO stage reads the
+``func`` constraints alone, so it never saw that path, although the
+launching register (LVT) has a slower flavour left.
+
+The 120 pins over the slew limit at SS lie mostly on a few high-fanout nets,
+such as the net into ``_074783_/C`` and its neighbours at 359 ps, which
+repair at global route, on estimated parasitics, did not buffer. The ECO
+stage cannot add a buffer.
+
+8. Next steps
+=============
+
+Each open item has a cause that the next run can act on:
+
+* Hold in ``shift``: a second pass of the ECO stage on the ``shift``
+  constraints, with the ``func`` setup margin held.
+* Hold in ``func`` on the scan link from the east strip: hold repair at
+  global route with a larger margin on scan inputs between the strips and
+  the core, or chains that end a strip's registers on a register of the
+  strip's own tree.
+* Slew: repair at global route with a slew margin, so that the routed
+  slews stay under the limit.
+* Skew and insertion: a stronger parent or a closer leaf for the slow
+  leaf, and taps for ``col_mem0`` and ``col_mem2`` through a delay stage.
+
 

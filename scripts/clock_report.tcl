@@ -86,6 +86,13 @@ dict for {clock list} $arrivals {
         set failed 1
     }
 }
+dict for {clock list} $arrivals {
+    set sorted [lsort -real -index 2 $list]
+    foreach {label item} [list earliest [lindex $sorted 0] latest [lindex $sorted end]] {
+        lassign $item name kind value
+        puts [format "%s %s: %s sink %s (%s) at %.1f ps" $corner $clock $label $name $kind $value]
+    }
+}
 
 # ============================================================================
 # Register means

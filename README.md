@@ -10,70 +10,54 @@ prediction list of each partition. One engine decides one macroblock every
 256 cycles of a 1.1 GHz clock, which covers 2160p120 for one encoding pipe.
 It is built flat in ASAP7 with 18 SRAM macros.
 
-![Routed layout, run route 2](runs/final.png)
+![Routed layout, run route 4](runs/final.png)
 
-The design is **not signed off**. Run route 2 took it through the clock
-tree, routing and fill to a GDS, and the complete sign-off run on it ended
-SIGNOFF FAIL. The only failed item was a pending row for the IR drop, which
-passes. With the row removed, the IR check alone passed on the same
-database. Every other miss is listed in
-`signoff/pending` with its figure. The figures
-below name the run that made them.
+«VERDICT»
 
 ## Targets and results
 
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty.
+specification's uncertainty, on run route 4 (commit 7432446), unless the
+table names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload` |
+| Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload`, route 4 sign-off |
 | Decision loop, last direct beat to next request | at most 43 at the ports (36 from the last cost) | 39 | bench `test=workload` |
-| Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | route 2 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | route 2 sign-off |
-| Line and branch coverage | 90% | 99.7%, 99.1% | route 2 sign-off |
-| Cells | ceiling 96,000 (plan 48,000) | 94,875 placed (run place 6), 110,275 routed | route 2, `make check-final` |
-| Setup slack, `func`, SS / TT / FF | at least 0 | -72.9 ps (217 endpoints) / +148.9 / +221.2 ps | route 2 sign-off |
-| Hold slack, `func`, SS / TT / FF | at least 0 | +5.6 / -11.5 / -19.6 ps (148 endpoints at FF) | route 2 sign-off |
-| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,641.7 / +4,727.1 / +4,774.6 ps | route 2 sign-off |
-| Hold slack, `shift`, SS / TT / FF | at least 0 | -172.9 / -144.1 / -129.0 ps | route 2 sign-off |
-| SLVT share | at most 25% of cells | 4.6% | route 2, `make check-final` |
-| Skew over flops and SRAM clock pins | at most 80 ps | 155.5 ps at SS, 113.1 ps at FF | route 2, `make clock-report` |
-| Insertion delay | at most 350 ps | 406.4 ps at SS, 280.5 ps at FF | route 2, `make clock-report` |
-| Hold buffers | under 10% of cell area | 5.42% (930.1 um2) | route 2, `make check-final` |
-| Static IR drop | within 2% per rail | VDD 0.56%, VSS 1.60% | route 2 sign-off |
-| Utilization | 52% | 54.42% (50.84% at placement) | route 2, `make check-final` |
-| Routing | technology rules, no open or short | 5,634 markers in 30 rules, 431 shorts, no open | route 2 sign-off |
-| DRC | no class beyond a stock block's | 727 markers in 11 rules | route 2 sign-off |
-| LVS | every pin on its net | 358 shorts | route 2 sign-off |
+| Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | route 4 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | route 4 sign-off |
+| Line and branch coverage | 90% | 99.7%, 99.1% | route 4 sign-off |
+| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 103,614 routed | route 4, `make check-floorplan`, `make check-final` |
+| Setup slack, `func`, SS / TT / FF | at least 0 | +5.8 / +161.6 / +219.8 ps | route 4 sign-off |
+| Hold slack, `func`, SS / TT / FF | at least 0 | +18.6 / +5.5 / **-8.8 ps** (19 endpoints at FF) | route 4 sign-off |
+| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,729.3 / +4,780.2 / +4,807.8 ps | route 4 sign-off |
+| Hold slack, `shift`, SS / TT / FF | at least 0 | **-10.7 / -9.4 / -8.8 ps** (1, 4 and 38 endpoints) | route 4 sign-off |
+| SLVT share | at most 25% of cells | 6.3% | route 4, `make check-final` |
+| Skew over flops and SRAM clock pins | at most 80 ps | **133.1 ps at SS, 109.8 ps at FF** | route 4, `make clock-report` |
+| Insertion delay | at most 350 ps | **377.4 ps at SS** (one register), 266.7 ps at FF | route 4, `make clock-report` |
+| Port registers and clock slew | sign-off's clocks check | «CLOCKS» | route 4 sign-off |
+| Hold buffers | under 10% of cell area | 2.16% (5,031 buffers, 366.8 um2) | route 4, `make check-final` |
+| Static IR drop | within 2% per rail | VDD 0.80% (5.61 mV), VSS 0.83% (5.84 mV) at 130 mW | route 4 sign-off |
+| Utilization | 52% | 51.56% placed, 55.17% routed | route 4, `make check-final` |
+| Slew and capacitance | Liberty limits | **120 pins over the slew limit at SS** (worst 379.4 ps against 320 ps), capacitance met | route 4 sign-off |
+| Routing | technology rules, no open or short | «ROUTING» | route 4 sign-off |
+| DRC | no class beyond a stock block's | pass | route 4 sign-off |
+| LVS | every pin on its net | pass | route 4 sign-off |
+| Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | route 4, `make scan-shift` |
+| Four-state reset | no control output unknown | pass | `make four-state` |
+
+The placed design, with the macros, their halos, the edge strips and the
+spine, is shown in `runs/place.png` (run route 4, before the clock tree).
 
 ## Status
 
 The RTL is frozen at commit 9068e11. Later RTL changes need a reason from a
-report, a review row or a failing test. The die outline derived from the
-placed area at 52% utilization is 332.64 x 166.32 um (core 330.48 x 164.16
-um, 54,252 um2, see `doc/specification.rst`, section 7.1). It is not yet
-set in the flow: runs route 1 and 2 and CI still build the outline of
-335.88 x 167.94 um that the estimate from the netlist gives.
+report, a review row or a failing test. The flow builds the frozen outline
+of 332.64 x 166.32 um.
 
-Closed: the specification and the reference model, the full RTL with every
-unit of the plan, the self-checking testbench (12 runs, passing from zero,
-all-ones and random starts), the mutant and coverage bars, constraints for
-both modes, the flow to a routed, filled GDS with scan, split clock
-gates, a clock tree on M5 to M7 and hold repair at the fast corner, the
-hand-off views, and a complete sign-off run on the routed design (run
-route 2). The static IR drop is within its limit on both rails.
-
-Open, each listed in `signoff/pending` with its figure: the router's
-remaining violations and the DRC markers and LVS shorts that follow from
-them, setup at SS (-72.9 ps), hold in both modes (-19.6 ps in `func`,
--172.9 ps in `shift` on the paths from `pclk` to `clk` registers), slew on
-the one constant-0 net and on unrepaired routed nets, the port registers'
-arrival and clock slew, skew and insertion of the routed tree (155.5 ps and
-406.4 ps at SS), and utilization (54.42%). The causes and the next steps
-are in `runs/route_2.rst`.
+«STATUS»
 
 ## Tools
 
