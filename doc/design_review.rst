@@ -321,3 +321,51 @@ passed in the sign-off bench check unless the table says otherwise.
 | 21  | test=pslice               | P slices end on 8 direct list-0 beats and are decided as the  |
 |     |                           | model decides them.                                           |
 +-----+---------------------------+---------------------------------------------------------------+
+| 22  | make check-floorplan,     | The die is 332.640 x 166.320 um. Utilization is 51.56% of the |
+|     | make check-final, run     | core on the placed design and 55.17% on the routed one,       |
+|     | route 4                   | against 52% within 2 points.                                  |
++-----+---------------------------+---------------------------------------------------------------+
+| 23  | run route 4, detailed     | The router's first pass left 28,731 violations (42,977 in run |
+|     | route                     | route 2), and it reached zero in seven passes and 52.0        |
+|     |                           | minutes. Sign-off's routing check found no violation, open or |
+|     |                           | short.                                                        |
++-----+---------------------------+---------------------------------------------------------------+
+| 24  | run route 4, detailed     | Seven passes on 12 threads, at a peak of 44.4 GB after the    |
+|     | route                     | second, with the swap file unused.                            |
++-----+---------------------------+---------------------------------------------------------------+
+| 25  | signoff drc               | Run route 4 passes the deck on its sampled windows, with no   |
+|     |                           | M6.W.2 marker.                                                |
++-----+---------------------------+---------------------------------------------------------------+
+| 26  | make clock-report,        | Run route 4, routed and extracted: skew 133.1 ps at SS and    |
+|     | signoff clocks            | 109.8 ps at FF, against 155.5 and 113.1 ps in run route 2,    |
+|     |                           | and 377.4 ps at the latest sink at SS. The macros arrive 63   |
+|     |                           | ps before to 19 ps after the register mean. Sign-off's clocks |
+|     |                           | check passes, with the port registers within 35.5 ps of the   |
+|     |                           | mean at SS and clock slew at most 43.7 ps at TT. Skew and     |
+|     |                           | insertion stay open.                                          |
++-----+---------------------------+---------------------------------------------------------------+
+| 27  | signoff slack             | In run route 4 the pclk-to-clk register paths meet hold in    |
+|     |                           | shift at SS (-172.9 ps in run route 2) and miss by at most    |
+|     |                           | 3.8 ps at FF, and scan_out[7] meets hold. The worst shift     |
+|     |                           | hold is -10.7 ps at SS, on the clk-to-pclk path into the      |
+|     |                           | acknowledgement synchronizer, since the ECO stage repairs     |
+|     |                           | hold in func only.                                            |
++-----+---------------------------+---------------------------------------------------------------+
+| 28  | make check-final, run     | Hold repair at the clock stage found 1,870 endpoints and      |
+|     | route 4                   | inserted 4,878 buffers (5,345 and 6,620 in run route 2). The  |
+|     |                           | routed design holds 5,031 hold buffers, 366.8 um2 or 2.16% of |
+|     |                           | the cell area (5.42% in run route 2).                         |
++-----+---------------------------+---------------------------------------------------------------+
+| 29  | signoff slack, signoff    | Run route 4: setup +5.8 ps at SS after the ECO stage (-39.3   |
+|     | electrical                | ps before it, by the flow's timing), hold at FF -8.8 ps on 19 |
+|     |                           | endpoints (-21.2 ps before), and 120 pins over the slew limit |
+|     |                           | at SS, the worst 379.4 ps against 320 ps.                     |
++-----+---------------------------+---------------------------------------------------------------+
+| 30  | signoff electrical        | Run route 4 has 79 TIELO and 9 TIEHI cells. Its worst slew is |
+|     |                           | 379.4 ps on wire21514/A, against 2.965 ns on the one tie net  |
+|     |                           | of run route 2, and the capacitance limit is met everywhere.  |
++-----+---------------------------+---------------------------------------------------------------+
+| 31  | CI on a clean clone, run  | A clean clone of commit 7917b14 built by CI gave a            |
+|     | route 4                   | synthesized netlist and floorplan, global placement, repair   |
+|     |                           | and placed databases byte-identical to those of run route 4.  |
++-----+---------------------------+---------------------------------------------------------------+

@@ -19,7 +19,9 @@ sizes and budgets are derived in the Blackbuck-MD specification. Every
 figure below names the run that made it, and the run records are in
 ``runs/``.
 
-«STATUS»
+The block is not signed off. The complete sign-off run on run route 4
+ended SIGNOFF FAIL, with hold and slew still open and every other check
+passed, so the timing views below carry these misses (section 12).
 
 2. Hand-off views
 =================
@@ -135,38 +137,37 @@ given in the following table. The chip tree must deliver ``clk`` so that
 the block's port registers and those of its neighbours meet the budgets of
 section 4 with this insertion counted.
 
-=======  ======  =======  ===========  ========  ===========  ===========
-Corner   Clock   Sinks    Earliest     Mean of   Latest       Worst slew
-                          (ps)         registers (ps)         (ps)
-                                       (ps)
-=======  ======  =======  ===========  ========  ===========  ===========
-SS       clk     21,312   244.2        307.9     377.4        50.4
-SS       pclk    89       314.4        325.3     333.8        40.3
-FF       clk     21,312   156.9        200.5     266.7        42.5
-FF       pclk    89       191.5        199.8     207.2        34.6
-=======  ======  =======  ===========  ========  ===========  ===========
+=======  ======  =======  ===========  ===========  ===========  ===========
+Corner   Clock   Sinks    Earliest     Register     Latest       Worst slew
+                          (ps)         mean (ps)    (ps)         (ps)
+=======  ======  =======  ===========  ===========  ===========  ===========
+SS       clk     21,312   244.2        307.9        377.4        50.4
+SS       pclk    89       314.4        325.3        333.8        40.3
+FF       clk     21,312   156.9        200.5        266.7        42.5
+FF       pclk    89       191.5        199.8        207.2        34.6
+=======  ======  =======  ===========  ===========  ===========  ===========
 
 The figures are those of run route 4 (``runs/route_4.rst``). The arrival of
 each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
 mean of its clock.
 
-==========  ======  ======  ==========  ========  ==========  ===========
-Group       Clock   Flops   Earliest    Mean      Latest      Skew to the
-                            (ps)        (ps)      (ps)        mean (ps)
-==========  ======  ======  ==========  ========  ==========  ===========
-``pred_``   clk     266     268.7       316.3     325.6       -39.2 to +17.7
-``mv_``     clk     66      280.0       307.1     322.3       -27.9 to +14.4
-``dreq_``   clk     65      296.9       310.0     316.8       -10.9 to +8.9
-``dec_``    clk     126     280.9       307.0     331.6       -26.9 to +23.8
-``col_``    clk     138     282.3       297.5     315.7       -25.6 to +7.8
-``ref_in``  clk     513     296.9       301.1     309.2       -11.0 to +1.3
-``ref_out`` clk     513     323.4       329.8     340.9       +15.5 to +33.0
-``apb_``    pclk    50      323.0       326.9     333.8       -2.3 to +8.5
-==========  ======  ======  ==========  ========  ==========  ===========
+============  ======  ======  ==========  ========  ==========  ===========
+Group         Clock   Flops   Earliest    Mean      Latest      Skew to the
+                              (ps)        (ps)      (ps)        mean (ps)
+============  ======  ======  ==========  ========  ==========  ===========
+``pred_``     clk     266     268.7       316.3     325.6       -39.2 to +17.7
+``mv_``       clk     66      280.0       307.1     322.3       -27.9 to +14.4
+``dreq_``     clk     65      296.9       310.0     316.8       -10.9 to +8.9
+``dec_``      clk     126     280.9       307.0     331.6       -26.9 to +23.8
+``col_``      clk     138     282.3       297.5     315.7       -25.6 to +7.8
+``ref_in``    clk     513     296.9       301.1     309.2       -11.0 to +1.3
+``ref_out``   clk     513     323.4       329.8     340.9       +15.5 to +33.0
+``apb_``      pclk    50      323.0       326.9     333.8       -2.3 to +8.5
+============  ======  ======  ==========  ========  ==========  ===========
 
-The macros' clock pins arrive from 244.2 ps (``u_col_mem0``) to 325.9 ps
-(``u_cost_l1_mem1``) at SS, and 156.9 to 210.6 ps at FF. The macro models
+The macros' clock pins arrive from 244.2 ps (``u_col_mem0``) to 326.2 ps
+(``u_cost_l1_mem1``) at SS, and 156.9 to 210.8 ps at FF. The macro models
 have no clock path inside the macro, so a macro's arrival at its pin is its
 whole insertion (estimate, typical-only views). The full report, per macro
 and per group at both corners, is printed by ``make clock-report``.
@@ -290,4 +291,34 @@ write, since the kit's models OR new data into the old word.
 12. Open items
 ==============
 
-«OPEN»
+The figures that matter at the chip level, from run route 4
+(``runs/route_4.rst``), are listed in the following table. Each miss stands
+in ``signoff/pending`` with its cause.
+
+========================================  ==============================  ==========
+Figure                                    Run route 4                     Target
+========================================  ==============================  ==========
+Setup slack, ``func``, SS                 +5.8 ps                         0
+Hold slack, ``func``, FF                  -8.8 ps (19 endpoints)          0
+Hold slack, ``shift``, SS                 -10.7 ps (1 endpoint)           0
+Slew, SS                                  120 pins over 320 ps, worst     320 ps
+                                          379.4 ps
+``clk`` insertion at SS, earliest to      244.2 to 377.4 ps               350 ps
+latest sink
+``clk`` insertion at FF                   156.9 to 266.7 ps               350 ps
+Skew at SS and FF                         133.1 and 109.8 ps              80 ps
+Port registers from the mean at SS        up to 35.5 ps                   45.5 ps
+Static drop, VDD and VSS                  0.80% and 0.83%                 2%
+Power, workload                           129.5 mW (estimate)
+DRC, LVS, routing                         pass
+========================================  ==============================  ==========
+
+The worst ``func`` hold miss lies on a scan link, from
+``u_ref_east.q[295]_reg`` to ``u_decision.g_own[2].u_cost.folded_x[10]_reg``,
+which carries data only in ``shift``, but sign-off times it in both modes.
+Others are input paths at FF from ``scan_in[7]`` (-4.9 ps) and from
+``pred_data`` bits into ``u_pred_in`` (up to -2.7 ps). Until they are
+closed, ``pred_data`` must stay valid at least 2.7 ps after the block's
+register mean at FF, where section 4 assumes 0. The ``shift`` misses lie
+inside the block, between ``u_regs`` and the APB bridge, on paths that are
+asynchronous in ``func``.

@@ -73,12 +73,12 @@ The router's first two passes on 12 threads compare with run route 2 as
 follows. Its memory stayed under the machine's 48 GB without touching
 swap.
 
-==========  ===================  ==============  ===============
-Pass        Violations (route 2)  Time (min)      Peak memory
-==========  ===================  ==============  ===============
-1           28,158 (42,977)      36.7            41.4 GB
-2           3,308 (6,615)        36.1            44.6 GB
-==========  ===================  ==============  ===============
+==========  ======================  ==============  ===============
+Pass        Violations (route 2)    Time (min)      Peak memory
+==========  ======================  ==============  ===============
+1           28,158 (42,977)         36.7            41.4 GB
+2           3,308 (6,615)           36.1            44.6 GB
+==========  ======================  ==============  ===============
 
 Three minutes into the third pass, 30% of the way through, 2,667
 violations were left. The machine was then shut down, and no later figure

@@ -203,12 +203,55 @@ ran on the final database of commit 7432446 and ended with this line.
 
 ::
 
-    «VERDICTLINE»
+    SIGNOFF FAIL blackbuck_md (not signed off): 26 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The result of each check is given in the following table, with the tool's
 summary lines in ``route_4/signoff.txt``.
 
-«CHECKTABLE»
+===========  ==========  ==================================================
+Check        Result      Figures
+===========  ==========  ==================================================
+lock         pass
+design       pass
+bench        pass        12 runs, 213 cycles a macroblock
+coverage     pass        lines 99.7%, branches 99.1%
+mutants      pass        28 of 30, 19 of 20 in control, the same three
+                         survivors as in run route 2
+gatesim      pass        24 runs on the synthesised and the final netlist
+size         pass
+equiv        pass        with ``scan_en`` and ``test_mode`` at 0
+rtl          pass
+structure    pass        the listed latch, constant outputs, unread inputs
+crossings    pass        with the entry for the new last flop of chain 7
+placement    pass
+macros       pass
+grid         pass
+routing      pass        no violation, open or short
+antenna      n/a         the kit has no antenna rules
+power        pass        129.5 mW, activity of the workload run
+ir           pass        VDD 0.80% (5.61 mV), VSS 0.83% (5.84 mV)
+drc          pass
+lvs          pass
+corners      pass        SS, TT and FF, one set of RC rules
+parasitics   pass
+slack        fail        hold in ``func`` at FF -8.8 ps (pending row), hold
+                         in ``shift`` -10.7 ps at SS, -9.4 ps at TT and
+                         -8.8 ps at FF (no pending row at the run's start)
+clocks       pass        port registers within 35.5 ps of the mean at SS
+                         (at most 45.5), clock slew 43.7 ps at TT (at most
+                         60)
+electrical   open        slew over the limit on 120 pins at SS, 85 at TT
+                         and 113 at FF; capacitance met
+sdc          pass
+constrained  pass
+exceptions   pass
+levels       n/a         no hardened block
+goals        pass        213 cycles a macroblock, die 55,325 um2
+faults       n/a         no planted fault is listed
+record       n/a         16 figures written to ``runs/signoff.csv``
+rebuilt      n/a         no committed view is listed
+frozen       n/a         nothing is frozen
+===========  ==========  ==================================================
 
 The worst slack of each mode and corner is given in the following table.
 
@@ -229,11 +272,20 @@ Against run route 2, setup at SS went from -72.9 to +5.8 ps, hold in
 drop is 0.80% on VDD and 0.83% on VSS at 130 mW (0.56% and 1.60% in run
 route 2).
 
-The hold misses in ``shift`` are the scan link of section 5, which ``func``
-also times, and one path from ``u_regs.ack_reg`` through an RVT inverter
-into ``u_apb_bridge.u_ack_sync.sync_meta_reg``, which only ``shift`` times,
-since the clocks are asynchronous in ``func``. The ECO stage reads the
-``func`` constraints alone, so it never saw that path, although the
+In ``func`` at FF, the scan link of section 5 is the worst of 19 misses.
+Others are input paths from ``scan_in[7]`` (-4.9 ps) and from ``pred_data``
+bits into ``u_pred_in.cur0_wdata`` (up to -2.7 ps), whose input and hold
+buffers are RVT already. The input delays count from the reference
+register that sign-off's helper picks near the mean, in the west strip,
+whose clock arrives at 171.5 ps at FF, while the two capturing registers'
+clocks arrive 20.2 and 28.6 ps later.
+
+The hold misses in ``shift`` are those of ``func`` and paths between
+``u_regs`` and the APB bridge, which only ``shift`` times, since the clocks
+are asynchronous in ``func``. The worst, at SS, runs from
+``u_regs.ack_reg`` through an RVT inverter into
+``u_apb_bridge.u_ack_sync.sync_meta_reg``. The ECO stage reads the
+``func`` constraints alone, so it never saw these paths, although the
 launching register (LVT) has a slower flavour left.
 
 The 120 pins over the slew limit at SS lie mostly on a few high-fanout nets,

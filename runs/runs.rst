@@ -30,6 +30,7 @@ route 1    cfe63e4   GDS       -35.6 (2)   -0.85 (2)   -20.2 (2)   0         6,6
 route 2    cfe63e4   sign-off  -72.9       -3.40       -172.9 (5)  0         727 (4)     17,149 um2
 route 3a   e411b4a   groute    -227.1 (2)  not read    not read    not read  not run     not read
 route 3    e411b4a+  droute    -23.6 (2)   -0.09 (2)   -5.6 (2)    0         2,667 (6)   not read
+route 4    7432446   sign-off  +5.8        0           -10.7 (7)   0         0 (8)       16,975 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -49,6 +50,12 @@ worst hold in ``func`` is -19.6 ps at FF.
 
 (6) The router's violations 30% of the way through its third pass, when
 the machine was shut down.
+
+(7) Shift mode at SS, on one path into the acknowledgement synchronizer.
+The worst hold in ``func`` is -8.8 ps at FF.
+
+(8) No marker of the kit's DRC deck in the windows that sign-off ran. The
+router left no violation, and LVS passed.
 
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8.
@@ -70,9 +77,11 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 * ``route_3.rst``: the frozen outline, the spread placement and the new
   clock tree, cut off in detailed routing, and its failed first global
   route (route 3a).
+* ``route_4.rst``: the same flow routed to zero violations, the ECO stage,
+  and the complete sign-off run, with excerpts in ``route_4/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
-route 2, as ``signoff run --record`` wrote them, and the record check
+route 4, as ``signoff run --record`` wrote them, and the record check
 compares later runs with it.
 
 Run place 6 repeated place 5 with the front units' last pipelining (then

@@ -12,7 +12,18 @@ It is built flat in ASAP7 with 18 SRAM macros.
 
 ![Routed layout, run route 4](runs/final.png)
 
-«VERDICT»
+The design is **not signed off**. Run route 4 took it from an empty build
+folder through the clock tree, routing to zero violations, the ECO stage
+and fill to a GDS, and the complete sign-off run on it ended SIGNOFF FAIL:
+26 checks passed, routing, DRC, LVS, the clock checks and the IR drop among
+them, and two stayed open. Hold misses by up to 10.7 ps, on 19 endpoints
+in `func` at FF (the worst a scan link) and on up to 38 in `shift`, and
+120 pins are over the slew limit at SS. The run failed
+rather than ended open because the `shift` hold row was not yet in
+`signoff/pending` when it started. The project's own clock report also
+misses its skew and insertion targets. Every miss is listed in
+`signoff/pending` with its figure, and the figures below name the run that
+made them.
 
 ## Targets and results
 
@@ -36,13 +47,13 @@ table names another run.
 | Hold slack, `shift`, SS / TT / FF | at least 0 | **-10.7 / -9.4 / -8.8 ps** (1, 4 and 38 endpoints) | route 4 sign-off |
 | SLVT share | at most 25% of cells | 6.3% | route 4, `make check-final` |
 | Skew over flops and SRAM clock pins | at most 80 ps | **133.1 ps at SS, 109.8 ps at FF** | route 4, `make clock-report` |
-| Insertion delay | at most 350 ps | **377.4 ps at SS** (one register), 266.7 ps at FF | route 4, `make clock-report` |
-| Port registers and clock slew | sign-off's clocks check | «CLOCKS» | route 4 sign-off |
+| Insertion delay | at most 350 ps | **377.4 ps at SS** (latest sink, a register), 266.7 ps at FF | route 4, `make clock-report` |
+| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 35.5 ps at SS, 43.7 ps at TT | route 4 sign-off |
 | Hold buffers | under 10% of cell area | 2.16% (5,031 buffers, 366.8 um2) | route 4, `make check-final` |
 | Static IR drop | within 2% per rail | VDD 0.80% (5.61 mV), VSS 0.83% (5.84 mV) at 130 mW | route 4 sign-off |
 | Utilization | 52% | 51.56% placed, 55.17% routed | route 4, `make check-final` |
 | Slew and capacitance | Liberty limits | **120 pins over the slew limit at SS** (worst 379.4 ps against 320 ps), capacitance met | route 4 sign-off |
-| Routing | technology rules, no open or short | «ROUTING» | route 4 sign-off |
+| Routing | technology rules, no open or short | pass, no violation, open or short | route 4 sign-off |
 | DRC | no class beyond a stock block's | pass | route 4 sign-off |
 | LVS | every pin on its net | pass | route 4 sign-off |
 | Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | route 4, `make scan-shift` |
@@ -57,7 +68,61 @@ The RTL is frozen at commit 9068e11. Later RTL changes need a reason from a
 report, a review row or a failing test. The flow builds the frozen outline
 of 332.64 x 166.32 um.
 
-«STATUS»
+Closed: the specification and the reference model, the full RTL with every
+unit of the plan, the self-checking testbench (12 runs, passing from zero,
+all-ones and random starts), the mutant and coverage bars, constraints for
+both modes, and the flow to a routed, filled GDS with scan, split clock
+gates, a clock tree with a buffer per macro and a tree per edge strip,
+hold repair at the fast corner, and an ECO stage on the routed database.
+In run route 4 the router reaches zero violations, and sign-off's routing,
+DRC, LVS, setup, clock, IR-drop and power checks pass. Utilization, the
+SLVT share, the hold-buffer area, scan shift and the four-state reset pass
+the own checks. The hand-off views are written and read back by `make
+views` (`doc/integration.rst`).
+
+Open, each listed in `signoff/pending` with its figure and cause:
+
+| Item | Figure, run route 4 | Cause | Next step |
+|---|---|---|---|
+| Hold, `func` at FF | -8.8 ps, 19 endpoints | a scan link from the east strip to a register clocked 60 ps later, on a wire with no cell, and input paths from `scan_in[7]` and `pred_data` (up to -4.9 ps) through RVT buffers | hold repair at global route with more margin at FF |
+| Hold, `shift` | -10.7 ps at SS, 1 endpoint | clk-to-pclk paths between `u_regs` and the APB bridge that only `shift` times, while the ECO stage repairs `func` | an ECO pass on the `shift` constraints |
+| Slew | 120 pins at SS, worst 379.4 ps against 320 ps | high-fanout nets that repair at global route did not buffer | repair at global route with a slew margin |
+| Skew | 133.1 ps at SS, 109.8 ps at FF | two column macros 63 ps early on their taps, the latest register 70 ps late behind a slow leaf | delay stages on those taps, and the slow leaf rebuilt |
+| Insertion | 377.4 ps at SS at the latest sink | the same slow leaf | as for skew |
+
+The ECO stage changes only threshold flavours, because a new buffer would
+need the routed database routed again. That was not tried on this flow:
+on run route 2's database the router took 38 GB a fifth of the way
+through its first pass on 6 threads. The causes and the next steps are
+in `runs/route_4.rst`.
+
+The three mutants that the benches leave alive change only logic that no
+port can show, as sections 3.3 and 4.5 of the specification explain. Two
+of them lie in the written-bit registers of the cost writer, whose only
+load is a bit that no reader uses, so those registers serve no function.
+The RTL is frozen, so they stay.
+
+## Hand-off
+
+`make views` writes the hand-off views into `build/flow/views` from the
+database that sign-off judged. They are build products and are not
+committed. The views of run route 4 (commit 7432446) were read back in
+fresh sessions as the following table gives, and `doc/integration.rst`
+describes their use.
+
+| View | File | Read back |
+|---|---|---|
+| GDS | `blackbuck_md.gds` | sign-off's DRC and LVS pass on it |
+| LEF abstract | `blackbuck_md.lef` | 332.640 x 166.320 um, 1,795 signal pins on M4 and M5, VDD and VSS on M8 and M9, obstructions on M1 to M9 |
+| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins; `clk` to `dec_valid` 423.1 ps at SS and 251.8 ps at FF at the smallest load |
+| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 103,632 instances, ports equal to the LEF pins |
+| SPEF | `blackbuck_md.spef` | read by the timing model sessions |
+| SDC | `blackbuck_md.func.sdc`, `blackbuck_md.shift.sdc` | written back resolved by OpenSTA |
+
+The pin order is `doc/pin_order.rst`, generated from the routed database by
+`scripts/pin_order.tcl`, and the clock report per macro and per edge
+register group is printed by `make clock-report` (excerpts in
+`runs/route_4/`).
 
 ## Tools
 
@@ -78,9 +143,10 @@ The test command, which CI runs, is
 It runs `signoff` on the lock, design, bench, coverage and mutant checks
 beside the flow through placement, then `signoff --early` on the placed
 database and the floorplan check. Each stage reruns only when the content
-of its inputs changes. On a clean clone of commit 7917b14 with an empty
-HOME, `.ci/run` passed in 1,448 s (24.1 minutes), while a flow run in global
-routing shared the machine. Placement is most of it: in run route 4 the
+of its inputs changes. On a clean clone of commit 22823ea with an empty
+HOME, `.ci/run` passed in 1,415 s (23.6 minutes), while a sign-off run
+shared the machine for most of that time (1,448 s at commit 7917b14,
+beside a flow run in global routing). Placement is most of it: in run route 4 the
 stages to the placed database took 1,222 s (synthesis 137, floorplan 143,
 global placement 817, repair 101 and detailed placement 24).
 
@@ -96,9 +162,10 @@ global placement 817, repair 101 and detailed placement 24).
 | `make picture` | `runs/final.png` of the routed database (needs Debian's xvfb) |
 | `make pin-order` | `doc/pin_order.rst`, the pin order generated from the routed database |
 
-From an empty build folder, `make gds` takes about three hours on 8
-threads, 12 in detailed routing (run route 2). The router peaks at 47.7 GB
-there, so a machine of 48 GB needs some swap space.
+From an empty build folder, `make gds` took 2.1 hours (7,417 s) in run
+route 4 on 8 threads, 12 in detailed routing, and the router peaked at
+44.4 GB. A machine of 48 GB should have some swap space. `make signoff`
+adds about an hour for the sign-off run.
 
 The project's own checks cover what `signoff` does not measure. Each was
 seen to fail once on a bad input.
@@ -108,7 +175,7 @@ seen to fail once on a bad input.
 | Four-state reset, Icarus | `scripts/four_state_reset.sh` | `--broken`: RTL copy without the `col_ready` reset |
 | Scan shift through the 8 chains | `scripts/scan_shift.sh` | `--broken`: chain 3 with one SI tied low |
 | Skew and insertion per corner | `make clock-report` | the placed and the routed tree (over both limits) |
-| Utilization, halos, pins, orientation, layers, chains, SLVT share, hold-buffer area | `make check-final` | the routed database of run route 2 (utilization) |
+| Outline, utilization, halos, pins, orientation, layers, chains, SLVT share, hold-buffer area | `make check-floorplan`, `make check-final` | the routed database of run route 2 (utilization, then judged on the routed database), and a copy of run route 4's placed database 3.24 um wider (outline) |
 
 ## Contents
 
