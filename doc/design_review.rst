@@ -163,14 +163,14 @@ model test or flow run that covers it. A bench run is named by its
 |     |                                                |        | carries 41 vectors (interface 3.2 and 5).    |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 22  | The flow built the outline of the netlist      | high   | The flow sets the frozen outline. The        | check-floorplan, run |
-|     | estimate, 335.88 x 167.94 um, while the RTL    |        | floorplan check holds the die to it and      | route 3              |
+|     | estimate, 335.88 x 167.94 um, while the RTL    |        | floorplan check holds the die to it and      | route 4              |
 |     | freeze derived 332.64 x 166.32 um, so every    |        | judges utilization on the placed design      |                      |
 |     | later figure was on the wrong die. Utilization |        | before the tree, with the routed figure      |                      |
 |     | was judged on the routed database, where the   |        | reported beside it.                          |                      |
 |     | tree and hold repair add about 3.5 points      |        |                                              |                      |
 |     | (54.42% in run route 2).                       |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
-| 23  | The router left 6,615 violations after two     | high   | The placement density is 0.56, just above    | run route 3,         |
+| 23  | The router left 6,615 violations after two     | high   | The placement density is 0.56, just above    | run route 4,         |
 |     | passes, 5,330 of them in the spine and 3,357   |        | the padded cells' share of the free rows, so | detailed route       |
 |     | in front of column R1, on M2 to M4, while      |        | the cells spread over the whole free core.   |                      |
 |     | global routing used 31% of the tracks with no  |        | Global routing keeps back 50% of M2 and 40%  |                      |
@@ -182,7 +182,7 @@ model test or flow run that covers it. A bench run is named by its
 |     |                                                |        | which crashes in its group placement once a  |                      |
 |     |                                                |        | cell is padded.                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
-| 24  | The router stopped after its second pass       | medium | The debug output is gone and the router runs | run route 3,         |
+| 24  | The router stopped after its second pass       | medium | The debug output is gone and the router runs | run route 4,         |
 |     | because 12 threads needed 47.7 GB with swap.   |        | to zero violations or 64 passes on 12        | detailed route       |
 |     | Its memory grows with the share of the die it  |        | threads, with swap on the machine. On a      |                      |
 |     | has routed, not with its debug output: without |        | routed database its memory grows faster      |                      |
@@ -229,7 +229,7 @@ model test or flow run that covers it. A bench run is named by its
 |     | 2.965 ns.                                      |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 31  | Runs route 1 and 2 diverged at global route    | medium | Every stage runs on a fixed thread count, 8, | CI on a clean clone  |
-|     | from equal clock-stage figures, and the thread |        | and 12 in detailed routing. The strip fences | against run route 3  |
+|     | from equal clock-stage figures, and the thread |        | and 12 in detailed routing. The strip fences | against run route 4  |
 |     | count came from the environment.               |        | take their members in name order, since the  |                      |
 |     |                                                |        | order of object handles changed from run to  |                      |
 |     |                                                |        | run and moved 10 cells in detailed           |                      |
@@ -334,7 +334,10 @@ passed in the sign-off bench check unless the table says otherwise.
 |     | route                     | second, with the swap file unused.                            |
 +-----+---------------------------+---------------------------------------------------------------+
 | 25  | signoff drc               | Run route 4 passes the deck on its sampled windows, with no   |
-|     |                           | M6.W.2 marker.                                                |
+|     |                           | M6.W.2 marker. The static drop is 0.80% on VDD and 0.83% on   |
+|     |                           | VSS at 129.5 mW, against 0.56% and 1.60% in run route 2. The  |
+|     |                           | cause of the earlier imbalance between the rails was not      |
+|     |                           | found.                                                        |
 +-----+---------------------------+---------------------------------------------------------------+
 | 26  | make clock-report,        | Run route 4, routed and extracted: skew 133.1 ps at SS and    |
 |     | signoff clocks            | 109.8 ps at FF, against 155.5 and 113.1 ps in run route 2,    |
