@@ -10,11 +10,14 @@ Run route 4: routed to convergence, ECO and sign-off
 1. Run
 ======
 
-Run route 4 is the flow of commit 6242b20 built by ``make gds`` from an
+Run route 4 is the flow of commit 7432446 built by ``make gds`` from an
 empty build folder on a new machine, on 8 threads up to global routing and
-12 in detailed routing, with a 24 GB swap file. It repeats run route 3 with
-the strip fences' members in name order and with the ECO stage, which run
-route 3 did not reach.
+12 in detailed routing, with a 24 GB swap file. The stages up to detailed
+routing ran from commit 554bfe8, whose inputs to them are the same, so
+``make`` found them up to date at the later commits. The ECO stage ran
+five times (section 5). The run repeats run route 3 with the strip
+fences' members in name order, and goes on to the ECO stage and sign-off,
+which run route 3 did not reach.
 
 2. Placement and clock tree
 ===========================
@@ -144,7 +147,10 @@ which the session needs so that a swap does not crash, reroutes the nets
 that a swap marks and drops their detailed wires. The sign-off run was
 stopped, and from the next commit the stage writes its swaps to a file and
 applies them to the routed database in a second session without the
-router, which checks that every routed net keeps its wires:
+router, which checks that every routed net keeps its wires. Two other
+attempts stopped on faults of the scripts themselves, a variable name that
+the block's script shared with the library's and escaped cell names read
+back as a Tcl list. The last attempt gave this line:
 
 ::
 
@@ -280,6 +286,14 @@ register that sign-off's helper picks near the mean, in the west strip,
 whose clock arrives at 171.5 ps at FF, while the two capturing registers'
 clocks arrive 20.2 and 28.6 ps later.
 
+The ECO stage did not see these input paths fail. Its session loads SS
+and FF together, and the helper that sets the port budgets then takes
+``u_decision.frame[0][3]_reg`` as the reference register of ``clk``, while
+a session with FF alone takes ``g_lane[1].u_lane.g_column[0].dif23[4]_reg``
+and sign-off's FF timing took a register of the west strip, 16 ps before
+the FF mean. Port budgets, and so hold at the inputs, therefore differ
+between the stage and sign-off.
+
 The hold misses in ``shift`` are those of ``func`` and paths between
 ``u_regs`` and the APB bridge, which only ``shift`` times, since the clocks
 are asynchronous in ``func``. The worst, at SS, runs from
@@ -300,6 +314,9 @@ Each open item has a cause that the next run can act on:
 
 * Hold in ``shift``: a second pass of the ECO stage on the ``shift``
   constraints, with the ``func`` setup margin held.
+* Hold at the inputs: the ECO stage's hold passes run with one corner
+  loaded at a time, so that the port budgets count from the reference
+  register that sign-off uses.
 * Hold in ``func`` on the scan link from the east strip: hold repair at
   global route with a larger margin on scan inputs between the strips and
   the core, or chains that end a strip's registers on a register of the

@@ -84,7 +84,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 
 | Item | Figure, run route 4 | Cause | Next step |
 |---|---|---|---|
-| Hold, `func` at FF | -8.8 ps, 19 endpoints | a scan link from the east strip to a register clocked 60 ps later, on a wire with no cell, and input paths from `scan_in[7]` and `pred_data` (up to -4.9 ps) through RVT buffers | hold repair at global route with more margin at FF |
+| Hold, `func` at FF | -8.8 ps, 19 endpoints | a scan link from the east strip to a register clocked 60 ps later, on a wire with no cell, and input paths from `scan_in[7]` and `pred_data` (up to -4.9 ps) through RVT buffers, which the ECO stage timed against another reference register than sign-off | hold repair at global route with more margin at FF, and the ECO stage's hold passes one corner at a time |
 | Hold, `shift` | -10.7 ps at SS, 1 endpoint | clk-to-pclk paths between `u_regs` and the APB bridge that only `shift` times, while the ECO stage repairs `func` | an ECO pass on the `shift` constraints |
 | Slew | 120 pins at SS, worst 379.4 ps against 320 ps | high-fanout nets that repair at global route did not buffer | repair at global route with a slew margin |
 | Skew | 133.1 ps at SS, 109.8 ps at FF | two column macros 63 ps early on their taps, the latest register 70 ps late behind a slow leaf | delay stages on those taps, and the slow leaf rebuilt |
