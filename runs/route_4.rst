@@ -282,12 +282,12 @@ In ``func`` at FF, the scan link of section 5 is the worst of 19 misses.
 Others are input paths from ``scan_in[7]`` (-4.9 ps) and from ``pred_data``
 bits into ``u_pred_in.cur0_wdata`` (up to -2.7 ps), whose input and hold
 buffers are RVT already. The input delays count from the reference
-register that sign-off's helper picks near the mean, in the west strip,
+register that sign-off's SDC procedure picks near the mean, in the west strip,
 whose clock arrives at 171.5 ps at FF, while the two capturing registers'
 clocks arrive 20.2 and 28.6 ps later.
 
 The ECO stage did not see these input paths fail. Its session loads SS
-and FF together, and the helper that sets the port budgets then takes
+and FF together, and the SDC procedure that sets the port budgets then takes
 ``u_decision.frame[0][3]_reg`` as the reference register of ``clk``, while
 a session with FF alone takes ``g_lane[1].u_lane.g_column[0].dif23[4]_reg``
 and sign-off's FF timing took a register of the west strip, 16 ps before

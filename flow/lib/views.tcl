@@ -45,7 +45,7 @@ set ::clock_tree_built 1
 read_sdc $copy
 
 # The handed-off constraints are written back resolved, so that the port
-# budgets name their reference register and need no helper script.
+# budgets name their reference register and need no sourced procedure.
 if {$corner eq "SS"} {
     write_sdc -digits 3 $views/$design.$mode.sdc
     puts "views: $mode constraints written"
