@@ -143,10 +143,10 @@ The test command, which CI runs, is
 It runs `signoff` on the lock, design, bench, coverage and mutant checks
 beside the flow through placement, then `signoff --early` on the placed
 database and the floorplan check. Each stage reruns only when the content
-of its inputs changes. On a clean clone of commit 22823ea with an empty
-HOME, `.ci/run` passed in 1,415 s (23.6 minutes), while a sign-off run
-shared the machine for most of that time (1,448 s at commit 7917b14,
-beside a flow run in global routing). Placement is most of it: in run route 4 the
+of its inputs changes. On a clean clone of commit f8e6e27 with an empty
+HOME and nothing else running, `.ci/run` passed in 1,472 s (24.5 minutes).
+Two earlier clones took 1,415 s (commit 22823ea, beside a sign-off run) and
+1,448 s (commit 7917b14, beside a flow run in global routing). Placement is most of it: in run route 4 the
 stages to the placed database took 1,222 s (synthesis 137, floorplan 143,
 global placement 817, repair 101 and detailed placement 24).
 
