@@ -13,6 +13,11 @@ set clock_gate_span    20.0
 set clock_macro_buffer BUFx4_ASAP7_75t_SL
 set clock_macro_lead   20.0
 set clock_tap_passes   5
+# A leaf whose registers arrive this many ps after the mean is tapped again
+set clock_leaf_late    25.0
+# Macros still this many ps early after the taps get delay stages
+set clock_macro_early  10.0
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
 # Delay stages that bring pclk to the clk register mean
 set clock_apb_buffer   BUFx2_ASAP7_75t_SL
 
@@ -226,7 +231,8 @@ proc tree_drivers {} {
         foreach pin [$net getITerms] {
             set inst [$pin getInst]
             if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-                    && ![string match *_clock_root [$inst getName]] && ![string match *_clock_buffer [$inst getName]]} {
+                    && ![string match *_clock_root [$inst getName]] && ![string match *_clock_buffer [$inst getName]]
+                    && ![dict exists $::leaf_taps [$inst getName]]} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next ne "NULL"} {
                     lappend drivers [$inst findITerm Y]
@@ -287,8 +293,52 @@ proc distance_of {a b} {
 # next pass chooses with the measured figures.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set drivers  [tree_drivers]
 set reg_mean [register_mean]
+
+# Where the tree crosses the macro columns to a few registers, one branch
+# buffer drove leaves up to 100 um apart, whose input slew of 150 ps put
+# their registers 50 to 70 ps after the mean in run route 4. Such a late
+# leaf of the two main trees becomes a tap too and moves to the driver that
+# brings its registers to the mean. Its own output, and those of the other
+# late leaves, are no candidates, so that no loop can form. The strips'
+# leaves stay on their own trees, which their roots' taps place.
+proc leaf_sinks {leaf} {
+    set sinks {}
+    foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        if {[is_register_clock $pin]} {
+            lappend sinks [pin_name $pin]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[is_register_clock $gated]} {
+                    lappend sinks [pin_name $gated]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+set leaf_taps {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_clk(_regs)?$} [$inst getName]]} {
+        continue
+    }
+    set sinks [leaf_sinks $inst]
+    if {[llength $sinks] && [mean_arrival $sinks] > $reg_mean + $clock_leaf_late} {
+        dict set leaf_taps [$inst getName] 1
+        set input [$inst findITerm A]
+        lappend taps $input $sinks
+        dict set offset $input [expr {[mean_arrival $sinks] - [arrival_at [pin_name $input]]}]
+    }
+}
+
+puts "clock: [dict size $leaf_taps] leaves more than $clock_leaf_late ps after the register mean become taps"
+
+set drivers [tree_drivers]
 foreach {input sinks} $taps {
     dict set slope $input 0.5
 }
@@ -348,10 +398,50 @@ estimate_parasitics -placement
 set reg_mean [register_mean]
 foreach {input sinks} $taps {
     lassign [dict get $chosen $input] best aim
-    puts [format "clock: %-36s on %-30s %5.1f um, %+6.1f ps from the aim" \
+    puts [format "clock: %-44s on %-30s %5.1f um, %+6.1f ps from the aim" \
         [pin_name $input] [[$best getNet] getName] [distance_of $best $input] [expr {[mean_arrival $sinks] - $aim}]]
 }
 puts [format "clock: register mean %.1f ps after the taps" $reg_mean]
+
+# A macro whose nearest driver is still too early gets delay stages
+# ahead of its buffer, one stage a round to every macro that still needs
+# one. Columns L2 and L3 lie beside the trunk of the gated tree, where
+# u_col_mem0 and u_col_mem2 came 63 ps before the mean in run route 4.
+set delay_stages 0
+for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    foreach {input sinks} $taps {
+        if {![string match *_clock_buffer/* [pin_name $input]]} {
+            continue
+        }
+        set aim [lindex [dict get $chosen $input] 1]
+        if {[mean_arrival $sinks] > $aim - $clock_macro_early} {
+            continue
+        }
+        set buffer [$input getInst]
+        lassign [$buffer getLocation] x y
+        set stage [new_buffer $clock_delay_buffer [$buffer getName]_delay_$round $x $y]
+        set net   [odb::dbNet_create $block [$buffer getName]_delay_$round]
+        [$stage findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$stage findITerm Y] connect $net
+        incr added
+        incr delay_stages
+    }
+    if {!$added} {
+        break
+    }
+    global_connect
+    estimate_parasitics -placement
+}
+set reg_mean [register_mean]
+foreach {input sinks} $taps {
+    if {[string match *_clock_buffer/* [pin_name $input]]} {
+        puts [format "clock: %-36s %+6.1f ps from the register mean" [pin_name $input] [expr {[mean_arrival $sinks] - $reg_mean}]]
+    }
+}
+puts "clock: $delay_stages delay stages ahead of macro buffers"
 
 # ============================================================================
 # APB clock

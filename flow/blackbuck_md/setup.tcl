@@ -151,6 +151,12 @@ set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 set routing_adjustment {M2 0.50 M3 0.40 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
 set congestion_iterations 10
 set route_setup_margin 10
+# The extracted slews of run route 4 passed the 320 ps limit by up to 19%
+# on nets that repair at global route had left alone, and its worst hold
+# at FF fell by up to 19 ps from the global-route estimate, so repair at
+# global route keeps these margins (slew in %, hold in ps).
+set route_slew_margin  20
+set route_hold_margin  12
 # Router memory grows with its thread count: 12 threads need about 44 GB.
 set route_threads      12
 set route_iterations   64

@@ -41,6 +41,7 @@ puts "clock: setup repair after [elapsed $start] min"
 # Hold repair also sees the shift paths: with the scan enable free, every
 # chain link from Q to SI is timed against the same edge.
 unset_case_analysis [get_ports scan_en]
+time_crossing_hold
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_cap
 set_dont_use $hold_cells

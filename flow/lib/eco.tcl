@@ -9,6 +9,7 @@ set start [clock milliseconds]
 load_stage route {SS FF}
 set ::clock_tree_built 1
 read_constraints func
+time_crossing_hold
 set_kit_rc
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_dont_use $dont_use

@@ -68,6 +68,17 @@ proc read_constraints {mode} {
     }
 }
 
+# In shift mode the tester drives clk and pclk in phase, so the paths
+# between them have a hold check there, which the functional constraints
+# leave out between the asynchronous clocks. Repair sessions put the check
+# back, so that their hold repair covers both modes. Setup keeps the
+# functional bound.
+proc time_crossing_hold {} {
+    foreach {from to} {clk pclk pclk clk} {
+        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
+
 # Stops on an unconstrained endpoint, an unclocked register, a register with
 # several clocks or a combinational loop.
 proc check_constraints {} {

@@ -41,11 +41,12 @@ if {$stage eq "groute"} {
     report_timing_summary
 
     # Repair with routed parasitics, then route the changed nets again
-    repair_design
+    repair_design -slew_margin $route_slew_margin
     repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
     unset_case_analysis [get_ports scan_en]
+    time_crossing_hold
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_cap
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_cap
     set_dont_use $hold_cells
     set_case_analysis 0 [get_ports scan_en]
 
