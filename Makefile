@@ -67,12 +67,13 @@ route: groute
 	    openroad -no_init -exit flow/lib/route.tcl
 
 # Repair of setup, hold and slew on the extracted parasitics of the routed
-# database by threshold-flavour swaps, applied to the routed database in a
-# session of its own
+# database by threshold-flavour swaps, in three passes that each start from
+# a fresh session, applied to the routed database in a session of its own
 eco: route
 	@$(STAGE) eco $(FLOW)/eco.odb \
-	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/$(BLOCK)/eco.tcl -- \
-	    sh -c "openroad -no_init -exit flow/lib/eco.tcl && openroad -no_init -exit flow/lib/eco_apply.tcl"
+	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/swaps.tcl flow/$(BLOCK)/eco.tcl -- \
+	    sh -c "for pass in 0 1 2; do ECO_PASS=\$$pass openroad -no_init -exit flow/lib/eco.tcl || exit 1; done && \
+	           openroad -no_init -exit flow/lib/eco_apply.tcl"
 
 final: eco
 	@STAGE=final $(STAGE) final $(FLOW)/final.odb \

@@ -6,7 +6,22 @@
 source flow/lib/init.tcl
 set start [clock milliseconds]
 
+# The first pass repairs the routed database. A swap leaves its nets timed
+# with estimated parasitics for the rest of the session, which hid a setup
+# miss of 17.6 ps at SS in run route 5, so each later pass starts afresh
+# from the swaps of the pass before and the extracted parasitics.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 0}]
+source flow/lib/swaps.tcl
 load_stage route {SS FF}
+set block [ord::get_db_block]
+set original {}
+foreach inst [$block getInsts] {
+    dict set original [$inst getName] [$inst getMaster]
+}
+set swap_file $build/reports/eco_swaps.txt
+if {$eco_pass > 0} {
+    puts "eco: pass $eco_pass from [apply_swaps $block $swap_file] swaps of the pass before"
+}
 set ::clock_tree_built 1
 read_constraints func
 time_crossing_hold
@@ -23,8 +38,10 @@ set_dont_use $dont_use
 # without wire delay.
 file mkdir $build/reports
 set spef $build/reports/eco.spef
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $spef
+if {$eco_pass == 0} {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $spef
+}
 foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }
@@ -50,11 +67,14 @@ report_timing_summary
 # its first pass, so the routed design cannot be routed again on this
 # machine. Every repair here keeps each cell's place and layout: only the
 # threshold flavour of a cell changes, which the routing does not see.
-set before   {}
-set original {}
-foreach inst [[ord::get_db_block] getInsts] {
+set before {}
+foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}]]
-    dict set original [$inst getName] [$inst getMaster]
+}
+
+set previous {}
+foreach inst [$block getInsts] {
+    dict set previous [$inst getName] [$inst getMaster]
 }
 
 # A cell swap marks its nets for the global router, which must be set up
@@ -72,7 +92,7 @@ foreach inst [[ord::get_db_block] getInsts] {
             || [regsub {_(SL|L|R)$} $master {}] eq [lindex [dict get $before $name] 1]} {
         continue
     }
-    set keep [dict get $original $name]
+    set keep [dict get $previous $name]
     if {[regexp {_(SL|L|R)$} $master -> flavour]} {
         set flavoured [[ord::get_db] findMaster [lindex [dict get $before $name] 1]_$flavour]
         if {$flavoured ne "NULL"} {
@@ -86,7 +106,6 @@ global_route -end_incremental -allow_congestion
 puts "eco: repair after [elapsed $start] min"
 
 set moved {}
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]
@@ -104,7 +123,7 @@ report_timing_summary
 # every net on a swapped cell (865 nets in run route 4), so the swaps are
 # written out and applied to the routed database in a session without the
 # router (flow/lib/eco_apply.tcl).
-set swaps [open $build/reports/eco_swaps.txt w]
+set swaps [open $swap_file w]
 set count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

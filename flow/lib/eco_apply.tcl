@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/lib/init.tcl
+source flow/lib/swaps.tcl
 set start [clock milliseconds]
 
 read_lefs
@@ -24,26 +25,7 @@ proc unrouted_nets {block} {
 }
 set unrouted [unrouted_nets $block]
 
-# Each swap must keep the cell's footprint, so that the routing stands.
-set swaps [open $build/reports/eco_swaps.txt]
-set count 0
-while {[gets $swaps line] >= 0} {
-    if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
-        error "eco: swap line '$line' not read"
-    }
-    set inst   [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        error "eco: swap $line names no cell or master"
-    }
-    set old [[$inst getMaster] getName]
-    if {[regsub {_(SL|L|R)$} $old {}] ne [regsub {_(SL|L|R)$} $master_name {}]} {
-        error "eco: $name would change its footprint from $old to $master_name"
-    }
-    $inst swapMaster $master
-    incr count
-}
-close $swaps
+set count [apply_swaps $block $build/reports/eco_swaps.txt]
 
 # Verilog has one name space for the nets and instances of a module, so a
 # net named like an instance, such as a delay stage's output net of the
