@@ -235,6 +235,23 @@ model test or flow run that covers it. A bench run is named by its
 |     |                                                |        | run and moved 10 cells in detailed           |                      |
 |     |                                                |        | placement.                                   |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 32  | In run route 5 the ECO stage reported +5.8 ps  | high   | The ECO stage runs three passes, each a      | run route 5, ECO     |
+|     | of setup at SS for its result, while sign-off  |        | fresh session that starts from the swaps of  | stage                |
+|     | and a fresh session on the same SPEF found     |        | the pass before and the extracted            |                      |
+|     | -17.6 ps. A swap leaves the nets of the        |        | parasitics.                                  |                      |
+|     | swapped cell timed with estimated parasitics   |        |                                              |                      |
+|     | for the rest of the session.                   |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 33  | In run route 4 one branch buffer drove eight   | medium | A leaf of the main trees more than 25 ps     | make clock-report,   |
+|     | leaves up to 130 um apart across the east      |        | after the mean is tapped again, like a macro | run route 5          |
+|     | macro columns, and their registers came up to  |        | (specification 8).                           |                      |
+|     | 70 ps after the mean.                          |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 34  | Hold misses in shift at SS lay on paths        | medium | Repair sessions time hold between the clocks | signoff slack, run   |
+|     | between clk and pclk registers, which the      |        | as shift does, and keep the functional setup | route 5              |
+|     | functional constraints exempt from hold, so no |        | bound.                                       |                      |
+|     | repair saw them.                               |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 
 3. Results
 ==========
@@ -339,30 +356,30 @@ passed in the sign-off bench check unless the table says otherwise.
 |     |                           | cause of the earlier imbalance between the rails was not      |
 |     |                           | found.                                                        |
 +-----+---------------------------+---------------------------------------------------------------+
-| 26  | make clock-report,        | Run route 4, routed and extracted: skew 133.1 ps at SS and    |
-|     | signoff clocks            | 109.8 ps at FF, against 155.5 and 113.1 ps in run route 2,    |
-|     |                           | and 377.4 ps at the latest sink at SS. The macros arrive 63   |
-|     |                           | ps before to 19 ps after the register mean. Sign-off's clocks |
-|     |                           | check passes, with the port registers within 35.5 ps of the   |
-|     |                           | mean at SS and clock slew at most 43.7 ps at TT. Skew and     |
-|     |                           | insertion stay open.                                          |
+| 26  | make clock-report,        | Run route 5, routed and extracted: skew 86.4 ps at SS and     |
+|     | signoff clocks            | 65.6 ps at FF (133.1 and 109.8 ps in run route 4, 155.5 and   |
+|     |                           | 113.1 ps in run route 2), and 360.3 ps at the latest sink at  |
+|     |                           | SS (377.4 ps in run route 4). The macros arrive 3.2 to 32.8   |
+|     |                           | ps before the register mean. Sign-off's clocks check passes,  |
+|     |                           | with the port registers within 29.7 ps of the mean at SS and  |
+|     |                           | clock slew at most 45.3 ps at TT. Skew and insertion stay     |
+|     |                           | open at SS.                                                   |
 +-----+---------------------------+---------------------------------------------------------------+
-| 27  | signoff slack             | In run route 4 the pclk-to-clk register paths meet hold in    |
-|     |                           | shift at SS (-172.9 ps in run route 2) and miss by at most    |
-|     |                           | 3.8 ps at FF, and scan_out[7] meets hold. The worst shift     |
-|     |                           | hold is -10.7 ps at SS, on the clk-to-pclk path into the      |
-|     |                           | acknowledgement synchronizer, since the ECO stage repairs     |
-|     |                           | hold in func only.                                            |
+| 27  | signoff slack             | In run route 5 every hold check in shift is met, +11.3 ps at  |
+|     |                           | SS, +9.1 ps at TT and +3.1 ps at FF (-172.9 ps at SS in run   |
+|     |                           | route 2, -10.7 ps in run route 4), since hold repair now      |
+|     |                           | times the paths between clk and pclk.                         |
 +-----+---------------------------+---------------------------------------------------------------+
-| 28  | make check-final, run     | Hold repair at the clock stage found 1,870 endpoints and      |
-|     | route 4                   | inserted 4,878 buffers (5,345 and 6,620 in run route 2). The  |
-|     |                           | routed design holds 5,031 hold buffers, 366.8 um2 or 2.16% of |
-|     |                           | the cell area (5.42% in run route 2).                         |
+| 28  | make check-final, run     | Hold repair at the clock stage found 1,842 endpoints and      |
+|     | route 5                   | inserted 4,840 buffers (5,345 and 6,620 in run route 2). The  |
+|     |                           | routed design holds 6,777 hold buffers, 494.0 um2 or 2.88% of |
+|     |                           | the cell area, with the 1,937 of repair at global route       |
+|     |                           | (5.42% in run route 2).                                       |
 +-----+---------------------------+---------------------------------------------------------------+
-| 29  | signoff slack, signoff    | Run route 4: setup +5.8 ps at SS after the ECO stage (-39.3   |
-|     | electrical                | ps before it, by the flow's timing), hold at FF -8.8 ps on 19 |
-|     |                           | endpoints (-21.2 ps before), and 120 pins over the slew limit |
-|     |                           | at SS, the worst 379.4 ps against 320 ps.                     |
+| 29  | signoff slack, signoff    | Run route 5: hold met in both modes at every corner, 2 pins   |
+|     | electrical                | over the slew limit at SS (120 in run route 4), and setup     |
+|     |                           | -17.6 ps at SS on one endpoint, which the ECO stage's own     |
+|     |                           | timing showed as +5.8 ps (finding 32).                        |
 +-----+---------------------------+---------------------------------------------------------------+
 | 30  | signoff electrical        | Run route 4 has 79 TIELO and 9 TIEHI cells. Its worst slew is |
 |     |                           | 379.4 ps on wire21514/A, against 2.965 ns on the one tie net  |
@@ -371,4 +388,17 @@ passed in the sign-off bench check unless the table says otherwise.
 | 31  | CI on a clean clone, run  | A clean clone of commit 7917b14 built by CI gave a            |
 |     | route 4                   | synthesized netlist and floorplan, global placement, repair   |
 |     |                           | and placed databases byte-identical to those of run route 4.  |
++-----+---------------------------+---------------------------------------------------------------+
+| 32  | run route 5, ECO stage    | On run route 5's routed database the second pass, in a fresh  |
+|     |                           | session, saw the -17.6 ps setup miss that the first pass had  |
+|     |                           | not shown, and repaired it with one more swap. The third      |
+|     |                           | pass, also fresh, found +5.2 ps at SS. No sign-off run has    |
+|     |                           | yet judged the result.                                        |
++-----+---------------------------+---------------------------------------------------------------+
+| 33  | make clock-report, run    | Eight late leaves were tapped again, each within 5 ps of the  |
+|     | route 5                   | mean with placement parasitics. The routed latest sink fell   |
+|     |                           | from 377.4 to 360.3 ps at SS.                                 |
++-----+---------------------------+---------------------------------------------------------------+
+| 34  | signoff slack, run route  | Hold in shift is met at every corner, +11.3 ps at SS.         |
+|     | 5                         |                                                               |
 +-----+---------------------------+---------------------------------------------------------------+

@@ -19,9 +19,10 @@ sizes and budgets are derived in the Blackbuck-MD specification. Every
 figure below names the run that made it, and the run records are in
 ``runs/``.
 
-The block is not signed off. The complete sign-off run on run route 4
-ended SIGNOFF FAIL, with hold and slew still open and every other check
-passed, so the timing views below carry these misses (section 12).
+The block is not signed off. The complete sign-off run on run route 5
+ended SIGNOFF FAIL, with one setup endpoint and two slew pins still open
+and every other check passed, so the timing views below carry these
+misses (section 12).
 
 2. Hand-off views
 =================
@@ -56,7 +57,7 @@ corner. With several corners loaded in one session, the fast model would
 take the slow clock-to-output delays and hide hold misses at the chip level,
 so each corner has its own session.
 
-The views of run route 4 were read back in fresh OpenROAD sessions by
+The views of run route 5 were read back in fresh OpenROAD sessions by
 ``make views``, the abstract with both timing models and the netlist
 against the kit's and the macros' abstracts. What they hold is given in the
 following table.
@@ -67,11 +68,11 @@ View         Read back
 LEF          ``blackbuck_md``, 332.640 x 166.320 um, 1,795 signal pins (1,026
              shapes on M4, 769 on M5), VDD and VSS with 61 shapes on M9 and
              41 on M8, obstructions on M1 to M9
-Liberty SS   ``blackbuck_md_SS``, 29,330.7 um2, 1,810 pins; ``clk`` to
-             ``dec_valid`` on the rising edge, 423.1 ps at the smallest load
+Liberty SS   ``blackbuck_md_SS``, 29,537.2 um2, 1,810 pins; ``clk`` to
+             ``dec_valid`` on the rising edge, 427.1 ps at the smallest load
 Liberty FF   ``blackbuck_md_FF``, the same area and pins; ``clk`` to
-             ``dec_valid`` 251.8 ps at the smallest load
-Netlist      links against the kit's and the macros' abstracts, 103,632
+             ``dec_valid`` 254.5 ps at the smallest load
+Netlist      links against the kit's and the macros' abstracts, 105,874
              instances, 1,795 ports, each a pin of the LEF view
 ===========  ===============================================================
 
@@ -141,13 +142,13 @@ section 4 with this insertion counted.
 Corner   Clock   Sinks    Earliest     Register     Latest       Worst slew
                           (ps)         mean (ps)    (ps)         (ps)
 =======  ======  =======  ===========  ===========  ===========  ===========
-SS       clk     21,312   244.2        307.9        377.4        50.4
-SS       pclk    89       314.4        325.3        333.8        40.3
-FF       clk     21,312   156.9        200.5        266.7        42.5
-FF       pclk    89       191.5        199.8        207.2        34.6
+SS       clk     21,312   273.9        310.1        360.3        53.6
+SS       pclk    89       303.9        315.0        325.4        42.7
+FF       clk     21,312   175.0        201.6        240.6        42.8
+FF       pclk    89       183.8        192.1        201.0        36.5
 =======  ======  =======  ===========  ===========  ===========  ===========
 
-The figures are those of run route 4 (``runs/route_4.rst``). The arrival of
+The figures are those of run route 5 (``runs/route_5.rst``). The arrival of
 each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
 mean of its clock.
@@ -156,18 +157,18 @@ mean of its clock.
 Group         Clock   Flops   Earliest    Mean      Latest      Skew to the
                               (ps)        (ps)      (ps)        mean (ps)
 ============  ======  ======  ==========  ========  ==========  ===========
-``pred_``     clk     266     268.7       316.3     325.6       -39.2 to +17.7
-``mv_``       clk     66      280.0       307.1     322.3       -27.9 to +14.4
-``dreq_``     clk     65      296.9       310.0     316.8       -10.9 to +8.9
-``dec_``      clk     126     280.9       307.0     331.6       -26.9 to +23.8
-``col_``      clk     138     282.3       297.5     315.7       -25.6 to +7.8
-``ref_in``    clk     513     296.9       301.1     309.2       -11.0 to +1.3
-``ref_out``   clk     513     323.4       329.8     340.9       +15.5 to +33.0
-``apb_``      pclk    50      323.0       326.9     333.8       -2.3 to +8.5
+``pred_``     clk     266     277.1       312.2     320.3       -33.0 to +10.2
+``mv_``       clk     66      286.7       307.4     316.9       -23.3 to +6.8
+``dreq_``     clk     65      298.5       309.7     321.0       -11.5 to +11.0
+``dec_``      clk     126     284.0       308.1     317.4       -26.0 to +7.3
+``col_``      clk     138     284.7       301.9     315.2       -25.4 to +5.1
+``ref_in``    clk     513     304.5       309.1     317.4       -5.5 to +7.3
+``ref_out``   clk     513     301.8       308.8     320.6       -8.3 to +10.6
+``apb_``      pclk    50      312.8       316.6     325.4       -2.2 to +10.4
 ============  ======  ======  ==========  ========  ==========  ===========
 
-The macros' clock pins arrive from 244.2 ps (``u_col_mem0``) to 326.2 ps
-(``u_cost_l1_mem1``) at SS, and 156.9 to 210.8 ps at FF. The macro models
+The macros' clock pins arrive from 277.2 ps (``u_cost_l0_mem1``) to 306.9 ps
+(``u_col_mem3``) at SS, and 175.0 to 202.2 ps at FF. The macro models
 have no clock path inside the macro, so a macro's arrival at its pin is its
 whole insertion (estimate, typical-only views). The full report, per macro
 and per group at both corners, is printed by ``make clock-report``.
@@ -227,7 +228,7 @@ tester must expect that. Chain 7 ends with the 83 ``pclk`` flops, behind a
 lockup latch that is transparent while ``clk`` is low. Every clock gate is
 open while ``scan_en`` or ``test_mode`` is 1.
 
-The chains of run route 4, as ``make scan-shift`` traced them in the
+The chains of run route 5, as ``make scan-shift`` traced them in the
 routed netlist and shifted them in a Verilator simulation of that netlist,
 are given in the following table. The order inside a chain follows the
 clock leaves, so it changes from one layout to the next, and the tester's
@@ -258,7 +259,7 @@ along its length. The block's own budget is a static drop of 2% on each
 rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
 above them adds to it and must be budgeted at the chip level.
 
-Sign-off's static analysis of run route 4, with ideal supplies at the M9
+Sign-off's static analysis of run route 5, with ideal supplies at the M9
 pin shapes (30 of VDD and 31 of VSS) and the activity of the workload run,
 gives the figures in the following table. The macros' power is the
 estimate of section 11, so the drop is an estimate too.
@@ -266,11 +267,11 @@ estimate of section 11, so the drop is an estimate too.
 ========  ==========  ==============  ==============
 Rail      Power       Worst drop      Share of 2%
 ========  ==========  ==============  ==============
-VDD       130 mW      5.61 mV, 0.80%  40%
-VSS       130 mW      5.84 mV, 0.83%  42%
+VDD       130 mW      5.49 mV, 0.78%  39%
+VSS       130 mW      4.80 mV, 0.69%  34%
 ========  ==========  ==============  ==============
 
-The chip grid therefore has 1.2% of the supply, about 8.2 mV on each rail,
+The chip grid therefore has 1.2% of the supply, about 8.5 mV on each rail,
 for its own drop down to the block's M9 pins, if the chip holds the
 specification's 2% from its bumps to the cells.
 
@@ -291,34 +292,29 @@ write, since the kit's models OR new data into the old word.
 12. Open items
 ==============
 
-The figures that matter at the chip level, from run route 4
-(``runs/route_4.rst``), are listed in the following table. Each miss stands
+The figures that matter at the chip level, from run route 5
+(``runs/route_5.rst``), are listed in the following table. Each miss stands
 in ``signoff/pending`` with its cause.
 
 ========================================  ==============================  ==========
-Figure                                    Run route 4                     Target
+Figure                                    Run route 5                     Target
 ========================================  ==============================  ==========
-Setup slack, ``func``, SS                 +5.8 ps                         0
-Hold slack, ``func``, FF                  -8.8 ps (19 endpoints)          0
-Hold slack, ``shift``, SS                 -10.7 ps (1 endpoint)           0
-Slew, SS                                  120 pins over 320 ps, worst     320 ps
-                                          379.4 ps
-``clk`` insertion at SS, earliest to      244.2 to 377.4 ps               350 ps
+Setup slack, ``func``, SS                 -17.6 ps (1 endpoint)           0
+Hold slack, ``func``, FF                  +3.1 ps                         0
+Hold slack, ``shift``, SS and FF          +11.3 and +3.1 ps               0
+Slew, SS                                  2 pins over 320 ps, worst       320 ps
+                                          370.4 ps
+``clk`` insertion at SS, earliest to      273.9 to 360.3 ps               350 ps
 latest sink
-``clk`` insertion at FF                   156.9 to 266.7 ps               350 ps
-Skew at SS and FF                         133.1 and 109.8 ps              80 ps
-Port registers from the mean at SS        up to 35.5 ps                   45.5 ps
-Static drop, VDD and VSS                  0.80% and 0.83%                 2%
-Power, workload                           129.5 mW (estimate)
+``clk`` insertion at FF                   175.0 to 240.6 ps               350 ps
+Skew at SS and FF                         86.4 and 65.6 ps                80 ps
+Port registers from the mean at SS        up to 29.7 ps                   45.5 ps
+Static drop, VDD and VSS                  0.78% and 0.69%                 2%
+Power, workload                           129.7 mW (estimate)
 DRC, LVS, routing                         pass
 ========================================  ==============================  ==========
 
-The worst ``func`` hold miss lies on a scan link, from
-``u_ref_east.q[295]_reg`` to ``u_decision.g_own[2].u_cost.folded_x[10]_reg``,
-which carries data only in ``shift``, but sign-off times it in both modes.
-Others are input paths at FF from ``scan_in[7]`` (-4.9 ps) and from
-``pred_data`` bits into ``u_pred_in`` (up to -2.7 ps). Until they are
-closed, ``pred_data`` must stay valid at least 2.7 ps after the block's
-register mean at FF, where section 4 assumes 0. The ``shift`` misses lie
-inside the block, between ``u_regs`` and the APB bridge, on paths that are
-asynchronous in ``func``.
+The setup miss lies inside the decision unit, from
+``u_decision.load1_sel[4]_reg`` to ``u_decision.own[6][12]_reg``, and
+touches no port. Hold is met at every port in both modes, so section 4's
+budgets hold as stated. The two slew misses lie inside the block.

@@ -31,6 +31,7 @@ route 2    cfe63e4   sign-off  -72.9       -3.40       -172.9 (5)  0         727
 route 3a   e411b4a   groute    -227.1 (2)  not read    not read    not read  not run     not read
 route 3    e411b4a+  droute    -23.6 (2)   -0.09 (2)   -5.6 (2)    0         2,667 (6)   not read
 route 4    7432446   sign-off  +5.8        0           -10.7 (7)   0         0 (8)       16,975 um2
+route 5    a85bdf3   sign-off  -17.6 (9)   -0.02       +3.1        0         0 (8)       17,182 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -57,6 +58,9 @@ The worst hold in ``func`` is -8.8 ps at FF.
 (8) No marker of the kit's DRC deck in the windows that sign-off ran. The
 router left no violation, and LVS passed.
 
+(9) Setup in ``func`` at SS on one endpoint, which the ECO stage's own
+timing did not show. Hold is met in both modes at every corner.
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8.
 
@@ -79,9 +83,12 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   route (route 3a).
 * ``route_4.rst``: the same flow routed to zero violations, the ECO stage,
   and the complete sign-off run, with excerpts in ``route_4/``.
+* ``route_5.rst``: late clock leaves tapped again, hold repair over the
+  paths between the clocks, repair margins at global route, and the
+  complete sign-off run, with excerpts in ``route_5/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
-route 4, as ``signoff run --record`` wrote them, and the record check
+route 5, as ``signoff run --record`` wrote them, and the record check
 compares later runs with it.
 
 Run place 6 repeated place 5 with the front units' last pipelining (then

@@ -10,57 +10,56 @@ prediction list of each partition. One engine decides one macroblock every
 256 cycles of a 1.1 GHz clock, which covers 2160p120 for one encoding pipe.
 It is built flat in ASAP7 with 18 SRAM macros.
 
-![Routed layout, run route 4](runs/final.png)
+![Routed layout, run route 5](runs/final.png)
 
-The design is **not signed off**. Run route 4 took it from an empty build
-folder through the clock tree, routing to zero violations, the ECO stage
-and fill to a GDS, and the complete sign-off run on it ended SIGNOFF FAIL:
-26 checks passed, routing, DRC, LVS, the clock checks and the IR drop among
-them, and two stayed open. Hold misses by up to 10.7 ps, on 19 endpoints
-in `func` at FF (the worst a scan link) and on up to 38 in `shift`, and
-120 pins are over the slew limit at SS. The run failed
-rather than ended open because the `shift` hold row was not yet in
-`signoff/pending` when it started. The project's own clock report also
-misses its skew and insertion targets. Every miss is listed in
-`signoff/pending` with its figure, and the figures below name the run that
-made them.
+The design is **not signed off**. Run route 5 took it through the clock
+tree, routing to zero violations, the ECO stage and fill to a GDS, and the
+complete sign-off run on it ended SIGNOFF FAIL: 26 checks passed, among
+them routing, DRC, LVS, the clock checks and the IR drop, hold is met in
+both modes at every corner, and two items stay open. Setup misses by
+17.6 ps at SS on one endpoint, which the ECO stage's own timing did not
+show, and 2 pins are over the slew limit. The project's own clock report
+misses skew by 6.4 ps and insertion by 10.3 ps at SS and meets both at FF.
+Every miss is listed in `signoff/pending` with its figure, and the figures
+below name the run that made them.
 
 ## Targets and results
 
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty, on run route 4 (commit 7432446), unless the
+specification's uncertainty, on run route 5 (commit a85bdf3), unless the
 table names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload`, route 4 sign-off |
+| Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload`, route 5 sign-off |
 | Decision loop, last direct beat to next request | at most 43 at the ports (36 from the last cost) | 39 | bench `test=workload` |
-| Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | route 4 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | route 4 sign-off |
-| Line and branch coverage | 90% | 99.7%, 99.1% | route 4 sign-off |
-| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 103,614 routed | route 4, `make check-floorplan`, `make check-final` |
-| Setup slack, `func`, SS / TT / FF | at least 0 | +5.8 / +161.6 / +219.8 ps | route 4 sign-off |
-| Hold slack, `func`, SS / TT / FF | at least 0 | +18.6 / +5.5 / **-8.8 ps** (19 endpoints at FF) | route 4 sign-off |
-| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,729.3 / +4,780.2 / +4,807.8 ps | route 4 sign-off |
-| Hold slack, `shift`, SS / TT / FF | at least 0 | **-10.7 / -9.4 / -8.8 ps** (1, 4 and 38 endpoints) | route 4 sign-off |
-| SLVT share | at most 25% of cells | 6.3% | route 4, `make check-final` |
-| Skew over flops and SRAM clock pins | at most 80 ps | **133.1 ps at SS, 109.8 ps at FF** | route 4, `make clock-report` |
-| Insertion delay | at most 350 ps | **377.4 ps at SS** (latest sink, a register), 266.7 ps at FF | route 4, `make clock-report` |
-| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 35.5 ps at SS, 43.7 ps at TT | route 4 sign-off |
-| Hold buffers | under 10% of cell area | 2.16% (5,031 buffers, 366.8 um2) | route 4, `make check-final` |
-| Static IR drop | within 2% per rail | VDD 0.80% (5.61 mV), VSS 0.83% (5.84 mV) at 130 mW | route 4 sign-off |
-| Utilization | 52% | 51.56% placed, 55.17% routed | route 4, `make check-final` |
-| Slew and capacitance | Liberty limits | **120 pins over the slew limit at SS** (worst 379.4 ps against 320 ps), capacitance met | route 4 sign-off |
-| Routing | technology rules, no open or short | pass, no violation, open or short | route 4 sign-off |
-| DRC | no class beyond a stock block's | pass | route 4 sign-off |
-| LVS | every pin on its net | pass | route 4 sign-off |
-| Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | route 4, `make scan-shift` |
+| Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | route 5 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | route 5 sign-off |
+| Line and branch coverage | 90% | 99.7%, 99.1% | route 5 sign-off |
+| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 105,856 routed | route 5, `make check-floorplan`, `make check-final` |
+| Setup slack, `func`, SS / TT / FF | at least 0 | **-17.6** (1 endpoint) / +169.3 / +227.8 ps | route 5 sign-off |
+| Hold slack, `func`, SS / TT / FF | at least 0 | +19.0 / +10.6 / +3.1 ps | route 5 sign-off |
+| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,717.9 / +4,778.7 / +4,812.3 ps | route 5 sign-off |
+| Hold slack, `shift`, SS / TT / FF | at least 0 | +11.3 / +9.1 / +3.1 ps | route 5 sign-off |
+| SLVT share | at most 25% of cells | 6.3% | route 5, `make check-final` |
+| Skew over flops and SRAM clock pins | at most 80 ps | **86.4 ps at SS**, 65.6 ps at FF | route 5, `make clock-report` |
+| Insertion delay | at most 350 ps | **360.3 ps at SS** (latest sink, a register), 240.6 ps at FF | route 5, `make clock-report` |
+| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 29.7 ps at SS, 45.3 ps at TT | route 5 sign-off |
+| Hold buffers | under 10% of cell area | 2.88% (6,777 buffers, 494.0 um2) | route 5, `make check-final` |
+| Static IR drop | within 2% per rail | VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV) at 130 mW | route 5 sign-off |
+| Utilization | 52% | 51.56% placed, 55.55% routed | route 5, `make check-final` |
+| Slew and capacitance | Liberty limits | **2 pins over the slew limit at SS** (worst 370.4 ps against 320 ps), capacitance met | route 5 sign-off |
+| Routing | technology rules, no open or short | pass, no violation, open or short | route 5 sign-off |
+| DRC | no class beyond a stock block's | pass | route 5 sign-off |
+| LVS | every pin on its net | pass | route 5 sign-off |
+| Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | route 5, `make scan-shift` |
 | Four-state reset | no control output unknown | pass | `make four-state` |
 
 The placed design, with the macros, their halos, the edge strips and the
-spine, is shown in `runs/place.png` (run route 4, before the clock tree).
+spine, is shown in `runs/place.png` (run route 4, whose placed database
+run route 5 repeats byte for byte).
 
 ## Status
 
@@ -72,29 +71,29 @@ Closed: the specification and the reference model, the full RTL with every
 unit of the plan, the self-checking testbench (12 runs, passing from zero,
 all-ones and random starts), the mutant and coverage bars, constraints for
 both modes, and the flow to a routed, filled GDS with scan, split clock
-gates, a clock tree with a buffer per macro and a tree per edge strip,
-hold repair at the fast corner, and an ECO stage on the routed database.
-In run route 4 the router reaches zero violations, and sign-off's routing,
-DRC, LVS, setup, clock, IR-drop and power checks pass. Utilization, the
-SLVT share, the hold-buffer area, scan shift and the four-state reset pass
-the own checks. The hand-off views are written and read back by `make
-views` (`doc/integration.rst`).
+gates, a clock tree with a buffer per macro, a tree per edge strip and
+late leaves tapped again, hold repair at the fast corner over both modes'
+paths, and an ECO stage on the routed database. In run route 5 the router
+reaches zero violations, hold is met in both modes at every corner, and
+sign-off's routing, DRC, LVS, clock, IR-drop and power checks pass.
+Utilization, the SLVT share, the hold-buffer area, scan shift and the
+four-state reset pass the own checks. The hand-off views are written and
+read back by `make views` (`doc/integration.rst`).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-| Item | Figure, run route 4 | Cause | Next step |
+| Item | Figure, run route 5 | Cause | Next step |
 |---|---|---|---|
-| Hold, `func` at FF | -8.8 ps, 19 endpoints | a scan link from the east strip to a register clocked 60 ps later, on a wire with no cell, and input paths from `scan_in[7]` and `pred_data` (up to -4.9 ps) through RVT buffers, which the ECO stage timed against another reference register than sign-off | hold repair at global route with more margin at FF, and the ECO stage's hold passes one corner at a time |
-| Hold, `shift` | -10.7 ps at SS, 1 endpoint | clk-to-pclk paths between `u_regs` and the APB bridge that only `shift` times, while the ECO stage repairs `func` | an ECO pass on the `shift` constraints |
-| Slew | 120 pins at SS, worst 379.4 ps against 320 ps | high-fanout nets that repair at global route did not buffer | repair at global route with a slew margin |
-| Skew | 133.1 ps at SS, 109.8 ps at FF | two column macros 63 ps early on their taps, the latest register 70 ps late behind a slow leaf | delay stages on those taps, and the slow leaf rebuilt |
-| Insertion | 377.4 ps at SS at the latest sink | the same slow leaf | as for skew |
+| Setup, `func` at SS | -17.6 ps, 1 endpoint | the ECO stage timed the nets of the cells that it swapped with estimated parasitics and saw +5.8 ps | the ECO stage in three fresh passes (commit 0cdeddf), whose second pass sees the miss and repairs it by one swap; not yet signed off |
+| Slew | 2 pins at SS and TT, 1 at FF, worst 370.4 ps against 320 ps | a repeater that repair at global route placed 268 um from its driver | a bound on the wire between repeaters at global route |
+| Skew | 86.4 ps at SS, 65.6 ps at FF | registers behind gate copies of `u_direct.u_record_gate` at up to 360.3 ps, and SATD lane registers 36 ps before the mean | late gate copies tapped again, keeping a tap's driver unless the new one measures better |
+| Insertion | 360.3 ps at SS at the latest sink | the same gate copies | as for skew |
 
 The ECO stage changes only threshold flavours, because a new buffer would
 need the routed database routed again. That was not tried on this flow:
 on run route 2's database the router took 38 GB a fifth of the way
 through its first pass on 6 threads. The causes and the next steps are
-in `runs/route_4.rst`.
+in `runs/route_5.rst`.
 
 The three mutants that the benches leave alive change only logic that no
 port can show, as sections 3.3 and 4.5 of the specification explain. Two
@@ -106,7 +105,7 @@ The RTL is frozen, so they stay.
 
 `make views` writes the hand-off views into `build/flow/views` from the
 database that sign-off judged. They are build products and are not
-committed. The views of run route 4 (commit 7432446) were read back in
+committed. The views of run route 5 (commit a85bdf3) were read back in
 fresh sessions as the following table gives, and `doc/integration.rst`
 describes their use.
 
@@ -114,15 +113,15 @@ describes their use.
 |---|---|---|
 | GDS | `blackbuck_md.gds` | sign-off's DRC and LVS pass on it |
 | LEF abstract | `blackbuck_md.lef` | 332.640 x 166.320 um, 1,795 signal pins on M4 and M5, VDD and VSS on M8 and M9, obstructions on M1 to M9 |
-| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins; `clk` to `dec_valid` 423.1 ps at SS and 251.8 ps at FF at the smallest load |
-| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 103,632 instances, ports equal to the LEF pins |
+| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins; `clk` to `dec_valid` 427.1 ps at SS and 254.5 ps at FF at the smallest load |
+| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 105,874 instances, ports equal to the LEF pins |
 | SPEF | `blackbuck_md.spef` | read by the timing model sessions |
 | SDC | `blackbuck_md.func.sdc`, `blackbuck_md.shift.sdc` | written back resolved by OpenSTA |
 
 The pin order is `doc/pin_order.rst`, generated from the routed database by
 `scripts/pin_order.tcl`, and the clock report per macro and per edge
 register group is printed by `make clock-report` (excerpts in
-`runs/route_4/`).
+`runs/route_5/`).
 
 ## Tools
 
@@ -154,7 +153,7 @@ global placement 817, repair 101 and detailed placement 24).
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, placement and setup repair |
 | `make final` | clock tree, global and detailed routing, the ECO stage, fill |
-| `make eco` | setup and hold repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing |
+| `make eco` | setup, hold and slew repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing, in three passes of fresh sessions |
 | `make gds` | GDS streamed with the platform's KLayout technology |
 | `make signoff` | everything to GDS, then `signoff run` and the own checks |
 | `make own` | the own checks below |
