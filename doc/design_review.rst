@@ -392,8 +392,8 @@ passed in the sign-off bench check unless the table says otherwise.
 | 32  | run route 5, ECO stage    | On run route 5's routed database the second pass, in a fresh  |
 |     |                           | session, saw the -17.6 ps setup miss that the first pass had  |
 |     |                           | not shown, and repaired it with one more swap. The third      |
-|     |                           | pass, also fresh, found +5.2 ps at SS. No sign-off run has    |
-|     |                           | yet judged the result.                                        |
+|     |                           | pass, also fresh, found +5.2 ps at SS, and sign-off of run    |
+|     |                           | route 6 found the same, with every slack item passed.         |
 +-----+---------------------------+---------------------------------------------------------------+
 | 33  | make clock-report, run    | Eight late leaves were tapped again, each within 5 ps of the  |
 |     | route 5                   | mean with placement parasitics. The routed latest sink fell   |

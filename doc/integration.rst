@@ -19,10 +19,9 @@ sizes and budgets are derived in the Blackbuck-MD specification. Every
 figure below names the run that made it, and the run records are in
 ``runs/``.
 
-The block is not signed off. The complete sign-off run on run route 5
-ended SIGNOFF FAIL, with one setup endpoint and two slew pins still open
-and every other check passed, so the timing views below carry these
-misses (section 12).
+The block is not signed off. The complete sign-off run on run route 6
+ended SIGNOFF OPEN, with two slew pins still open and every other check
+passed, so the timing views below carry that miss (section 12).
 
 2. Hand-off views
 =================
@@ -57,7 +56,7 @@ corner. With several corners loaded in one session, the fast model would
 take the slow clock-to-output delays and hide hold misses at the chip level,
 so each corner has its own session.
 
-The views of run route 5 were read back in fresh OpenROAD sessions by
+The views of run route 6 were read back in fresh OpenROAD sessions by
 ``make views``, the abstract with both timing models and the netlist
 against the kit's and the macros' abstracts. What they hold is given in the
 following table.
@@ -292,29 +291,28 @@ write, since the kit's models OR new data into the old word.
 12. Open items
 ==============
 
-The figures that matter at the chip level, from run route 5
-(``runs/route_5.rst``), are listed in the following table. Each miss stands
+The figures that matter at the chip level, from run route 6
+(``runs/route_6.rst``) on the routed database of run route 5, are listed
+in the following table. Each miss stands
 in ``signoff/pending`` with its cause.
 
 ========================================  ==============================  ==========
-Figure                                    Run route 5                     Target
+Figure                                    Run route 6                     Target
 ========================================  ==============================  ==========
-Setup slack, ``func``, SS                 -17.6 ps (1 endpoint)           0
+Setup slack, ``func``, SS                 +5.2 ps                         0
 Hold slack, ``func``, FF                  +3.1 ps                         0
 Hold slack, ``shift``, SS and FF          +11.3 and +3.1 ps               0
 Slew, SS                                  2 pins over 320 ps, worst       320 ps
                                           370.4 ps
 ``clk`` insertion at SS, earliest to      273.9 to 360.3 ps               350 ps
 latest sink
-``clk`` insertion at FF                   175.0 to 240.6 ps               350 ps
-Skew at SS and FF                         86.4 and 65.6 ps                80 ps
+``clk`` insertion at FF                   175.1 to 240.6 ps               350 ps
+Skew at SS and FF                         86.4 and 65.5 ps                80 ps
 Port registers from the mean at SS        up to 29.7 ps                   45.5 ps
 Static drop, VDD and VSS                  0.78% and 0.69%                 2%
 Power, workload                           129.7 mW (estimate)
 DRC, LVS, routing                         pass
 ========================================  ==============================  ==========
 
-The setup miss lies inside the decision unit, from
-``u_decision.load1_sel[4]_reg`` to ``u_decision.own[6][12]_reg``, and
-touches no port. Hold is met at every port in both modes, so section 4's
+Setup and hold are met at every port in both modes, so section 4's
 budgets hold as stated. The two slew misses lie inside the block.

@@ -32,6 +32,7 @@ route 3a   e411b4a   groute    -227.1 (2)  not read    not read    not read  not
 route 3    e411b4a+  droute    -23.6 (2)   -0.09 (2)   -5.6 (2)    0         2,667 (6)   not read
 route 4    7432446   sign-off  +5.8        0           -10.7 (7)   0         0 (8)       16,975 um2
 route 5    a85bdf3   sign-off  -17.6 (9)   -0.02       +3.1        0         0 (8)       17,182 um2
+route 6    0cdeddf+  sign-off  +5.2        0           +3.1        0         0 (8)       17,182 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -62,7 +63,8 @@ router left no violation, and LVS passed.
 timing did not show. Hold is met in both modes at every corner.
 
 A commit marked + is that commit's flow with the global-route rule of
-commit 554bfe8.
+commit 554bfe8, except for run route 6, which is commit 0cdeddf's ECO
+stage on the routed database of run route 5.
 
 A commit marked * is the working tree at that commit, which also held edits
 of other units not yet committed. Run place 5 was made from a clean checkout.
@@ -86,9 +88,12 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 * ``route_5.rst``: late clock leaves tapped again, hold repair over the
   paths between the clocks, repair margins at global route, and the
   complete sign-off run, with excerpts in ``route_5/``.
+* ``route_6.rst``: the ECO stage in three fresh passes on run route 5's
+  routed database, and its complete sign-off run, with excerpts in
+  ``route_6/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
-route 5, as ``signoff run --record`` wrote them, and the record check
+route 6, as ``signoff run --record`` wrote them, and the record check
 compares later runs with it.
 
 Run place 6 repeated place 5 with the front units' last pipelining (then

@@ -13,48 +13,48 @@ It is built flat in ASAP7 with 18 SRAM macros.
 ![Routed layout, run route 5](runs/final.png)
 
 The design is **not signed off**. Run route 5 took it through the clock
-tree, routing to zero violations, the ECO stage and fill to a GDS, and the
-complete sign-off run on it ended SIGNOFF FAIL: 26 checks passed, among
-them routing, DRC, LVS, the clock checks and the IR drop, hold is met in
-both modes at every corner, and two items stay open. Setup misses by
-17.6 ps at SS on one endpoint, which the ECO stage's own timing did not
-show, and 2 pins are over the slew limit. The project's own clock report
-misses skew by 6.4 ps and insertion by 10.3 ps at SS and meets both at FF.
-Every miss is listed in `signoff/pending` with its figure, and the figures
-below name the run that made them.
+tree and routing to zero violations, and run route 6 repaired its routed
+database with the ECO stage in three fresh passes. The complete sign-off
+run on run route 6 ended SIGNOFF OPEN: 27 checks passed, among them setup
+and hold in both modes at every corner, routing, DRC, LVS, the clock
+checks and the IR drop, and one stays open, since 2 pins are over the
+slew limit. The project's own clock report misses skew by 6.4 ps and
+insertion by 10.3 ps at SS and meets both at FF. Every miss is listed in
+`signoff/pending` with its figure, and the figures below name the run
+that made them.
 
 ## Targets and results
 
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty, on run route 5 (commit a85bdf3), unless the
-table names another run.
+specification's uncertainty, on run route 6 (commit 0cdeddf, on the routed
+database of run route 5), unless the table names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload`, route 5 sign-off |
+| Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload`, route 6 sign-off |
 | Decision loop, last direct beat to next request | at most 43 at the ports (36 from the last cost) | 39 | bench `test=workload` |
-| Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | route 5 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | route 5 sign-off |
-| Line and branch coverage | 90% | 99.7%, 99.1% | route 5 sign-off |
-| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 105,856 routed | route 5, `make check-floorplan`, `make check-final` |
-| Setup slack, `func`, SS / TT / FF | at least 0 | **-17.6** (1 endpoint) / +169.3 / +227.8 ps | route 5 sign-off |
-| Hold slack, `func`, SS / TT / FF | at least 0 | +19.0 / +10.6 / +3.1 ps | route 5 sign-off |
-| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,717.9 / +4,778.7 / +4,812.3 ps | route 5 sign-off |
-| Hold slack, `shift`, SS / TT / FF | at least 0 | +11.3 / +9.1 / +3.1 ps | route 5 sign-off |
-| SLVT share | at most 25% of cells | 6.3% | route 5, `make check-final` |
-| Skew over flops and SRAM clock pins | at most 80 ps | **86.4 ps at SS**, 65.6 ps at FF | route 5, `make clock-report` |
-| Insertion delay | at most 350 ps | **360.3 ps at SS** (latest sink, a register), 240.6 ps at FF | route 5, `make clock-report` |
-| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 29.7 ps at SS, 45.3 ps at TT | route 5 sign-off |
-| Hold buffers | under 10% of cell area | 2.88% (6,777 buffers, 494.0 um2) | route 5, `make check-final` |
-| Static IR drop | within 2% per rail | VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV) at 130 mW | route 5 sign-off |
-| Utilization | 52% | 51.56% placed, 55.55% routed | route 5, `make check-final` |
-| Slew and capacitance | Liberty limits | **2 pins over the slew limit at SS** (worst 370.4 ps against 320 ps), capacitance met | route 5 sign-off |
-| Routing | technology rules, no open or short | pass, no violation, open or short | route 5 sign-off |
-| DRC | no class beyond a stock block's | pass | route 5 sign-off |
-| LVS | every pin on its net | pass | route 5 sign-off |
-| Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | route 5, `make scan-shift` |
+| Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | route 6 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | route 6 sign-off |
+| Line and branch coverage | 90% | 99.7%, 99.1% | route 6 sign-off |
+| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 105,856 routed | route 6, `make check-floorplan`, `make check-final` |
+| Setup slack, `func`, SS / TT / FF | at least 0 | +5.2 / +169.3 / +227.8 ps | route 6 sign-off |
+| Hold slack, `func`, SS / TT / FF | at least 0 | +19.0 / +10.6 / +3.1 ps | route 6 sign-off |
+| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,717.9 / +4,778.7 / +4,812.3 ps | route 6 sign-off |
+| Hold slack, `shift`, SS / TT / FF | at least 0 | +11.3 / +9.1 / +3.1 ps | route 6 sign-off |
+| SLVT share | at most 25% of cells | 6.3% | route 6, `make check-final` |
+| Skew over flops and SRAM clock pins | at most 80 ps | **86.4 ps at SS**, 65.5 ps at FF | route 6, `make clock-report` |
+| Insertion delay | at most 350 ps | **360.3 ps at SS** (latest sink, a register), 240.6 ps at FF | route 6, `make clock-report` |
+| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 29.7 ps at SS, 45.3 ps at TT | route 6 sign-off |
+| Hold buffers | under 10% of cell area | 2.88% (6,777 buffers, 494.0 um2) | route 6, `make check-final` |
+| Static IR drop | within 2% per rail | VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV) at 130 mW | route 6 sign-off |
+| Utilization | 52% | 51.56% placed, 55.55% routed | route 6, `make check-final` |
+| Slew and capacitance | Liberty limits | **2 pins over the slew limit at SS** (worst 370.4 ps against 320 ps), capacitance met | route 6 sign-off |
+| Routing | technology rules, no open or short | pass, no violation, open or short | route 6 sign-off |
+| DRC | no class beyond a stock block's | pass | route 6 sign-off |
+| LVS | every pin on its net | pass | route 6 sign-off |
+| Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | route 6, `make scan-shift` |
 | Four-state reset | no control output unknown | pass | `make four-state` |
 
 The placed design, with the macros, their halos, the edge strips and the
@@ -73,27 +73,27 @@ all-ones and random starts), the mutant and coverage bars, constraints for
 both modes, and the flow to a routed, filled GDS with scan, split clock
 gates, a clock tree with a buffer per macro, a tree per edge strip and
 late leaves tapped again, hold repair at the fast corner over both modes'
-paths, and an ECO stage on the routed database. In run route 5 the router
-reaches zero violations, hold is met in both modes at every corner, and
-sign-off's routing, DRC, LVS, clock, IR-drop and power checks pass.
+paths, and an ECO stage on the routed database in three fresh passes. In
+run route 5 the router reaches zero violations, and in run route 6 setup
+and hold are met in both modes at every corner and sign-off's routing,
+DRC, LVS, clock, IR-drop and power checks pass.
 Utilization, the SLVT share, the hold-buffer area, scan shift and the
 four-state reset pass the own checks. The hand-off views are written and
 read back by `make views` (`doc/integration.rst`).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-| Item | Figure, run route 5 | Cause | Next step |
+| Item | Figure, run route 6 | Cause | Next step |
 |---|---|---|---|
-| Setup, `func` at SS | -17.6 ps, 1 endpoint | the ECO stage timed the nets of the cells that it swapped with estimated parasitics and saw +5.8 ps | the ECO stage in three fresh passes (commit 0cdeddf), whose second pass sees the miss and repairs it by one swap; not yet signed off |
 | Slew | 2 pins at SS and TT, 1 at FF, worst 370.4 ps against 320 ps | a repeater that repair at global route placed 268 um from its driver | a bound on the wire between repeaters at global route |
-| Skew | 86.4 ps at SS, 65.6 ps at FF | registers behind gate copies of `u_direct.u_record_gate` at up to 360.3 ps, and SATD lane registers 36 ps before the mean | late gate copies tapped again, keeping a tap's driver unless the new one measures better |
+| Skew | 86.4 ps at SS, 65.5 ps at FF | registers behind gate copies of `u_direct.u_record_gate` at up to 360.3 ps, and SATD lane registers 36 ps before the mean | late gate copies tapped again, keeping a tap's driver unless the new one measures better |
 | Insertion | 360.3 ps at SS at the latest sink | the same gate copies | as for skew |
 
 The ECO stage changes only threshold flavours, because a new buffer would
 need the routed database routed again. That was not tried on this flow:
 on run route 2's database the router took 38 GB a fifth of the way
 through its first pass on 6 threads. The causes and the next steps are
-in `runs/route_5.rst`.
+in `runs/route_5.rst` and `runs/route_6.rst`.
 
 The three mutants that the benches leave alive change only logic that no
 port can show, as sections 3.3 and 4.5 of the specification explain. Two
@@ -105,7 +105,7 @@ The RTL is frozen, so they stay.
 
 `make views` writes the hand-off views into `build/flow/views` from the
 database that sign-off judged. They are build products and are not
-committed. The views of run route 5 (commit a85bdf3) were read back in
+committed. The views of run route 6 (commit 0cdeddf) were read back in
 fresh sessions as the following table gives, and `doc/integration.rst`
 describes their use.
 
@@ -121,7 +121,7 @@ describes their use.
 The pin order is `doc/pin_order.rst`, generated from the routed database by
 `scripts/pin_order.tcl`, and the clock report per macro and per edge
 register group is printed by `make clock-report` (excerpts in
-`runs/route_5/`).
+`runs/route_6/`).
 
 ## Tools
 
@@ -142,12 +142,14 @@ The test command, which CI runs, is
 It runs `signoff` on the lock, design, bench, coverage and mutant checks
 beside the flow through placement, then `signoff --early` on the placed
 database and the floorplan check. Each stage reruns only when the content
-of its inputs changes. On a clean clone of commit f8e6e27 with an empty
-HOME and nothing else running, `.ci/run` passed in 1,472 s (24.5 minutes).
-Two earlier clones took 1,415 s (commit 22823ea, beside a sign-off run) and
-1,448 s (commit 7917b14, beside a flow run in global routing). Placement is most of it: in run route 4 the
-stages to the placed database took 1,222 s (synthesis 137, floorplan 143,
-global placement 817, repair 101 and detailed placement 24).
+of its inputs changes. On a clean clone of commit f313cb3 with an empty
+HOME, `.ci/run` passed in 1,110 s (18.5 minutes), beside a sign-off run.
+Earlier clones took 1,472 s (commit f8e6e27, nothing else running),
+1,415 s (commit 22823ea, beside a sign-off run) and 1,448 s (commit
+7917b14, beside a flow run in global routing). Placement is most of it:
+in run route 5 the stages to the placed database took 820 s (synthesis 83,
+floorplan 86, global placement 575, repair 59 and detailed placement 17),
+and 1,222 s in run route 4 on the machine of that run.
 
 | Target | What it does |
 |---|---|
