@@ -68,12 +68,16 @@ route: groute
 
 # Repair of setup, hold and slew on the extracted parasitics of the routed
 # database by threshold-flavour swaps, in three passes that each start from
-# a fresh session, applied to the routed database in a session of its own
+# a fresh session, applied to the routed database in a session of its own;
+# then repeaters on routed wires over the slew limit, placed, routed in a
+# scratch copy and spliced in, a session a step
 eco: route
 	@$(STAGE) eco $(FLOW)/eco.odb \
-	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/swaps.tcl flow/$(BLOCK)/eco.tcl -- \
+	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/swaps.tcl flow/$(BLOCK)/eco.tcl \
+	    flow/lib/eco_route.tcl -- \
 	    sh -c "for pass in 0 1 2; do ECO_PASS=\$$pass openroad -no_init -exit flow/lib/eco.tcl || exit 1; done && \
-	           openroad -no_init -exit flow/lib/eco_apply.tcl"
+	           openroad -no_init -exit flow/lib/eco_apply.tcl && \
+	           for step in place route splice; do ECO_ROUTE_STEP=\$$step openroad -no_init -exit flow/lib/eco_route.tcl || exit 1; done"
 
 final: eco
 	@STAGE=final $(STAGE) final $(FLOW)/final.odb \

@@ -1,0 +1,631 @@
+# ============================================================================
+# eco_route.tcl
+# ECO stage, last step: repeaters on routed wires over the slew limit
+# ============================================================================
+
+# Repair at global route estimates a net's wire from its global route. A
+# routed wire can come out longer or on a thinner layer, and a two-pin net
+# of the reference bus ran 268 um from a BUFx16f to its load at 370 ps of
+# slew on the extracted parasitics of run route 6, which no flavour swap
+# can mend. This step splits each such wire with repeaters spaced evenly
+# between the driver and the load and routes only the nets that it
+# changed, in three sessions (ECO_ROUTE_STEP):
+#
+#   place   finds the pins over the limit on extracted parasitics, inserts
+#           the repeaters, legalizes only them, plans the changed nets by
+#           incremental global route, and writes eco_repeaters.odb.
+#   route   a scratch session: the detailed router works over the whole die
+#           in every pass, and its memory grows with the routed shapes that
+#           it meets (19.5 GB a tenth of the way through a pass that had
+#           five nets to route, on this database). So the scratch copy keeps
+#           the wires of the nets near the changed nets only, routes the
+#           changed nets, and writes their wires to a text file.
+#   splice  reads eco_repeaters.odb again, writes the wires into it, checks
+#           every net, and saves the ECO stage's database with the slew
+#           report of its extracted parasitics.
+
+source flow/lib/init.tcl
+set start [clock milliseconds]
+set step  $::env(ECO_ROUTE_STEP)
+set wires_file $build/reports/eco_route_wires.txt
+set nets_file  $build/reports/eco_route_nets.txt
+set guides_file $build/reports/eco_route.guide
+set scratch_def $build/reports/eco_route_scratch.def
+file mkdir $build/reports
+
+proc prepare_timing {} {
+    set ::clock_tree_built 1
+    read_constraints func
+    set_kit_rc
+    set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
+    set_dont_use $::dont_use
+}
+
+proc read_extracted {spef} {
+    extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Pins over the slew limit at either corner, read from the checker's
+# report. Every line of the report must be read, and the pins found must
+# be as many as the checker counts.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*$} $line] || [regexp {^max slew$} $line]
+                || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+            error "eco route: slew report line '$line' not read"
+        }
+        if {$pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    set counted [sta::max_slew_violation_count]
+    if {$counted != [llength $pins]} {
+        error "eco route: the slew report names [llength $pins] pins, the checker counts $counted"
+    }
+    return $pins
+}
+
+proc signal_nets_without_wires {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# The routing statements of the named nets in a DEF, one string a net
+proc def_net_blocks {file names} {
+    set stream [open $file]
+    set blocks {}
+    set name ""
+    set in_nets 0
+    while {[gets $stream line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS } $line]
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {$name eq "" && [regexp {^\s*- (\S+) } $line -> found] && $found in $names} {
+            set name $found
+            set text ""
+        }
+        if {$name ne ""} {
+            append text [string trim $line] " "
+            if {[regexp {;\s*$} $line]} {
+                dict set blocks $name [string trim $text]
+                set name ""
+            }
+        }
+    }
+    close $stream
+    foreach name $names {
+        if {![dict exists $blocks $name]} {
+            error "eco route: net $name is not in $file"
+        }
+    }
+    return $blocks
+}
+
+# ============================================================================
+# Step place
+# ============================================================================
+
+if {$step eq "place"} {
+    load_stage eco {SS FF}
+    set block [ord::get_db_block]
+    prepare_timing
+    read_extracted $build/reports/eco_route.spef
+    set violators [slew_violators]
+    puts "eco route: [llength $violators] pins over the slew limit: $violators"
+    set unrouted_before [signal_nets_without_wires $block]
+    if {[llength $unrouted_before]} {
+        error "eco route: nets without wires before the repeaters: [lrange $unrouted_before 0 4]"
+    }
+
+    # Longest wire that one repeater drives here. The bus's own repeaters
+    # from repair at global route stand up to about 110 um apart within
+    # the limit.
+    set repeater_span 120.0
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Every cell keeps its place: the legalizer moves only the repeaters.
+    set status {}
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        dict set places [$inst getName] [$inst getLocation]
+    }
+
+    global_route -start_incremental
+    set added {}
+    foreach name $violators {
+        set load [sta::sta_to_db_pin [get_pins $name]]
+        if {$load eq "NULL" || ![$load isInputSignal]} {
+            error "eco route: $name is not an input pin of a cell"
+        }
+        set net [$load getNet]
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]]} {
+            error "eco route: net [$net getName] of $name has no cell driver"
+        }
+        set drive_master [[$driver getInst] getMaster]
+        if {![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L|R)$} [$drive_master getName] -> size]} {
+            error "eco route: [$net getName] is driven by [$drive_master getName], not a buffer"
+        }
+        # The repeaters are the driver's size, in the regular flavour: the
+        # wires that break the limit here lie on paths with slack to spare.
+        set cell ${size}_ASAP7_75t_R
+        lassign [$driver getAvgXY] found x0 y0
+        lassign [$load getAvgXY] found x1 y1
+        set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        set count  [expr {max(1, int(ceil($length / $repeater_span)) - 1)}]
+        puts [format "eco route: %s, %.1f um from %s, takes %d %s" $name $length \
+            [[$driver getInst] getName] $count $cell]
+        # From the load back to the driver, each repeater drives the one after
+        set loads [list $name]
+        for {set i $count} {$i >= 1} {incr i -1} {
+            set x [expr {$x0 + ($x1 - $x0) * $i / ($count + 1)}]
+            set y [expr {$y0 + ($y1 - $y0) * $i / ($count + 1)}]
+            # The command appends a number to the names that it is given.
+            set buffer [sta::sta_to_db_inst [insert_buffer \
+                -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+                -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $loads] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_repeater -net_name eco_repeater_net]]
+            if {$buffer eq "NULL" || ![string match eco_repeater* [$buffer getName]]} {
+                error "eco route: no repeater was inserted ahead of $name"
+            }
+            set buffer [$buffer getName]
+            lappend added $buffer
+            set loads [list $buffer/A]
+            set name $buffer/A
+        }
+    }
+
+    if {[llength $added]} {
+        foreach inst [$block getInsts] {
+            if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $status $name]} {
+                $inst setPlacementStatus [dict get $status $name]
+                if {[$inst getLocation] ne [dict get $places $name]} {
+                    error "eco route: $name moved in legalization"
+                }
+            }
+        }
+        foreach name $added {
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            puts [format "eco route: %s %s at (%.2f, %.2f)" $name [[$inst getMaster] getName] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+        check_placement -verbose
+    }
+    global_route -end_incremental -allow_congestion
+
+    # The incremental global route dropped the wires of the changed nets,
+    # and only of them.
+    set changed [signal_nets_without_wires $block]
+    set stream [open $nets_file w]
+    puts $stream [join $changed \n]
+    close $stream
+    puts "eco route: [llength $added] repeaters placed, [llength $changed] nets to route: $changed"
+    if {[llength $added] && [llength $changed] > 2 * [llength $added] + 2} {
+        error "eco route: [llength $changed] nets lost their wires for [llength $added] repeaters"
+    }
+    save_stage eco_repeaters
+
+    # The scratch copy is read from a DEF: the router, run on a database
+    # read from an .odb that an earlier route left its pin access points
+    # in, crashed while writing its own back.
+    write_def $build/eco_repeaters.def
+    set stream [open $guides_file w]
+    foreach name $changed {
+        puts $stream "$name\n("
+        foreach guide [[$block findNet $name] getGuides] {
+            set box [$guide getBox]
+            puts $stream "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+        }
+        puts $stream ")"
+    }
+    close $stream
+}
+
+# ============================================================================
+# Step route
+# ============================================================================
+
+if {$step eq "route"} {
+    read_lefs
+    read_def $build/eco_repeaters.def
+    set block [ord::get_db_block]
+    set stream  [open $nets_file]
+    set changed [lsearch -all -inline -not [split [read $stream] \n] {}]
+    close $stream
+    if {![llength $changed]} {
+        close [open $wires_file w]
+        puts "eco route: no net to route"
+        exit
+    }
+    read_guides $guides_file
+
+    # The changed nets' guides, widened by a margin that covers every
+    # spacing rule of the kit, bound the part of the die whose wires stay.
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set windows {}
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+            error "eco route: net $name has no guides"
+        }
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    # Only the shapes near the changed nets' guides matter to the router.
+    proc near {box windows} {
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[lindex $box 0] <= $x1 && [lindex $box 2] >= $x0
+                    && [lindex $box 1] <= $y1 && [lindex $box 3] >= $y0} {
+                return 1
+            }
+        }
+        return 0
+    }
+    # The router takes up every regular wire that it meets again, so every
+    # other net loses its wire in the copy, and a net with shapes inside
+    # the windows becomes a special net whose shapes there stand as
+    # special wires that the router leaves alone. A segment is drawn as
+    # DEF draws it: the layer's width, and at each end the point's own
+    # extension, half the width by default. The clock tree's non-default
+    # rules keep the default widths and double only the spacing, which
+    # these obstacles do not carry.
+    proc hold_net {net windows} {
+        set tech    [ord::get_db_tech]
+        set wire    [$net getWire]
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set points {}
+        set layer ""
+        set x ""
+        set y ""
+        set boxes {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            switch -- $op \
+                $odb::dbWireDecoder_PATH - \
+                $odb::dbWireDecoder_SHORT {
+                    # A short joins the new path to an earlier point with
+                    # no metal between: the path starts at its next point.
+                    set layer [$decoder getLayer]
+                    set x ""
+                } \
+                $odb::dbWireDecoder_JUNCTION {
+                    set layer [$decoder getLayer]
+                    set junction [$decoder getJunctionValue]
+                    if {![dict exists $points $junction]} {
+                        error "eco route: junction $junction of [$net getName] joins no point"
+                    }
+                    lassign [dict get $points $junction] x y
+                    set ext [expr {[$layer getWidth] / 2}]
+                } \
+                $odb::dbWireDecoder_POINT - \
+                $odb::dbWireDecoder_POINT_EXT {
+                    set half [expr {[$layer getWidth] / 2}]
+                    if {$op == $odb::dbWireDecoder_POINT} {
+                        lassign [$decoder getPoint] nx ny
+                        set next_ext $half
+                    } else {
+                        lassign [$decoder getPoint_ext] nx ny next_ext
+                    }
+                    if {$x ne ""} {
+                        # Each end reaches its own extension along the
+                        # wire and half the width across it.
+                        if {$y == $ny} {
+                            set ends [expr {$x <= $nx ? [list $x $ext $nx $next_ext] : [list $nx $next_ext $x $ext]}]
+                            lassign $ends low low_ext high high_ext
+                            lappend boxes [list $layer [expr {$low - $low_ext}] [expr {$y - $half}] \
+                                [expr {$high + $high_ext}] [expr {$y + $half}]]
+                        } elseif {$x == $nx} {
+                            set ends [expr {$y <= $ny ? [list $y $ext $ny $next_ext] : [list $ny $next_ext $y $ext]}]
+                            lassign $ends low low_ext high high_ext
+                            lappend boxes [list $layer [expr {$x - $half}] [expr {$low - $low_ext}] \
+                                [expr {$x + $half}] [expr {$high + $high_ext}]]
+                        } else {
+                            error "eco route: a diagonal segment in [$net getName]"
+                        }
+                    }
+                    set x $nx
+                    set y $ny
+                    set ext $next_ext
+                    dict set points [$decoder getJunctionId] [list $x $y]
+                } \
+                $odb::dbWireDecoder_TECH_VIA {
+                    set via [$decoder getTechVia]
+                    lappend boxes [list $via $x $y]
+                    dict set points [$decoder getJunctionId] [list $x $y]
+                    set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                    set ext [expr {[$layer getWidth] / 2}]
+                } \
+                $odb::dbWireDecoder_RECT {
+                    # The decoder's patch rectangles cannot be read from
+                    # Tcl. A DEF read back stores none in this flow.
+                    error "eco route: [$net getName] has a patch rectangle, which the copy cannot hold"
+                } \
+                $odb::dbWireDecoder_ITERM - \
+                $odb::dbWireDecoder_BTERM - \
+                $odb::dbWireDecoder_RULE {
+                } \
+                default {
+                    error "eco route: wire entry $op of [$net getName] is not handled"
+                }
+        }
+        odb::dbWire_destroy $wire
+        set swire ""
+        set count 0
+        foreach box $boxes {
+            if {[llength $box] == 3} {
+                lassign $box via x y
+                set bounds [list $x $y $x $y]
+            } else {
+                set bounds [lrange $box 1 4]
+            }
+            if {![near $bounds $windows]} {
+                continue
+            }
+            if {$swire eq ""} {
+                $net setSpecial
+                set swire [odb::dbSWire_create $net ROUTED]
+            }
+
+            if {[llength $box] == 3} {
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire {*}$box NONE
+            }
+            incr count
+        }
+        return $count
+    }
+
+    set held 0
+    set shapes 0
+    set dropped 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] in $changed || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set count [hold_net $net $windows]
+        if {$count} {
+            incr shapes $count
+            incr held
+        } else {
+            incr dropped
+        }
+    }
+    puts "eco route: scratch copy holds $shapes shapes of $held nets as special wires and drops the wires of $dropped nets after [elapsed $start] min"
+
+    set_thread_count $route_threads
+    detailed_route \
+        -output_drc  $build/reports/eco_route_drc.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+    set_thread_count $threads
+    if {[file size $build/reports/eco_route_drc.rpt] > 0} {
+        error "eco route: the router left violations, see $build/reports/eco_route_drc.rpt"
+    }
+
+    # Each changed net's wire, one decoded entry a line. The decoder's
+    # patch rectangles cannot be read from Tcl, so they come from the DEF of
+    # the scratch copy, in the order in which the DEF writer decodes them.
+    write_def $scratch_def
+    set blocks [def_net_blocks $scratch_def $changed]
+    set stream [open $wires_file w]
+    foreach name $changed {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            error "eco route: the router left $name without wires"
+        }
+        set rects [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} [dict get $blocks $name]]
+        puts $stream "NET $name"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            set id [$decoder getJunctionId]
+            switch -- $op \
+                $odb::dbWireDecoder_PATH {
+                    puts $stream "PATH [[$decoder getLayer] getName] [$decoder getWireType]"
+                } \
+                $odb::dbWireDecoder_JUNCTION {
+                    puts $stream "JUNCTION [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]"
+                } \
+                $odb::dbWireDecoder_SHORT {
+                    puts $stream "SHORT [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]"
+                } \
+                $odb::dbWireDecoder_POINT {
+                    puts $stream "POINT $id [$decoder getPoint]"
+                } \
+                $odb::dbWireDecoder_POINT_EXT {
+                    puts $stream "POINT_EXT $id [$decoder getPoint_ext]"
+                } \
+                $odb::dbWireDecoder_TECH_VIA {
+                    puts $stream "TECH_VIA $id [[$decoder getTechVia] getName]"
+                } \
+                $odb::dbWireDecoder_RECT {
+                    if {![llength $rects]} {
+                        error "eco route: $name has more patches than its DEF"
+                    }
+                    puts $stream "RECT [lrange $rects 1 4]"
+                    set rects [lrange $rects 5 end]
+                } \
+                $odb::dbWireDecoder_ITERM {
+                    set iterm [$decoder getITerm]
+                    puts $stream "ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+                } \
+                $odb::dbWireDecoder_BTERM {
+                    puts $stream "BTERM [[$decoder getBTerm] getName]"
+                } \
+                default {
+                    # Block vias, non-default rules, short and virtual
+                    # wires are not copied, and stop the step.
+                    error "eco route: wire entry $op of $name is not handled"
+                }
+        }
+        if {[llength $rects]} {
+            error "eco route: $name has fewer patches than its DEF"
+        }
+        puts $stream "END"
+    }
+    close $stream
+    puts "eco route: wires of [llength $changed] nets written after [elapsed $start] min"
+}
+
+# ============================================================================
+# Step splice
+# ============================================================================
+
+if {$step eq "splice"} {
+    load_stage eco_repeaters {SS FF}
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set stream [open $wires_file]
+    set count 0
+    while {[gets $stream line] >= 0} {
+        set fields [split $line " "]
+        switch -- [lindex $fields 0] {
+            NET {
+                set net [$block findNet [lindex $fields 1]]
+                if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+                    error "eco route: [lindex $fields 1] is not a changed net of this database"
+                }
+                set wire    [odb::dbWire_create $net]
+                set encoder [odb::dbWireEncoder]
+                $encoder begin $wire
+                set ids {}
+            }
+            PATH {
+                set layer [$tech findLayer [lindex $fields 1]]
+                if {$layer eq "NULL"} {
+                    error "eco route: '$line' names no layer"
+                }
+                $encoder newPath $layer [lindex $fields 2]
+            }
+            JUNCTION {
+                if {![dict exists $ids [lindex $fields 1]]} {
+                    error "eco route: '$line' joins no earlier point"
+                }
+                $encoder newPath [dict get $ids [lindex $fields 1]] [lindex $fields 3]
+            }
+            SHORT {
+                set layer [$tech findLayer [lindex $fields 2]]
+                if {![dict exists $ids [lindex $fields 1]] || $layer eq "NULL"} {
+                    error "eco route: '$line' joins no earlier point or names no layer"
+                }
+                $encoder newPathShort [dict get $ids [lindex $fields 1]] $layer [lindex $fields 3]
+            }
+            POINT {
+                dict set ids [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3]]
+            }
+            POINT_EXT {
+                dict set ids [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3] [lindex $fields 4]]
+            }
+            TECH_VIA {
+                set via [$tech findVia [lindex $fields 2]]
+                if {$via eq "NULL"} {
+                    error "eco route: '$line' names no via of the kit"
+                }
+                dict set ids [lindex $fields 1] [$encoder addTechVia $via]
+            }
+            RECT {
+                $encoder addRect {*}[lrange $fields 1 4]
+            }
+            ITERM {
+                set inst [$block findInst [lindex $fields 1]]
+                if {$inst eq "NULL"} {
+                    error "eco route: '$line' names no cell"
+                }
+                $encoder addITerm [$inst findITerm [lindex $fields 2]]
+            }
+            BTERM {
+                $encoder addBTerm [$block findBTerm [lindex $fields 1]]
+            }
+            END {
+                $encoder end
+                incr count
+            }
+            default {
+                error "eco route: line '$line' not read"
+            }
+        }
+    }
+    close $stream
+    set unrouted [signal_nets_without_wires $block]
+    if {[llength $unrouted]} {
+        error "eco route: [llength $unrouted] nets without wires: [lrange $unrouted 0 4]"
+    }
+    puts "eco route: wires of $count nets spliced, every signal net has wires"
+    save_stage eco
+
+    # The spliced nets must read back exactly as the router drew them.
+    if {$count} {
+        set changed [lsearch -all -inline -not [split [read [set names [open $nets_file]]] \n] {}]
+        close $names
+        set spliced_def $build/reports/eco_route_spliced.def
+        write_def $spliced_def
+        set drawn   [def_net_blocks $scratch_def $changed]
+        set spliced [def_net_blocks $spliced_def $changed]
+        foreach name $changed {
+            if {[dict get $drawn $name] ne [dict get $spliced $name]} {
+                error "eco route: $name differs from the scratch copy's: [dict get $spliced $name]"
+            }
+        }
+        file delete $spliced_def
+        puts "eco route: the DEF of every spliced net equals the scratch copy's"
+    }
+
+    prepare_timing
+    read_extracted $build/reports/eco_route.spef
+    set left [slew_violators]
+    puts "eco route: [llength $left] pins over the slew limit after the repeaters: $left"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    puts "eco route: done in [elapsed $start] min"
+}
