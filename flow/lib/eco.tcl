@@ -58,6 +58,13 @@ proc report_timing_summary {} {
 }
 report_timing_summary
 
+# The last step of the stage puts repeaters on the wires of the pins that
+# are over the slew limit here, on extracted parasitics and the swaps of
+# the passes before (flow/lib/eco_route.tcl). The last pass's list counts.
+set stream [open $build/reports/eco_slew_violators.txt w]
+puts $stream [join [slew_violators] \n]
+close $stream
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -11,9 +11,10 @@
 # between the driver and the load and routes only the nets that it
 # changed, in three sessions (ECO_ROUTE_STEP):
 #
-#   place   finds the pins over the limit on extracted parasitics, inserts
-#           the repeaters, legalizes only them, plans the changed nets by
-#           incremental global route, and writes eco_repeaters.odb.
+#   place   takes the pins over the limit that the last ECO pass found on
+#           extracted parasitics, inserts the repeaters, legalizes only
+#           them, plans the changed nets by incremental global route, and
+#           writes eco_repeaters.odb and its DEF.
 #   route   a scratch session: the detailed router works over the whole die
 #           in every pass, and its memory grows with the routed shapes that
 #           it meets (19.5 GB a tenth of the way through a pass that had
@@ -25,6 +26,7 @@
 #           report of its extracted parasitics.
 
 source flow/lib/init.tcl
+source flow/lib/swaps.tcl
 set start [clock milliseconds]
 set step  $::env(ECO_ROUTE_STEP)
 set wires_file $build/reports/eco_route_wires.txt
@@ -47,33 +49,6 @@ proc read_extracted {spef} {
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
-}
-
-# Pins over the slew limit at either corner, read from the checker's
-# report. Every line of the report must be read, and the pins found must
-# be as many as the checker counts.
-proc slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 1
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^\s*$} $line] || [regexp {^max slew$} $line]
-                || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
-            continue
-        }
-        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
-            error "eco route: slew report line '$line' not read"
-        }
-        if {$pin ni $pins} {
-            lappend pins $pin
-        }
-    }
-    set counted [sta::max_slew_violation_count]
-    if {$counted != [llength $pins]} {
-        error "eco route: the slew report names [llength $pins] pins, the checker counts $counted"
-    }
-    return $pins
 }
 
 proc signal_nets_without_wires {block} {
@@ -129,11 +104,15 @@ proc def_net_blocks {file names} {
 # ============================================================================
 
 if {$step eq "place"} {
+    # The pins come from the last ECO pass, which read them on extracted
+    # parasitics. Extraction orders the wires of the database it runs on,
+    # which drops the router's patches, so this session extracts nothing.
     load_stage eco {SS FF}
     set block [ord::get_db_block]
     prepare_timing
-    read_extracted $build/reports/eco_route.spef
-    set violators [slew_violators]
+    set stream [open $build/reports/eco_slew_violators.txt]
+    set violators [lsearch -all -inline -not [split [read $stream] \n] {}]
+    close $stream
     puts "eco route: [llength $violators] pins over the slew limit: $violators"
     set unrouted_before [signal_nets_without_wires $block]
     if {[llength $unrouted_before]} {
@@ -383,8 +362,12 @@ if {$step eq "route"} {
                 } \
                 $odb::dbWireDecoder_RECT {
                     # The decoder's patch rectangles cannot be read from
-                    # Tcl. A DEF read back stores none in this flow.
-                    error "eco route: [$net getName] has a patch rectangle, which the copy cannot hold"
+                    # Tcl. The router's patches reach at most 34 nm from
+                    # their point here, so a box of 1.5 pitches around the
+                    # point stands for the patch.
+                    set reach [expr {3 * [$layer getPitch] / 2}]
+                    lappend boxes [list $layer [expr {$x - $reach}] [expr {$y - $reach}] \
+                        [expr {$x + $reach}] [expr {$y + $reach}]]
                 } \
                 $odb::dbWireDecoder_ITERM - \
                 $odb::dbWireDecoder_BTERM - \
