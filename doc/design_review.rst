@@ -252,6 +252,23 @@ model test or flow run that covers it. A bench run is named by its
 |     | functional constraints exempt from hold, so no |        | bound.                                       |                      |
 |     | repair saw them.                               |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 35  | Two pins stayed over the slew limit in run     | high   | The ECO stage ends with a step that adds     | signoff electrical,  |
+|     | route 6, each on a two-pin net of the          |        | repeaters at most 120 um apart, routes their | run route 8          |
+|     | reference bus 267 or 211 um long, which no     |        | nets in a scratch copy read from DEF, where  |                      |
+|     | flavour swap can mend. The detailed router on  |        | the nearby wires of other nets stand as      |                      |
+|     | the routed database takes up every wire that   |        | special wires, splices the wires in, and     |                      |
+|     | it meets again and held 19.5 GB a tenth of the |        | checks that their DEF reads back equal.      |                      |
+|     | way through a pass with five nets to route.    |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 36  | Sign-off's LVS of run route 7 found 28 shapes  | high   | The last ECO pass writes the pins over the   | signoff lvs, run     |
+|     | of the database missing from the GDS. The      |        | slew limit, and the repeater step extracts   | route 8              |
+|     | repeater step had extracted parasitics in the  |        | only after its database is saved.            |                      |
+|     | session that saved the database, and           |        |                                              |                      |
+|     | extraction orders the wires it runs on: the    |        |                                              |                      |
+|     | router's 187,060 patch rectangles were dropped |        |                                              |                      |
+|     | and short segments joined, which KLayout then  |        |                                              |                      |
+|     | merged.                                        |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 
 3. Results
 ==========

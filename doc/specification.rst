@@ -1243,12 +1243,15 @@ count stays within the specification's ceiling of 96,000 cells.
 =============
 
 The ECO stage repairs the routed database on parasitics extracted with the
-kit's rules, before fill. The router's memory grows with the share of the
-die that it has worked on, and on a routed database it held 38 GB a fifth
-of the way through its first pass on 6 threads, so the routed design is not
-routed again. The stage therefore changes only the threshold flavour of
-cells, which keeps every cell's place, pins and wires. Its steps are given
-in the following table.
+kit's rules, before fill. The detailed router takes up every regular wire
+that it meets in each pass, so on the routed database its memory grows as
+in a first route (38 GB a fifth of the way through its first pass on 6
+threads on run route 2's database, 19.5 GB a tenth of the way through a
+pass with five nets to route on run route 6's). Timing repair therefore
+changes only the threshold flavour of cells, which keeps every cell's
+place, pins and wires, and only the last step adds cells, whose few nets
+it routes in a scratch copy of the design. Its steps are given in the
+following table.
 
 =====  ============================================================================
 Step   Change
@@ -1263,6 +1266,10 @@ Step   Change
        while hold through it stays at 3 ps or more
 5      A cell that step 1 sized to another footprint goes back to its footprint,
        in its new flavour
+6      Slew on routed wires: each pin still over the limit on the extracted
+       parasitics of the swapped database, fed by a buffer, gets repeaters of
+       the driver's size in the regular flavour, spaced evenly between driver
+       and pin at most 120 um apart
 =====  ============================================================================
 
 The session needs an incremental global route so that a swap does not
@@ -1272,3 +1279,30 @@ swaps to a file, and a second session without the router applies them to
 the routed database and checks that every routed net keeps its wires. The
 stage stops with an error if any cell was added or moved, or would change
 its footprint. The floorplan check holds the SLVT share to 25%.
+
+Step 6 takes the pins that the last pass of steps 1 to 5 finds over the
+limit on extracted parasitics, and runs in three sessions of
+``flow/lib/eco_route.tcl``. The first inserts the repeaters, legalizes
+them with every other cell locked, plans the changed nets by incremental
+global route, which drops the wires of those nets only, and writes the
+database and its DEF. It extracts nothing: extraction orders the wires of
+the database it runs on, which drops the router's patch rectangles and
+joins short segments, and in run route 7 the saved database so lost
+187,060 patches and sign-off's LVS found 28 of its shapes missing from the
+GDS. The second reads
+the DEF into a scratch session, keeps only the shapes of other nets that
+lie within 10 um of the changed nets' guides, as special wires that the
+router leaves in place, routes the changed nets and writes their wires to
+a text file. A patch rectangle of a held net stands as a box of 1.5
+track pitches around its point, since Tcl cannot read the decoder's
+rectangle, and the changed nets' own patches are read from the scratch
+copy's DEF. A scratch session read from the database rather than the DEF
+crashed while the router wrote its pin access points back. The third
+writes the wires into the database, checks that every signal net has
+wires and that the DEF of each changed net reads back equal to the
+scratch copy's, and reports slew on extracted parasitics again. On run
+route 6's database the step added three repeaters on two nets of the
+reference bus, routed five nets to zero violations in 5.4 minutes at a
+peak of 10.2 GB, and left no pin over the slew limit. The obstacles carry
+the default spacing only, so a new wire may pass a clock wire closer than
+the tree's non-default rule asks, though not closer than the kit allows.

@@ -155,7 +155,7 @@ and 1,222 s in run route 4 on the machine of that run.
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, placement and setup repair |
 | `make final` | clock tree, global and detailed routing, the ECO stage, fill |
-| `make eco` | setup, hold and slew repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing, in three passes of fresh sessions |
+| `make eco` | setup, hold and slew repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing, in three passes of fresh sessions; then repeaters on wires still over the slew limit, whose nets are routed in a scratch copy and spliced in |
 | `make gds` | GDS streamed with the platform's KLayout technology |
 | `make signoff` | everything to GDS, then `signoff run` and the own checks |
 | `make own` | the own checks below |
