@@ -419,3 +419,17 @@ passed in the sign-off bench check unless the table says otherwise.
 | 34  | signoff slack, run route  | Hold in shift is met at every corner, +11.3 ps at SS.         |
 |     | 5                         |                                                               |
 +-----+---------------------------+---------------------------------------------------------------+
+| 35  | signoff electrical,       | The repeater step put three repeaters on the two nets of the  |
+|     | release 1.0               | reference bus and routed five nets in its scratch copy at a   |
+|     |                           | peak of 10.2 GB. No pin is over the slew limit at any corner, |
+|     |                           | the worst at 319.3 ps against 320 ps. The routing check of    |
+|     |                           | sign-off found 2 corner-spacing markers on M3 between patches |
+|     |                           | of the router on one new net and wires that stood in the copy |
+|     |                           | as special wires, which stay open.                            |
++-----+---------------------------+---------------------------------------------------------------+
+| 36  | signoff lvs and drc, runs | Run route 7 failed LVS on 28 shapes and DRC on 28,106         |
+|     | route 7 and 8, release    | markers. With the search for the pins moved to the last swap  |
+|     | 1.0                       | pass, the final DEF of run route 8 holds 187,077 patch        |
+|     |                           | rectangles, KLayout joins no path, and LVS and DRC of release |
+|     |                           | 1.0 pass.                                                     |
++-----+---------------------------+---------------------------------------------------------------+

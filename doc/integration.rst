@@ -19,9 +19,11 @@ sizes and budgets are derived in the Blackbuck-MD specification. Every
 figure below names the run that made it, and the run records are in
 ``runs/``.
 
-The block is not signed off. The complete sign-off run on run route 6
-ended SIGNOFF OPEN, with two slew pins still open and every other check
-passed, so the timing views below carry that miss (section 12).
+The block is not signed off. Release 1.0 (commit 81a6624) is the
+delivered database, and its record run, ``make signoff`` from a clean
+checkout (``runs/release_1_0.rst``), ended SIGNOFF FAIL with 28 checks
+passed and the routing check failed on two corner-spacing markers on M3
+(section 12). Timing, slew, DRC, LVS and the clock and power checks pass.
 
 2. Hand-off views
 =================
@@ -56,7 +58,7 @@ corner. With several corners loaded in one session, the fast model would
 take the slow clock-to-output delays and hide hold misses at the chip level,
 so each corner has its own session.
 
-The views of run route 6 were read back in fresh OpenROAD sessions by
+The views of release 1.0 were read back in fresh OpenROAD sessions by
 ``make views``, the abstract with both timing models and the netlist
 against the kit's and the macros' abstracts. What they hold is given in the
 following table.
@@ -143,11 +145,11 @@ Corner   Clock   Sinks    Earliest     Register     Latest       Worst slew
 =======  ======  =======  ===========  ===========  ===========  ===========
 SS       clk     21,312   273.9        310.1        360.3        53.6
 SS       pclk    89       303.9        315.0        325.4        42.7
-FF       clk     21,312   175.0        201.6        240.6        42.8
+FF       clk     21,312   175.2        201.6        240.6        42.8
 FF       pclk    89       183.8        192.1        201.0        36.5
 =======  ======  =======  ===========  ===========  ===========  ===========
 
-The figures are those of run route 5 (``runs/route_5.rst``). The arrival of
+The figures are those of release 1.0 (``runs/release_1_0/``). The arrival of
 each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
 mean of its clock.
@@ -158,16 +160,16 @@ Group         Clock   Flops   Earliest    Mean      Latest      Skew to the
 ============  ======  ======  ==========  ========  ==========  ===========
 ``pred_``     clk     266     277.1       312.2     320.3       -33.0 to +10.2
 ``mv_``       clk     66      286.7       307.4     316.9       -23.3 to +6.8
-``dreq_``     clk     65      298.5       309.7     321.0       -11.5 to +11.0
+``dreq_``     clk     65      298.6       309.7     321.0       -11.5 to +11.0
 ``dec_``      clk     126     284.0       308.1     317.4       -26.0 to +7.3
 ``col_``      clk     138     284.7       301.9     315.2       -25.4 to +5.1
-``ref_in``    clk     513     304.5       309.1     317.4       -5.5 to +7.3
+``ref_in``    clk     513     304.5       309.1     317.4       -5.5 to +7.4
 ``ref_out``   clk     513     301.8       308.8     320.6       -8.3 to +10.6
 ``apb_``      pclk    50      312.8       316.6     325.4       -2.2 to +10.4
 ============  ======  ======  ==========  ========  ==========  ===========
 
 The macros' clock pins arrive from 277.2 ps (``u_cost_l0_mem1``) to 306.9 ps
-(``u_col_mem3``) at SS, and 175.0 to 202.2 ps at FF. The macro models
+(``u_col_mem3``) at SS, and 175.2 to 202.2 ps at FF. The macro models
 have no clock path inside the macro, so a macro's arrival at its pin is its
 whole insertion (estimate, typical-only views). The full report, per macro
 and per group at both corners, is printed by ``make clock-report``.
@@ -227,7 +229,7 @@ tester must expect that. Chain 7 ends with the 83 ``pclk`` flops, behind a
 lockup latch that is transparent while ``clk`` is low. Every clock gate is
 open while ``scan_en`` or ``test_mode`` is 1.
 
-The chains of run route 5, as ``make scan-shift`` traced them in the
+The chains of release 1.0, as ``make scan-shift`` traced them in the
 routed netlist and shifted them in a Verilator simulation of that netlist,
 are given in the following table. The order inside a chain follows the
 clock leaves, so it changes from one layout to the next, and the tester's
@@ -258,7 +260,7 @@ along its length. The block's own budget is a static drop of 2% on each
 rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
 above them adds to it and must be budgeted at the chip level.
 
-Sign-off's static analysis of run route 5, with ideal supplies at the M9
+Sign-off's static analysis of release 1.0, with ideal supplies at the M9
 pin shapes (30 of VDD and 31 of VSS) and the activity of the workload run,
 gives the figures in the following table. The macros' power is the
 estimate of section 11, so the drop is an estimate too.
@@ -291,28 +293,29 @@ write, since the kit's models OR new data into the old word.
 12. Open items
 ==============
 
-The figures that matter at the chip level, from run route 6
-(``runs/route_6.rst``) on the routed database of run route 5, are listed
-in the following table. Each miss stands
-in ``signoff/pending`` with its cause.
+The figures that matter at the chip level, from release 1.0
+(``runs/release_1_0.rst``), are listed in the following table. Each miss
+stands in ``signoff/pending`` with its cause.
 
 ========================================  ==============================  ==========
-Figure                                    Run route 6                     Target
+Figure                                    Release 1.0                     Target
 ========================================  ==============================  ==========
 Setup slack, ``func``, SS                 +5.2 ps                         0
 Hold slack, ``func``, FF                  +3.1 ps                         0
 Hold slack, ``shift``, SS and FF          +11.3 and +3.1 ps               0
-Slew, SS                                  2 pins over 320 ps, worst       320 ps
-                                          370.4 ps
+Slew, SS                                  met, worst 319.3 ps             320 ps
 ``clk`` insertion at SS, earliest to      273.9 to 360.3 ps               350 ps
 latest sink
-``clk`` insertion at FF                   175.1 to 240.6 ps               350 ps
+``clk`` insertion at FF                   175.2 to 240.6 ps               350 ps
 Skew at SS and FF                         86.4 and 65.5 ps                80 ps
 Port registers from the mean at SS        up to 29.7 ps                   45.5 ps
 Static drop, VDD and VSS                  0.78% and 0.69%                 2%
 Power, workload                           129.7 mW (estimate)
-DRC, LVS, routing                         pass
+DRC, LVS                                  pass
+Routing                                   2 corner-spacing markers on M3  none
 ========================================  ==============================  ==========
 
 Setup and hold are met at every port in both modes, so section 4's
-budgets hold as stated. The two slew misses lie inside the block.
+budgets hold as stated. The two routing markers lie inside the block, at
+(282.159, 12.661) and (270.207, 12.720) um near the south edge, between
+wires of ``eco_repeater_net31256`` and of two neighbouring nets, on M3.

@@ -1305,4 +1305,8 @@ route 6's database the step added three repeaters on two nets of the
 reference bus, routed five nets to zero violations in 5.4 minutes at a
 peak of 10.2 GB, and left no pin over the slew limit. The obstacles carry
 the default spacing only, so a new wire may pass a clock wire closer than
-the tree's non-default rule asks, though not closer than the kit allows.
+the tree's non-default rule asks. The router did not hold its patch
+rectangles at corner spacing from the special wires: sign-off of release
+1.0 found two corner-spacing markers on M3 between patches of one new net
+and wires of two neighbouring nets, and the step runs no rule check of its
+own.

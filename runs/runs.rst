@@ -33,6 +33,9 @@ route 3    e411b4a+  droute    -23.6 (2)   -0.09 (2)   -5.6 (2)    0         2,6
 route 4    7432446   sign-off  +5.8        0           -10.7 (7)   0         0 (8)       16,975 um2
 route 5    a85bdf3   sign-off  -17.6 (9)   -0.02       +3.1        0         0 (8)       17,182 um2
 route 6    0cdeddf+  sign-off  +5.2        0           +3.1        0         0 (8)       17,182 um2
+route 7    434ee4b+  partial   +5.2        0           +3.1        0         28,106 (10) not read
+route 8    81a6624+  partial   +5.2        0           +3.1        0         not run     not read
+1.0        81a6624   sign-off  +5.2        0           +3.1        0         0 (11)      17,183 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -62,9 +65,20 @@ router left no violation, and LVS passed.
 (9) Setup in ``func`` at SS on one endpoint, which the ECO stage's own
 timing did not show. Hold is met in both modes at every corner.
 
+(10) Markers of the kit's DRC deck in the windows that sign-off ran, over
+five rules, and 28 shapes of the database missing from the GDS, since the
+ECO stage's repeater step saved a database whose wires extraction had
+reordered. LVS failed on the same 28 shapes.
+
+(11) No marker of the kit's DRC deck in the windows that sign-off ran, and
+LVS passed. Sign-off's routing check found 2 corner-spacing markers on M3
+next to the one net that the ECO stage routed in its scratch copy.
+
 A commit marked + is that commit's flow with the global-route rule of
-commit 554bfe8, except for run route 6, which is commit 0cdeddf's ECO
-stage on the routed database of run route 5.
+commit 554bfe8, except for runs route 6 to 8, which are the ECO stage of
+that commit on the routed database of run route 5. Run 1.0 is release
+1.0, built by ``make signoff`` from a clean checkout into an empty build
+folder.
 
 A commit marked * is the working tree at that commit, which also held edits
 of other units not yet committed. Run place 5 was made from a clean checkout.
@@ -91,6 +105,12 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 * ``route_6.rst``: the ECO stage in three fresh passes on run route 5's
   routed database, and its complete sign-off run, with excerpts in
   ``route_6/``.
+* ``route_7.rst``: the ECO stage's repeater step for slew, the router's
+  memory on a routed database, and the reordered wires that failed LVS.
+* ``route_8.rst``: the repeater step without reordered wires; the layout
+  picture ``final.png`` is of its database.
+* ``release_1_0.rst``: release 1.0, ``make signoff`` from a clean checkout
+  into an empty build folder, with excerpts in ``release_1_0/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check

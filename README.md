@@ -10,51 +10,67 @@ prediction list of each partition. One engine decides one macroblock every
 256 cycles of a 1.1 GHz clock, which covers 2160p120 for one encoding pipe.
 It is built flat in ASAP7 with 18 SRAM macros.
 
-![Routed layout, run route 5](runs/final.png)
+![Routed layout, run route 8 and release 1.0](runs/final.png)
 
-The design is **not signed off**. Run route 5 took it through the clock
-tree and routing to zero violations, and run route 6 repaired its routed
-database with the ECO stage in three fresh passes. The complete sign-off
-run on run route 6 ended SIGNOFF OPEN: 27 checks passed, among them setup
-and hold in both modes at every corner, routing, DRC, LVS, the clock
-checks and the IR drop, and one stays open, since 2 pins are over the
-slew limit. The project's own clock report misses skew by 6.4 ps and
-insertion by 10.3 ps at SS and meets both at FF. Every miss is listed in
-`signoff/pending` with its figure, and the figures below name the run
-that made them.
+## Release 1.0
+
+Release 1.0 is commit 81a6624. It is **not signed off**. Its record run,
+`make signoff` from a clean checkout into an empty build folder
+(`runs/release_1_0.rst`), ended
+
+    SIGNOFF FAIL blackbuck_md (not signed off): 28 passed; failed: routing
+
+Closed in that run: setup and hold in both modes at every corner, slew and
+capacitance, DRC, LVS, the clock checks, the IR drop, power, and every
+function, structure and constraint check; and of the own checks the
+four-state reset, scan shift, utilization, SLVT share and hold-buffer area.
+
+Open:
+
+- Routing: 2 corner-spacing markers on M3, both next to patches of the one
+  net that the ECO stage's repeater step routed in its scratch copy.
+- Skew (86.4 ps) and insertion (360.3 ps) at SS in the own clock report;
+  both are met at FF.
+
+Each open item stands in `signoff/pending` with its figure and cause.
+The clone was made at commit 434ee4b and moved to 81a6624 before the ECO
+stage began; the two commits differ only in the ECO stage's inputs (the
+record, section 1). The stages repeat exactly: the routed database is
+byte-identical to that of run route 5, and the ECO database to that of
+run route 8.
 
 ## Targets and results
 
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty, on run route 6 (commit 0cdeddf, on the routed
-database of run route 5), unless the table names another run.
+specification's uncertainty. Every figure is from the release 1.0 run
+(`runs/release_1_0.rst`), unless the table names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload`, route 6 sign-off |
+| Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload`, sign-off |
 | Decision loop, last direct beat to next request | at most 43 at the ports (36 from the last cost) | 39 | bench `test=workload` |
-| Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | route 6 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | route 6 sign-off |
-| Line and branch coverage | 90% | 99.7%, 99.1% | route 6 sign-off |
-| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 105,856 routed | route 6, `make check-floorplan`, `make check-final` |
-| Setup slack, `func`, SS / TT / FF | at least 0 | +5.2 / +169.3 / +227.8 ps | route 6 sign-off |
-| Hold slack, `func`, SS / TT / FF | at least 0 | +19.0 / +10.6 / +3.1 ps | route 6 sign-off |
-| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,717.9 / +4,778.7 / +4,812.3 ps | route 6 sign-off |
-| Hold slack, `shift`, SS / TT / FF | at least 0 | +11.3 / +9.1 / +3.1 ps | route 6 sign-off |
-| SLVT share | at most 25% of cells | 6.3% | route 6, `make check-final` |
-| Skew over flops and SRAM clock pins | at most 80 ps | **86.4 ps at SS**, 65.5 ps at FF | route 6, `make clock-report` |
-| Insertion delay | at most 350 ps | **360.3 ps at SS** (latest sink, a register), 240.6 ps at FF | route 6, `make clock-report` |
-| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 29.7 ps at SS, 45.3 ps at TT | route 6 sign-off |
-| Hold buffers | under 10% of cell area | 2.88% (6,777 buffers, 494.0 um2) | route 6, `make check-final` |
-| Static IR drop | within 2% per rail | VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV) at 130 mW | route 6 sign-off |
-| Utilization | 52% | 51.56% placed, 55.55% routed | route 6, `make check-final` |
-| Slew and capacitance | Liberty limits | **2 pins over the slew limit at SS** (worst 370.4 ps against 320 ps), capacitance met | route 6 sign-off |
-| Routing | technology rules, no open or short | pass, no violation, open or short | route 6 sign-off |
-| DRC | no class beyond a stock block's | pass | route 6 sign-off |
-| LVS | every pin on its net | pass | route 6 sign-off |
-| Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | route 6, `make scan-shift` |
+| Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | sign-off |
+| Line and branch coverage | 90% | 99.7%, 99.1% | sign-off |
+| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 105,859 routed | `make check-floorplan` (run route 5), `make check-final` |
+| Setup slack, `func`, SS / TT / FF | at least 0 | +5.2 / +169.4 / +227.7 ps | sign-off |
+| Hold slack, `func`, SS / TT / FF | at least 0 | +19.0 / +10.6 / +3.1 ps | sign-off |
+| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,717.9 / +4,778.7 / +4,812.3 ps | sign-off |
+| Hold slack, `shift`, SS / TT / FF | at least 0 | +11.3 / +9.1 / +3.1 ps | sign-off |
+| SLVT share | at most 25% of cells | 6.3% | `make check-final` |
+| Skew over flops and SRAM clock pins | at most 80 ps | **86.4 ps at SS**, 65.5 ps at FF | `make clock-report` |
+| Insertion delay | at most 350 ps | **360.3 ps at SS** (latest sink, a register), 240.6 ps at FF | `make clock-report` |
+| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 29.7 ps at SS, 45.3 ps at TT | sign-off |
+| Hold buffers | under 10% of cell area | 2.88% (6,777 buffers, 494.0 um2) | `make check-final` |
+| Static IR drop | within 2% per rail | VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV) at 130 mW | sign-off |
+| Utilization | 52% | 51.56% placed, 55.56% routed | `make check-final` |
+| Slew and capacitance | Liberty limits | met at every corner (worst slew 319.3 ps against 320 ps) | sign-off |
+| Routing | technology rules, no open or short | **2 corner-spacing markers on M3**; no open or short | sign-off |
+| DRC | no class beyond a stock block's | pass | sign-off |
+| LVS | every pin on its net | pass | sign-off |
+| Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | `make scan-shift` |
 | Four-state reset | no control output unknown | pass | `make four-state` |
 
 The placed design, with the macros, their halos, the edge strips and the
@@ -73,27 +89,35 @@ all-ones and random starts), the mutant and coverage bars, constraints for
 both modes, and the flow to a routed, filled GDS with scan, split clock
 gates, a clock tree with a buffer per macro, a tree per edge strip and
 late leaves tapped again, hold repair at the fast corner over both modes'
-paths, and an ECO stage on the routed database in three fresh passes. In
-run route 5 the router reaches zero violations, and in run route 6 setup
-and hold are met in both modes at every corner and sign-off's routing,
-DRC, LVS, clock, IR-drop and power checks pass.
-Utilization, the SLVT share, the hold-buffer area, scan shift and the
-four-state reset pass the own checks. The hand-off views are written and
-read back by `make views` (`doc/integration.rst`).
+paths, and an ECO stage on the routed database: flavour swaps in three
+fresh passes, then repeaters on wires still over the slew limit, routed in
+a scratch copy and spliced in. In release 1.0 the router reaches zero
+violations, setup and hold are met in both modes at every corner, no pin
+is over the slew or capacitance limit, and sign-off's DRC, LVS, clock,
+IR-drop and power checks pass. Utilization, the SLVT share, the
+hold-buffer area, scan shift and the four-state reset pass the own checks.
+The hand-off views are written and read back by `make views`
+(`doc/integration.rst`).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-| Item | Figure, run route 6 | Cause | Next step |
+| Item | Figure, release 1.0 | Cause | Next step |
 |---|---|---|---|
-| Slew | 2 pins at SS and TT, 1 at FF, worst 370.4 ps against 320 ps | a repeater that repair at global route placed 268 um from its driver | a bound on the wire between repeaters at global route |
-| Skew | 86.4 ps at SS, 65.5 ps at FF | registers behind gate copies of `u_direct.u_record_gate` at up to 360.3 ps, and SATD lane registers 36 ps before the mean | late gate copies tapped again, keeping a tap's driver unless the new one measures better |
+| Routing | 2 corner-spacing markers on M3, on `eco_repeater_net31256` | patches that the router added to the new net in the ECO stage's scratch copy, 18 nm across and 8 nm up from the ends of M3 wires that stood there as special wires | a rule check of the new wires against their neighbours before the splice, and the net routed again where it fails |
+| Skew | 86.4 ps at SS, 65.5 ps at FF | registers behind gate copies of `u_direct.u_record_gate` and `u_regs.g_set[*].u_set_gate` at up to 360.3 ps, on leaves 40 to 68 um from their branch buffer, and SATD lane registers 36 ps before the mean | the branch tapped higher in the tree, with the hold paths out of those registers repaired |
 | Insertion | 360.3 ps at SS at the latest sink | the same gate copies | as for skew |
 
-The ECO stage changes only threshold flavours, because a new buffer would
-need the routed database routed again. That was not tried on this flow:
-on run route 2's database the router took 38 GB a fifth of the way
-through its first pass on 6 threads. The causes and the next steps are
-in `runs/route_5.rst` and `runs/route_6.rst`.
+The slew item of run route 6 is closed: the ECO stage's repeater step put
+three repeaters on two nets of the reference bus, and no pin is over the
+limit at any corner. The detailed router takes up every regular wire it
+meets again, so on the routed database it needs the memory of a first
+route (23.7 GB a tenth of the way through its first pass with five nets
+to route, 46 GB twenty seconds later); the step therefore routes in a
+scratch copy that holds the nearby wires as special wires
+(`runs/route_7.rst`, `runs/route_8.rst`). Sizing
+up the late branch's buffers and gate copies in a what-if in OpenSTA on
+the extracted tree of run route 6 brought the latest sink only to 351.7
+ps, so the skew item needs the branch moved in the tree.
 
 The three mutants that the benches leave alive change only logic that no
 port can show, as sections 3.3 and 4.5 of the specification explain. Two
@@ -105,9 +129,8 @@ The RTL is frozen, so they stay.
 
 `make views` writes the hand-off views into `build/flow/views` from the
 database that sign-off judged. They are build products and are not
-committed. The views of run route 6 (commit 0cdeddf) were read back in
-fresh sessions as the following table gives, and `doc/integration.rst`
-describes their use.
+committed. The views of release 1.0 were read back in fresh sessions as
+the following table gives, and `doc/integration.rst` describes their use.
 
 | View | File | Read back |
 |---|---|---|
@@ -121,7 +144,7 @@ describes their use.
 The pin order is `doc/pin_order.rst`, generated from the routed database by
 `scripts/pin_order.tcl`, and the clock report per macro and per edge
 register group is printed by `make clock-report` (excerpts in
-`runs/route_6/`).
+`runs/release_1_0/`).
 
 ## Tools
 
@@ -163,10 +186,10 @@ and 1,222 s in run route 4 on the machine of that run.
 | `make picture` | `runs/final.png` of the routed database (needs Debian's xvfb) |
 | `make pin-order` | `doc/pin_order.rst`, the pin order generated from the routed database |
 
-From an empty build folder, `make gds` took 2.1 hours (7,417 s) in run
-route 4 on 8 threads, 12 in detailed routing, and the router peaked at
-44.4 GB. A machine of 48 GB should have some swap space. `make signoff`
-adds about an hour for the sign-off run.
+From an empty build folder, `make signoff` took 3.2 hours (11,547 s) for
+release 1.0 on 8 threads, 12 in detailed routing: 2.2 hours to the GDS,
+about 52 minutes of sign-off and 9 of own checks. The router peaked at
+44.6 GB, so a machine of 48 GB should have some swap space.
 
 The project's own checks cover what `signoff` does not measure. Each was
 seen to fail once on a bad input.
