@@ -69,11 +69,11 @@ View         Read back
 LEF          ``blackbuck_md``, 332.640 x 166.320 um, 1,795 signal pins (1,026
              shapes on M4, 769 on M5), VDD and VSS with 61 shapes on M9 and
              41 on M8, obstructions on M1 to M9
-Liberty SS   ``blackbuck_md_SS``, 29,537.2 um2, 1,810 pins; ``clk`` to
+Liberty SS   ``blackbuck_md_SS``, 29,538.1 um2, 1,810 pins; ``clk`` to
              ``dec_valid`` on the rising edge, 427.1 ps at the smallest load
 Liberty FF   ``blackbuck_md_FF``, the same area and pins; ``clk`` to
              ``dec_valid`` 254.5 ps at the smallest load
-Netlist      links against the kit's and the macros' abstracts, 105,874
+Netlist      links against the kit's and the macros' abstracts, 105,877
              instances, 1,795 ports, each a pin of the LEF view
 ===========  ===============================================================
 

@@ -129,3 +129,28 @@ against +169.3 ps), setup at FF (+227.7 against +227.8 ps), the earliest
 sink at FF (175.2 against 175.1 ps) and the routed utilization (55.56
 against 55.55%), which the three repeaters move. Slew now passes, routing
 now fails, and the cell counts grow by the three repeaters.
+
+5. Views
+========
+
+``make views`` ran after the record run in the same checkout and build
+folder, on the database that sign-off judged. Each view was written in a
+session of its own corner and read back in a fresh session
+(``release_1_0/views.txt``). Their sizes are given in the following table.
+
+=============================  ============  ================================================
+File                           Bytes         Read back
+=============================  ============  ================================================
+``blackbuck_md.gds``           195,858,606   the GDS that sign-off's DRC and LVS passed
+``blackbuck_md.lef``           278,507       332.640 x 166.320 um, 1,795 signal pins (1,026
+                                             shapes on M4, 769 on M5), VDD and VSS (61
+                                             shapes on M9, 41 on M8), obstructions on M1 to M9
+``blackbuck_md_SS.lib``        1,386,256     29,538.1 um2, 1,810 pins; ``clk`` to
+                                             ``dec_valid`` 427.1 ps at the smallest load
+``blackbuck_md_FF.lib``        1,384,152     the same area and pins; 254.5 ps
+``blackbuck_md.v``             13,485,989    links, 105,877 instances, 1,795 ports equal
+                                             to the LEF pins
+``blackbuck_md.spef``          206,741,522   read by the timing model sessions
+``blackbuck_md.func.sdc``      762,276       written back resolved by OpenSTA
+``blackbuck_md.shift.sdc``     760,492       written back resolved by OpenSTA
+=============================  ============  ================================================

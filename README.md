@@ -136,8 +136,8 @@ the following table gives, and `doc/integration.rst` describes their use.
 |---|---|---|
 | GDS | `blackbuck_md.gds` | sign-off's DRC and LVS pass on it |
 | LEF abstract | `blackbuck_md.lef` | 332.640 x 166.320 um, 1,795 signal pins on M4 and M5, VDD and VSS on M8 and M9, obstructions on M1 to M9 |
-| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins; `clk` to `dec_valid` 427.1 ps at SS and 254.5 ps at FF at the smallest load |
-| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 105,874 instances, ports equal to the LEF pins |
+| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins, 29,538.1 um2; `clk` to `dec_valid` 427.1 ps at SS and 254.5 ps at FF at the smallest load |
+| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 105,877 instances, ports equal to the LEF pins |
 | SPEF | `blackbuck_md.spef` | read by the timing model sessions |
 | SDC | `blackbuck_md.func.sdc`, `blackbuck_md.shift.sdc` | written back resolved by OpenSTA |
 
