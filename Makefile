@@ -70,14 +70,21 @@ route: groute
 # database by threshold-flavour swaps, in three passes that each start from
 # a fresh session, applied to the routed database in a session of its own;
 # then repeaters on routed wires over the slew limit, placed, routed in a
-# scratch copy and spliced in, a session a step
+# scratch copy and spliced in, a session a step. A splice whose rule check
+# finds markers at the changed nets exits with 3, and the nets are routed
+# again around them, three times at most.
 eco: route
 	@$(STAGE) eco $(FLOW)/eco.odb \
 	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/swaps.tcl flow/$(BLOCK)/eco.tcl \
 	    flow/lib/eco_route.tcl -- \
 	    sh -c "for pass in 0 1 2; do ECO_PASS=\$$pass openroad -no_init -exit flow/lib/eco.tcl || exit 1; done && \
 	           openroad -no_init -exit flow/lib/eco_apply.tcl && \
-	           for step in place route splice; do ECO_ROUTE_STEP=\$$step openroad -no_init -exit flow/lib/eco_route.tcl || exit 1; done"
+	           ECO_ROUTE_STEP=place openroad -no_init -exit flow/lib/eco_route.tcl || exit 1; \
+	           for attempt in 1 2 3; do \
+	               ECO_ROUTE_STEP=route openroad -no_init -exit flow/lib/eco_route.tcl || exit 1; \
+	               ECO_ROUTE_STEP=splice openroad -no_init -exit flow/lib/eco_route.tcl; status=\$$?; \
+	               test \$$status -eq 3 || exit \$$status; \
+	           done; echo 'eco route: markers remain after three routes'; exit 1"
 
 final: eco
 	@STAGE=final $(STAGE) final $(FLOW)/final.odb \

@@ -23,7 +23,10 @@
 #           changed nets, and writes their wires to a text file.
 #   splice  reads eco_repeaters.odb again, writes the wires into it, checks
 #           every net, and saves the ECO stage's database with the slew
-#           report of its extracted parasitics.
+#           report of its extracted parasitics. The router's own rule check
+#           then reads the changed nets' region on the real neighbours, and
+#           exits with status 3 when it finds markers, which the stage
+#           routes again around (see the Makefile).
 
 source flow/lib/init.tcl
 source flow/lib/swaps.tcl
@@ -33,6 +36,7 @@ set wires_file $build/reports/eco_route_wires.txt
 set nets_file  $build/reports/eco_route_nets.txt
 set guides_file $build/reports/eco_route.guide
 set scratch_def $build/reports/eco_route_scratch.def
+set keepouts_file $build/reports/eco_route_keepouts.txt
 file mkdir $build/reports
 
 proc prepare_timing {} {
@@ -99,6 +103,75 @@ proc def_net_blocks {file names} {
     return $blocks
 }
 
+# The router's rule check over each changed net's guides and 2 um around
+# them, on the database as spliced. Returns the markers that touch a
+# changed net, a list of layer and box each, and stops on any other.
+proc check_changed_nets {changed} {
+    set block  [ord::get_db_block]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set stream [open $::guides_file]
+    set boxes {}
+    set name ""
+    while {[gets $stream line] >= 0} {
+        if {$line in {( )}} {
+            continue
+        }
+        if {[llength $line] == 1} {
+            set name $line
+            continue
+        }
+        lassign $line x0 y0 x1 y1
+        if {![dict exists $boxes $name]} {
+            dict set boxes $name [list $x0 $y0 $x1 $y1]
+        }
+        lassign [dict get $boxes $name] bx0 by0 bx1 by1
+        dict set boxes $name [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] \
+            [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+    }
+    close $stream
+
+    set markers {}
+    set index 0
+    set ::markers_elsewhere 0
+    foreach name $changed {
+        if {![dict exists $boxes $name]} {
+            error "eco route: $name has no guides in $::guides_file"
+        }
+        lassign [dict get $boxes $name] x0 y0 x1 y1
+        set report $::build/reports/eco_route_check_$index.rpt
+        file delete $report
+        drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+            -output_file $report -marker_name eco_route_check_$index
+        if {![file exists $report]} {
+            error "eco route: the rule check of $name wrote no report"
+        }
+        set stream [open $report]
+        set text [read $stream]
+        close $stream
+        set found [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+        if {[llength $found] / 8 != [regexp -all {violation type:} $text]} {
+            error "eco route: $report not read"
+        }
+        foreach {all rule sources bx0 by0 bx1 by1 layer} $found {
+            set nets [lmap source $sources {regsub {^net:} $source {}}]
+            # Shapes that the box cuts give markers of their own, which
+            # sign-off judges on the whole die.
+            if {![llength [lmap net $nets {expr {$net in $changed ? $net : [continue]}}]]} {
+                incr ::markers_elsewhere
+                continue
+            }
+            puts "eco route: $rule on $layer at ($bx0, $by0) ($bx1, $by1) between $nets"
+            set dbu [$block getDbUnitsPerMicron]
+            lappend markers [list $layer {*}[lmap value [list $bx0 $by0 $bx1 $by1] \
+                {expr {int(round($value * $dbu))}}]]
+        }
+        incr index
+    }
+    puts "eco route: rule check left alone $::markers_elsewhere markers that touch no changed net"
+    return [lsort -unique $markers]
+}
+
 # ============================================================================
 # Step place
 # ============================================================================
@@ -110,6 +183,7 @@ if {$step eq "place"} {
     load_stage eco {SS FF}
     set block [ord::get_db_block]
     prepare_timing
+    file delete $keepouts_file
     set stream [open $build/reports/eco_slew_violators.txt]
     set violators [lsearch -all -inline -not [split [read $stream] \n] {}]
     close $stream
@@ -422,6 +496,25 @@ if {$step eq "route"} {
     }
     puts "eco route: scratch copy holds $shapes shapes of $held nets as special wires and drops the wires of $dropped nets after [elapsed $start] min"
 
+    # The router does not hold corner spacing against special wires, so
+    # the markers that the check after an earlier splice found here become
+    # obstructions, widened by half the layer's width on every side.
+    if {[file exists $keepouts_file]} {
+        set stream [open $keepouts_file]
+        foreach line [lsearch -all -inline -not [split [read $stream] \n] {}] {
+            lassign $line name x0 y0 x1 y1
+            set layer [[ord::get_db_tech] findLayer $name]
+            if {$layer eq "NULL" || [llength $line] != 5} {
+                error "eco route: keep-out '$line' not read"
+            }
+            set grow [expr {[$layer getWidth] / 2}]
+            odb::dbObstruction_create $block $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+                [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+            puts "eco route: keep-out on $name at ($x0 $y0) ($x1 $y1)"
+        }
+        close $stream
+    }
+
     set_thread_count $route_threads
     detailed_route \
         -output_drc  $build/reports/eco_route_drc.rpt \
@@ -602,6 +695,7 @@ if {$step eq "splice"} {
         }
         file delete $spliced_def
         puts "eco route: the DEF of every spliced net equals the scratch copy's"
+        set markers [check_changed_nets $changed]
     }
 
     prepare_timing
@@ -610,5 +704,15 @@ if {$step eq "splice"} {
     puts "eco route: [llength $left] pins over the slew limit after the repeaters: $left"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+
+    if {$count && [llength $markers]} {
+        set stream [open $keepouts_file a]
+        foreach marker $markers {
+            puts $stream $marker
+        }
+        close $stream
+        puts "eco route: [llength $markers] markers at the changed nets, routed again around them"
+        exit 3
+    }
     puts "eco route: done in [elapsed $start] min"
 }
