@@ -269,6 +269,14 @@ model test or flow run that covers it. A bench run is named by its
 |     | and short segments joined, which KLayout then  |        |                                              |                      |
 |     | merged.                                        |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 37  | Sign-off's routing check of release 1.0 found  | high   | The repeater step runs the router's rule     | signoff routing, run |
+|     | two corner-spacing markers on M3 beside one    |        | check over each changed net's region on the  | route 9              |
+|     | net of the repeater step. The router in the    |        | spliced database, and routes the nets again  |                      |
+|     | scratch copy applies no corner spacing against |        | around every marker at a changed net, three  |                      |
+|     | special wires: its rule check finds neither    |        | times at most.                               |                      |
+|     | marker in the copy, and both on the spliced    |        |                                              |                      |
+|     | database.                                      |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 
 3. Results
 ==========

@@ -1305,8 +1305,19 @@ route 6's database the step added three repeaters on two nets of the
 reference bus, routed five nets to zero violations in 5.4 minutes at a
 peak of 10.2 GB, and left no pin over the slew limit. The obstacles carry
 the default spacing only, so a new wire may pass a clock wire closer than
-the tree's non-default rule asks. The router did not hold its patch
-rectangles at corner spacing from the special wires: sign-off of release
-1.0 found two corner-spacing markers on M3 between patches of one new net
-and wires of two neighbouring nets, and the step runs no rule check of its
-own.
+the tree's non-default rule asks.
+
+The router in the scratch copy does not apply corner spacing against
+special wires. Sign-off of release 1.0 found two corner-spacing markers on
+M3, each between a patch of one new net and the end of a neighbouring
+net's wire, 18 nm across and 3 nm up, against 20 nm. The router's rule
+check in the scratch copy finds neither, and on the spliced database it
+finds both. The third session therefore runs the router's rule check
+(``drt::check_drc``) over each changed net's guides and 2 um around them,
+on the spliced database, where the neighbours are regular wires again. A
+marker that touches a changed net becomes an obstruction in the next
+scratch copy, widened by half the layer's width, and the session exits
+with status 3, upon which the stage routes the changed nets again and
+splices them anew, three times at most. Markers in the checked boxes that
+touch no changed net come from shapes that a box cuts, and are left to
+sign-off's check of the whole die.
