@@ -36,6 +36,7 @@ route 6    0cdeddf+  sign-off  +5.2        0           +3.1        0         0 (
 route 7    434ee4b+  partial   +5.2        0           +3.1        0         28,106 (10) not read
 route 8    81a6624+  partial   +5.2        0           +3.1        0         not run     not read
 1.0        81a6624   sign-off  +5.2        0           +3.1        0         0 (11)      17,183 um2
+route 9    07b90be+  sign-off  +5.2        0           +3.1        0         0 (12)      17,183 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -74,8 +75,12 @@ reordered. LVS failed on the same 28 shapes.
 LVS passed. Sign-off's routing check found 2 corner-spacing markers on M3
 next to the one net that the ECO stage routed in its scratch copy.
 
+(12) No marker of the kit's DRC deck in the windows that sign-off ran, LVS
+passed, and sign-off's routing check found no violation. The routing check
+failed only on the pending row of release 1.0's two markers.
+
 A commit marked + is that commit's flow with the global-route rule of
-commit 554bfe8, except for runs route 6 to 8, which are the ECO stage of
+commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
 that commit on the routed database of run route 5. Run 1.0 is release
 1.0, built by ``make signoff`` from a clean checkout into an empty build
 folder.
@@ -111,6 +116,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   picture ``final.png`` is of its database.
 * ``release_1_0.rst``: release 1.0, ``make signoff`` from a clean checkout
   into an empty build folder, with excerpts in ``release_1_0/``.
+* ``route_9.rst``: the repeater step's rule check on the spliced nets and
+  the second route around its markers, with excerpts in ``route_9/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check
