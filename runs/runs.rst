@@ -96,6 +96,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 * ``place_4.rst``: the synthesis delay target.
 * ``place_5.rst``: setup repair, and the placed design that CI rebuilds.
 * ``clock_1.rst``: clock tree trials, and the split clock gates.
+* ``clock_2.rst``: clock-stage trials against the late gated leaves, with
+  the patch of the last one in ``clock_2/``.
 * ``route_1.rst``: the first routed run, whose sign-off run did not finish.
 * ``route_2.rst``: the same flow rebuilt from an empty build folder, and the
   complete sign-off run, with excerpts of the reports in ``route_2/``.
