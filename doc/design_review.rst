@@ -442,8 +442,9 @@ passed in the sign-off bench check unless the table says otherwise.
 |     |                           | 1.0 pass.                                                     |
 +-----+---------------------------+---------------------------------------------------------------+
 | 37  | signoff routing, run      | The rule check after the first splice found the two markers   |
-|     | route 9                   | of release 1.0, and none after the second route, which moved  |
-|     |                           | two patches of the new net 72 and 144 nm. Sign-off's routing  |
+|     | route 9,                  | of release 1.0, and none after the second route, which moved  |
+|     | release 1.1               | two patches of the new net 72 and 144 nm. Sign-off's routing  |
 |     |                           | check found 0 violations, and failed only on the pending row  |
-|     |                           | of those markers.                                             |
+|     |                           | of those markers. Release 1.1 repeated the ECO stage from a   |
+|     |                           | clean checkout with the same result, and sign-off passed.     |
 +-----+---------------------------+---------------------------------------------------------------+

@@ -19,11 +19,13 @@ sizes and budgets are derived in the Blackbuck-MD specification. Every
 figure below names the run that made it, and the run records are in
 ``runs/``.
 
-The block is not signed off. Release 1.0 (commit 81a6624) is the
-delivered database, and its record run, ``make signoff`` from a clean
-checkout (``runs/release_1_0.rst``), ended SIGNOFF FAIL with 28 checks
-passed and the routing check failed on two corner-spacing markers on M3
-(section 12). Timing, slew, DRC, LVS and the clock and power checks pass.
+The block is signed off. Release 1.1 (commit 3391cbe) is the delivered
+database, and its record run, ``make signoff`` from a clean checkout
+(``runs/release_1_1.rst``), ended SIGNOFF PASS with 29 checks passed.
+The project's own clock report misses the skew and insertion targets at
+the slow corner (section 12). Release 1.0 (commit 81a6624,
+``runs/release_1_0.rst``) ended SIGNOFF FAIL on two corner-spacing markers
+on M3, which release 1.1 removes.
 
 2. Hand-off views
 =================
@@ -58,7 +60,10 @@ corner. With several corners loaded in one session, the fast model would
 take the slow clock-to-output delays and hide hold misses at the chip level,
 so each corner has its own session.
 
-The views of release 1.0 were read back in fresh OpenROAD sessions by
+``make views`` has not been run on the database of release 1.1
+(``runs/release_1_1.rst``, section 5); it differs from release 1.0's in the
+wires of the five nets that the ECO stage's repeater step routes. The
+views of release 1.0 were read back in fresh OpenROAD sessions by
 ``make views``, the abstract with both timing models and the netlist
 against the kit's and the macros' abstracts. What they hold is given in the
 following table.
@@ -149,7 +154,8 @@ FF       clk     21,312   175.2        201.6        240.6        42.8
 FF       pclk    89       183.8        192.1        201.0        36.5
 =======  ======  =======  ===========  ===========  ===========  ===========
 
-The figures are those of release 1.0 (``runs/release_1_0/``). The arrival of
+The figures are those of release 1.1 (``runs/release_1_1/``), which equal
+release 1.0's line for line. The arrival of
 each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
 mean of its clock.
@@ -293,12 +299,14 @@ write, since the kit's models OR new data into the old word.
 12. Open items
 ==============
 
-The figures that matter at the chip level, from release 1.0
-(``runs/release_1_0.rst``), are listed in the following table. Each miss
-stands in ``signoff/pending`` with its cause.
+The figures that matter at the chip level are listed in the following
+table, from release 1.1 (``runs/release_1_1.rst``) and, where its record
+kept no excerpt (the per-corner slack, slew and the drop), from release 1.0
+(``runs/release_1_0.rst``), which release 1.1 equals in every figure that
+it printed. Each miss stands in ``signoff/pending`` with its cause.
 
 ========================================  ==============================  ==========
-Figure                                    Release 1.0                     Target
+Figure                                    Release 1.1                     Target
 ========================================  ==============================  ==========
 Setup slack, ``func``, SS                 +5.2 ps                         0
 Hold slack, ``func``, FF                  +3.1 ps                         0
@@ -312,10 +320,12 @@ Port registers from the mean at SS        up to 29.7 ps                   45.5 p
 Static drop, VDD and VSS                  0.78% and 0.69%                 2%
 Power, workload                           129.7 mW (estimate)
 DRC, LVS                                  pass
-Routing                                   2 corner-spacing markers on M3  none
+Routing                                   0 violations                    none
 ========================================  ==============================  ==========
 
 Setup and hold are met at every port in both modes, so section 4's
-budgets hold as stated. The two routing markers lie inside the block, at
-(282.159, 12.661) and (270.207, 12.720) um near the south edge, between
-wires of ``eco_repeater_net31256`` and of two neighbouring nets, on M3.
+budgets hold as stated. The ``clk`` insertion at SS exceeds the target by
+10.3 ps at its latest sink and the skew by 6.4 ps; the port registers lie
+within 29.7 ps of the mean, so the interface budgets of section 4 are not
+affected, but the chip's tree should allow for the slow corner's spread of
+273.9 to 360.3 ps at the block's clock pin.

@@ -91,8 +91,8 @@ Both markers lie on ``eco_repeater_net31256``, the net from the first
 repeater to ``wire21509`` that the ECO stage routed in its scratch copy.
 At each, a patch rectangle that the router added to the end of an M3 wire
 of the new net meets the corner of an M3 wire of another net: at 282.159
-um the patch reaches down to 12.662 um, 18 nm across and 8 nm up from the
-end of the M3 wire of ``_013307_``, and the same holds at 270.207 um for
+um the patch reaches down to 12.662 um, and the marker spans 18 nm across
+and 3 nm up between it and the end of the M3 wire of ``_013307_``, and the same holds at 270.207 um for
 ``_056691_``. Those wires stood in the scratch copy as special wires. The
 router reported zero violations there, so it did not hold its patches at
 corner spacing from special wires, and the step checks the spliced wires

@@ -37,6 +37,7 @@ route 7    434ee4b+  partial   +5.2        0           +3.1        0         28,
 route 8    81a6624+  partial   +5.2        0           +3.1        0         not run     not read
 1.0        81a6624   sign-off  +5.2        0           +3.1        0         0 (11)      17,183 um2
 route 9    07b90be+  sign-off  +5.2        0           +3.1        0         0 (12)      17,183 um2
+1.1        3391cbe   sign-off  +5.2        0           +3.1        0         0 (13)      17,183 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -79,11 +80,14 @@ next to the one net that the ECO stage routed in its scratch copy.
 passed, and sign-off's routing check found no violation. The routing check
 failed only on the pending row of release 1.0's two markers.
 
+(13) No marker of the kit's DRC deck in the windows that sign-off ran, LVS
+passed, and sign-off's routing check found no violation: SIGNOFF PASS.
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
-that commit on the routed database of run route 5. Run 1.0 is release
-1.0, built by ``make signoff`` from a clean checkout into an empty build
-folder.
+that commit on the routed database of run route 5. Runs 1.0 and 1.1 are
+releases 1.0 and 1.1, each built by ``make signoff`` from a clean checkout
+into an empty build folder.
 
 A commit marked * is the working tree at that commit, which also held edits
 of other units not yet committed. Run place 5 was made from a clean checkout.
@@ -114,12 +118,14 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   ``route_6/``.
 * ``route_7.rst``: the ECO stage's repeater step for slew, the router's
   memory on a routed database, and the reordered wires that failed LVS.
-* ``route_8.rst``: the repeater step without reordered wires; the layout
-  picture ``final.png`` is of its database.
+* ``route_8.rst``: the repeater step without reordered wires.
 * ``release_1_0.rst``: release 1.0, ``make signoff`` from a clean checkout
   into an empty build folder, with excerpts in ``release_1_0/``.
 * ``route_9.rst``: the repeater step's rule check on the spliced nets and
   the second route around its markers, with excerpts in ``route_9/``.
+* ``release_1_1.rst``: release 1.1, ``make signoff`` from a clean checkout
+  into an empty build folder, signed off, with excerpts in
+  ``release_1_1/``; the layout picture ``final.png`` is of its database.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check

@@ -10,42 +10,47 @@ prediction list of each partition. One engine decides one macroblock every
 256 cycles of a 1.1 GHz clock, which covers 2160p120 for one encoding pipe.
 It is built flat in ASAP7 with 18 SRAM macros.
 
-![Routed layout, run route 8 and release 1.0](runs/final.png)
+![Routed layout, release 1.1](runs/final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 81a6624. It is **not signed off**. Its record run,
+Release 1.1 is commit 3391cbe. It is **signed off**: its record run,
 `make signoff` from a clean checkout into an empty build folder
-(`runs/release_1_0.rst`), ended
+(`runs/release_1_1.rst`), ended
 
-    SIGNOFF FAIL blackbuck_md (not signed off): 28 passed; failed: routing
+    SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Closed in that run: setup and hold in both modes at every corner, slew and
-capacitance, DRC, LVS, the clock checks, the IR drop, power, and every
-function, structure and constraint check; and of the own checks the
-four-state reset, scan shift, utilization, SLVT share and hold-buffer area.
+Of the project's own checks, the four-state reset, scan shift and the
+final-database check (utilization, SLVT share, hold-buffer area, outline,
+pins, chains) pass. The own clock report fails at SS:
 
-Open:
+- Skew 86.4 ps against 80 ps, and insertion 360.3 ps against 350 ps, at the
+  slow corner; both are met at the fast corner (65.5 and 240.6 ps).
 
-- Routing: 2 corner-spacing markers on M3, both next to patches of the one
-  net that the ECO stage's repeater step routed in its scratch copy.
-- Skew (86.4 ps) and insertion (360.3 ps) at SS in the own clock report;
-  both are met at FF.
+Both misses stand in `signoff/pending` with their figure, cause and the
+attempts made. The clone was made at commit 07b90be and moved to 3391cbe
+before sign-off began; the commits between change only the pending list,
+the documents and the run records. The stages repeat exactly: the placed,
+routed, ECO and final databases are byte-identical to those of run
+route 9.
 
-Each open item stands in `signoff/pending` with its figure and cause.
-The clone was made at commit 434ee4b and moved to 81a6624 before the ECO
-stage began; the two commits differ only in the ECO stage's inputs (the
-record, section 1). The stages repeat exactly: the routed database is
-byte-identical to that of run route 5, and the ECO database to that of
-run route 8.
+Release 1.0 (commit 81a6624, `runs/release_1_0.rst`) was not signed off:
+sign-off's routing check found 2 corner-spacing markers on M3 next to the
+one net that the ECO stage had routed in its scratch copy. The ECO stage
+of release 1.1 runs the router's rule check on the spliced nets against
+their real neighbours and routes them again around its markers
+(`runs/route_9.rst`).
 
 ## Targets and results
 
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty. Every figure is from the release 1.0 run
-(`runs/release_1_0.rst`), unless the table names another run.
+specification's uncertainty. Every figure is from the release 1.1 run
+(`runs/release_1_1.rst`), unless the table names another run. Where that
+record kept no excerpt of a figure (the per-corner slack, the IR drop,
+slew), the figure is release 1.0's (`runs/release_1_0.rst`), which the
+release 1.1 run equals in every figure that it printed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,7 +72,7 @@ specification's uncertainty. Every figure is from the release 1.0 run
 | Static IR drop | within 2% per rail | VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV) at 130 mW | sign-off |
 | Utilization | 52% | 51.56% placed, 55.56% routed | `make check-final` |
 | Slew and capacitance | Liberty limits | met at every corner (worst slew 319.3 ps against 320 ps) | sign-off |
-| Routing | technology rules, no open or short | **2 corner-spacing markers on M3**; no open or short | sign-off |
+| Routing | technology rules, no open or short | 0 violations; no open or short | sign-off |
 | DRC | no class beyond a stock block's | pass | sign-off |
 | LVS | every pin on its net | pass | sign-off |
 | Scan shift | every chain shifts | 8 chains of 2,671 or 2,672 flops | `make scan-shift` |
@@ -91,33 +96,31 @@ gates, a clock tree with a buffer per macro, a tree per edge strip and
 late leaves tapped again, hold repair at the fast corner over both modes'
 paths, and an ECO stage on the routed database: flavour swaps in three
 fresh passes, then repeaters on wires still over the slew limit, routed in
-a scratch copy and spliced in. In release 1.0 the router reaches zero
-violations, setup and hold are met in both modes at every corner, no pin
-is over the slew or capacitance limit, and sign-off's DRC, LVS, clock,
-IR-drop and power checks pass. Utilization, the SLVT share, the
-hold-buffer area, scan shift and the four-state reset pass the own checks.
-The hand-off views are written and read back by `make views`
-(`doc/integration.rst`).
+a scratch copy, spliced in, checked with the router's rule check against
+their real neighbours and routed again around its markers. In release 1.1
+the router reaches zero violations, setup and hold are met in both modes
+at every corner, no pin is over the slew or capacitance limit, and every
+check of `signoff` passes, routing, DRC, LVS, clocks, IR drop and power
+among them. Utilization, the SLVT share, the hold-buffer area, scan shift
+and the four-state reset pass the own checks. The hand-off views are
+written and read back by `make views` (`doc/integration.rst`).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-| Item | Figure, release 1.0 | Cause | Next step |
+| Item | Figure, release 1.1 | Cause | Attempts |
 |---|---|---|---|
-| Routing | 2 corner-spacing markers on M3, on `eco_repeater_net31256` | patches that the router added to the new net in the ECO stage's scratch copy, 18 nm across and 8 nm up from the ends of M3 wires that stood there as special wires | a rule check of the new wires against their neighbours before the splice, and the net routed again where it fails |
-| Skew | 86.4 ps at SS, 65.5 ps at FF | registers behind gate copies of `u_direct.u_record_gate` and `u_regs.g_set[*].u_set_gate` at up to 360.3 ps, on leaves 40 to 68 um from their branch buffer, and SATD lane registers 36 ps before the mean | the branch tapped higher in the tree, with the hold paths out of those registers repaired |
-| Insertion | 360.3 ps at SS at the latest sink | the same gate copies | as for skew |
+| Skew | 86.4 ps at SS (273.9 to 360.3 ps), 65.5 ps at FF | the latest registers sit behind gate copies on seven leaves near the west edge, 28 to 42 ps after the register mean, once the clock stage's taps hang about 1.7 mm of wire on the tree, 112 and 121 um of it on the nets above those leaves; SATD lane registers come 36 ps before the mean | the tree of run route 4; leaf taps and macro delay stages (run route 5); sizing in a what-if on the extracted tree (351.7 ps); repeated leaf taps and feed buffers at the tap drivers in clock-stage trials (`runs/clock_2.rst`), which diverged or broke the strips' timing |
+| Insertion | 360.3 ps at SS at `u_direct.record[62]_reg`, register mean 310.1 ps; 240.6 ps at FF | the same leaves | as for skew |
 
-The slew item of run route 6 is closed: the ECO stage's repeater step put
-three repeaters on two nets of the reference bus, and no pin is over the
-limit at any corner. The detailed router takes up every regular wire it
-meets again, so on the routed database it needs the memory of a first
-route (23.7 GB a tenth of the way through its first pass with five nets
-to route, 46 GB twenty seconds later); the step therefore routes in a
-scratch copy that holds the nearby wires as special wires
-(`runs/route_7.rst`, `runs/route_8.rst`). Sizing
-up the late branch's buffers and gate copies in a what-if in OpenSTA on
-the extracted tree of run route 6 brought the latest sink only to 351.7
-ps, so the skew item needs the branch moved in the tree.
+The routing item of release 1.0 is closed: the repeater step's rule check
+found both corner-spacing markers on the spliced database, where the
+scratch copy, whose neighbours stand as special wires, had shown none, and
+the second route around them left no marker (`runs/route_9.rst`). The
+detailed router takes up every regular wire it meets again, so on the
+routed database it needs the memory of a first route (23.7 GB a tenth of
+the way through its first pass with five nets to route, 46 GB twenty
+seconds later); the step therefore routes in a scratch copy that holds the
+nearby wires as special wires (`runs/route_7.rst`, `runs/route_8.rst`).
 
 The three mutants that the benches leave alive change only logic that no
 port can show, as sections 3.3 and 4.5 of the specification explain. Two
@@ -129,8 +132,11 @@ The RTL is frozen, so they stay.
 
 `make views` writes the hand-off views into `build/flow/views` from the
 database that sign-off judged. They are build products and are not
-committed. The views of release 1.0 were read back in fresh sessions as
-the following table gives, and `doc/integration.rst` describes their use.
+committed. `make views` has not been run on the database of release 1.1
+(`runs/release_1_1.rst`, section 5). The views of release 1.0, whose
+database differs from release 1.1's in the wires of the five nets that the
+ECO stage's repeater step routes, were read back in fresh sessions as the
+following table gives, and `doc/integration.rst` describes their use.
 
 | View | File | Read back |
 |---|---|---|
@@ -144,7 +150,7 @@ the following table gives, and `doc/integration.rst` describes their use.
 The pin order is `doc/pin_order.rst`, generated from the routed database by
 `scripts/pin_order.tcl`, and the clock report per macro and per edge
 register group is printed by `make clock-report` (excerpts in
-`runs/release_1_0/`).
+`runs/release_1_1/`).
 
 ## Tools
 
@@ -179,7 +185,7 @@ and 1,222 s in run route 4 on the machine of that run.
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, placement and setup repair |
 | `make final` | clock tree, global and detailed routing, the ECO stage, fill |
-| `make eco` | setup, hold and slew repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing, in three passes of fresh sessions; then repeaters on wires still over the slew limit, whose nets are routed in a scratch copy and spliced in |
+| `make eco` | setup, hold and slew repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing, in three passes of fresh sessions; then repeaters on wires still over the slew limit, whose nets are routed in a scratch copy, spliced in, checked with the router's rule check against their real neighbours and routed again around its markers |
 | `make gds` | GDS streamed with the platform's KLayout technology |
 | `make signoff` | everything to GDS, then `signoff run` and the own checks |
 | `make own` | the own checks below |
@@ -187,9 +193,10 @@ and 1,222 s in run route 4 on the machine of that run.
 | `make picture` | `runs/final.png` of the routed database (needs Debian's xvfb) |
 | `make pin-order` | `doc/pin_order.rst`, the pin order generated from the routed database |
 
-From an empty build folder, `make signoff` took 3.2 hours (11,547 s) for
-release 1.0 on 8 threads, 12 in detailed routing: 2.2 hours to the GDS,
-about 52 minutes of sign-off and 9 of own checks. The router peaked at
+From an empty build folder, `make signoff` took 3.4 hours (12,292 s) for
+release 1.1 on 8 threads, 12 in detailed routing: 2.6 hours (9,256 s) to
+the GDS and 51 minutes of sign-off and own checks together. Release 1.0
+took 3.2 hours (11,547 s) on the machine of that run. The router peaked at
 44.6 GB, so a machine of 48 GB should have some swap space.
 
 The project's own checks cover what `signoff` does not measure. Each was
