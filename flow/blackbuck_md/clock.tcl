@@ -6,16 +6,18 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Spread of one gate copy's registers, x plus y, at most, in um
-set clock_gate_span    20.0
-# Each macro has a buffer of its own at its clock pin, aimed this many ps
-# ahead of the register mean, since the macros' write pins need hold.
+# Spread of one leaf's registers, x plus y, at most, in um
+set clock_leaf_span    20.0
+set clock_leaf_buffer  BUFx4_ASAP7_75t_SL
+# Each macro has a buffer of its own at its clock pin, which arrives this
+# many ps ahead of the register mean, since the macros' write pins need hold.
 set clock_macro_buffer BUFx4_ASAP7_75t_SL
 set clock_macro_lead   20.0
+# A subtree whose registers arrive this many ps after the mean is tapped again
+set clock_late         20.0
 set clock_tap_passes   5
-# A leaf whose registers arrive this many ps after the mean is tapped again
-set clock_leaf_late    25.0
-# Macros still this many ps early after the taps get delay stages
+set clock_feed_buffer  BUFx8_ASAP7_75t_SL
+# Macros still this many ps early after the tree get delay stages
 set clock_macro_early  10.0
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 # Delay stages that bring pclk to the clk register mean
@@ -33,88 +35,6 @@ proc new_buffer {master name x y} {
     return $inst
 }
 
-# ============================================================================
-# Macro clock pins
-# ============================================================================
-
-# The tree builder would give the 18 macros a tree of their own, which
-# reaches them well before the registers that read them. Each macro clock
-# pin leaves the clk net here and gets a buffer of its own just outside
-# its halo, and that buffer is tapped below into the register tree.
-set macro_pins {}
-set taps       {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set pin [$inst findITerm clk]
-    if {[[$pin getNet] getName] ne "clk"} {
-        error "clock: [$inst getName] is not clocked by clk"
-    }
-    $pin disconnect
-    lassign [$pin getAvgXY] found px py
-    set side   [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-    set x      [expr {$px + $side * ($halo + 0.5) * $dbu}]
-    set name   [string map {.u_macro {}} [$inst getName]]
-    set buffer [new_buffer $clock_macro_buffer ${name}_clock_buffer $x $py]
-    set net    [odb::dbNet_create $block ${name}_clock]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    lappend macro_pins $pin
-    lappend taps [$buffer findITerm A] [list [$inst getName]/clk]
-    dict set offset [$buffer findITerm A] 15.0
-}
-
-# ============================================================================
-# Edge strips
-# ============================================================================
-
-# The strips lie about 160 um from the clock pin, and on the tree builder's
-# own tree their registers came 30 to 40 ps after the mean. Each strip gets
-# a tree of its own from a root buffer at its middle, and that root is
-# tapped below into the main tree where it brings the strip to the mean.
-# Until then the roots hang on the clk net, so that the clock reaches them.
-set core       [$block getCoreArea]
-set strip_nets {}
-foreach region [$block getRegions] {
-    set name  [$region getName]
-    set box   [lindex [$region getBoundaries] 0]
-    set group [$block findGroup $name]
-    set x     [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y     [expr {([$core yMin] + [$core yMax]) / 2}]
-    set root  [new_buffer $clock_root_buffer ${name}_clock_root $x $y]
-    $group addInst $root
-    set net   [odb::dbNet_create $block ${name}_clk]
-    [$root findITerm A] connect [$block findNet clk]
-    [$root findITerm Y] connect $net
-    set sinks {}
-    foreach inst [$group getInsts] {
-        foreach pin [$inst getITerms] {
-            if {[is_register_clock $pin] && [$pin getNet] ne "NULL" && [[$pin getNet] getName] eq "clk"} {
-                $pin disconnect
-                $pin connect $net
-                lappend sinks [$inst getName]/[[$pin getMTerm] getName]
-            }
-        }
-    }
-    lappend strip_nets ${name}_clk
-    lappend taps [$root findITerm A] $sinks
-    dict set offset [$root findITerm A] 60.0
-    puts "clock: [llength $sinks] registers of $name on a tree of their own"
-}
-
-# ============================================================================
-# Clock gates
-# ============================================================================
-
-# Behind one RTL gate, up to a thousand registers would hang on a subtree of
-# their own, a whole tree deeper than the ungated registers, which the tree
-# builder then pads with delay buffers. Each gate is split instead into
-# copies that drive a few registers of one placement cluster directly, so
-# every register sits one cell below a leaf of the same tree. A group is
-# split again while it holds too many registers or spreads too far, since
-# a copy that reaches across the die has a slow edge. The copies share the
-# enable and the scan enable.
 proc spread_of {pins} {
     set xs {}
     set ys {}
@@ -151,6 +71,46 @@ proc centre_of {pins} {
     return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
 }
 
+# ============================================================================
+# Leaf level
+# ============================================================================
+
+# The tree has one leaf level, and every clk sink hangs one cell below it:
+# a register below a gate copy or a leaf buffer, a macro below its own
+# buffer. The clk net then carries no register, so the tree builder makes
+# one tree over the leaf cells. With registers and gates on one net it
+# would build a register tree beside the gate tree and pad it with delay
+# buffers to the gates' depth.
+set clk [$block findNet clk]
+set span [expr {round($clock_leaf_span * $dbu)}]
+
+# Macro clock pins, whose buffers are tapped into the tree once it is
+# built, where they arrive clock_macro_lead ahead of the registers
+set macro_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    if {[[$pin getNet] getName] ne "clk"} {
+        error "clock: [$inst getName] is not clocked by clk"
+    }
+    $pin disconnect
+    lassign [$pin getAvgXY] found px py
+    set side   [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    set x      [expr {$px + $side * ($halo + 0.5) * $dbu}]
+    set name   [string map {.u_macro {}} [$inst getName]]
+    set buffer [new_buffer $clock_macro_buffer ${name}_clock_buffer $x $py]
+    set net    [odb::dbNet_create $block ${name}_clock]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lappend macro_buffers $buffer [$inst getName]/clk
+}
+
+# Clock gates, split into copies that each drive at most
+# clock_gate_sinks registers of one placement cluster. A copy that
+# reached across the die had a slow edge. The copies share the enable and
+# the scan enable.
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set gates {}
 foreach inst [$block getInsts] {
@@ -158,7 +118,6 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-set span   [expr {round($clock_gate_span * $dbu)}]
 set copies 0
 foreach gate $gates {
     $gate swapMaster $gate_master
@@ -190,8 +149,39 @@ foreach gate $gates {
         incr copies
     }
 }
-global_connect
 puts "clock: [llength $gates] clock gates split into [expr {[llength $gates] + $copies}]"
+
+# Ungated registers and lockup latches, by fence, since a leaf buffer
+# belongs to the strip whose registers it drives
+set fenced {}
+foreach pin [$clk getITerms] {
+    set master [[[$pin getInst] getMaster] getName]
+    if {[$pin isInputSignal] && ![string match ICG* $master] && ![string match *_clock_buffer [[$pin getInst] getName]]} {
+        set group [[$pin getInst] getGroup]
+        dict lappend fenced [expr {$group eq "NULL" ? "" : [$group getName]}] $pin
+    }
+}
+set leaves 0
+dict for {fence pins} $fenced {
+    foreach group [bisect $pins $clock_gate_sinks $span] {
+        lassign [centre_of $group] x y
+        set buffer [new_buffer $clock_leaf_buffer clkleaf_$leaves $x $y]
+        set net    [odb::dbNet_create $block clkleaf_$leaves]
+        [$buffer findITerm A] connect $clk
+        [$buffer findITerm Y] connect $net
+        foreach pin $group {
+            $pin disconnect
+            $pin connect $net
+        }
+        if {$fence ne ""} {
+            [$block findGroup $fence] addInst $buffer
+        }
+        incr leaves
+    }
+    puts "clock: [llength $pins] ungated registers [expr {$fence eq "" ? "of the core" : "of $fence"}] on leaf buffers"
+}
+puts "clock: $leaves leaf buffers"
+global_connect
 
 # The enables and the scan enable now fan out to every copy. The scan
 # enable, held by case analysis, is buffered only with the analysis lifted.
@@ -205,44 +195,22 @@ set_case_analysis 0 [get_ports scan_en]
 # ============================================================================
 
 # Clock wires run on M5 to M7, and the trunk nets take the double-spacing
-# rule. Only the root nets and the strip nets get a tree: every gate copy
-# drives its registers directly, so the builder neither buffers nor pads
-# the gated nets.
+# rule. Only the clk and pclk root nets get a tree, since every leaf cell
+# drives its sinks directly. Clusters of up to ten leaf cells within 60 um
+# take one stage off the builder's own clustering by load.
 clock_tree_synthesis \
-    -clk_nets   [concat clk pclk $strip_nets] \
+    -clk_nets   {clk pclk} \
     -root_buf   $clock_root_buffer \
     -buf_list   $clock_buffers \
     -sink_clustering_enable \
+    -sink_clustering_size 10 \
+    -sink_clustering_max_diameter 60 \
     -apply_ndr  root_only \
     -repair_clock_nets
 
 # ============================================================================
-# Taps into the register tree
+# Arrivals
 # ============================================================================
-
-# Buffer outputs of the ungated clk tree, which are the points that a macro
-# buffer or a strip root can be tapped into
-proc tree_drivers {} {
-    set drivers {}
-    set nets    [list [$::block findNet clk]]
-    while {[llength $nets]} {
-        set net  [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-                    && ![string match *_clock_root [$inst getName]] && ![string match *_clock_buffer [$inst getName]]
-                    && ![dict exists $::leaf_taps [$inst getName]]} {
-                set next [[$inst findITerm Y] getNet]
-                if {$next ne "NULL"} {
-                    lappend drivers [$inst findITerm Y]
-                    lappend nets $next
-                }
-            }
-        }
-    }
-    return $drivers
-}
 
 proc arrival_at {name} {
     set value [get_property [get_pins $name] arrival_max_rise]
@@ -260,7 +228,6 @@ proc mean_arrival {names} {
     return [expr {$total / [llength $names]}]
 }
 
-# Mean arrival over the clk registers
 set apb_registers {}
 foreach cell [all_registers -clock pclk -cells] {
     dict set apb_registers [get_full_name $cell] 1
@@ -280,145 +247,260 @@ proc pin_name {pin} {
     return [[$pin getInst] getName]/[[$pin getMTerm] getName]
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reg_mean [register_mean]
+puts [format "clock: register mean %.1f ps" $reg_mean]
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+# Registers below each cell of the tree, and their arrivals
+set arrival {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]] && ![dict exists $apb_registers [$inst getName]]} {
+        set pin [$inst findITerm CLK]
+        dict set arrival [pin_name $pin] [arrival_at [pin_name $pin]]
+    }
+}
+
+proc output_of {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc input_of {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc registers_below {inst} {
+    if {[dict exists $::below $inst]} {
+        return [dict get $::below $inst]
+    }
+    set pins {}
+    set net [[output_of $inst] getNet]
+    if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set name [pin_name $pin]
+            if {[dict exists $::arrival $name]} {
+                lappend pins $name
+            } elseif {[regexp {^(BUF|ICG)} [[[$pin getInst] getMaster] getName]]} {
+                lappend pins {*}[registers_below [$pin getInst]]
+            }
+        }
+    }
+    dict set ::below $inst $pins
+    return $pins
+}
+
+proc late_subtrees {net} {
+    set found {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pins [registers_below $inst]
+        if {![llength $pins]} {
+            continue
+        }
+        set values [lmap name $pins {dict get $::arrival $name}]
+        set mean   [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        if {$mean > $::reg_mean + $::clock_late && [tcl::mathfunc::min {*}$values] > $::reg_mean} {
+            lappend found $inst
+        } elseif {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[late_subtrees [[output_of $inst] getNet]]
+        }
+    }
+    return $found
+}
+
+# A subtree whose registers all arrive after the mean, and on average
+# clock_late after it, is fed again from an earlier point of the tree.
+# The search runs from the root down, so that a whole late branch moves as
+# one and no tap lies below another.
+set below {}
+set taps  {}
+foreach {buffer macro} $macro_buffers {
+    lappend taps [$buffer findITerm A] [list $macro]
+    dict set offset [$buffer findITerm A] 15.0
+    dict set aim [$buffer findITerm A] [expr {-$clock_macro_lead}]
+}
+set late [late_subtrees $clk]
+set moved {}
+foreach inst $late {
+    set input [input_of $inst]
+    set sinks [registers_below $inst]
+    lappend taps $input $sinks
+    dict set moved $inst 1
+    dict set offset $input [expr {[mean_arrival $sinks] - [arrival_at [pin_name $input]]}]
+    dict set aim $input 0.0
+}
+puts "clock: [llength $late] subtrees more than $clock_late ps after the register mean are tapped again"
+
+# Candidate drivers are the buffer outputs of the tree above the leaf
+# level, outside the moved subtrees.
+set drivers {}
+set nets    [list $clk]
+while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && ![dict exists $moved $inst] && ![string match clkleaf_* [$inst getName]]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend drivers [$inst findITerm Y]
+                lappend nets $next
+            }
+        }
+    }
+}
+
+# Each tap hangs on its driver through a feed buffer of its own, placed at
+# the driver, so that the driver sees one input pin and not the tap's wire.
 proc distance_of {a b} {
     lassign [$a getAvgXY] found ax ay
     lassign [$b getAvgXY] found bx by
     return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}]
 }
 
-# Each tap input is moved to the tree driver whose arrival, with the wire
-# to it and the delay from the input to its sinks, comes nearest the aim.
-# The wire starts at 0.5 ps per um and the delay to the sinks at a guess;
-# every pass measures both for each tap with placement parasitics, and the
-# next pass chooses with the measured figures.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set reg_mean [register_mean]
-
-# Where the tree crosses the macro columns to a few registers, one branch
-# buffer drove leaves up to 100 um apart, whose input slew of 150 ps put
-# their registers 50 to 70 ps after the mean in run route 4. Such a late
-# leaf of the two main trees becomes a tap too and moves to the driver that
-# brings its registers to the mean. Its own output, and those of the other
-# late leaves, are no candidates, so that no loop can form. The strips'
-# leaves stay on their own trees, which their roots' taps place.
-proc leaf_sinks {leaf} {
-    set sinks {}
-    foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
-        set inst [$pin getInst]
-        if {![$pin isInputSignal]} {
-            continue
-        }
-        if {[is_register_clock $pin]} {
-            lappend sinks [pin_name $pin]
-        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-            foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
-                if {[is_register_clock $gated]} {
-                    lappend sinks [pin_name $gated]
-                }
-            }
-        }
-    }
-    return $sinks
-}
-
-set leaf_taps {}
-foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_leaf_\d+_clk(_regs)?$} [$inst getName]]} {
-        continue
-    }
-    set sinks [leaf_sinks $inst]
-    if {[llength $sinks] && [mean_arrival $sinks] > $reg_mean + $clock_leaf_late} {
-        dict set leaf_taps [$inst getName] 1
-        set input [$inst findITerm A]
-        lappend taps $input $sinks
-        dict set offset $input [expr {[mean_arrival $sinks] - [arrival_at [pin_name $input]]}]
-    }
-}
-
-puts "clock: [dict size $leaf_taps] leaves more than $clock_leaf_late ps after the register mean become taps"
-
-set drivers [tree_drivers]
+set feed_of {}
 foreach {input sinks} $taps {
     dict set slope $input 0.5
+    dict set feed_delay $input 25.0
+    set name [string map {/ _} [pin_name $input]]_clock_feed
+    set feed [new_buffer $clock_feed_buffer $name {*}[lrange [$input getAvgXY] 1 2]]
+    set net  [odb::dbNet_create $block $name]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    [$feed findITerm Y] connect $net
+    dict set feed_of $input $feed
 }
-puts [format "clock: %d tree drivers, register mean %.1f ps" [llength $drivers] $reg_mean]
+global_connect
+puts [format "clock: %d taps, %d tree drivers, register mean %.1f ps" [expr {[llength $taps] / 2}] [llength $drivers] $reg_mean]
 
+proc connect_feed {input driver} {
+    set feed [dict get $::feed_of $input]
+    set pin  [$feed findITerm A]
+    if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+    }
+    $pin connect [$driver getNet]
+    lassign [[$driver getInst] getLocation] x y
+    $feed setLocation $x $y
+}
+
+# Each pass chooses the driver whose arrival, with the feed, the wire and
+# the delay from the tap to its sinks, comes nearest the aim, then measures
+# all three with placement parasitics for the next pass.
 for {set pass 0} {$pass < $clock_tap_passes} {incr pass} {
     set driver_arrival {}
     foreach driver $drivers {
         dict set driver_arrival $driver [arrival_at [pin_name $driver]]
     }
     foreach {input sinks} $taps {
-        set aim   [expr {$reg_mean - ([string match *_clock_buffer/* [pin_name $input]] ? $clock_macro_lead : 0.0)}]
-        set best  ""
-        set error 1e12
+        set target [expr {$reg_mean + [dict get $aim $input]}]
+        set best   ""
+        set error  1e12
         foreach driver $drivers {
             set distance [distance_of $driver $input]
-            set guess    [expr {[dict get $driver_arrival $driver] + [dict get $slope $input] * $distance + [dict get $offset $input]}]
-            set cost     [expr {abs($guess - $aim) + 0.2 * max(0.0, $distance - 60.0)}]
+            set guess    [expr {[dict get $driver_arrival $driver] + [dict get $feed_delay $input] \
+                + [dict get $slope $input] * $distance + [dict get $offset $input]}]
+            set cost     [expr {abs($guess - $target) + 0.2 * max(0.0, $distance - 60.0)}]
             if {$cost < $error} {
                 set error $cost
                 set best  $driver
             }
         }
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect [$best getNet]
-        dict set chosen $input [list $best $aim]
+        connect_feed $input $best
+        dict set chosen $input $best
     }
 
     estimate_parasitics -placement
     set reg_mean [register_mean]
     set worst 0.0
     foreach {input sinks} $taps {
-        lassign [dict get $chosen $input] best aim
+        set best     [dict get $chosen $input]
         set at_input [arrival_at [pin_name $input]]
         set at_sinks [mean_arrival $sinks]
+        set at_feed  [arrival_at [pin_name [[dict get $feed_of $input] findITerm Y]]]
         set distance [distance_of $best $input]
         dict set offset $input [expr {$at_sinks - $at_input}]
+        dict set feed_delay $input [expr {$at_feed - [arrival_at [pin_name $best]]}]
         if {$distance > 5.0} {
-            dict set slope $input [expr {max(0.05, ($at_input - [arrival_at [pin_name $best]]) / $distance)}]
+            dict set slope $input [expr {max(0.05, ($at_input - $at_feed) / $distance)}]
         }
-        set worst [expr {max($worst, abs($at_sinks - $aim))}]
-        dict lappend tried $input [list [expr {abs($at_sinks - $aim)}] $best]
+        set miss [expr {abs($at_sinks - $reg_mean - [dict get $aim $input])}]
+        set worst [expr {max($worst, $miss)}]
+        dict lappend tried $input [list $miss $best]
     }
     puts [format "clock: tap pass %d, register mean %.1f ps, worst tap %.1f ps from its aim" $pass $reg_mean $worst]
 }
 
 # Every tap ends on the driver that measured nearest its aim in any pass.
 foreach {input sinks} $taps {
-    set best [lindex [lsort -real -index 0 [dict get $tried $input]] 0 1]
-    $input disconnect
-    $input connect [$best getNet]
-    dict set chosen $input [list $best [lindex [dict get $chosen $input] 1]]
+    connect_feed $input [lindex [lsort -real -index 0 [dict get $tried $input]] 0 1]
 }
 estimate_parasitics -placement
 set reg_mean [register_mean]
 foreach {input sinks} $taps {
-    lassign [dict get $chosen $input] best aim
-    puts [format "clock: %-44s on %-30s %5.1f um, %+6.1f ps from the aim" \
-        [pin_name $input] [[$best getNet] getName] [distance_of $best $input] [expr {[mean_arrival $sinks] - $aim}]]
+    puts [format "clock: %-48s %5.1f um, %+6.1f ps from the aim" [pin_name $input] \
+        [distance_of [[dict get $feed_of $input] findITerm Y] $input] \
+        [expr {[mean_arrival $sinks] - $reg_mean - [dict get $aim $input]}]]
 }
 puts [format "clock: register mean %.1f ps after the taps" $reg_mean]
 
-# A macro whose nearest driver is still too early gets delay stages
-# ahead of its buffer, one stage a round to every macro that still needs
-# one. Columns L2 and L3 lie beside the trunk of the gated tree, where
-# u_col_mem0 and u_col_mem2 came 63 ps before the mean in run route 4.
+# Depth of the tree, counted in cells from the clk pin to each register
+proc depth_of {pin} {
+    set depth 0
+    set net [$pin getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        incr depth
+        set inst [$driver getInst]
+        set net [[input_of $inst] getNet]
+    }
+    return [list $depth [[lindex [$net getBTerms] 0] getName]]
+}
+set depths {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lassign [depth_of [$inst findITerm CLK]] depth port
+        if {$port eq "clk"} {
+            dict incr depths $depth
+        }
+    }
+}
+foreach depth [lsort -integer [dict keys $depths]] {
+    puts "clock: [dict get $depths $depth] registers $depth cells below the clk pin"
+}
+
+# ============================================================================
+# Macro delay stages
+# ============================================================================
+
+# A macro that arrives too early gets delay stages ahead of its buffer,
+# one stage a round to every macro that still needs one.
 set delay_stages 0
 for {set round 0} {$round < 4} {incr round} {
     set added 0
-    foreach {input sinks} $taps {
-        if {![string match *_clock_buffer/* [pin_name $input]]} {
+    foreach {buffer macro} $macro_buffers {
+        if {[arrival_at $macro] > $reg_mean - $clock_macro_lead - $clock_macro_early} {
             continue
         }
-        set aim [lindex [dict get $chosen $input] 1]
-        if {[mean_arrival $sinks] > $aim - $clock_macro_early} {
-            continue
-        }
-        set buffer [$input getInst]
+        set input [$buffer findITerm A]
         lassign [$buffer getLocation] x y
         set stage [new_buffer $clock_delay_buffer [$buffer getName]_delay_$round $x $y]
         set net   [odb::dbNet_create $block [$buffer getName]_delay_$round]
@@ -436,10 +518,8 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 set reg_mean [register_mean]
-foreach {input sinks} $taps {
-    if {[string match *_clock_buffer/* [pin_name $input]]} {
-        puts [format "clock: %-36s %+6.1f ps from the register mean" [pin_name $input] [expr {[mean_arrival $sinks] - $reg_mean}]]
-    }
+foreach {buffer macro} $macro_buffers {
+    puts [format "clock: %-36s %+6.1f ps from the register mean" $macro [expr {[arrival_at $macro] - $reg_mean}]]
 }
 puts "clock: $delay_stages delay stages ahead of macro buffers"
 
@@ -458,6 +538,7 @@ foreach cell [all_registers -clock pclk -cells] {
         lappend apb_sinks [pin_name $pin]
     }
 }
+set core [$block getCoreArea]
 set port [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
 set location [list [expr {[$port xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu) + 2.0}]]
 proc add_apb_stages {count} {

@@ -56,12 +56,67 @@ if {$mode eq "shift"} {
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "views: timing model at $corner written"
 
+# The model writer gives the cell the area of its instances, but a
+# floorplan reads a block's area as its outline, so the die area replaces it.
+set block   [ord::get_db_block]
+set die     [$block getDieArea]
+set dbu     [$block getDbUnitsPerMicron]
+set outline [format %.3f [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]]
+set file    [open $views/${design}_$corner.lib]
+set text    [read $file]
+close $file
+if {![regexp -indices {\ycell\s*\(} $text cell]
+        || ![regexp -indices -start [lindex $cell 1] {\yarea\s*:\s*([0-9.eE+-]+)} $text -> value]} {
+    error "views: no cell area in ${design}_$corner.lib"
+}
+set text [string replace $text {*}$value $outline]
+set file [open $views/${design}_$corner.lib w]
+puts -nonewline $file $text
+close $file
+puts "views: cell area of the $corner model set to the outline, $outline um2"
+
 # ============================================================================
 # Abstract and netlist
 # ============================================================================
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+    # The writer also obstructs the threshold implant layers, which no
+    # router reads, so the abstract keeps obstructions on routing and cut
+    # layers only.
+    set tech   [ord::get_db_tech]
+    set file   [open $views/$design.lef]
+    set lines  [split [read $file] \n]
+    close $file
+    set kept   {}
+    set inside 0
+    set skip   0
+    set layers {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+            set skip   0
+        } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer [$tech findLayer $name]
+            if {$layer eq "NULL"} {
+                error "views: obstruction on unknown layer $name"
+            }
+            set skip [expr {[$layer getType] ni {ROUTING CUT}}]
+            if {$skip} {
+                lappend layers $name
+            }
+        }
+        if {!($inside && $skip)} {
+            lappend kept $line
+        }
+    }
+    set file [open $views/$design.lef w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+    puts "views: obstructions on [join $layers {, }] left out of the abstract"
     write_verilog -remove_cells {TAPCELL* FILLER*} $views/$design.v
     puts "views: abstract and netlist written"
 }

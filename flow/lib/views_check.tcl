@@ -45,9 +45,14 @@ if {$part eq "abstract"} {
         $signal $supply $layers]
     set obstructions {}
     foreach box [$master getObstructions] {
-        dict incr obstructions [[$box getTechLayer] getName]
+        set layer [$box getTechLayer]
+        if {[$layer getType] ni {ROUTING CUT}} {
+            error "views: $design.lef obstructs [$layer getName], which is no routing or cut layer"
+        }
+        dict incr obstructions [$layer getName]
     }
     puts "views: LEF obstructions by layer $obstructions"
+    set footprint [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 
     foreach corner {SS FF} {
         set cell [get_lib_cells ${design}_$corner/$design]
@@ -55,7 +60,11 @@ if {$part eq "abstract"} {
             error "views: ${design}_$corner.lib holds no cell $design"
         }
         set pins [llength [get_lib_pins ${design}_$corner/$design/*]]
-        puts "views: Liberty ${design}_$corner, [get_property $cell area] um2, $pins pins"
+        set area [get_property $cell area]
+        if {abs($area - $footprint) > 0.01} {
+            error [format "views: ${design}_$corner.lib gives an area of %.3f um2, the outline is %.3f um2" $area $footprint]
+        }
+        puts [format "views: Liberty ${design}_$corner, %.3f um2 (the outline), $pins pins" $area]
     }
 
     # A sample arc, read from the text of the models: the first timing group
