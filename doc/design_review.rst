@@ -277,6 +277,26 @@ model test or flow run that covers it. A bench run is named by its
 |     | marker in the copy, and both on the spliced    |        |                                              |                      |
 |     | database.                                      |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 38  | In releases 1.0 and 1.1 every ungated register | medium | Ungated registers and lockup latches hang on | make clock-report,   |
+|     | sat behind delaybuf_0_ and clkbuf_regs_0_,     |        | leaf buffers of their own, so the clk net    | run clock 3, release |
+|     | 52.7 ps at SS on the worst path of release     |        | carries leaf cells only and the builder      | 1.2                  |
+|     | 1.0. The tree builder moves the registers that |        | makes one tree (specification 8).            |                      |
+|     | share a net with clock gates to a tree of      |        |                                              |                      |
+|     | their own and pads it to the depth of the gate |        |                                              |                      |
+|     | tree, and the register mean carried the        |        |                                              |                      |
+|     | padding.                                       |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 39  | Each trunk stage of the release 1.1 tree cost  | medium | The builder clusters ten leaf cells within   | run clock 3, release |
+|     | 20 to 35 ps at fanout 2, so the insertion came |        | 60 um, and a register sits eight cells below | 1.2                  |
+|     | from the number of stages: the latest sink was |        | the clk pin (specification 8).               |                      |
+|     | at 360.3 ps at SS.                             |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 40  | The 28 taps of release 1.1 hung about 1.7 mm   | medium | Each tap hangs on its driver through a feed  | make clock-report,   |
+|     | of wire on trunk nets that also fed registers. |        | buffer placed at the driver. The strips join | run clock 3, release |
+|     | Seven leaves of gated registers below the taps |        | the main tree by leaf buffers, and a late    | 1.2                  |
+|     | of u_col_mem3 and the west strip root came 28  |        | branch is fed again as a whole               |                      |
+|     | to 42 ps after the mean.                       |        | (specification 8).                           |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 
 3. Results
 ==========

@@ -41,8 +41,8 @@ View        File                         Content
 GDS         ``blackbuck_md.gds``         layout with the kit's cells, the macros as
                                          empty cells (the kit ships no layout of them)
 LEF         ``blackbuck_md.lef``         abstract with the signal pins, obstructions
-                                         over the occupied layers, and the M9 supply
-                                         straps as pins
+                                         over the occupied routing and cut layers,
+                                         and the M9 supply straps as pins
 Liberty     ``blackbuck_md_SS.lib``,     timing model of the ports in ``func`` at the
             ``blackbuck_md_FF.lib``      slow and the fast corner, each written in a
                                          session of its own
@@ -59,6 +59,17 @@ counted twice. Each model holds the clock pins' insertion delay of its
 corner. With several corners loaded in one session, the fast model would
 take the slow clock-to-output delays and hide hold misses at the chip level,
 so each corner has its own session.
+
+The model writer gives the cell the area of its instances (29,538.1 um2
+in release 1.0), but a floorplan reads a block's area as its outline. The
+views step therefore writes the die area, 55,324.685 um2, into both models,
+and the read-back checks it against the size of the LEF view. The abstract
+writer also obstructs the six threshold implant layers (LVTN to SLVTP) over
+the whole outline. A router reads only routing and cut layers, cells next
+to the block are kept off it by its outline and the chip's halo, and the
+chip's rule check reads the implants from the GDS, so the abstract leaves
+those obstructions out, and the read-back fails on any obstruction that is
+not on a routing or cut layer.
 
 ``make views`` has not been run on the database of release 1.1
 (``runs/release_1_1.rst``, section 5); it differs from release 1.0's in the

@@ -985,53 +985,71 @@ Port registers, both reference stages included      within 45 ps (5% of the
 Clock slew at register clock pins, typical corner   at most 60 ps
 ==================================================  =========================
 
-``clk`` enters at the middle of the south edge. The tree reaches 21,373
-flops, the 18 macro clock pins and the clock gates. The Liberty views of the
-macros give no internal clock latency, so a macro clock pin is a sink like a
-flop (estimate).
+``clk`` enters at the middle of the south edge. The tree reaches 21,294
+registers, the lockup latches of the scan chains and the 18 macro clock
+pins. The Liberty views of the macros give no internal clock latency, so a
+macro clock pin is a sink like a flop (estimate).
 
-The RTL has 70 clock gates, and some of them gate over a thousand registers.
-Built by the tree builder as they stand, each gate becomes a leaf sink of
-the main tree with a subtree of its own below it, and the builder then pads
-every other branch with delay buffers to match. That tree reached 335 to
-469 ps at the slow corner on the placed design, and the gates' enable paths
-lost the 250 ps by which the gates were clocked ahead of their registers.
-The clock stage therefore splits every gate into ``ICGx4_ASAP7_75t_SL``
-copies, each driving at most 16 registers of one placement cluster directly.
-A group is split again while its registers spread more than 20 um in x plus
-y, because a copy that reached across the die gave clock slews of up to
-211 ps at the slow corner in run route 2. Every register then sits exactly
-one cell below a leaf of the same tree, either a leaf buffer or a gate copy,
-and no delay buffer is needed. Run record ``runs/clock_1.rst`` compares the
-trials.
+The tree has one leaf level, and every sink hangs exactly one cell below
+it, as given in the following table.
 
-The tree builder builds trees on the ``clk`` and ``pclk`` root nets and on
-one net for each edge strip. The other sinks are attached to the built
-``clk`` tree as follows.
+=====================  =====================================================
+Sinks                  Leaf cell
+=====================  =====================================================
+Gated registers        a copy of their clock gate, ``ICGx4_ASAP7_75t_SL``,
+                       driving at most 16 registers within 20 um in x plus y
+Ungated registers and  a ``BUFx4_ASAP7_75t_SL`` leaf buffer at the centre of
+lockup latches         a cluster of the same size, inside the strip's fence
+                       for the edge strips
+Macro clock pins       one ``BUFx4_ASAP7_75t_SL`` each, just outside the halo
+                       in front of the pin
+``pclk`` registers     the tree builder's ``pclk`` tree, behind a chain of
+                       ``BUFx2_ASAP7_75t_SL`` stages at the ``pclk`` pin
+=====================  =====================================================
 
-=====================  ===========================================================
-Sinks                  Attachment
-=====================  ===========================================================
-Macro clock pins       one ``BUFx4_ASAP7_75t_SL`` each, just outside the halo in
-                       front of the pin, tapped into the ``clk`` tree where the
-                       macro arrives 20 ps before the register mean
-Edge strip registers   a tree of their own from a ``BUFx16f_ASAP7_75t_SL`` at the
-                       strip's middle, whose input is tapped into the ``clk`` tree
-                       where the strip's registers arrive at the register mean
-``pclk`` registers     a chain of ``BUFx2_ASAP7_75t_SL`` stages at the ``pclk``
-                       pin, which brings them to the ``clk`` register mean
-=====================  ===========================================================
+The RTL has 70 clock gates, and some of them gate over a thousand
+registers. A gate built as it stands becomes a leaf sink with a subtree of
+its own below it, and the builder pads every other branch to match. That
+tree reached 335 to 469 ps at the slow corner on the placed design
+(``runs/clock_1.rst``). Each gate is therefore split into copies, and a
+group is split again while its registers spread more than 20 um, because a
+copy that reached across the die gave clock slews of up to 211 ps at the
+slow corner in run route 2.
 
-The macros are taken off the tree builder's separate macro tree, which
-would clock them well ahead of the registers that read them. They arrive
-20 ps early because a macro's write pins need about 50 ps of hold at every
-corner (section 10.3). The strips are the sinks farthest from the root, and
-on the tree builder's own tree their registers arrived 30 to 40 ps after the
-mean (run route 2), which broke the port register target. A tap is chosen
-among the buffer outputs of the ``clk`` tree by its arrival, the wire to the
-tapped input and the delay from that input to its sinks. Each of five passes
-measures these with placement parasitics and corrects the next choice, and
-every tap keeps the driver that measured nearest its aim.
+The ungated registers get leaf buffers of their own for the same reason.
+With registers and gates on one net, the builder treats the gates as macro
+sinks, builds the registers a separate tree on a net of its own and pads
+that tree with delay buffers to the depth of the gate tree. In release 1.1
+these two stages (``delaybuf_0_`` and ``clkbuf_regs_0_``) put about 52 ps
+ahead of every ungated register. With the leaf buffers the ``clk`` net
+carries only leaf cells, and the builder makes one tree over all of them.
+
+The builder clusters the 2,844 leaf cells of ``clk`` (2,430 gate copies and
+414 leaf buffers) in groups of at most ten within 60 um, which gives 285
+cluster buffers, and joins these by an H-tree of five levels
+below a ``BUFx16f_ASAP7_75t_SL`` root. A register therefore sits eight
+cells below the ``clk`` pin: the root, five H-tree levels, the cluster
+buffer and its leaf cell. Each stage costs 25 to 35 ps at the slow corner,
+so the depth sets the register mean of about 310 ps. The builder's own
+clustering by load gave 952 clusters and nine cells, with a mean 23 ps
+later, and clusters of 16 within 80 um gave seven cells but a wider spread
+of the wire to the cluster buffers (``runs/clock_3.rst``).
+
+The builder balances the H-tree by wire, not by the delay of the uneven
+clusters below it, and leaves some branches late. After the tree is built,
+a branch whose registers all arrive after the register mean, and on
+average at least 20 ps after it, is fed again from an earlier buffer of
+the tree. The search runs from the root down, so that a whole late branch
+moves as one and no tap lies below another. The macro buffers are fed the
+same way, aimed 20 ps before the register mean, since a macro's write pins
+need about 50 ps of hold at every corner (section 10.3). Each tap hangs on
+its driver through a ``BUFx8_ASAP7_75t_SL`` feed buffer placed at the
+driver, so that the driver sees one input pin and not the tap's wire. The
+driver is chosen by its arrival, the feed's delay, the wire to the tap and
+the delay from the tap to its sinks. Five passes measure these with
+placement parasitics and correct the next choice, and each tap keeps the
+driver that measured nearest its aim. A macro still more than 10 ps
+before its aim gets ``BUFx2`` delay stages ahead of its buffer.
 
 In ``shift`` both clocks come from the tester in phase. The ``pclk`` tree
 alone reaches its registers about 90 ps after the pin, 200 ps before
@@ -1041,10 +1059,13 @@ registers at the ``clk`` register mean. In ``func`` the clocks are
 asynchronous and the chain only moves the APB port budgets, which count
 from the ``pclk`` mean arrival.
 
+After the tree, the scan chains are reordered so that the flops of one
+leaf follow each other, since a link inside a leaf sees no skew.
+
 Clock wires use M5 to M7, and the root nets take the non-default rule of
-double spacing. The buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in SLVT
-with a ``BUFx16f`` at each root. The farthest sinks, at the north corners of
-the strips, lie about 170 + 165 = 335 um from the root.
+double spacing. The tree buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in
+SLVT. The farthest sinks, at the north corners of the strips, lie about
+170 + 165 = 335 um from the root.
 
 9. Power grid and IR drop
 =========================
