@@ -1029,7 +1029,10 @@ The builder clusters the 2,844 leaf cells of ``clk`` (2,430 gate copies and
 cluster buffers, and joins these by an H-tree of five levels
 below a ``BUFx16f_ASAP7_75t_SL`` root. A register therefore sits eight
 cells below the ``clk`` pin: the root, five H-tree levels, the cluster
-buffer and its leaf cell. Each stage costs 25 to 35 ps at the slow corner,
+buffer and its leaf cell. That holds for 19,541 of the 21,294 registers in
+release 1.2; the registers of the six branches that are fed again (below)
+sit five to seven cells below it, since their feed buffer hangs on a
+higher level. Each stage costs 25 to 35 ps at the slow corner,
 so the depth sets the register mean of about 310 ps. The builder's own
 clustering by load gave 952 clusters and nine cells, with a mean 23 ps
 later, and clusters of 16 within 80 um gave seven cells but a wider spread

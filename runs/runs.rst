@@ -125,7 +125,9 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   the second route around its markers, with excerpts in ``route_9/``.
 * ``release_1_1.rst``: release 1.1, ``make signoff`` from a clean checkout
   into an empty build folder, signed off, with excerpts in
-  ``release_1_1/``; the layout picture ``final.png`` is of its database.
+  ``release_1_1/``.
+* ``clock_3.rst``: clock-stage trials of one tree with one leaf level,
+  leaf buffers for the ungated registers and taps behind feed buffers.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check
