@@ -1280,7 +1280,7 @@ following table.
 =====  ============================================================================
 Step   Change
 =====  ============================================================================
-1      Setup: ``repair_timing`` with the flavour swap alone, to a margin of 5 ps
+1      Setup: ``repair_timing`` with the flavour swap alone, to a margin of 10 ps
 2      Hold: the cells of each path under 3 ps, from the endpoint back to the
        launching register, take the next slower flavour one at a time while the
        cell's own setup slack stays at 5 ps or more
@@ -1293,7 +1293,11 @@ Step   Change
 6      Slew on routed wires: each pin still over the limit on the extracted
        parasitics of the swapped database, fed by a buffer, gets repeaters of
        the driver's size in the regular flavour, spaced evenly between driver
-       and pin at most 120 um apart
+       and pin at most 120 um apart, and so does the one load of a
+       buffer's net over 304 ps
+7      Hold: each endpoint still under 3 ps gets a delay cell (``HB1xp67`` to
+       ``HB4xp67``) just ahead of its pin, the smallest that brings hold to
+       5 ps while setup keeps its margin
 =====  ============================================================================
 
 The session needs an incremental global route so that a swap does not
@@ -1304,9 +1308,14 @@ the routed database and checks that every routed net keeps its wires. The
 stage stops with an error if any cell was added or moved, or would change
 its footprint. The floorplan check holds the SLVT share to 25%.
 
-Step 6 takes the pins that the last pass of steps 1 to 5 finds over the
-limit on extracted parasitics, and runs in three sessions of
-``flow/lib/eco_route.tcl``. The first inserts the repeaters, legalizes
+Steps 6 and 7 take the pins that the last pass of steps 1 to 5 finds over
+the limit, and the single loads over 304 ps and hold endpoints under 3 ps
+that its extracted parasitics and swaps give, and run in three sessions of
+``flow/lib/eco_route.tcl``. In release 1.2 the repeaters of four bus nets
+pushed a fifth from under the limit to 325 ps, hence the lower threshold,
+and seven scan inputs inside the SATD lanes, the column FIFO and the
+prediction input kept up to 10.1 ps of hold miss at FF with no cell left to
+swap. The first session inserts the repeaters and delay cells, legalizes
 them with every other cell locked, plans the changed nets by incremental
 global route, which drops the wires of those nets only, and writes the
 database and its DEF. It extracts nothing: extraction orders the wires of

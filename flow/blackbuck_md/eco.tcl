@@ -3,9 +3,19 @@
 # In-place repairs of Blackbuck-MD on the routed database
 # ============================================================================
 
-set eco_setup_margin 5
+# Sign-off read one endpoint of release 1.2's first ECO stage 5.5 ps worse
+# than the stage's own timing, which had met its margin of 5 ps.
+set eco_setup_margin 10
 set eco_hold_margin  3
 set eco_hold_passes  3
+# Wires over this slew get repeaters. At the kit's 320 ps, the repeaters of
+# four bus nets pushed a fifth, wire21505, to 325 ps.
+set eco_slew_limit   304
+
+# The last step of the stage reads the margins alone.
+if {[info exists eco_margins_only]} {
+    return
+}
 
 # ============================================================================
 # Setup

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_route.tcl
-# ECO stage, last step: repeaters on routed wires over the slew limit
+# ECO stage, last step: repeaters for slew and delay cells for hold
 # ============================================================================
 
 # Repair at global route estimates a net's wire from its global route. A
@@ -12,9 +12,11 @@
 # changed, in three sessions (ECO_ROUTE_STEP):
 #
 #   place   takes the pins over the limit that the last ECO pass found on
-#           extracted parasitics, inserts the repeaters, legalizes only
-#           them, plans the changed nets by incremental global route, and
-#           writes eco_repeaters.odb and its DEF.
+#           extracted parasitics, inserts the repeaters, puts a delay cell
+#           ahead of each hold endpoint that the swaps left under the
+#           margin, legalizes only the new cells, plans the changed nets by
+#           incremental global route, and writes eco_repeaters.odb and its
+#           DEF.
 #   route   a scratch session: the detailed router works over the whole die
 #           in every pass, and its memory grows with the routed shapes that
 #           it meets (19.5 GB a tenth of the way through a pass that had
@@ -188,6 +190,28 @@ if {$step eq "place"} {
     set violators [lsearch -all -inline -not [split [read $stream] \n] {}]
     close $stream
     puts "eco route: [llength $violators] pins over the slew limit: $violators"
+
+    # The timing reads the extracted parasitics of the first ECO pass, which
+    # the swaps left valid. A wire near the limit from a buffer to its one
+    # load gets repeaters too, since new repeaters' wires couple onto their
+    # neighbours on the bus.
+    set eco_margins_only 1
+    source flow/$::env(BLOCK)/eco.tcl
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build/reports/eco.spef
+    }
+    time_crossing_hold
+    set_max_transition $eco_slew_limit [current_design]
+    set near {}
+    foreach name [slew_violators] {
+        set pin [sta::sta_to_db_pin [get_pins $name]]
+        set net [$pin getNet]
+        if {$name ni $violators && [$pin isInputSignal]
+                && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+            lappend near $name
+        }
+    }
+    puts "eco route: [llength $near] more pins over $eco_slew_limit ps: $near"
     set unrouted_before [signal_nets_without_wires $block]
     if {[llength $unrouted_before]} {
         error "eco route: nets without wires before the repeaters: [lrange $unrouted_before 0 4]"
@@ -209,7 +233,7 @@ if {$step eq "place"} {
 
     global_route -start_incremental
     set added {}
-    foreach name $violators {
+    foreach name [concat $violators $near] {
         set load [sta::sta_to_db_pin [get_pins $name]]
         if {$load eq "NULL" || ![$load isInputSignal]} {
             error "eco route: $name is not an input pin of a cell"
@@ -226,6 +250,10 @@ if {$step eq "place"} {
         }
         set drive_master [[$driver getInst] getMaster]
         if {![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L|R)$} [$drive_master getName] -> size]} {
+            if {$name in $near} {
+                puts "eco route: $name is left alone, since [$drive_master getName] drives it"
+                continue
+            }
             error "eco route: [$net getName] is driven by [$drive_master getName], not a buffer"
         }
         # The repeaters are the driver's size, in the regular flavour: the
@@ -256,6 +284,50 @@ if {$step eq "place"} {
             set loads [list $buffer/A]
             set name $buffer/A
         }
+    }
+
+    # Hold endpoints that no flavour swap could mend get a delay cell just
+    # ahead of the pin, whose new net carries the pin's load alone. Each
+    # cell grows while hold is short and setup keeps its margin.
+    unset_dont_use $hold_cells
+    set delay_cells [lmap name $hold_cells {lindex [get_lib_cells */$name] 0}]
+    set hold_aim [expr {$eco_hold_margin + 2.0}]
+    set path_ends [find_timing_paths -path_delay min -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    set endpoints {}
+    foreach path_end $path_ends {
+        set pin [[$path_end vertex] pin]
+        if {[$pin is_top_level_port]} {
+            error "eco route: hold at port [get_full_name $pin] is [format %.1f [$path_end slack]] ps"
+        }
+        lappend endpoints [get_full_name $pin]
+    }
+    puts "eco route: [llength $endpoints] hold endpoints under $eco_hold_margin ps: $endpoints"
+    foreach name [lsort -unique $endpoints] {
+        set before [get_property [get_pins $name] slack_min]
+        lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] \
+            -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_hold -net_name eco_hold_net]
+        set inst [sta::sta_to_db_inst $buffer]
+        if {$inst eq "NULL" || ![string match eco_hold* [$inst getName]]} {
+            error "eco route: no delay cell was inserted ahead of $name"
+        }
+        foreach cell [lrange $delay_cells 1 end] {
+            if {[get_property [get_pins $name] slack_min] >= $hold_aim} {
+                break
+            }
+            set master [$inst getMaster]
+            $inst swapMaster [[ord::get_db] findMaster [get_name $cell]]
+            if {[get_property [get_pins $name] slack_max] < $eco_setup_margin} {
+                $inst swapMaster $master
+                break
+            }
+        }
+        lappend added [$inst getName]
+        puts [format "eco route: %s, hold %.1f ps, takes %s, hold %.1f and setup %.1f ps" $name $before \
+            [[$inst getMaster] getName] [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
     }
 
     if {[llength $added]} {

@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. route_10.rst
+.. Runs route 10 and 11: the one-level leaf tree routed and signed off
+.. ===========================================================================
+
+==================================================
+Runs route 10 and 11: the leaf tree, routed
+==================================================
+
+1. Run route 10
+===============
+
+Run route 10 is ``make signoff`` at commit 78f3c0c, the clock tree of run
+clock 3 (``clock_3.rst``, trial C1), from a clean clone into an empty build
+folder with an empty HOME and only ``PATH`` and ``FLOW_HOME`` set, on 8
+threads and 12 in detailed routing. It was meant as the record run of
+release 1.2. The clone lay where no ``../shared/lock`` exists, so
+sign-off's lock check was not applicable and compared nothing; the limits
+file is the locked one, unchanged. The stage times are given in the
+following table.
+
+==============  ==========  ==============================================
+Stage           Time (s)    Note
+==============  ==========  ==============================================
+synth           82
+floorplan       93
+gplace          575
+resize          59
+place           15          byte-identical to the main build's
+clock           547         figures equal to trial C1
+groute          2,613       setup -10.9 ps and hold +6.8 ps after repair,
+                            global-route parasitics; 2,289 hold buffers
+route           2,518       0 violations
+eco             2,343       8 repeaters on 4 bus nets, routed three times
+final           48
+gds             17
+sign-off and    2,988       the routing check last, at 2,590 s
+own checks
+==============  ==========  ==============================================
+
+The tree closes both clock targets on the routed, extracted database. The
+own clock report gives the following figures (``route_10/clock_SS.txt``
+and ``route_10/clock_FF.txt``).
+
+======  =========  =========  =========  =========  ==============
+Corner  Earliest   Latest     Skew       Reg. mean  Limits
+======  =========  =========  =========  =========  ==============
+SS      249.6 ps   323.4 ps   73.8 ps    299.6 ps   80 ps, 350 ps
+FF      163.3 ps   211.3 ps   48.0 ps    194.7 ps   80 ps, 350 ps
+======  =========  =========  =========  =========  ==============
+
+Against release 1.1 (86.4 ps, 273.9 to 360.3 ps, mean 310.1 ps at SS),
+the latest sink is 36.9 ps earlier and the mean 10.5 ps earlier. Routing
+added 6.5 ps to the skew of the clock stage (67.3 ps). The earliest sink
+is a SATD lane register (``g_lane[0].u_lane.g_row[2].sum23[5]_reg``), and
+the latest a column FIFO register (``u_col_fifo.mem_wdata[52]_reg``). The
+port registers lie within 33.9 ps of the mean, against 45.5 ps, and the
+macros 5.2 to 42.2 ps before it. Check-final passes 17 of 17, with 6,341
+hold buffers, 462.3 um2 or 2.71% of the cell area (6,777 and 2.88% in
+release 1.1), SLVT at 5.9% and 55.29% utilization routed. Scan shift and
+the four-state check pass.
+
+Sign-off ended as follows (``route_10/signoff.txt``).
+
+::
+
+    SIGNOFF FAIL blackbuck_md (not signed off): 25 passed; failed: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Three checks failed.
+
+* slack: setup at SS in ``func`` missed by 0.33 ps on one endpoint,
+  ``u_decision.frame[1][3]_reg/D``, which the ECO stage's own timing had
+  met with its margin of 5 ps.
+* electrical: ``wire21505/A`` reached 325 ps of slew at SS against 320 ps.
+  The ECO stage had put repeaters on four nets of the reference bus over
+  the limit, and their wires pushed this fifth bus net, under the limit
+  before, over it.
+* record: the power on the workload, 124.89 mW, lies 3.7% under the
+  figure recorded from run route 6 (129.69 mW, 2% allowed). The tree of
+  one leaf level spends 14.4 mW in the clock network.
+
+Every other check passed: routing with 0 violations, DRC and LVS, hold in
+both modes at every corner, IR drop (VDD 0.53%, VSS 0.72%) and the clock
+checks. The worst slack of each mode and corner is given in the following
+table (``route_10/paths.txt``).
+
+=====  ======  ===============  ===============
+Mode   Corner  Setup (ps)       Hold (ps)
+=====  ======  ===============  ===============
+func   SS      -0.3             +31.4
+func   TT      +157.7           +14.1
+func   FF      +223.6           +4.5
+shift  SS      +4,739.0         +23.9
+shift  TT      +4,800.5         +14.1
+shift  FF      +4,834.9         +4.5
+=====  ======  ===============  ===============
+
+The ECO stage's own timing also left seven scan inputs of the SATD lanes,
+the column FIFO and the prediction input up to 10.1 ps under hold at FF
+with no cell left to swap. Sign-off, whose modes hold the scan enable by
+case analysis, found hold met.
