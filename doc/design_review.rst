@@ -468,3 +468,20 @@ passed in the sign-off bench check unless the table says otherwise.
 |     |                           | of those markers. Release 1.1 repeated the ECO stage from a   |
 |     |                           | clean checkout with the same result, and sign-off passed.     |
 +-----+---------------------------+---------------------------------------------------------------+
+| 38  | make clock-report, run    | With leaf buffers on the ungated registers and lockup latches |
+|     | clock 3, run route 10     | the clk net carries 2,844 leaf cells and no register, and the |
+|     |                           | builder builds one tree without delay buffers. The register   |
+|     |                           | mean at SS fell from 310.1 ps (release 1.1) to 299.6 ps       |
+|     |                           | routed in run route 10.                                       |
++-----+---------------------------+---------------------------------------------------------------+
+| 39  | run clock 3, run route 10 | Clusters of ten within 60 um give 285 cluster buffers and     |
+|     |                           | five H-tree levels, eight cells from the pin to 19,541 of the |
+|     |                           | 21,294 registers; the builder's own clustering gave nine. The |
+|     |                           | latest sink at SS fell from 360.3 ps to 323.4 ps routed.      |
++-----+---------------------------+---------------------------------------------------------------+
+| 40  | make clock-report, run    | Six late branches and the 18 macro buffers hang on feed       |
+|     | clock 3, run route 10     | buffers, and every tap ended within 15 ps of its aim with     |
+|     |                           | placement parasitics. Routed skew at SS is 73.8 ps and at FF  |
+|     |                           | 48.0 ps, against 80 ps; the port registers lie within 33.9 ps |
+|     |                           | of the mean.                                                  |
++-----+---------------------------+---------------------------------------------------------------+

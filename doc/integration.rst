@@ -166,7 +166,11 @@ FF       pclk    89       183.8        192.1        201.0        36.5
 =======  ======  =======  ===========  ===========  ===========  ===========
 
 The figures are those of release 1.1 (``runs/release_1_1/``), which equal
-release 1.0's line for line. The arrival of
+release 1.0's line for line. The tree of the flow after release 1.1, not
+yet signed off, gives ``clk`` 249.6 to 323.4 ps with a register mean of
+299.6 ps at SS and 163.3 to 211.3 ps with a mean of 194.7 ps at FF, and
+``pclk`` a mean of 294.6 and 179.4 ps (run route 10,
+``runs/route_10/``). The arrival of
 each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
 mean of its clock.

@@ -38,6 +38,8 @@ route 8    81a6624+  partial   +5.2        0           +3.1        0         not
 1.0        81a6624   sign-off  +5.2        0           +3.1        0         0 (11)      17,183 um2
 route 9    07b90be+  sign-off  +5.2        0           +3.1        0         0 (12)      17,183 um2
 1.1        3391cbe   sign-off  +5.2        0           +3.1        0         0 (13)      17,183 um2
+clock 3    78f3c0c   clock     +17.8 (1)   0 (1)       +2.8 (1)    not run   not run     not read
+route 10   78f3c0c   sign-off  -0.3 (14)   -0.0003     +4.5        0         0 (15)      17,038 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -82,6 +84,12 @@ failed only on the pending row of release 1.0's two markers.
 
 (13) No marker of the kit's DRC deck in the windows that sign-off ran, LVS
 passed, and sign-off's routing check found no violation: SIGNOFF PASS.
+
+(14) Setup in ``func`` at SS on one endpoint. Sign-off also failed on one
+pin at 325 ps of slew and on the power recorded from run route 6.
+
+(15) No marker of the kit's DRC deck in the windows that sign-off ran, LVS
+passed, and sign-off's routing check found no violation.
 
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
@@ -128,6 +136,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   ``release_1_1/``.
 * ``clock_3.rst``: clock-stage trials of one tree with one leaf level,
   leaf buffers for the ungated registers and taps behind feed buffers.
+* ``route_10.rst``: the tree of run clock 3 routed from a clean clone, its
+  clock report and complete sign-off run, with excerpts in ``route_10/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check

@@ -34,6 +34,20 @@ the documents and the run records. The stages repeat exactly: the placed,
 routed, ECO and final databases are byte-identical to those of run
 route 9.
 
+The flow after release 1.1 builds a new clock tree, with one leaf level
+for every register and taps behind feed buffers (specification, section
+8). Run route 10, `make signoff` from a clean clone of commit 78f3c0c
+(`runs/route_10.rst`), meets both clock targets on the routed, extracted
+database: skew 73.8 ps and latest sink 323.4 ps at SS, 48.0 and 211.3 ps
+at FF, with 6,341 hold buffers (2.71% of the cell area). Its sign-off
+failed on 0.33 ps of setup at SS on one endpoint, on one bus wire at 325 ps
+of slew against 320 ps, and on the power recorded in `runs/signoff.csv`,
+which the new tree lowered from 129.7 to 124.9 mW. The ECO stage has since
+taken a setup margin of 10 ps, repeaters on single-load bus wires over
+304 ps, and delay cells at hold endpoints that no swap mends. No complete
+run of that flow has been signed off yet, so release 1.1 stays the
+delivered database.
+
 Release 1.0 (commit 81a6624, `runs/release_1_0.rst`) was not signed off:
 sign-off's routing check found 2 corner-spacing markers on M3 next to the
 one net that the ECO stage had routed in its scratch copy. The ECO stage
@@ -105,7 +119,9 @@ among them. Utilization, the SLVT share, the hold-buffer area, scan shift
 and the four-state reset pass the own checks. The hand-off views are
 written and read back by `make views` (`doc/integration.rst`).
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open in release 1.1, and met by the flow's new tree in run route 10
+(skew 73.8 ps, latest sink 323.4 ps at SS), so `signoff/pending` no longer
+lists them:
 
 | Item | Figure, release 1.1 | Cause | Attempts |
 |---|---|---|---|
@@ -137,6 +153,10 @@ committed. `make views` has not been run on the database of release 1.1
 database differs from release 1.1's in the wires of the five nets that the
 ECO stage's repeater step routes, were read back in fresh sessions as the
 following table gives, and `doc/integration.rst` describes their use.
+Since then the views step writes the outline's area, 55,324.7 um2, into
+both timing models and leaves the implant-layer obstructions out of the
+abstract, and the read-back checks both; that was run only on a placed
+trial database so far.
 
 | View | File | Read back |
 |---|---|---|
@@ -173,7 +193,7 @@ beside the flow through placement, then `signoff --early` on the placed
 database and the floorplan check. Each stage reruns only when the content
 of its inputs changes. On a clean clone of commit b81c055 with an empty
 HOME, `.ci/run` passed in 870 s (14.5 minutes), nothing else running.
-Earlier clones took 991 s (commit 3391cbe, beside a sign-off run), 1,226 s
+Later and earlier clones took 917 s (commit edf2a74, beside a flow run), 991 s (commit 3391cbe, beside a sign-off run), 1,226 s
 (commit cd0fe77, beside `make views` for its first minutes), 1,110 s (commit f313cb3, beside a
 sign-off run), 1,472 s (commit f8e6e27, nothing else running),
 1,415 s (commit 22823ea, beside a sign-off run) and 1,448 s (commit
@@ -208,6 +228,7 @@ seen to fail once on a bad input.
 | Four-state reset, Icarus | `scripts/four_state_reset.sh` | `--broken`: RTL copy without the `col_ready` reset |
 | Scan shift through the 8 chains | `scripts/scan_shift.sh` | `--broken`: chain 3 with one SI tied low |
 | Skew and insertion per corner | `make clock-report` | the placed and the routed tree (over both limits) |
+| Views read back | `make views` (`flow/lib/views_check.tcl`) | a copy of the SS model with the instances' area, and a copy of the abstract with an LVTN obstruction, both written from a placed trial database |
 | Outline, utilization, halos, pins, orientation, layers, chains, SLVT share, hold-buffer area | `make check-floorplan`, `make check-final` | the routed database of run route 2 (utilization, then judged on the routed database), and a copy of run route 4's placed database 3.24 um wider (outline) |
 
 ## Contents
