@@ -1351,6 +1351,11 @@ on the spliced database, where the neighbours are regular wires again. A
 marker that touches a changed net becomes an obstruction in the next
 scratch copy, widened by half the layer's width, and the session exits
 with status 3, upon which the stage routes the changed nets again and
-splices them anew, three times at most. Markers in the checked boxes that
+splices them anew, four times at most. Markers in the checked boxes that
 touch no changed net come from shapes that a box cuts, and are left to
-sign-off's check of the whole die.
+sign-off's check of the whole die. A violation that the router itself
+leaves between a changed net and a held shape becomes a keep-out in the
+same way, and the route session exits with status 3 before any splice.
+With the repeaters of two more bus nets and a new repeater in the middle
+of the die, the first route of the flow after run route 10 left three
+spacing violations on M2 at new repeater pins.

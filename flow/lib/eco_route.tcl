@@ -593,8 +593,28 @@ if {$step eq "route"} {
         -droute_end_iter $route_iterations \
         -verbose 1
     set_thread_count $threads
+    # Violations that the router leaves between a changed net and a held
+    # shape become keep-outs too, and the stage routes again around them.
     if {[file size $build/reports/eco_route_drc.rpt] > 0} {
-        error "eco route: the router left violations, see $build/reports/eco_route_drc.rpt"
+        set stream [open $build/reports/eco_route_drc.rpt]
+        set text [read $stream]
+        close $stream
+        set found [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+        if {[llength $found] / 8 != [regexp -all {violation type:} $text]} {
+            error "eco route: $build/reports/eco_route_drc.rpt not read"
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set stream [open $keepouts_file a]
+        foreach {all rule sources bx0 by0 bx1 by1 layer} $found {
+            set nets [lmap source $sources {regsub {^net:} $source {}}]
+            if {![llength [lmap net $nets {expr {$net in $changed ? $net : [continue]}}]]} {
+                error "eco route: the router left $rule on $layer between $nets, none of them changed"
+            }
+            puts "eco route: the router left $rule on $layer at ($bx0, $by0) ($bx1, $by1) between $nets"
+            puts $stream [list $layer {*}[lmap value [list $bx0 $by0 $bx1 $by1] {expr {int(round($value * $dbu))}}]]
+        }
+        close $stream
+        exit 3
     }
 
     # Each changed net's wire, one decoded entry a line. The decoder's

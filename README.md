@@ -44,9 +44,10 @@ failed on 0.33 ps of setup at SS on one endpoint, on one bus wire at 325 ps
 of slew against 320 ps, and on the power recorded in `runs/signoff.csv`,
 which the new tree lowered from 129.7 to 124.9 mW. The ECO stage has since
 taken a setup margin of 10 ps, repeaters on single-load bus wires over
-304 ps, and delay cells at hold endpoints that no swap mends. No complete
-run of that flow has been signed off yet, so release 1.1 stays the
-delivered database.
+304 ps, delay cells at hold endpoints that no swap mends, and a new route
+around violations that the router leaves at new pins. Those ECO changes
+have not yet completed a run, and no complete run of the new flow has been
+signed off, so release 1.1 stays the delivered database.
 
 Release 1.0 (commit 81a6624, `runs/release_1_0.rst`) was not signed off:
 sign-off's routing check found 2 corner-spacing markers on M3 next to the
