@@ -99,3 +99,37 @@ The ECO stage's own timing also left seven scan inputs of the SATD lanes,
 the column FIFO and the prediction input up to 10.1 ps under hold at FF
 with no cell left to swap. Sign-off, whose modes hold the scan enable by
 case analysis, found hold met.
+
+2. Run route 11
+===============
+
+Run route 11 is the ECO stage of the current flow on run route 10's
+routed database, in the main build folder, into which the databases and
+stamps of run route 10 up to the routed stage were copied; their inputs
+are the same. The stage gained three changes against the three failures
+of run route 10 (specification, section 12): a setup margin of 10 ps,
+repeaters on the one load of a buffer's net over 304 ps as well as over
+the limit, and a delay cell ahead of each hold endpoint that no flavour
+swap mends.
+
+The three repair passes end with the stage's own worst setup at +5.2 ps
+at SS, on the enable of a gate copy
+(``u_pred_in.g_lane[1].u_lane_gate.u_icg_split17/ENA``) and one more
+endpoint that no faster flavour mends, so the margin of 10 ps is not
+reached there; sign-off had read that enable as met in run route 10.
+Hold at FF in the stage's own timing, whose constraints leave the scan
+enable free, ends at -6.9 ps on scan inputs. The repeater step then
+takes the 4 bus wires over the limit and 8 more single loads over
+304 ps, of which 3 are fed by buffers and get repeaters (``wire21505/A``,
+``wire21450/A`` and ``place19331/A``), and puts delay cells ahead of 8
+scan inputs (``HB1xp67`` or ``HB2xp67``, each ending at 6.3 to 12.3 ps of
+hold with more than 680 ps of setup).
+
+Two earlier forms of the near-limit rule were stopped: repeaters on every
+buffer-fed pin over 304 ps took 71 pins, many of them loads of one
+multi-load net, and a list that kept output pins stopped the step. The
+first route of the 20 new cells left three spacing violations on M2
+between new repeater pins and held wires of other nets, which stopped the
+stage, since only the splice's markers were routed again. Such a
+violation now becomes a keep-out as well. The stage was still routing
+when this record was written, so run route 11 has no result yet.
