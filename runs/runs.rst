@@ -137,7 +137,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 * ``clock_3.rst``: clock-stage trials of one tree with one leaf level,
   leaf buffers for the ungated registers and taps behind feed buffers.
 * ``route_10.rst``: the tree of run clock 3 routed from a clean clone, its
-  clock report and complete sign-off run, with excerpts in ``route_10/``.
+  clock report and complete sign-off run, with excerpts in ``route_10/``,
+  and run route 11, the ECO stage's changes on its routed database.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check
