@@ -318,7 +318,8 @@ The figures that matter at the chip level are listed in the following
 table, from release 1.1 (``runs/release_1_1.rst``) and, where its record
 kept no excerpt (the per-corner slack, slew and the drop), from release 1.0
 (``runs/release_1_0.rst``), which release 1.1 equals in every figure that
-it printed. Each miss stands in ``signoff/pending`` with its cause.
+it printed. The two clock misses of release 1.1 are met by the tree of
+the flow after it (run route 10, section 5), which is not yet signed off.
 
 ========================================  ==============================  ==========
 Figure                                    Release 1.1                     Target

@@ -27,8 +27,9 @@ pins, chains) pass. The own clock report fails at SS:
 - Skew 86.4 ps against 80 ps, and insertion 360.3 ps against 350 ps, at the
   slow corner; both are met at the fast corner (65.5 and 240.6 ps).
 
-Both misses stand in `signoff/pending` with their figure, cause and the
-attempts made. The clone was made at commit 07b90be and moved to 3391cbe
+Both misses stood in `signoff/pending` with their figure, cause and the
+attempts made, and left it when the flow's new tree met them (below). The
+clone was made at commit 07b90be and moved to 3391cbe
 before sign-off began; the commits between change only the pending list,
 the documents and the run records. The stages repeat exactly: the placed,
 routed, ECO and final databases are byte-identical to those of run
