@@ -131,5 +131,7 @@ multi-load net, and a list that kept output pins stopped the step. The
 first route of the 20 new cells left three spacing violations on M2
 between new repeater pins and held wires of other nets, which stopped the
 stage, since only the splice's markers were routed again. Such a
-violation now becomes a keep-out as well. The stage was still routing
-when this record was written, so run route 11 has no result yet.
+violation now becomes a keep-out as well. In the stage's fourth run the
+first route left the same three violations, they became keep-outs, and
+the second route was running when this record was written, so run route
+11 has no result yet.
