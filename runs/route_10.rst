@@ -133,5 +133,10 @@ between new repeater pins and held wires of other nets, which stopped the
 stage, since only the splice's markers were routed again. Such a
 violation now becomes a keep-out as well. In the stage's fourth run the
 first route left the same three violations, they became keep-outs, and
-the second route was running when this record was written, so run route
-11 has no result yet.
+the second route left two shorts on M2 at the same two repeater pins
+(``eco_repeater_net30747`` at 236.6 by 13.9 um and
+``eco_repeater_net30748`` at 215.2 by 64.3 um), so keep-outs do not mend
+them: the pins of those two repeaters have no clean access where they were
+legalized. The third route was running when this record was written, and
+run route 11 has no result. Moving such a repeater, or leaving its net to
+a faster driver, is the next step.
