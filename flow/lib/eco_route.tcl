@@ -70,6 +70,111 @@ proc signal_nets_without_wires {block} {
     return $nets
 }
 
+# Only the shapes near the changed nets' guides matter to the router.
+proc near {box windows} {
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[lindex $box 0] <= $x1 && [lindex $box 2] >= $x0
+                && [lindex $box 1] <= $y1 && [lindex $box 3] >= $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The shapes of a net's wire as DEF draws them: {layer x0 y0 x1 y1} for a
+# segment (the layer's width, and at each end the point's own extension,
+# half the width by default) and {via x y} for a via.
+proc wire_boxes {net} {
+    set tech    [ord::get_db_tech]
+    set wire    [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    set layer ""
+    set x ""
+    set y ""
+    set boxes {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        switch -- $op \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_SHORT {
+                # A short joins the new path to an earlier point with
+                # no metal between: the path starts at its next point.
+                set layer [$decoder getLayer]
+                set x ""
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                set layer [$decoder getLayer]
+                set junction [$decoder getJunctionValue]
+                if {![dict exists $points $junction]} {
+                    error "eco route: junction $junction of [$net getName] joins no point"
+                }
+                lassign [dict get $points $junction] x y
+                set ext [expr {[$layer getWidth] / 2}]
+            } \
+            $odb::dbWireDecoder_POINT - \
+            $odb::dbWireDecoder_POINT_EXT {
+                set half [expr {[$layer getWidth] / 2}]
+                if {$op == $odb::dbWireDecoder_POINT} {
+                    lassign [$decoder getPoint] nx ny
+                    set next_ext $half
+                } else {
+                    lassign [$decoder getPoint_ext] nx ny next_ext
+                }
+                if {$x ne ""} {
+                    # Each end reaches its own extension along the
+                    # wire and half the width across it.
+                    if {$y == $ny} {
+                        set ends [expr {$x <= $nx ? [list $x $ext $nx $next_ext] : [list $nx $next_ext $x $ext]}]
+                        lassign $ends low low_ext high high_ext
+                        lappend boxes [list $layer [expr {$low - $low_ext}] [expr {$y - $half}] \
+                            [expr {$high + $high_ext}] [expr {$y + $half}]]
+                    } elseif {$x == $nx} {
+                        set ends [expr {$y <= $ny ? [list $y $ext $ny $next_ext] : [list $ny $next_ext $y $ext]}]
+                        lassign $ends low low_ext high high_ext
+                        lappend boxes [list $layer [expr {$x - $half}] [expr {$low - $low_ext}] \
+                            [expr {$x + $half}] [expr {$high + $high_ext}]]
+                    } else {
+                        error "eco route: a diagonal segment in [$net getName]"
+                    }
+                }
+                set x $nx
+                set y $ny
+                set ext $next_ext
+                dict set points [$decoder getJunctionId] [list $x $y]
+            } \
+            $odb::dbWireDecoder_TECH_VIA {
+                set via [$decoder getTechVia]
+                lappend boxes [list $via $x $y]
+                dict set points [$decoder getJunctionId] [list $x $y]
+                set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                set ext [expr {[$layer getWidth] / 2}]
+            } \
+            $odb::dbWireDecoder_RECT {
+                # The decoder's patch rectangles cannot be read from
+                # Tcl. The router's patches reach at most 34 nm from
+                # their point here, so a box of 1.5 pitches around the
+                # point stands for the patch.
+                set reach [expr {3 * [$layer getPitch] / 2}]
+                lappend boxes [list $layer [expr {$x - $reach}] [expr {$y - $reach}] \
+                    [expr {$x + $reach}] [expr {$y + $reach}]]
+            } \
+            $odb::dbWireDecoder_ITERM - \
+            $odb::dbWireDecoder_BTERM - \
+            $odb::dbWireDecoder_RULE {
+            } \
+            default {
+                error "eco route: wire entry $op of [$net getName] is not handled"
+            }
+    }
+    return $boxes
+}
+
 # The routing statements of the named nets in a DEF, one string a net
 proc def_net_blocks {file names} {
     set stream [open $file]
@@ -356,15 +461,80 @@ if {$step eq "place"} {
     }
     global_route -end_incremental -allow_congestion
 
+    # A new cell lands where other nets' routed wires already run, and the
+    # scratch router cannot move a held wire: in run route 11 it left a
+    # short or a spacing violation between a repeater's pin and a held M2
+    # wire, and a keep-out there only moved the fault to the next held
+    # wire. So a signal net with a segment on M1 or M2, or a via from
+    # either, within 0.1 um of a new cell's signal pin loses its wire and
+    # is routed again with the changed nets, inside its own global route
+    # guides. Nets with a non-default rule keep their wires.
+    set reach [expr {$dbu / 10}]
+    set pin_boxes {}
+    foreach name $added {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set pin_layers [list [[ord::get_db_tech] findLayer M1] [[ord::get_db_tech] findLayer M2]]
+    # A global route guide one gcell wide on every side of the pin boxes
+    # bounds the nets whose wires are read.
+    set gcell [expr {57 * $dbu / 100}]
+    set guide_windows [lmap box $pin_boxes {list [expr {[lindex $box 0] - $gcell}] \
+        [expr {[lindex $box 1] - $gcell}] [expr {[lindex $box 2] + $gcell}] [expr {[lindex $box 3] + $gcell}]}]
+    set ripped {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"
+                || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set candidate 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $guide_windows]} {
+                set candidate 1
+                break
+            }
+        }
+        if {!$candidate} {
+            continue
+        }
+        foreach box [wire_boxes $net] {
+            if {[llength $box] == 3} {
+                lassign $box via x y
+                set hit [expr {[$via getBottomLayer] in $pin_layers && [near [list $x $y $x $y] $pin_boxes]}]
+            } else {
+                set hit [expr {[lindex $box 0] in $pin_layers && [near [lrange $box 1 4] $pin_boxes]}]
+            }
+            if {$hit} {
+                odb::dbWire_destroy [$net getWire]
+                lappend ripped [$net getName]
+                break
+            }
+        }
+    }
+    puts "eco route: [llength $ripped] nets near the new cells' pins are routed again: $ripped"
+
     # The incremental global route dropped the wires of the changed nets,
-    # and only of them.
+    # and only of them; the nets near the new pins lost theirs above.
     set changed [signal_nets_without_wires $block]
     set stream [open $nets_file w]
     puts $stream [join $changed \n]
     close $stream
     puts "eco route: [llength $added] repeaters placed, [llength $changed] nets to route: $changed"
-    if {[llength $added] && [llength $changed] > 2 * [llength $added] + 2} {
-        error "eco route: [llength $changed] nets lost their wires for [llength $added] repeaters"
+    set lost [expr {[llength $changed] - [llength $ripped]}]
+    if {[llength $added] && $lost > 2 * [llength $added] + 2} {
+        error "eco route: $lost nets lost their wires for [llength $added] repeaters"
+    }
+    foreach name $changed {
+        if {![llength [[$block findNet $name] getGuides]]} {
+            error "eco route: $name has no global route guides"
+        }
     }
     save_stage eco_repeaters
 
@@ -417,17 +587,6 @@ if {$step eq "route"} {
                 [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
     }
-    # Only the shapes near the changed nets' guides matter to the router.
-    proc near {box windows} {
-        foreach window $windows {
-            lassign $window x0 y0 x1 y1
-            if {[lindex $box 0] <= $x1 && [lindex $box 2] >= $x0
-                    && [lindex $box 1] <= $y1 && [lindex $box 3] >= $y0} {
-                return 1
-            }
-        }
-        return 0
-    }
     # The router takes up every regular wire that it meets again, so every
     # other net loses its wire in the copy, and a net with shapes inside
     # the windows becomes a special net whose shapes there stand as
@@ -437,93 +596,8 @@ if {$step eq "route"} {
     # rules keep the default widths and double only the spacing, which
     # these obstacles do not carry.
     proc hold_net {net windows} {
-        set tech    [ord::get_db_tech]
-        set wire    [$net getWire]
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        set points {}
-        set layer ""
-        set x ""
-        set y ""
-        set boxes {}
-        while {1} {
-            set op [$decoder next]
-            if {$op == $odb::dbWireDecoder_END_DECODE} {
-                break
-            }
-            switch -- $op \
-                $odb::dbWireDecoder_PATH - \
-                $odb::dbWireDecoder_SHORT {
-                    # A short joins the new path to an earlier point with
-                    # no metal between: the path starts at its next point.
-                    set layer [$decoder getLayer]
-                    set x ""
-                } \
-                $odb::dbWireDecoder_JUNCTION {
-                    set layer [$decoder getLayer]
-                    set junction [$decoder getJunctionValue]
-                    if {![dict exists $points $junction]} {
-                        error "eco route: junction $junction of [$net getName] joins no point"
-                    }
-                    lassign [dict get $points $junction] x y
-                    set ext [expr {[$layer getWidth] / 2}]
-                } \
-                $odb::dbWireDecoder_POINT - \
-                $odb::dbWireDecoder_POINT_EXT {
-                    set half [expr {[$layer getWidth] / 2}]
-                    if {$op == $odb::dbWireDecoder_POINT} {
-                        lassign [$decoder getPoint] nx ny
-                        set next_ext $half
-                    } else {
-                        lassign [$decoder getPoint_ext] nx ny next_ext
-                    }
-                    if {$x ne ""} {
-                        # Each end reaches its own extension along the
-                        # wire and half the width across it.
-                        if {$y == $ny} {
-                            set ends [expr {$x <= $nx ? [list $x $ext $nx $next_ext] : [list $nx $next_ext $x $ext]}]
-                            lassign $ends low low_ext high high_ext
-                            lappend boxes [list $layer [expr {$low - $low_ext}] [expr {$y - $half}] \
-                                [expr {$high + $high_ext}] [expr {$y + $half}]]
-                        } elseif {$x == $nx} {
-                            set ends [expr {$y <= $ny ? [list $y $ext $ny $next_ext] : [list $ny $next_ext $y $ext]}]
-                            lassign $ends low low_ext high high_ext
-                            lappend boxes [list $layer [expr {$x - $half}] [expr {$low - $low_ext}] \
-                                [expr {$x + $half}] [expr {$high + $high_ext}]]
-                        } else {
-                            error "eco route: a diagonal segment in [$net getName]"
-                        }
-                    }
-                    set x $nx
-                    set y $ny
-                    set ext $next_ext
-                    dict set points [$decoder getJunctionId] [list $x $y]
-                } \
-                $odb::dbWireDecoder_TECH_VIA {
-                    set via [$decoder getTechVia]
-                    lappend boxes [list $via $x $y]
-                    dict set points [$decoder getJunctionId] [list $x $y]
-                    set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
-                    set ext [expr {[$layer getWidth] / 2}]
-                } \
-                $odb::dbWireDecoder_RECT {
-                    # The decoder's patch rectangles cannot be read from
-                    # Tcl. The router's patches reach at most 34 nm from
-                    # their point here, so a box of 1.5 pitches around the
-                    # point stands for the patch.
-                    set reach [expr {3 * [$layer getPitch] / 2}]
-                    lappend boxes [list $layer [expr {$x - $reach}] [expr {$y - $reach}] \
-                        [expr {$x + $reach}] [expr {$y + $reach}]]
-                } \
-                $odb::dbWireDecoder_ITERM - \
-                $odb::dbWireDecoder_BTERM - \
-                $odb::dbWireDecoder_RULE {
-                } \
-                default {
-                    error "eco route: wire entry $op of [$net getName] is not handled"
-                }
-        }
-        odb::dbWire_destroy $wire
+        set boxes [wire_boxes $net]
+        odb::dbWire_destroy [$net getWire]
         set swire ""
         set count 0
         foreach box $boxes {
