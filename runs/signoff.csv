@@ -10,7 +10,7 @@ blackbuck_md,exceptions,16
 blackbuck_md,hold_slack_ns,0.003053
 blackbuck_md,max_delays_ns,10.909
 blackbuck_md,period_ns,0.909
-blackbuck_md,power_mw,129.69
+blackbuck_md,power_mw,124.894
 blackbuck_md,setup_slack_ns,0.005192
 blackbuck_md,synth_cells,84984
 blackbuck_md,timed_endpoints,95670

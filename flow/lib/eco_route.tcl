@@ -70,13 +70,42 @@ proc signal_nets_without_wires {block} {
     return $nets
 }
 
-# Only the shapes near the changed nets' guides matter to the router.
+# A box against a few windows
 proc near {box windows} {
     foreach window $windows {
         lassign $window x0 y0 x1 y1
         if {[lindex $box 0] <= $x1 && [lindex $box 2] >= $x0
                 && [lindex $box 1] <= $y1 && [lindex $box 3] >= $y0} {
             return 1
+        }
+    }
+    return 0
+}
+
+# Boxes as a set of square bins, so that a shape is tested against
+# thousands of boxes at once. The test errs by up to a bin on the side of
+# a hit.
+proc fill_bins {var boxes size} {
+    upvar #0 $var bins
+    array unset bins
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set i [expr {$x0 / $size}]} {$i <= $x1 / $size} {incr i} {
+            for {set j [expr {$y0 / $size}]} {$j <= $y1 / $size} {incr j} {
+                set bins($i,$j) 1
+            }
+        }
+    }
+}
+
+proc in_bins {var box size} {
+    upvar #0 $var bins
+    lassign $box x0 y0 x1 y1
+    for {set i [expr {$x0 / $size}]} {$i <= $x1 / $size} {incr i} {
+        for {set j [expr {$y0 / $size}]} {$j <= $y1 / $size} {incr j} {
+            if {[info exists bins($i,$j)]} {
+                return 1
+            }
         }
     }
     return 0
@@ -587,6 +616,9 @@ if {$step eq "route"} {
                 [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
     }
+    set bin_size [expr {5 * [$block getDbUnitsPerMicron]}]
+    fill_bins window_bins $windows $bin_size
+
     # The router takes up every regular wire that it meets again, so every
     # other net loses its wire in the copy, and a net with shapes inside
     # the windows becomes a special net whose shapes there stand as
@@ -595,7 +627,7 @@ if {$step eq "route"} {
     # extension, half the width by default. The clock tree's non-default
     # rules keep the default widths and double only the spacing, which
     # these obstacles do not carry.
-    proc hold_net {net windows} {
+    proc hold_net {net} {
         set boxes [wire_boxes $net]
         odb::dbWire_destroy [$net getWire]
         set swire ""
@@ -607,7 +639,7 @@ if {$step eq "route"} {
             } else {
                 set bounds [lrange $box 1 4]
             }
-            if {![near $bounds $windows]} {
+            if {![in_bins window_bins $bounds $::bin_size]} {
                 continue
             }
             if {$swire eq ""} {
@@ -632,7 +664,7 @@ if {$step eq "route"} {
         if {[$net isSpecial] || [$net getName] in $changed || [$net getWire] eq "NULL"} {
             continue
         }
-        set count [hold_net $net $windows]
+        set count [hold_net $net]
         if {$count} {
             incr shapes $count
             incr held
