@@ -72,22 +72,23 @@ route: groute
 # then repeaters on routed wires over the slew limit, placed, routed in a
 # scratch copy and spliced in, a session a step. A route that leaves
 # violations at the changed nets, or a splice whose rule check finds
-# markers there, exits with 3, and the nets are routed again around them,
-# four times at most.
+# markers there, exits with 3, and the new cells are placed and routed
+# again, with the cells at those violations moved and keep-outs at the
+# others, six times at most.
 eco: route
 	@$(STAGE) eco $(FLOW)/eco.odb \
 	    $(FLOW)/route.stamp $(SETUP) $(SDC) flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/swaps.tcl flow/$(BLOCK)/eco.tcl \
 	    flow/lib/eco_route.tcl -- \
 	    sh -c "for pass in 0 1 2; do ECO_PASS=\$$pass openroad -no_init -exit flow/lib/eco.tcl || exit 1; done && \
-	           openroad -no_init -exit flow/lib/eco_apply.tcl && \
-	           ECO_ROUTE_STEP=place openroad -no_init -exit flow/lib/eco_route.tcl || exit 1; \
-	           for attempt in 1 2 3 4; do \
+	           openroad -no_init -exit flow/lib/eco_apply.tcl || exit 1; \
+	           for attempt in 1 2 3 4 5 6; do \
+	               ECO_ROUTE_ATTEMPT=\$$attempt ECO_ROUTE_STEP=place openroad -no_init -exit flow/lib/eco_route.tcl || exit 1; \
 	               ECO_ROUTE_STEP=route openroad -no_init -exit flow/lib/eco_route.tcl; status=\$$?; \
 	               test \$$status -eq 3 && continue; \
 	               test \$$status -eq 0 || exit 1; \
 	               ECO_ROUTE_STEP=splice openroad -no_init -exit flow/lib/eco_route.tcl; status=\$$?; \
 	               test \$$status -eq 3 || exit \$$status; \
-	           done; echo 'eco route: markers remain after four routes'; exit 1"
+	           done; echo 'eco route: markers remain after six routes'; exit 1"
 
 final: eco
 	@STAGE=final $(STAGE) final $(FLOW)/final.odb \

@@ -16,7 +16,8 @@
 #           ahead of each hold endpoint that the swaps left under the
 #           margin, legalizes only the new cells, plans the changed nets by
 #           incremental global route, and writes eco_repeaters.odb and its
-#           DEF.
+#           DEF. A cell at whose pin an earlier attempt's route left a
+#           violation is aimed a few rows away.
 #   route   a scratch session: the detailed router works over the whole die
 #           in every pass, and its memory grows with the routed shapes that
 #           it meets (19.5 GB a tenth of the way through a pass that had
@@ -39,6 +40,8 @@ set nets_file  $build/reports/eco_route_nets.txt
 set guides_file $build/reports/eco_route.guide
 set scratch_def $build/reports/eco_route_scratch.def
 set keepouts_file $build/reports/eco_route_keepouts.txt
+set moves_file $build/reports/eco_route_moves.txt
+set cells_file $build/reports/eco_route_cells.txt
 file mkdir $build/reports
 
 proc prepare_timing {} {
@@ -319,7 +322,31 @@ if {$step eq "place"} {
     load_stage eco {SS FF}
     set block [ord::get_db_block]
     prepare_timing
-    file delete $keepouts_file
+    if {$::env(ECO_ROUTE_ATTEMPT) == 1} {
+        file delete $keepouts_file $moves_file
+    }
+
+    # A new cell at whose pin the scratch router left a violation in an
+    # earlier attempt is aimed a few rows away, first above, then below.
+    set moves {}
+    if {[file exists $moves_file]} {
+        set stream [open $moves_file]
+        foreach line [lsearch -all -inline -not [split [read $stream] \n] {}] {
+            dict set moves {*}$line
+        }
+        close $stream
+    }
+    set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+    proc aimed {key y} {
+        if {![dict exists $::moves $key]} {
+            return $y
+        }
+        set rows [lindex {0 4 -4 8 -8} [dict get $::moves $key]]
+        puts "eco route: $key is aimed $rows rows away"
+        return [expr {$y + $rows * $::row_height}]
+    }
+    set cell_keys {}
+
     set stream [open $build/reports/eco_slew_violators.txt]
     set violators [lsearch -all -inline -not [split [read $stream] \n] {}]
     close $stream
@@ -401,9 +428,10 @@ if {$step eq "place"} {
             [[$driver getInst] getName] $count $cell]
         # From the load back to the driver, each repeater drives the one after
         set loads [list $name]
+        set violator $name
         for {set i $count} {$i >= 1} {incr i -1} {
             set x [expr {$x0 + ($x1 - $x0) * $i / ($count + 1)}]
-            set y [expr {$y0 + ($y1 - $y0) * $i / ($count + 1)}]
+            set y [aimed [list repeater $violator $i] [expr {$y0 + ($y1 - $y0) * $i / ($count + 1)}]]
             # The command appends a number to the names that it is given.
             set buffer [sta::sta_to_db_inst [insert_buffer \
                 -buffer_cell [lindex [get_lib_cells */$cell] 0] \
@@ -415,6 +443,7 @@ if {$step eq "place"} {
             }
             set buffer [$buffer getName]
             lappend added $buffer
+            dict set cell_keys $buffer [list repeater $violator $i]
             set loads [list $buffer/A]
             set name $buffer/A
         }
@@ -440,6 +469,7 @@ if {$step eq "place"} {
     foreach name [lsort -unique $endpoints] {
         set before [get_property [get_pins $name] slack_min]
         lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+        set y [aimed [list hold $name] $y]
         set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] \
             -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -460,6 +490,7 @@ if {$step eq "place"} {
             }
         }
         lappend added [$inst getName]
+        dict set cell_keys [$inst getName] [list hold $name]
         puts [format "eco route: %s, hold %.1f ps, takes %s, hold %.1f and setup %.1f ps" $name $before \
             [[$inst getMaster] getName] [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
     }
@@ -490,76 +521,21 @@ if {$step eq "place"} {
     }
     global_route -end_incremental -allow_congestion
 
-    # A new cell lands where other nets' routed wires already run, and the
-    # scratch router cannot move a held wire: in run route 11 it left a
-    # short or a spacing violation between a repeater's pin and a held M2
-    # wire, and a keep-out there only moved the fault to the next held
-    # wire. So a signal net with a segment on M1 or M2, or a via from
-    # either, within 0.1 um of a new cell's signal pin loses its wire and
-    # is routed again with the changed nets, inside its own global route
-    # guides. Nets with a non-default rule keep their wires.
-    set reach [expr {$dbu / 10}]
-    set pin_boxes {}
-    foreach name $added {
-        foreach iterm [[$block findInst $name] getITerms] {
-            if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
-                continue
-            }
-            set box [$iterm getBBox]
-            lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-        }
-    }
-    set pin_layers [list [[ord::get_db_tech] findLayer M1] [[ord::get_db_tech] findLayer M2]]
-    # A global route guide one gcell wide on every side of the pin boxes
-    # bounds the nets whose wires are read.
-    set gcell [expr {57 * $dbu / 100}]
-    set guide_windows [lmap box $pin_boxes {list [expr {[lindex $box 0] - $gcell}] \
-        [expr {[lindex $box 1] - $gcell}] [expr {[lindex $box 2] + $gcell}] [expr {[lindex $box 3] + $gcell}]}]
-    set ripped {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"
-                || [$net getNonDefaultRule] ne "NULL"} {
-            continue
-        }
-        set candidate 0
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            if {[near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $guide_windows]} {
-                set candidate 1
-                break
-            }
-        }
-        if {!$candidate} {
-            continue
-        }
-        foreach box [wire_boxes $net] {
-            if {[llength $box] == 3} {
-                lassign $box via x y
-                set hit [expr {[$via getBottomLayer] in $pin_layers && [near [list $x $y $x $y] $pin_boxes]}]
-            } else {
-                set hit [expr {[lindex $box 0] in $pin_layers && [near [lrange $box 1 4] $pin_boxes]}]
-            }
-            if {$hit} {
-                odb::dbWire_destroy [$net getWire]
-                lappend ripped [$net getName]
-                break
-            }
-        }
-    }
-    puts "eco route: [llength $ripped] nets near the new cells' pins are routed again: $ripped"
-
     # The incremental global route dropped the wires of the changed nets,
-    # and only of them; the nets near the new pins lost theirs above.
+    # and only of them.
     set changed [signal_nets_without_wires $block]
     set stream [open $nets_file w]
     puts $stream [join $changed \n]
     close $stream
     puts "eco route: [llength $added] repeaters placed, [llength $changed] nets to route: $changed"
-    set lost [expr {[llength $changed] - [llength $ripped]}]
-    if {[llength $added] && $lost > 2 * [llength $added] + 2} {
-        error "eco route: $lost nets lost their wires for [llength $added] repeaters"
+    if {[llength $added] && [llength $changed] > 2 * [llength $added] + 2} {
+        error "eco route: [llength $changed] nets lost their wires for [llength $added] repeaters"
     }
+    set stream [open $cells_file w]
+    dict for {name key} $cell_keys {
+        puts $stream [list $name $key]
+    }
+    close $stream
     foreach name $changed {
         if {![llength [[$block findNet $name] getGuides]]} {
             error "eco route: $name has no global route guides"
@@ -693,15 +669,36 @@ if {$step eq "route"} {
         close $stream
     }
 
+    # In run route 11 the count settled within six passes, and the
+    # remaining passes of the main route's 64 changed nothing.
     set_thread_count $route_threads
     detailed_route \
         -output_drc  $build/reports/eco_route_drc.rpt \
-        -droute_end_iter $route_iterations \
+        -droute_end_iter 16 \
         -verbose 1
     set_thread_count $threads
-    # Violations that the router leaves between a changed net and a held
-    # shape become keep-outs too, and the stage routes again around them.
+
+    # A violation that the router leaves within 1 um of a new cell's pin
+    # moves that cell (see the place step), since a keep-out there only
+    # moved the fault to the next held wire in run route 11. Any other
+    # violation between a changed net and a held shape becomes a keep-out.
+    # The stage then places and routes again.
     if {[file size $build/reports/eco_route_drc.rpt] > 0} {
+        set cells {}
+        set stream [open $cells_file]
+        foreach line [lsearch -all -inline -not [split [read $stream] \n] {}] {
+            dict set cells {*}$line
+        }
+        close $stream
+        set moves {}
+        if {[file exists $moves_file]} {
+            set stream [open $moves_file]
+            foreach line [lsearch -all -inline -not [split [read $stream] \n] {}] {
+                dict set moves {*}$line
+            }
+            close $stream
+        }
+        set moved {}
         set stream [open $build/reports/eco_route_drc.rpt]
         set text [read $stream]
         close $stream
@@ -717,7 +714,45 @@ if {$step eq "route"} {
                 error "eco route: the router left $rule on $layer between $nets, none of them changed"
             }
             puts "eco route: the router left $rule on $layer at ($bx0, $by0) ($bx1, $by1) between $nets"
+            set x [expr {($bx0 + $bx1) / 2.0 * $dbu}]
+            set y [expr {($by0 + $by1) / 2.0 * $dbu}]
+            set nearest ""
+            set reach $dbu
+            foreach net $nets {
+                if {$net ni $changed} {
+                    continue
+                }
+                foreach iterm [[$block findNet $net] getITerms] {
+                    set inst [[$iterm getInst] getName]
+                    if {![dict exists $cells $inst]} {
+                        continue
+                    }
+                    set box [$iterm getBBox]
+                    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+                    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+                    if {hypot($dx, $dy) < $reach} {
+                        set reach [expr {hypot($dx, $dy)}]
+                        set nearest $inst
+                    }
+                }
+            }
+            if {$nearest ne ""} {
+                if {$nearest ni $moved} {
+                    lappend moved $nearest
+                    dict incr moves [dict get $cells $nearest]
+                    puts "eco route: $nearest ([dict get $cells $nearest]) is placed again"
+                }
+                continue
+            }
             puts $stream [list $layer {*}[lmap value [list $bx0 $by0 $bx1 $by1] {expr {int(round($value * $dbu))}}]]
+        }
+        close $stream
+        set stream [open $moves_file w]
+        dict for {key count} $moves {
+            if {$count > 4} {
+                error "eco route: $key was moved four times"
+            }
+            puts $stream [list $key $count]
         }
         close $stream
         exit 3
@@ -876,7 +911,6 @@ if {$step eq "splice"} {
         error "eco route: [llength $unrouted] nets without wires: [lrange $unrouted 0 4]"
     }
     puts "eco route: wires of $count nets spliced, every signal net has wires"
-    save_stage eco
 
     # The spliced nets must read back exactly as the router drew them.
     if {$count} {
@@ -896,13 +930,8 @@ if {$step eq "splice"} {
         set markers [check_changed_nets $changed]
     }
 
-    prepare_timing
-    read_extracted $build/reports/eco_route.spef
-    set left [slew_violators]
-    puts "eco route: [llength $left] pins over the slew limit after the repeaters: $left"
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-
+    # The stage's database is saved only when it is clean, since the next
+    # attempt places the new cells again from it.
     if {$count && [llength $markers]} {
         set stream [open $keepouts_file a]
         foreach marker $markers {
@@ -912,5 +941,13 @@ if {$step eq "splice"} {
         puts "eco route: [llength $markers] markers at the changed nets, routed again around them"
         exit 3
     }
+    save_stage eco
+
+    prepare_timing
+    read_extracted $build/reports/eco_route.spef
+    set left [slew_violators]
+    puts "eco route: [llength $left] pins over the slew limit after the repeaters: $left"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
     puts "eco route: done in [elapsed $start] min"
 }
