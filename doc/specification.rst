@@ -1311,7 +1311,7 @@ its footprint. The floorplan check holds the SLVT share to 25%.
 Steps 6 and 7 take the pins that the last pass of steps 1 to 5 finds over
 the limit, and the single loads over 304 ps and hold endpoints under 3 ps
 that its extracted parasitics and swaps give, and run in three sessions of
-``flow/lib/eco_route.tcl``. In release 1.2 the repeaters of four bus nets
+``flow/lib/eco_route.tcl``. In run route 10 the repeaters of four bus nets
 pushed a fifth from under the limit to 325 ps, hence the lower threshold,
 and seven scan inputs inside the SATD lanes, the column FIFO and the
 prediction input kept up to 10.1 ps of hold miss at FF with no cell left to
@@ -1350,12 +1350,23 @@ finds both. The third session therefore runs the router's rule check
 on the spliced database, where the neighbours are regular wires again. A
 marker that touches a changed net becomes an obstruction in the next
 scratch copy, widened by half the layer's width, and the session exits
-with status 3, upon which the stage routes the changed nets again and
-splices them anew, four times at most. Markers in the checked boxes that
-touch no changed net come from shapes that a box cuts, and are left to
-sign-off's check of the whole die. A violation that the router itself
-leaves between a changed net and a held shape becomes a keep-out in the
-same way, and the route session exits with status 3 before any splice.
-With the repeaters of two more bus nets and a new repeater in the middle
-of the die, the first route of the flow after run route 10 left three
-spacing violations on M2 at new repeater pins.
+with status 3 without saving the stage's database. Markers in the checked
+boxes that touch no changed net come from shapes that a box cuts, and are
+left to sign-off's check of the whole die.
+
+A violation that the router itself leaves within 1 um of a new cell's pin
+means that the pin has no clean access where the cell was legalized. With
+the repeaters of two more bus nets and a new repeater in the middle of the
+die, the first route after run route 10 left three spacing violations on
+M2 between two repeater pins and held wires of other nets. Keep-outs there
+only moved the fault to the next held wire, and routing again every net
+with an M1 or M2 shape within 0.1 um of a new pin (111 nets) still left 68
+violations on M2 after 20 passes. Such a cell is therefore aimed four rows above its first
+location, then four below, eight above and eight below, one step an
+attempt, and a violation farther from any new pin becomes a keep-out. The
+route session then exits with status 3, and the stage places the new cells
+again from the swapped database, routes and splices them, six times at
+most. On run route 10's database the second attempt placed the two
+repeaters five and six rows up and routed the 35 changed nets to zero
+violations. The scratch route stops after 16 passes, since the count
+settled within six in every earlier route.

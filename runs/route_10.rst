@@ -137,6 +137,33 @@ the second route left two shorts on M2 at the same two repeater pins
 (``eco_repeater_net30747`` at 236.6 by 13.9 um and
 ``eco_repeater_net30748`` at 215.2 by 64.3 um), so keep-outs do not mend
 them: the pins of those two repeaters have no clean access where they were
-legalized. The third route was running when this record was written, and
-run route 11 has no result. Moving such a repeater, or leaving its net to
-a faster driver, is the next step.
+legalized. The third route was stopped with the session.
+
+The repeater step was then run again by hand on the swapped database of
+run route 11, one session a step, in two more forms (commits aeb500a and
+6c6a664). Routing again every net with an M1 or M2 shape within 0.1 um of
+a new pin took 111 more nets, and its route still had 68 to 101 violations on M2
+after 20 passes, at a peak of 43 GB, when it was stopped. Moving a cell instead, at whose pin
+the router leaves a violation, gave the following attempts.
+
+=======  ===============================  ==================================
+Attempt  Route                            Splice's rule check
+=======  ===============================  ==================================
+1        2 violations on M2, at the pins  not run
+         of ``eco_repeater30747`` and
+         ``eco_repeater30749``, which
+         move four rows up
+2        0 violations; the two repeaters  17 corner-spacing markers on M3,
+         at 15.12 and 65.88 um            which become keep-outs
+3        0 violations                     1 corner-spacing marker on M3
+4        started before the third         the same marker
+         splice had written its keep-out
+5        0 violations                     clean; stage database saved
+=======  ===============================  ==================================
+
+Attempt 4 ran by hand before the third splice had finished, so its route
+did not see the last keep-out; the stage's own loop runs the steps in
+order. After the fifth attempt no pin is over the slew limit on the
+extracted parasitics, and the stage's own worst slack is +8.1 ps of setup
+and +4.6 ps of hold. Each scratch route took 6.8 to 8.4 minutes of 16
+passes.
