@@ -167,3 +167,37 @@ order. After the fifth attempt no pin is over the slew limit on the
 extracted parasitics, and the stage's own worst slack is +8.1 ps of setup
 and +4.6 ps of hold. Each scratch route took 6.8 to 8.4 minutes of 16
 passes.
+
+The final and GDS stages and ``signoff run signoff/blackbuck_md.toml -j 6``
+then ran by hand on this database in the main build folder, followed by
+the four own checks, since the stage stamps of the hand-run ECO steps do
+not exist. Sign-off ended with this line (``route_11/signoff.txt``).
+
+::
+
+    SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slack of each mode and corner is given in the following table
+(``route_11/paths.txt``). The worst setup path at SS runs from
+``u_decision.decide_sel[0]_reg`` to ``u_decision.g_own[4].nb_a[2]_reg``.
+
+=====  ======  ===============  ===============
+Mode   Corner  Setup (ps)       Hold (ps)
+=====  ======  ===============  ===============
+func   SS      +8.1             +31.4
+func   TT      +158.0           +14.1
+func   FF      +223.6           +4.6
+shift  SS      +4,739.0         +23.9
+shift  TT      +4,800.5         +14.1
+shift  FF      +4,834.9         +4.6
+=====  ======  ===============  ===============
+
+The worst slew is 318.7 ps at SS against 320 ps (``_100417_/A2``), the
+power 124.89 mW, the IR drop 0.53% on VDD and 0.72% on VSS
+(``route_11/ir.txt``), and the routing check passed with 0 violations.
+The own clock report gives the figures of run route 10 to the digit
+(``route_11/clock_SS.txt``, ``route_11/clock_FF.txt``), check-final
+passes 17 of 17 (``route_11/check_final.txt``), and scan shift and the
+four-state check pass. The commits of the flow are those of the main
+build's ECO steps, 6c6a664 for the route loop, whose steps by hand differ
+from the stage's loop only in attempt 4.

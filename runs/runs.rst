@@ -40,6 +40,7 @@ route 9    07b90be+  sign-off  +5.2        0           +3.1        0         0 (
 1.1        3391cbe   sign-off  +5.2        0           +3.1        0         0 (13)      17,183 um2
 clock 3    78f3c0c   clock     +17.8 (1)   0 (1)       +2.8 (1)    not run   not run     not read
 route 10   78f3c0c   sign-off  -0.3 (14)   -0.0003     +4.5        0         0 (15)      17,038 um2
+route 11   6c6a664+  sign-off  +8.1 (16)   0           +4.6        0         0 (15)      17,039 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -91,9 +92,15 @@ pin at 325 ps of slew and on the power recorded from run route 6.
 (15) No marker of the kit's DRC deck in the windows that sign-off ran, LVS
 passed, and sign-off's routing check found no violation.
 
+(16) SIGNOFF PASS, from ``signoff run`` by hand on the main build folder
+after the ECO stage's route steps ran by hand on run route 10's routed
+database.
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
-that commit on the routed database of run route 5. Runs 1.0 and 1.1 are
+that commit on the routed database of run route 5, and run route 11,
+which is the ECO stage of that commit on the routed database of run
+route 10. Runs 1.0 and 1.1 are
 releases 1.0 and 1.1, each built by ``make signoff`` from a clean checkout
 into an empty build folder.
 
@@ -138,7 +145,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   leaf buffers for the ungated registers and taps behind feed buffers.
 * ``route_10.rst``: the tree of run clock 3 routed from a clean clone, its
   clock report and complete sign-off run, with excerpts in ``route_10/``,
-  and run route 11, the ECO stage's changes on its routed database.
+  and run route 11, the ECO stage's changes on its routed database, signed
+  off, with excerpts in ``route_11/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check
