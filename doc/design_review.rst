@@ -278,24 +278,32 @@ model test or flow run that covers it. A bench run is named by its
 |     | database.                                      |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 38  | In releases 1.0 and 1.1 every ungated register | medium | Ungated registers and lockup latches hang on | make clock-report,   |
-|     | sat behind delaybuf_0_ and clkbuf_regs_0_,     |        | leaf buffers of their own, so the clk net    | run clock 3, release |
-|     | 52.7 ps at SS on the worst path of release     |        | carries leaf cells only and the builder      | 1.2                  |
+|     | sat behind delaybuf_0\_ and clkbuf_regs_0\_,   |        | leaf buffers of their own, so the clk net    | run clock 3, runs    |
+|     | 52.7 ps at SS on the worst path of release     |        | carries leaf cells only and the builder      | route 10 and 11      |
 |     | 1.0. The tree builder moves the registers that |        | makes one tree (specification 8).            |                      |
 |     | share a net with clock gates to a tree of      |        |                                              |                      |
 |     | their own and pads it to the depth of the gate |        |                                              |                      |
 |     | tree, and the register mean carried the        |        |                                              |                      |
 |     | padding.                                       |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
-| 39  | Each trunk stage of the release 1.1 tree cost  | medium | The builder clusters ten leaf cells within   | run clock 3, release |
-|     | 20 to 35 ps at fanout 2, so the insertion came |        | 60 um, and a register sits eight cells below | 1.2                  |
+| 39  | Each trunk stage of the release 1.1 tree cost  | medium | The builder clusters ten leaf cells within   | run clock 3, runs    |
+|     | 20 to 35 ps at fanout 2, so the insertion came |        | 60 um, and a register sits eight cells below | route 10 and 11      |
 |     | from the number of stages: the latest sink was |        | the clk pin (specification 8).               |                      |
 |     | at 360.3 ps at SS.                             |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 40  | The 28 taps of release 1.1 hung about 1.7 mm   | medium | Each tap hangs on its driver through a feed  | make clock-report,   |
-|     | of wire on trunk nets that also fed registers. |        | buffer placed at the driver. The strips join | run clock 3, release |
-|     | Seven leaves of gated registers below the taps |        | the main tree by leaf buffers, and a late    | 1.2                  |
+|     | of wire on trunk nets that also fed registers. |        | buffer placed at the driver. The strips join | run clock 3, runs    |
+|     | Seven leaves of gated registers below the taps |        | the main tree by leaf buffers, and a late    | route 10 and 11      |
 |     | of u_col_mem3 and the west strip root came 28  |        | branch is fed again as a whole               |                      |
 |     | to 42 ps after the mean.                       |        | (specification 8).                           |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 41  | In the ECO stage after run route 10 the        | medium | A new cell at whose pin the router leaves a  | run route 11         |
+|     | scratch router left spacing violations and     |        | violation is aimed four rows away and the    |                      |
+|     | shorts on M2 between two new repeaters' pins   |        | stage places and routes again, six attempts  |                      |
+|     | and held wires of other nets. A keep-out there |        | at most (specification 12).                  |                      |
+|     | moved the fault to the next held wire, and     |        |                                              |                      |
+|     | routing again every net with a shape near the  |        |                                              |                      |
+|     | new pins (111 nets) left 68 violations.        |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 
 3. Results
@@ -469,19 +477,27 @@ passed in the sign-off bench check unless the table says otherwise.
 |     |                           | clean checkout with the same result, and sign-off passed.     |
 +-----+---------------------------+---------------------------------------------------------------+
 | 38  | make clock-report, run    | With leaf buffers on the ungated registers and lockup latches |
-|     | clock 3, run route 10     | the clk net carries 2,844 leaf cells and no register, and the |
-|     |                           | builder builds one tree without delay buffers. The register   |
+|     | clock 3, runs route 10    | the clk net carries 2,844 leaf cells and no register, and the |
+|     | and 11                    | builder builds one tree without delay buffers. The register   |
 |     |                           | mean at SS fell from 310.1 ps (release 1.1) to 299.6 ps       |
-|     |                           | routed in run route 10.                                       |
+|     |                           | routed in runs route 10 and 11.                               |
 +-----+---------------------------+---------------------------------------------------------------+
-| 39  | run clock 3, run route 10 | Clusters of ten within 60 um give 285 cluster buffers and     |
-|     |                           | five H-tree levels, eight cells from the pin to 19,541 of the |
+| 39  | run clock 3, runs route   | Clusters of ten within 60 um give 285 cluster buffers and     |
+|     | 10 and 11                 | five H-tree levels, eight cells from the pin to 19,541 of the |
 |     |                           | 21,294 registers; the builder's own clustering gave nine. The |
-|     |                           | latest sink at SS fell from 360.3 ps to 323.4 ps routed.      |
+|     |                           | latest sink at SS fell from 360.3 ps to 323.4 ps routed, in   |
+|     |                           | runs route 10 and 11.                                         |
 +-----+---------------------------+---------------------------------------------------------------+
 | 40  | make clock-report, run    | Six late branches and the 18 macro buffers hang on feed       |
-|     | clock 3, run route 10     | buffers, and every tap ended within 15 ps of its aim with     |
-|     |                           | placement parasitics. Routed skew at SS is 73.8 ps and at FF  |
-|     |                           | 48.0 ps, against 80 ps; the port registers lie within 33.9 ps |
-|     |                           | of the mean.                                                  |
+|     | clock 3, runs route 10    | buffers, and every tap ended within 15 ps of its aim with     |
+|     | and 11                    | placement parasitics. Routed skew in run route 11, which is   |
+|     |                           | signed off, is 73.8 ps at SS and 48.0 ps at FF, against 80    |
+|     |                           | ps; the port registers lie within 33.9 ps of the mean.        |
++-----+---------------------------+---------------------------------------------------------------+
+| 41  | run route 11              | The first route after run route 10 left violations on M2 at   |
+|     |                           | the pins of two repeaters. Moved four rows up, both were      |
+|     |                           | routed clean at the second attempt; the rule check's corner-  |
+|     |                           | spacing markers cleared at the fifth attempt, run by hand,    |
+|     |                           | and the stage's own loop runs the steps in order. Sign-off of |
+|     |                           | run route 11 passed with no pin over the slew limit.          |
 +-----+---------------------------+---------------------------------------------------------------+

@@ -21,11 +21,15 @@ figure below names the run that made it, and the run records are in
 
 The block is signed off. Release 1.1 (commit 3391cbe) is the delivered
 database, and its record run, ``make signoff`` from a clean checkout
-(``runs/release_1_1.rst``), ended SIGNOFF PASS with 29 checks passed.
-The project's own clock report misses the skew and insertion targets at
-the slow corner (section 12). Release 1.0 (commit 81a6624,
-``runs/release_1_0.rst``) ended SIGNOFF FAIL on two corner-spacing markers
-on M3, which release 1.1 removes.
+(``runs/release_1_1.rst``), ended SIGNOFF PASS with 29 checks passed, but
+its clock tree misses the skew and insertion targets at the slow corner in
+the project's own clock report. The flow of commit 6c6a664 builds a new
+tree that meets both. Its database, built in the project's main build
+folder from run route 10's routed database (run route 11,
+``runs/route_10.rst``, section 2), ended SIGNOFF PASS with 29 checks
+passed, and every own check passes, the clock report included. Its record
+run from a clean checkout, which makes it release 1.2, has not completed.
+The figures below are run route 11's unless a section names another run.
 
 2. Hand-off views
 =================
@@ -71,11 +75,9 @@ chip's rule check reads the implants from the GDS, so the abstract leaves
 those obstructions out, and the read-back fails on any obstruction that is
 not on a routing or cut layer.
 
-``make views`` has not been run on the database of release 1.1
-(``runs/release_1_1.rst``, section 5); it differs from release 1.0's in the
-wires of the five nets that the ECO stage's repeater step routes. The
-views of release 1.0 were read back in fresh OpenROAD sessions by
-``make views``, the abstract with both timing models and the netlist
+The views of run route 11's database were written by the steps of
+``make views`` run by hand in the main build folder and read back in fresh
+OpenROAD sessions, the abstract with both timing models and the netlist
 against the kit's and the macros' abstracts. What they hold is given in the
 following table.
 
@@ -84,12 +86,13 @@ View         Read back
 ===========  ===============================================================
 LEF          ``blackbuck_md``, 332.640 x 166.320 um, 1,795 signal pins (1,026
              shapes on M4, 769 on M5), VDD and VSS with 61 shapes on M9 and
-             41 on M8, obstructions on M1 to M9
-Liberty SS   ``blackbuck_md_SS``, 29,538.1 um2, 1,810 pins; ``clk`` to
-             ``dec_valid`` on the rising edge, 427.1 ps at the smallest load
+             41 on M8, obstructions on M1 to M9 and no other layer
+Liberty SS   ``blackbuck_md_SS``, 55,324.7 um2 (the outline), 1,810 pins;
+             ``clk`` to ``dec_valid`` on the rising edge, 449.3 ps at the
+             smallest load
 Liberty FF   ``blackbuck_md_FF``, the same area and pins; ``clk`` to
-             ``dec_valid`` 254.5 ps at the smallest load
-Netlist      links against the kit's and the macros' abstracts, 105,877
+             ``dec_valid`` 266.3 ps at the smallest load
+Netlist      links against the kit's and the macros' abstracts, 104,852
              instances, 1,795 ports, each a pin of the LEF view
 ===========  ===============================================================
 
@@ -159,19 +162,16 @@ section 4 with this insertion counted.
 Corner   Clock   Sinks    Earliest     Register     Latest       Worst slew
                           (ps)         mean (ps)    (ps)         (ps)
 =======  ======  =======  ===========  ===========  ===========  ===========
-SS       clk     21,312   273.9        310.1        360.3        53.6
-SS       pclk    89       303.9        315.0        325.4        42.7
-FF       clk     21,312   175.2        201.6        240.6        42.8
-FF       pclk    89       183.8        192.1        201.0        36.5
+SS       clk     21,312   249.6        299.6        323.4        44.6
+SS       pclk    89       283.3        294.6        304.3        40.7
+FF       clk     21,312   163.3        194.7        211.3        27.0
+FF       pclk    89       170.8        179.4        187.8        35.1
 =======  ======  =======  ===========  ===========  ===========  ===========
 
-The figures are those of release 1.1 (``runs/release_1_1/``), which equal
-release 1.0's line for line. The tree of the flow after release 1.1, not
-yet signed off, gives ``clk`` 249.6 to 323.4 ps with a register mean of
-299.6 ps at SS and 163.3 to 211.3 ps with a mean of 194.7 ps at FF, and
-``pclk`` a mean of 294.6 and 179.4 ps (run route 10,
-``runs/route_10/``). The arrival of
-each edge register group at SS is given in the following table, as
+The figures are those of run route 11 (``runs/route_11/``), equal to
+run route 10's. Release 1.1 gave ``clk`` 273.9 to 360.3 ps with a mean of
+310.1 ps at SS. The arrival
+of each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
 mean of its clock.
 
@@ -179,18 +179,19 @@ mean of its clock.
 Group         Clock   Flops   Earliest    Mean      Latest      Skew to the
                               (ps)        (ps)      (ps)        mean (ps)
 ============  ======  ======  ==========  ========  ==========  ===========
-``pred_``     clk     266     277.1       312.2     320.3       -33.0 to +10.2
-``mv_``       clk     66      286.7       307.4     316.9       -23.3 to +6.8
-``dreq_``     clk     65      298.6       309.7     321.0       -11.5 to +11.0
-``dec_``      clk     126     284.0       308.1     317.4       -26.0 to +7.3
-``col_``      clk     138     284.7       301.9     315.2       -25.4 to +5.1
-``ref_in``    clk     513     304.5       309.1     317.4       -5.5 to +7.4
-``ref_out``   clk     513     301.8       308.8     320.6       -8.3 to +10.6
-``apb_``      pclk    50      312.8       316.6     325.4       -2.2 to +10.4
+``pred_``     clk     266     293.0       303.0     309.0       -6.6 to +9.4
+``mv_``       clk     66      292.9       303.7     312.0       -6.7 to +12.4
+``dreq_``     clk     65      285.9       297.8     309.1       -13.7 to +9.5
+``dec_``      clk     126     288.0       299.4     304.4       -11.6 to +4.8
+``col_``      clk     138     265.7       298.7     323.4       -33.9 to +23.8
+``ref_in``    clk     513     271.0       296.4     319.6       -28.6 to +20.0
+``ref_out``   clk     513     281.7       303.0     320.3       -17.9 to +20.7
+``apb_``      pclk    50      292.8       296.2     304.3       -1.8 to +9.7
 ============  ======  ======  ==========  ========  ==========  ===========
 
-The macros' clock pins arrive from 277.2 ps (``u_cost_l0_mem1``) to 306.9 ps
-(``u_col_mem3``) at SS, and 175.2 to 202.2 ps at FF. The macro models
+The macros' clock pins arrive from 257.4 ps (``u_col_mem2``) to 294.4 ps
+(``u_l0_mem1``) at SS, 5.2 to 42.2 ps before the register mean, and from
+163.3 to 188.8 ps at FF. The macro models
 have no clock path inside the macro, so a macro's arrival at its pin is its
 whole insertion (estimate, typical-only views). The full report, per macro
 and per group at both corners, is printed by ``make clock-report``.
@@ -281,7 +282,7 @@ along its length. The block's own budget is a static drop of 2% on each
 rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
 above them adds to it and must be budgeted at the chip level.
 
-Sign-off's static analysis of release 1.0, with ideal supplies at the M9
+Sign-off's static analysis of run route 11, with ideal supplies at the M9
 pin shapes (30 of VDD and 31 of VSS) and the activity of the workload run,
 gives the figures in the following table. The macros' power is the
 estimate of section 11, so the drop is an estimate too.
@@ -289,11 +290,11 @@ estimate of section 11, so the drop is an estimate too.
 ========  ==========  ==============  ==============
 Rail      Power       Worst drop      Share of 2%
 ========  ==========  ==============  ==============
-VDD       130 mW      5.49 mV, 0.78%  39%
-VSS       130 mW      4.80 mV, 0.69%  34%
+VDD       125 mW      3.73 mV, 0.53%  27%
+VSS       125 mW      5.01 mV, 0.72%  36%
 ========  ==========  ==============  ==============
 
-The chip grid therefore has 1.2% of the supply, about 8.5 mV on each rail,
+The chip grid therefore has 1.28% of the supply, about 9.0 mV on each rail,
 for its own drop down to the block's M9 pins, if the chip holds the
 specification's 2% from its bumps to the cells.
 
@@ -315,33 +316,32 @@ write, since the kit's models OR new data into the old word.
 ==============
 
 The figures that matter at the chip level are listed in the following
-table, from release 1.1 (``runs/release_1_1.rst``) and, where its record
-kept no excerpt (the per-corner slack, slew and the drop), from release 1.0
-(``runs/release_1_0.rst``), which release 1.1 equals in every figure that
-it printed. The two clock misses of release 1.1 are met by the tree of
-the flow after it (run route 10, section 5), which is not yet signed off.
+table, from run route 11 (``runs/route_10.rst``, section 2, and
+``runs/route_11/``), the signed-off database of the current flow.
 
 ========================================  ==============================  ==========
-Figure                                    Release 1.1                     Target
+Figure                                    Run route 11                    Target
 ========================================  ==============================  ==========
-Setup slack, ``func``, SS                 +5.2 ps                         0
-Hold slack, ``func``, FF                  +3.1 ps                         0
-Hold slack, ``shift``, SS and FF          +11.3 and +3.1 ps               0
-Slew, SS                                  met, worst 319.3 ps             320 ps
-``clk`` insertion at SS, earliest to      273.9 to 360.3 ps               350 ps
+Setup slack, ``func``, SS                 +8.1 ps                         0
+Hold slack, ``func``, FF                  +4.6 ps                         0
+Hold slack, ``shift``, SS and FF          +23.9 and +4.6 ps               0
+Slew, SS                                  met, worst 318.7 ps             320 ps
+``clk`` insertion at SS, earliest to      249.6 to 323.4 ps               350 ps
 latest sink
-``clk`` insertion at FF                   175.2 to 240.6 ps               350 ps
-Skew at SS and FF                         86.4 and 65.5 ps                80 ps
-Port registers from the mean at SS        up to 29.7 ps                   45.5 ps
-Static drop, VDD and VSS                  0.78% and 0.69%                 2%
-Power, workload                           129.7 mW (estimate)
+``clk`` insertion at FF                   163.3 to 211.3 ps               350 ps
+Skew at SS and FF                         73.8 and 48.0 ps                80 ps
+Port registers from the mean at SS        up to 33.9 ps                   45.5 ps
+Static drop, VDD and VSS                  0.53% and 0.72%                 2%
+Power, workload                           124.9 mW (estimate)
 DRC, LVS                                  pass
 Routing                                   0 violations                    none
 ========================================  ==============================  ==========
 
 Setup and hold are met at every port in both modes, so section 4's
-budgets hold as stated. The ``clk`` insertion at SS exceeds the target by
-10.3 ps at its latest sink and the skew by 6.4 ps; the port registers lie
-within 29.7 ps of the mean, so the interface budgets of section 4 are not
-affected, but the chip's tree should allow for the slow corner's spread of
-273.9 to 360.3 ps at the block's clock pin.
+budgets hold as stated. Every target of the specification is met. The
+chip's tree should allow for the slow corner's spread of 249.6 to
+323.4 ps at the block's sinks, and for the macro models' typical-only
+timing (section 11). The item still open is the record run of commit
+6c6a664 from a clean checkout. Until it completes, the delivered database
+is release 1.1, whose ``clk`` tree gives 86.4 ps of skew and a latest sink
+at 360.3 ps at SS.

@@ -26,9 +26,9 @@ The run took 11,547 s (3.2 hours) and ended with exit status 2, since
 sign-off and the own clock report fail. The stage times are given in the
 following table.
 
-==============  ==========  ==============================================
-Stage           Time (s)    Note
-==============  ==========  ==============================================
+==============  ==============  ==============================================
+Stage           Time (s)        Note
+==============  ==============  ==============================================
 synth           85
 floorplan       83
 gplace          531
@@ -36,13 +36,13 @@ resize          65
 place           16
 clock           573
 groute          2,417
-route           2,884       zero violations after 7 passes, 44.6 GB peak
-eco             1,147       83 swaps, 3 repeaters, 5 nets routed
+route           2,884           zero violations after 7 passes, 44.6 GB peak
+eco             1,147           83 swaps, 3 repeaters, 5 nets routed
 final           56
 gds             20
-sign-off        about 3,130 the routing check last, at 3,119 s
-own checks      about 545   four-state, scan shift, clock report, final
-==============  ==========  ==============================================
+sign-off        about 3,130     the routing check last, at 3,119 s
+own checks      about 545       four-state, scan shift, clock report, final
+==============  ==============  ==============================================
 
 The flow repeats exactly: the routed database ``route.odb`` is
 byte-identical to that of run route 5, made in the main build folder from

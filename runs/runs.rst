@@ -16,32 +16,32 @@ corner with placement parasitics and ideal clocks, and hold is the worst
 hold slack with ideal clocks. For a routed run the figures are sign-off's,
 with extracted parasitics, the worst over both modes and corners.
 
-=========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
-Run        Commit    Stage     WNS (ps)    TNS (ns)    Hold (ps)   Overflow  DRC         Cell area
-=========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
-place 1    75e5e05*  placed    -565.5      -418.7      +10.7       not run   not run     14,257 um2
-place 2    3b3d428*  placed    -570.6      -520.2      +12.6       not run   not run     14,233 um2
-place 3    988c411*  placed    -387.5      -117.2      +15.5       not run   not run     14,101 um2
-place 4    69447f7*  placed    -353.3      -52.5       +13.8       not run   not run     14,435 um2
-place 5    16a4fec   placed    +16.6       0           +15.5       not run   not run     14,525 um2
-place 6    3cac427*  placed    +10.8       0           +15.5       not run   not run     15,170 um2
-clock 1    091a7b9   clock     +13.0 (1)   0 (1)       -8.9 (1)    not run   not run     16,711 um2
-route 1    cfe63e4   GDS       -35.6 (2)   -0.85 (2)   -20.2 (2)   0         6,637 (3)   not read
-route 2    cfe63e4   sign-off  -72.9       -3.40       -172.9 (5)  0         727 (4)     17,149 um2
-route 3a   e411b4a   groute    -227.1 (2)  not read    not read    not read  not run     not read
-route 3    e411b4a+  droute    -23.6 (2)   -0.09 (2)   -5.6 (2)    0         2,667 (6)   not read
-route 4    7432446   sign-off  +5.8        0           -10.7 (7)   0         0 (8)       16,975 um2
-route 5    a85bdf3   sign-off  -17.6 (9)   -0.02       +3.1        0         0 (8)       17,182 um2
-route 6    0cdeddf+  sign-off  +5.2        0           +3.1        0         0 (8)       17,182 um2
-route 7    434ee4b+  partial   +5.2        0           +3.1        0         28,106 (10) not read
-route 8    81a6624+  partial   +5.2        0           +3.1        0         not run     not read
-1.0        81a6624   sign-off  +5.2        0           +3.1        0         0 (11)      17,183 um2
-route 9    07b90be+  sign-off  +5.2        0           +3.1        0         0 (12)      17,183 um2
-1.1        3391cbe   sign-off  +5.2        0           +3.1        0         0 (13)      17,183 um2
-clock 3    78f3c0c   clock     +17.8 (1)   0 (1)       +2.8 (1)    not run   not run     not read
-route 10   78f3c0c   sign-off  -0.3 (14)   -0.0003     +4.5        0         0 (15)      17,038 um2
-route 11   6c6a664+  sign-off  +8.1 (16)   0           +4.6        0         0 (15)      17,039 um2
-=========  ========  ========  ==========  ==========  ==========  ========  ==========  ==========
+=========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
+Run        Commit    Stage     WNS (ps)    TNS (ns)    Hold (ps)   Overflow  DRC          Cell area
+=========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
+place 1    75e5e05*  placed    -565.5      -418.7      +10.7       not run   not run      14,257 um2
+place 2    3b3d428*  placed    -570.6      -520.2      +12.6       not run   not run      14,233 um2
+place 3    988c411*  placed    -387.5      -117.2      +15.5       not run   not run      14,101 um2
+place 4    69447f7*  placed    -353.3      -52.5       +13.8       not run   not run      14,435 um2
+place 5    16a4fec   placed    +16.6       0           +15.5       not run   not run      14,525 um2
+place 6    3cac427*  placed    +10.8       0           +15.5       not run   not run      15,170 um2
+clock 1    091a7b9   clock     +13.0 (1)   0 (1)       -8.9 (1)    not run   not run      16,711 um2
+route 1    cfe63e4   GDS       -35.6 (2)   -0.85 (2)   -20.2 (2)   0         6,637 (3)    not read
+route 2    cfe63e4   sign-off  -72.9       -3.40       -172.9 (5)  0         727 (4)      17,149 um2
+route 3a   e411b4a   groute    -227.1 (2)  not read    not read    not read  not run      not read
+route 3    e411b4a+  droute    -23.6 (2)   -0.09 (2)   -5.6 (2)    0         2,667 (6)    not read
+route 4    7432446   sign-off  +5.8        0           -10.7 (7)   0         0 (8)        16,975 um2
+route 5    a85bdf3   sign-off  -17.6 (9)   -0.02       +3.1        0         0 (8)        17,182 um2
+route 6    0cdeddf+  sign-off  +5.2        0           +3.1        0         0 (8)        17,182 um2
+route 7    434ee4b+  partial   +5.2        0           +3.1        0         28,106 (10)  not read
+route 8    81a6624+  partial   +5.2        0           +3.1        0         not run      not read
+1.0        81a6624   sign-off  +5.2        0           +3.1        0         0 (11)       17,183 um2
+route 9    07b90be+  sign-off  +5.2        0           +3.1        0         0 (12)       17,183 um2
+1.1        3391cbe   sign-off  +5.2        0           +3.1        0         0 (13)       17,183 um2
+clock 3    78f3c0c   clock     +17.8 (1)   0 (1)       +2.8 (1)    not run   not run      not read
+route 10   78f3c0c   sign-off  -0.3 (14)   -0.0003     +4.5        0         0 (15)       17,038 um2
+route 11   6c6a664+  sign-off  +8.1 (16)   0           +4.6        0         0 (15)       17,039 um2
+=========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
 SS and hold at FF, from the flow's own timing.

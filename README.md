@@ -12,43 +12,35 @@ It is built flat in ASAP7 with 18 SRAM macros.
 
 ![Routed layout, release 1.1](runs/final.png)
 
-## Release 1.1
+## Release 1.1 and the current flow
 
-Release 1.1 is commit 3391cbe. It is **signed off**: its record run,
-`make signoff` from a clean checkout into an empty build folder
-(`runs/release_1_1.rst`), ended
+Release 1.1 is commit 3391cbe and the delivered database. It is **signed
+off**: its record run, `make signoff` from a clean checkout into an empty
+build folder (`runs/release_1_1.rst`), ended
 
     SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Of the project's own checks, the four-state reset, scan shift and the
-final-database check (utilization, SLVT share, hold-buffer area, outline,
-pins, chains) pass. The own clock report fails at SS:
+final-database check pass, but the own clock report fails at SS: skew
+86.4 ps against 80 ps and the latest sink at 360.3 ps against 350 ps
+(65.5 and 240.6 ps at FF).
 
-- Skew 86.4 ps against 80 ps, and insertion 360.3 ps against 350 ps, at the
-  slow corner; both are met at the fast corner (65.5 and 240.6 ps).
+The current flow, commit 6c6a664, meets both. It builds a clock tree
+with one leaf level for every register and taps behind feed buffers
+(specification, section 8), and its ECO stage moves a new repeater at
+whose pin the router leaves a violation (specification, section 12). Run
+route 11 is that ECO stage on the routed database of run route 10
+(`make signoff` from a clean clone of commit 78f3c0c, whose stages up to
+routing have the same inputs), followed by the final and GDS stages and
+`signoff run` by hand in the main build folder (`runs/route_10.rst`,
+section 2). It ended
 
-Both misses stood in `signoff/pending` with their figure, cause and the
-attempts made, and left it when the flow's new tree met them (below). The
-clone was made at commit 07b90be and moved to 3391cbe
-before sign-off began; the commits between change only the pending list,
-the documents and the run records. The stages repeat exactly: the placed,
-routed, ECO and final databases are byte-identical to those of run
-route 9.
+    SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The flow after release 1.1 builds a new clock tree, with one leaf level
-for every register and taps behind feed buffers (specification, section
-8). Run route 10, `make signoff` from a clean clone of commit 78f3c0c
-(`runs/route_10.rst`), meets both clock targets on the routed, extracted
-database: skew 73.8 ps and latest sink 323.4 ps at SS, 48.0 and 211.3 ps
-at FF, with 6,341 hold buffers (2.71% of the cell area). Its sign-off
-failed on 0.33 ps of setup at SS on one endpoint, on one bus wire at 325 ps
-of slew against 320 ps, and on the power recorded in `runs/signoff.csv`,
-which the new tree lowered from 129.7 to 124.9 mW. The ECO stage has since
-taken a setup margin of 10 ps, repeaters on single-load bus wires over
-304 ps, delay cells at hold endpoints that no swap mends, and a new route
-around violations that the router leaves at new pins. Those ECO changes
-have not yet completed a run, and no complete run of the new flow has been
-signed off, so release 1.1 stays the delivered database.
+and every own check passes, the clock report included. Run route 11 is
+not a release: the record run of release 1.2, `make signoff` and then
+`make views` from a clean checkout of 6c6a664, has not completed, so
+`signoff/pending` is empty but release 1.1 stays the delivered database.
 
 Release 1.0 (commit 81a6624, `runs/release_1_0.rst`) was not signed off:
 sign-off's routing check found 2 corner-spacing markers on M3 next to the
@@ -62,11 +54,10 @@ their real neighbours and routes them again around its markers
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty. Every figure is from the release 1.1 run
-(`runs/release_1_1.rst`), unless the table names another run. Where that
-record kept no excerpt of a figure (the per-corner slack, the IR drop,
-slew), the figure is release 1.0's (`runs/release_1_0.rst`), which the
-release 1.1 run equals in every figure that it printed.
+specification's uncertainty. Every figure is from run route 11
+(`runs/route_10.rst`, section 2, with excerpts in `runs/route_11/`),
+unless the table names another run. Release 1.1's figures are in
+`runs/release_1_1.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,19 +66,19 @@ release 1.1 run equals in every figure that it printed.
 | Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | sign-off |
 | Line and branch coverage | 90% | 99.7%, 99.1% | sign-off |
-| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 105,859 routed | `make check-floorplan` (run route 5), `make check-final` |
-| Setup slack, `func`, SS / TT / FF | at least 0 | +5.2 / +169.4 / +227.7 ps | sign-off |
-| Hold slack, `func`, SS / TT / FF | at least 0 | +19.0 / +10.6 / +3.1 ps | sign-off |
-| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,717.9 / +4,778.7 / +4,812.3 ps | sign-off |
-| Hold slack, `shift`, SS / TT / FF | at least 0 | +11.3 / +9.1 / +3.1 ps | sign-off |
-| SLVT share | at most 25% of cells | 6.3% | `make check-final` |
-| Skew over flops and SRAM clock pins | at most 80 ps | **86.4 ps at SS**, 65.5 ps at FF | `make clock-report` |
-| Insertion delay | at most 350 ps | **360.3 ps at SS** (latest sink, a register), 240.6 ps at FF | `make clock-report` |
-| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 29.7 ps at SS, 45.3 ps at TT | sign-off |
-| Hold buffers | under 10% of cell area | 2.88% (6,777 buffers, 494.0 um2) | `make check-final` |
-| Static IR drop | within 2% per rail | VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV) at 130 mW | sign-off |
-| Utilization | 52% | 51.56% placed, 55.56% routed | `make check-final` |
-| Slew and capacitance | Liberty limits | met at every corner (worst slew 319.3 ps against 320 ps) | sign-off |
+| Cells | ceiling 96,000 (plan 48,000) | 92,564 placed, 104,834 routed | `make check-floorplan` (run route 5), sign-off |
+| Setup slack, `func`, SS / TT / FF | at least 0 | +8.1 / +158.0 / +223.6 ps | sign-off |
+| Hold slack, `func`, SS / TT / FF | at least 0 | +31.4 / +14.1 / +4.6 ps | sign-off |
+| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,739.0 / +4,800.5 / +4,834.9 ps | sign-off |
+| Hold slack, `shift`, SS / TT / FF | at least 0 | +23.9 / +14.1 / +4.6 ps | sign-off |
+| SLVT share | at most 25% of cells | 5.9% | `make check-final` |
+| Skew over flops and SRAM clock pins | at most 80 ps | 73.8 ps at SS, 48.0 ps at FF (release 1.1: **86.4 ps at SS**) | `make clock-report` |
+| Insertion delay | at most 350 ps | 323.4 ps at SS (latest sink, a register), 211.3 ps at FF (release 1.1: **360.3 ps at SS**) | `make clock-report` |
+| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 31.0 ps at SS, 36.5 ps at TT | sign-off |
+| Hold buffers | under 10% of cell area | 2.71% (6,341 buffers, 462.3 um2) | `make check-final` |
+| Static IR drop | within 2% per rail | VDD 0.53% (3.73 mV), VSS 0.72% (5.01 mV) at 125 mW | sign-off |
+| Utilization | 52% | 51.56% placed, 55.29% routed | `make check-final` |
+| Slew and capacitance | Liberty limits | met at every corner (worst slew 318.7 ps against 320 ps) | sign-off |
 | Routing | technology rules, no open or short | 0 violations; no open or short | sign-off |
 | DRC | no class beyond a stock block's | pass | sign-off |
 | LVS | every pin on its net | pass | sign-off |
@@ -108,22 +99,23 @@ Closed: the specification and the reference model, the full RTL with every
 unit of the plan, the self-checking testbench (12 runs, passing from zero,
 all-ones and random starts), the mutant and coverage bars, constraints for
 both modes, and the flow to a routed, filled GDS with scan, split clock
-gates, a clock tree with a buffer per macro, a tree per edge strip and
-late leaves tapped again, hold repair at the fast corner over both modes'
+gates, a clock tree of one leaf level with the macros and late branches
+fed again through feed buffers, hold repair at the fast corner over both modes'
 paths, and an ECO stage on the routed database: flavour swaps in three
 fresh passes, then repeaters on wires still over the slew limit, routed in
 a scratch copy, spliced in, checked with the router's rule check against
-their real neighbours and routed again around its markers. In release 1.1
-the router reaches zero violations, setup and hold are met in both modes
+their real neighbours and routed again around its markers, with a new
+cell moved where its pin has no clean access. In release 1.1 and in run
+route 11 the router reaches zero violations, setup and hold are met in both modes
 at every corner, no pin is over the slew or capacitance limit, and every
 check of `signoff` passes, routing, DRC, LVS, clocks, IR drop and power
 among them. Utilization, the SLVT share, the hold-buffer area, scan shift
 and the four-state reset pass the own checks. The hand-off views are
 written and read back by `make views` (`doc/integration.rst`).
 
-Open in release 1.1, and met by the flow's new tree in run route 10
-(skew 73.8 ps, latest sink 323.4 ps at SS), so `signoff/pending` no longer
-lists them:
+Open in release 1.1, and met by the current flow in run route 11, which
+is signed off (skew 73.8 ps, latest sink 323.4 ps at SS), so
+`signoff/pending` no longer lists them:
 
 | Item | Figure, release 1.1 | Cause | Attempts |
 |---|---|---|---|
@@ -150,29 +142,26 @@ The RTL is frozen, so they stay.
 
 `make views` writes the hand-off views into `build/flow/views` from the
 database that sign-off judged. They are build products and are not
-committed. `make views` has not been run on the database of release 1.1
-(`runs/release_1_1.rst`, section 5). The views of release 1.0, whose
-database differs from release 1.1's in the wires of the five nets that the
-ECO stage's repeater step routes, were read back in fresh sessions as the
-following table gives, and `doc/integration.rst` describes their use.
-Since then the views step writes the outline's area, 55,324.7 um2, into
-both timing models and leaves the implant-layer obstructions out of the
-abstract, and the read-back checks both; that was run only on a placed
-trial database so far.
+committed. The views of run route 11's signed-off database were written
+by the steps of `make views` run by hand in the main build folder (the
+ECO stage's stamp of that run does not exist, so `make views` would build
+the stage again), and read back in fresh sessions as the following table
+gives. `doc/integration.rst` describes their use. The views of release 1.1
+were not written (`runs/release_1_1.rst`, section 5).
 
 | View | File | Read back |
 |---|---|---|
 | GDS | `blackbuck_md.gds` | sign-off's DRC and LVS pass on it |
-| LEF abstract | `blackbuck_md.lef` | 332.640 x 166.320 um, 1,795 signal pins on M4 and M5, VDD and VSS on M8 and M9, obstructions on M1 to M9 |
-| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins, 29,538.1 um2; `clk` to `dec_valid` 427.1 ps at SS and 254.5 ps at FF at the smallest load |
-| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 105,877 instances, ports equal to the LEF pins |
+| LEF abstract | `blackbuck_md.lef` | 332.640 x 166.320 um, 1,795 signal pins on M4 and M5, VDD and VSS on M8 and M9, obstructions on M1 to M9 only |
+| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins, 55,324.7 um2 (the outline); `clk` to `dec_valid` 449.3 ps at SS and 266.3 ps at FF at the smallest load |
+| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 104,852 instances, ports equal to the LEF pins |
 | SPEF | `blackbuck_md.spef` | read by the timing model sessions |
 | SDC | `blackbuck_md.func.sdc`, `blackbuck_md.shift.sdc` | written back resolved by OpenSTA |
 
 The pin order is `doc/pin_order.rst`, generated from the routed database by
 `scripts/pin_order.tcl`, and the clock report per macro and per edge
 register group is printed by `make clock-report` (excerpts in
-`runs/release_1_1/`).
+`runs/route_11/`).
 
 ## Tools
 
@@ -209,7 +198,7 @@ and 1,222 s in run route 4 on the machine of that run.
 |---|---|
 | `make place` | synthesis, floorplan with scan swap, placement and setup repair |
 | `make final` | clock tree, global and detailed routing, the ECO stage, fill |
-| `make eco` | setup, hold and slew repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing, in three passes of fresh sessions; then repeaters on wires still over the slew limit, whose nets are routed in a scratch copy, spliced in, checked with the router's rule check against their real neighbours and routed again around its markers |
+| `make eco` | setup, hold and slew repair on the extracted parasitics of the routed database by threshold-flavour swaps, which need no new routing, in three passes of fresh sessions; then repeaters on wires still over the slew limit, whose nets are routed in a scratch copy, spliced in, checked with the router's rule check against their real neighbours and routed again around its markers; a new cell at whose pin the router leaves a violation is moved and the cells placed and routed again, six attempts at most |
 | `make gds` | GDS streamed with the platform's KLayout technology |
 | `make signoff` | everything to GDS, then `signoff run` and the own checks |
 | `make own` | the own checks below |
