@@ -201,3 +201,5 @@ passes 17 of 17 (``route_11/check_final.txt``), and scan shift and the
 four-state check pass. The commits of the flow are those of the main
 build's ECO steps, 6c6a664 for the route loop, whose steps by hand differ
 from the stage's loop only in attempt 4.
+The layout picture ``final.png`` is of this database, made by the steps
+of ``make picture`` run by hand.

@@ -59,4 +59,5 @@ electrical  pass    13 of 13 items: no pin over the slew or capacitance limit
 slack       pass    42 of 42 items
 ==========  ======  ==========================================================
 
-The layout picture ``final.png`` is of this database.
+The layout picture ``final.png`` was of this database until run route 11
+replaced it.

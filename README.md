@@ -10,7 +10,7 @@ prediction list of each partition. One engine decides one macroblock every
 256 cycles of a 1.1 GHz clock, which covers 2160p120 for one encoding pipe.
 It is built flat in ASAP7 with 18 SRAM macros.
 
-![Routed layout, release 1.1](runs/final.png)
+![Routed layout, run route 11](runs/final.png)
 
 ## Release 1.1 and the current flow
 
