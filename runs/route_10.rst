@@ -203,3 +203,11 @@ build's ECO steps, 6c6a664 for the route loop, whose steps by hand differ
 from the stage's loop only in attempt 4.
 The layout picture ``final.png`` is of this database, made by the steps
 of ``make picture`` run by hand.
+
+``make signoff`` from a clean clone of 6c6a664 into an empty build folder
+then rebuilt ``route.odb``, ``eco.odb`` and ``final.odb`` byte-identical to
+this run's. Its ECO stage took 4,167 s and four attempts of the stage's
+own loop: the first moved the same two repeaters, the second's splice
+found the same 17 markers, the third's the same one, and the fourth was
+clean, with +8.1 ps of setup and +4.6 ps of hold in the stage's own
+timing.

@@ -38,9 +38,12 @@ section 2). It ended
     SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 and every own check passes, the clock report included. Run route 11 is
-not a release: the record run of release 1.2, `make signoff` and then
-`make views` from a clean checkout of 6c6a664, has not completed, so
-`signoff/pending` is empty but release 1.1 stays the delivered database.
+not a release. The record run of release 1.2, `make signoff` and then
+`make views` from a clean checkout of 6c6a664 into an empty build folder,
+rebuilt the routed, ECO and final databases byte-identical to run route
+11's (`runs/route_10.rst`, section 2), but its sign-off had not ended when
+this state was committed. So `signoff/pending` is empty, but release 1.1
+stays the delivered database.
 
 Release 1.0 (commit 81a6624, `runs/release_1_0.rst`) was not signed off:
 sign-off's routing check found 2 corner-spacing markers on M3 next to the
