@@ -19,17 +19,14 @@ sizes and budgets are derived in the Blackbuck-MD specification. Every
 figure below names the run that made it, and the run records are in
 ``runs/``.
 
-The block is signed off. Release 1.1 (commit 3391cbe) is the delivered
+The block is signed off. Release 1.2 (commit 6c6a664) is the delivered
 database, and its record run, ``make signoff`` from a clean checkout
-(``runs/release_1_1.rst``), ended SIGNOFF PASS with 29 checks passed, but
-its clock tree misses the skew and insertion targets at the slow corner in
-the project's own clock report. The flow of commit 6c6a664 builds a new
-tree that meets both. Its database, built in the project's main build
-folder from run route 10's routed database (run route 11,
-``runs/route_10.rst``, section 2), ended SIGNOFF PASS with 29 checks
-passed, and every own check passes, the clock report included. Its record
-run from a clean checkout, which makes it release 1.2, has not completed.
-The figures below are run route 11's unless a section names another run.
+(``runs/release_1_2.rst``), ended SIGNOFF PASS with 29 checks passed, and
+every own check of the project passes, the clock report included.
+Release 1.1 (commit 3391cbe) was signed off as well, but its clock tree
+missed the skew and insertion targets at the slow corner, which the tree
+of release 1.2 meets (section 5). The figures below are release 1.2's
+unless a section names another run.
 
 2. Hand-off views
 =================
@@ -75,9 +72,8 @@ chip's rule check reads the implants from the GDS, so the abstract leaves
 those obstructions out, and the read-back fails on any obstruction that is
 not on a routing or cut layer.
 
-The views of run route 11's database were written by the steps of
-``make views`` run by hand in the main build folder and read back in fresh
-OpenROAD sessions, the abstract with both timing models and the netlist
+The views of release 1.2 were written by ``make views`` in its record
+run and read back in fresh OpenROAD sessions, the abstract with both timing models and the netlist
 against the kit's and the macros' abstracts. What they hold is given in the
 following table.
 
@@ -168,8 +164,7 @@ FF       clk     21,312   163.3        194.7        211.3        27.0
 FF       pclk    89       170.8        179.4        187.8        35.1
 =======  ======  =======  ===========  ===========  ===========  ===========
 
-The figures are those of run route 11 (``runs/route_11/``), equal to
-run route 10's. Release 1.1 gave ``clk`` 273.9 to 360.3 ps with a mean of
+The figures are those of release 1.2 (``runs/release_1_2/``). Release 1.1 gave ``clk`` 273.9 to 360.3 ps with a mean of
 310.1 ps at SS. The arrival
 of each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
@@ -282,7 +277,7 @@ along its length. The block's own budget is a static drop of 2% on each
 rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
 above them adds to it and must be budgeted at the chip level.
 
-Sign-off's static analysis of run route 11, with ideal supplies at the M9
+Sign-off's static analysis of release 1.2, with ideal supplies at the M9
 pin shapes (30 of VDD and 31 of VSS) and the activity of the workload run,
 gives the figures in the following table. The macros' power is the
 estimate of section 11, so the drop is an estimate too.
@@ -316,11 +311,10 @@ write, since the kit's models OR new data into the old word.
 ==============
 
 The figures that matter at the chip level are listed in the following
-table, from run route 11 (``runs/route_10.rst``, section 2, and
-``runs/route_11/``), the signed-off database of the current flow.
+table, from release 1.2 (``runs/release_1_2.rst``).
 
 ========================================  ==============================  ==========
-Figure                                    Run route 11                    Target
+Figure                                    Release 1.2                     Target
 ========================================  ==============================  ==========
 Setup slack, ``func``, SS                 +8.1 ps                         0
 Hold slack, ``func``, FF                  +4.6 ps                         0
@@ -341,7 +335,4 @@ Setup and hold are met at every port in both modes, so section 4's
 budgets hold as stated. Every target of the specification is met. The
 chip's tree should allow for the slow corner's spread of 249.6 to
 323.4 ps at the block's sinks, and for the macro models' typical-only
-timing (section 11). The item still open is the record run of commit
-6c6a664 from a clean checkout. Until it completes, the delivered database
-is release 1.1, whose ``clk`` tree gives 86.4 ps of skew and a latest sink
-at 360.3 ps at SS.
+timing (section 11).

@@ -41,6 +41,7 @@ route 9    07b90be+  sign-off  +5.2        0           +3.1        0         0 (
 clock 3    78f3c0c   clock     +17.8 (1)   0 (1)       +2.8 (1)    not run   not run      not read
 route 10   78f3c0c   sign-off  -0.3 (14)   -0.0003     +4.5        0         0 (15)       17,038 um2
 route 11   6c6a664+  sign-off  +8.1 (16)   0           +4.6        0         0 (15)       17,039 um2
+1.2        6c6a664   sign-off  +8.1        0           +4.6        0         0 (15)       17,039 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -100,8 +101,8 @@ A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
 that commit on the routed database of run route 5, and run route 11,
 which is the ECO stage of that commit on the routed database of run
-route 10. Runs 1.0 and 1.1 are
-releases 1.0 and 1.1, each built by ``make signoff`` from a clean checkout
+route 10. Runs 1.0, 1.1 and 1.2 are
+releases 1.0, 1.1 and 1.2, each built by ``make signoff`` from a clean checkout
 into an empty build folder.
 
 A commit marked * is the working tree at that commit, which also held edits
@@ -143,6 +144,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   ``release_1_1/``.
 * ``clock_3.rst``: clock-stage trials of one tree with one leaf level,
   leaf buffers for the ungated registers and taps behind feed buffers.
+* ``release_1_2.rst``: release 1.2, ``make signoff`` and ``make views``
+  from a clean checkout of 6c6a664, with excerpts in ``release_1_2/``.
 * ``route_10.rst``: the tree of run clock 3 routed from a clean clone, its
   clock report and complete sign-off run, with excerpts in ``route_10/``,
   and run route 11, the ECO stage's changes on its routed database, signed

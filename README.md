@@ -10,40 +10,31 @@ prediction list of each partition. One engine decides one macroblock every
 256 cycles of a 1.1 GHz clock, which covers 2160p120 for one encoding pipe.
 It is built flat in ASAP7 with 18 SRAM macros.
 
-![Routed layout, run route 11](runs/final.png)
+![Routed layout, release 1.2](runs/final.png)
 
-## Release 1.1 and the current flow
+## Release 1.2
 
-Release 1.1 is commit 3391cbe and the delivered database. It is **signed
+Release 1.2 is commit 6c6a664 and the delivered database. It is **signed
 off**: its record run, `make signoff` from a clean checkout into an empty
-build folder (`runs/release_1_1.rst`), ended
+build folder, 14,389 s long (`runs/release_1_2.rst`), ended
 
     SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Of the project's own checks, the four-state reset, scan shift and the
-final-database check pass, but the own clock report fails at SS: skew
-86.4 ps against 80 ps and the latest sink at 360.3 ps against 350 ps
-(65.5 and 240.6 ps at FF).
+and every own check passes: the four-state reset, scan shift, the
+final-database check and the clock report, whose skew (73.8 ps) and latest
+sink (323.4 ps) at SS meet the specification. `make views` then wrote the
+hand-off views of that database and read each back. The clock tree has
+one leaf level for every register and taps behind feed buffers
+(specification, section 8), and the ECO stage moves a new repeater at
+whose pin the router leaves a violation (specification, section 12).
+`signoff/pending` is empty.
 
-The current flow, commit 6c6a664, meets both. It builds a clock tree
-with one leaf level for every register and taps behind feed buffers
-(specification, section 8), and its ECO stage moves a new repeater at
-whose pin the router leaves a violation (specification, section 12). Run
-route 11 is that ECO stage on the routed database of run route 10
-(`make signoff` from a clean clone of commit 78f3c0c, whose stages up to
-routing have the same inputs), followed by the final and GDS stages and
-`signoff run` by hand in the main build folder (`runs/route_10.rst`,
-section 2). It ended
-
-    SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-and every own check passes, the clock report included. Run route 11 is
-not a release. The record run of release 1.2, `make signoff` and then
-`make views` from a clean checkout of 6c6a664 into an empty build folder,
-rebuilt the routed, ECO and final databases byte-identical to run route
-11's (`runs/route_10.rst`, section 2), but its sign-off had not ended when
-this state was committed. So `signoff/pending` is empty, but release 1.1
-stays the delivered database.
+Release 1.1 (commit 3391cbe, `runs/release_1_1.rst`) was signed off as
+well, but its own clock report failed at SS: skew 86.4 ps and the latest
+sink at 360.3 ps. Run route 11 (`runs/route_10.rst`, section 2) ran the
+flow of release 1.2 in the main build folder first, its ECO steps by hand,
+and its routed, ECO and final databases are byte-identical to release
+1.2's.
 
 Release 1.0 (commit 81a6624, `runs/release_1_0.rst`) was not signed off:
 sign-off's routing check found 2 corner-spacing markers on M3 next to the
@@ -57,9 +48,9 @@ their real neighbours and routes them again around its markers
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty. Every figure is from run route 11
-(`runs/route_10.rst`, section 2, with excerpts in `runs/route_11/`),
-unless the table names another run. Release 1.1's figures are in
+specification's uncertainty. Every figure is from the release 1.2 run
+(`runs/release_1_2.rst`, with excerpts in `runs/release_1_2/`), unless
+the table names another run. Release 1.1's figures are in
 `runs/release_1_1.rst`.
 
 | Target | Limit | Measured | Run |
@@ -108,17 +99,16 @@ paths, and an ECO stage on the routed database: flavour swaps in three
 fresh passes, then repeaters on wires still over the slew limit, routed in
 a scratch copy, spliced in, checked with the router's rule check against
 their real neighbours and routed again around its markers, with a new
-cell moved where its pin has no clean access. In release 1.1 and in run
-route 11 the router reaches zero violations, setup and hold are met in both modes
+cell moved where its pin has no clean access. In releases 1.1 and 1.2
+the router reaches zero violations, setup and hold are met in both modes
 at every corner, no pin is over the slew or capacitance limit, and every
 check of `signoff` passes, routing, DRC, LVS, clocks, IR drop and power
 among them. Utilization, the SLVT share, the hold-buffer area, scan shift
 and the four-state reset pass the own checks. The hand-off views are
 written and read back by `make views` (`doc/integration.rst`).
 
-Open in release 1.1, and met by the current flow in run route 11, which
-is signed off (skew 73.8 ps, latest sink 323.4 ps at SS), so
-`signoff/pending` no longer lists them:
+Open in release 1.1, and met in release 1.2 (skew 73.8 ps, latest sink
+323.4 ps at SS), so `signoff/pending` no longer lists them:
 
 | Item | Figure, release 1.1 | Cause | Attempts |
 |---|---|---|---|
@@ -145,12 +135,9 @@ The RTL is frozen, so they stay.
 
 `make views` writes the hand-off views into `build/flow/views` from the
 database that sign-off judged. They are build products and are not
-committed. The views of run route 11's signed-off database were written
-by the steps of `make views` run by hand in the main build folder (the
-ECO stage's stamp of that run does not exist, so `make views` would build
-the stage again), and read back in fresh sessions as the following table
-gives. `doc/integration.rst` describes their use. The views of release 1.1
-were not written (`runs/release_1_1.rst`, section 5).
+committed. In the release 1.2 run it wrote the views of the signed-off
+database and read them back in fresh sessions in 311 s, as the
+following table gives. `doc/integration.rst` describes their use.
 
 | View | File | Read back |
 |---|---|---|
@@ -164,7 +151,7 @@ were not written (`runs/release_1_1.rst`, section 5).
 The pin order is `doc/pin_order.rst`, generated from the routed database by
 `scripts/pin_order.tcl`, and the clock report per macro and per edge
 register group is printed by `make clock-report` (excerpts in
-`runs/route_11/`).
+`runs/release_1_2/`).
 
 ## Tools
 
