@@ -174,7 +174,8 @@ beside the flow through placement, then `signoff --early` on the placed
 database and the floorplan check. Each stage reruns only when the content
 of its inputs changes. On a clean clone of commit b81c055 with an empty
 HOME, `.ci/run` passed in 870 s (14.5 minutes), nothing else running.
-Later and earlier clones took 1,050 s (commit 73e003c, beside an ECO stage), 917 s (commit edf2a74, beside a flow run),
+Later and earlier clones took 955 s (commit 64ccd0d, the CI of its landing),
+1,050 s (commit 73e003c, beside an ECO stage), 917 s (commit edf2a74, beside a flow run),
 1,012 s (commit 9b6421a, beside an ECO stage), 991 s (commit 3391cbe, beside a sign-off run), 1,226 s
 (commit cd0fe77, beside `make views` for its first minutes), 1,110 s (commit f313cb3, beside a
 sign-off run), 1,472 s (commit f8e6e27, nothing else running),
