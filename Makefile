@@ -17,7 +17,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(shell tclsh flow/lib/rtl_files.tcl design.json)
 
 .PHONY: all synth floorplan gplace resize place clock groute route eco final gds report picture \
-        views ci check-floorplan early signoff own four-state scan-shift clock-report pin-order check-final clean
+        views ci check-floorplan early signoff own four-state round-trip scan-shift clock-report pin-order \
+        check-final clean
 
 all: report
 
@@ -157,6 +158,7 @@ signoff: gds
 own:
 	@status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory round-trip || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
@@ -164,6 +166,9 @@ own:
 
 four-state:
 	scripts/four_state_reset.sh
+
+round-trip:
+	scripts/round_trip.sh
 
 scan-shift: final
 	scripts/scan_shift.sh $(FLOW)/final.odb
@@ -197,9 +202,12 @@ ci:
 	@status=0; \
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 \
 	    --out build/signoff_function > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory round-trip > build/ci_round_trip.log 2>&1 & round_trip=$$!; \
 	$(MAKE) --no-print-directory place || status=1; \
 	wait $$function || status=1; \
 	cat build/ci_function.log; \
+	wait $$round_trip || status=1; \
+	cat build/ci_round_trip.log; \
 	openroad -no_init -exit scripts/check_floorplan.tcl > build/ci_floorplan.log 2>&1 & floorplan=$$!; \
 	signoff run $(SIGNOFF) --early $(FLOW)/place.odb --out build/signoff_early || status=1; \
 	wait $$floorplan || status=1; \
