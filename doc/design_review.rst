@@ -305,6 +305,29 @@ model test or flow run that covers it. A bench run is named by its
 |     | routing again every net with a shape near the  |        |                                              |                      |
 |     | new pins (111 nets) left 68 violations.        |        |                                              |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 42  | Every case ran at a round trip of 150 cycles   | high   | Nine round-trip cases, B slices with spatial | make round-trip, run |
+|     | (word 2 of each case header), so no run        |        | and with temporal direct and P slices at R = | round trip 1         |
+|     | measured the period at the longest round trip  |        | 4, 98 and 196, run on the locked testbench   |                      |
+|     | that the interface allows, 196 cycles, nor at  |        | by make round-trip in CI and in make own. It |                      |
+|     | a short one, where the order rule and the      |        | fails over 256 cycles at R up to 196 or over |                      |
+|     | staging registers of stage load and the        |        | 43 cycles of loop (specification 2.4).       |                      |
+|     | decision are most exposed.                     |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 43  | At R = 196 a B macroblock took 259 cycles, 260 | high   | The decision takes both costs of a beat in   | make round-trip on   |
+|     | with temporal direct, over 256. The direct     |        | one cycle, the fetch reads the word after    | the RTL of release   |
+|     | stream took 24 cycles from its first to its    |        | next at the edge that empties the memory     | 1.2 and of release   |
+|     | last beat, not 15, because the decision took   |        | output, and a list-0 store of the next word  | 1.3, run round trip  |
+|     | one direct cost a cycle and the fetch of the   |        | loads the list-0 register. A stream of 16    | 1                    |
+|     | original and list-0 words let a costed beat go |        | beats takes 18 cycles, and a period takes at |                      |
+|     | every other cycle.                             |        | most 60 cycles more than the round trip      |                      |
+|     |                                                |        | (specification 2.4).                         |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 44  | A release run after the main figures have      | medium | After the first complete run of a changed    | the recorded run of  |
+|     | moved by more than 2% fails sign-off's record  |        | design that passes every other check,        | release 1.3          |
+|     | check, because runs/signoff.csv holds the      |        | signoff run --record on that database, and   |                      |
+|     | figures of the release before (bench_mb_cycles |        | the file is committed before the release     |                      |
+|     | 213 against 205).                              |        | run.                                         |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 
 3. Results
 ==========
@@ -324,8 +347,8 @@ passed in the sign-off bench check unless the table says otherwise.
 |     |                           | mode. Every macroblock is decided with its own set, equal to  |
 |     |                           | the model.                                                    |
 +-----+---------------------------+---------------------------------------------------------------+
-| 3   | test=workload             | 213 cycles per macroblock at two lanes with a round trip of   |
-|     |                           | 150 cycles, against 256.                                      |
+| 3   | test=workload             | 205 cycles per macroblock at two lanes with a round trip of   |
+|     |                           | 150 cycles, against 256 (213 in release 1.2).                 |
 +-----+---------------------------+---------------------------------------------------------------+
 | 4   | test=wide                 | A row of 240 macroblocks and three more. The above-row motion |
 |     |                           | of each row is read back as written, and the decisions equal  |
@@ -364,7 +387,7 @@ passed in the sign-off bench check unless the table says otherwise.
 | 13  | placement                 | As for 12. The strips hold the two reference stages, their    |
 |     |                           | port buffers, leaf clock buffers and hold buffers.            |
 +-----+---------------------------+---------------------------------------------------------------+
-| 14  | test=workload, placement, | The loop takes 39 of 43 cycles at the ports on every          |
+| 14  | test=workload, placement, | The loop takes 38 of 43 cycles at the ports on every          |
 |     | signoff slack             | macroblock. Placed setup slack at SS was +10.8 ps (run place  |
 |     |                           | 6). Routed, sign-off reads -72.9 ps at SS (run route 2), the  |
 |     |                           | worst path is load_quadrant to key_sum in the decision unit.  |
@@ -500,4 +523,15 @@ passed in the sign-off bench check unless the table says otherwise.
 |     |                           | spacing markers cleared at the fifth attempt, run by hand,    |
 |     |                           | and the stage's own loop runs the steps in order. Sign-off of |
 |     |                           | run route 11 passed with no pin over the slew limit.          |
++-----+---------------------------+---------------------------------------------------------------+
+| 42  | make round-trip           | The nine cases pass the locked testbench at every round trip. |
+|     |                           | At R = 4 the loop is not timed, because the testbench's       |
+|     |                           | conditions for it do not hold, and in B slices it is timed    |
+|     |                           | from R = 128 on.                                              |
++-----+---------------------------+---------------------------------------------------------------+
+| 43  | make round-trip, run      | On the RTL of release 1.2 the check failed with 259 cycles (B |
+|     | round trip 1              | spatial) and 260 cycles (B temporal) at R = 196. On release   |
+|     |                           | 1.3's RTL it passes with 251, 252 and 243 cycles (P) at R =   |
+|     |                           | 196 and a worst loop of 38 cycles, and the twelve runs of the |
+|     |                           | sign-off testbench pass unchanged.                            |
 +-----+---------------------------+---------------------------------------------------------------+

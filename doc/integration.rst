@@ -228,7 +228,8 @@ Motion compensation must offer the first direct beat of a macroblock within
 196 cycles of the edge that transfers its first request beat, and send the
 16 direct beats back to back. The bound is 110 cycles if the block is built
 with three lanes (specification, section 11). Each cycle beyond that adds a
-cycle to the macroblock period, which is then R + 58 cycles at most. It must
+cycle to the macroblock period, which is R + 60 cycles at most and 252
+cycles at R = 196 in the round-trip check (specification, section 2.4). It must
 also keep the order rule of the prediction port, under which every beat of
 macroblock n+2 follows the last direct beat of n. In a P slice it returns 8
 direct beats of list 0, the prediction of the P_Skip request.

@@ -234,7 +234,13 @@ its colocated record were transferred at least 120 cycles before that edge.
 
 Motion compensation must return D(n) within 196 cycles of the first request
 beat for the engine to reach 256 cycles per macroblock with two lanes, and
-within 110 cycles with three lanes.
+within 110 cycles with three lanes. With the direct beats offered back to
+back, the engine takes the 16 beats of a B macroblock in 18 cycles
+and the 8 of a P macroblock in 9, so the macroblock period is at most
+R + 60 cycles, where R is the round trip from the first request beat to the
+first direct beat. At two lanes the round-trip check measures 251 cycles in
+B slices with spatial direct, 252 with temporal direct and 243 in P slices
+at R = 196.
 
 6. Decision port (``dec_``)
 ===========================

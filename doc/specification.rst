@@ -137,19 +137,46 @@ section 3.4, and the last two take 5 of the 7 cycles allowed from
 ``wb_valid`` to ``dreq_valid``. A direct beat reaches its cost in at most 7
 cycles, so the request of n+1 is valid at most 7 + 36 = 43 cycles after the
 edge that transfers the last direct beat of n. The workload run of the
-testbench measures the loop at the ports on every macroblock.
+testbench measures the loop at the ports on every macroblock, 38 cycles at
+most.
 
 2.4 Round trip
 --------------
 
 The round trip R runs from the edge that transfers the first request beat of
-a macroblock to the edge that transfers its first direct beat. With the 16
-direct beats back to back, the last one is transferred R + 15 cycles after
-the request. Its cost is ready at most 7 cycles later and the next request at
-most 36 cycles after that, so a macroblock period is at most R + 58 cycles.
-The specification keeps two cycles in hand and requires of motion
-compensation that R be at most 512/LANES - 60 cycles. This is 196 cycles at
-two lanes and 110 at three (170 - 60).
+a macroblock to the edge that transfers its first direct beat. The decision
+takes both costs of a direct beat in one cycle, so ``bbmd_pred_in`` can
+take the costed direct beats as fast as it can fetch their original and
+list-0 words. When motion compensation offers the beats back to back, the
+port loses two cycles in a stream of 16 beats. The first averaged beat
+waits one cycle in the hold register, because the list-0 memory is read
+for its second word only after the last list-0 store, and the port closes
+for one cycle before the last costed beat so that the beat finds its words
+fetched. The last beat is therefore transferred at most R + 17 cycles after
+the request (R + 8 for the 8 beats of a P slice). Its cost is ready at most
+7 cycles later and the next request at most 36 cycles after that, so a
+macroblock period is at most R + 60 cycles.
+
+The specification requires of motion compensation that R be at most
+512/LANES - 60 cycles, which is 196 cycles at two lanes and 110 at three
+(170 - 60). A period is then at most 512/LANES cycles. The round-trip check
+(``make round-trip``) measures the period at R = 4, 98 and 196 in B slices
+with spatial and with temporal direct and in P slices. Its figures are
+given in the following table, in cycles a macroblock at two lanes.
+
+==========  ======  ======  =======
+Slice       R = 4   R = 98  R = 196
+==========  ======  ======  =======
+B spatial   173     205     251
+B temporal  173     206     252
+P           74      145     243
+==========  ======  ======  =======
+
+At R = 196 this is R + 55 and R + 56 cycles in B slices and R + 47 in P
+slices. A shorter round trip does not always give a shorter period. In a
+sweep outside the check (run record ``runs/round_trip_1.rst``) the B-slice
+period stays at about 205 cycles from R = 80 to 128 and is 191 cycles at
+R = 136. The largest period of that sweep is at R = 196.
 
 3. Units
 ========
@@ -310,15 +337,19 @@ Signal                     Bits  Meaning
 ``load_l0_data``           64    data of that read, one cycle after ``load_en``
 ``load_l1_data``           64
 ``load_bi_data``           64
-``dcost_valid``            1     pulse: direct cost of block ``dcost_block``
-``dcost_block``            4     ``luma4x4BlkIdx``
-``dcost``                  16    satd of the direct prediction
+``dcost_valid``            2     pulse for each lane: direct cost of block
+                                 ``dcost_block`` in that lane's field
+``dcost_block``            8     ``luma4x4BlkIdx``, lane 0 in bits [3:0] and
+                                 lane 1 in bits [7:4]
+``dcost``                  32    satd of the direct prediction, lane 0 in bits
+                                 [15:0] and lane 1 in bits [31:16]
 =========================  ====  =================================================
 
 The front never writes a bank between ``shape_done`` and ``bank_release`` for
 it, and the decision never reads a bank outside that window. The 16 direct
-costs of a macroblock arrive in any order, the last one at most 7 cycles after
-the port edge that transfers the last direct beat.
+costs of a macroblock arrive in any order, two a cycle at most, the last one
+at most 7 cycles after the port edge that transfers the last direct beat. Both
+costs of a direct beat come from lanes 0 and 1 in the same cycle.
 
 Direct unit to front. ``dreq_open`` pulses on the transfer of the first
 request beat of a macroblock, with ``dreq_pred_l0``, ``dreq_pred_l1`` and

@@ -39,9 +39,9 @@ module bbmd_cost_writer #(
     output wire [63:0]               load_l1_data,
     output wire [63:0]               load_bi_data,
 
-    output wire                      dcost_valid,
-    output wire [3:0]                dcost_block,
-    output wire [15:0]               dcost,
+    output wire [1:0]                dcost_valid,
+    output wire [7:0]                dcost_block,
+    output wire [31:0]               dcost,
 
     output wire                      cost_l0_0_ce,
     output wire                      cost_l0_0_we,
@@ -81,7 +81,6 @@ module bbmd_cost_writer #(
 );
 
     localparam [1:0] KIND_DIRECT = 2'd3;
-    localparam       FIFO_DEPTH  = 8;
 
     // Words per macroblock: 28 list-0, and 28 list-1 and 16 bi in a B slice
     localparam [6:0] WORDS_P = 7'd28;
@@ -417,62 +416,11 @@ module bbmd_cost_writer #(
     // Direct costs
     // ========================================================================
 
-    // Direct blocks use lanes 0 and 1 only. With the queue empty the first
-    // of them goes straight out and the other waits one cycle.
-    wire [1:0] direct_hit;
-
-    assign direct_hit[0] = cost_valid[0] & (lane_kind[0] == KIND_DIRECT);
-    assign direct_hit[1] = cost_valid[1] & (lane_kind[1] == KIND_DIRECT);
-
-    reg [19:0] fifo       [0:FIFO_DEPTH-1];
-    reg [2:0]  fifo_read;
-    reg [2:0]  fifo_write;
-    reg [3:0]  fifo_count;
-
-    wire        fifo_empty;
-    wire        bypass;
-    wire [1:0]  push;
-    wire [19:0] push_entry [0:1];
-
-    assign fifo_empty = (fifo_count == 4'd0);
-    assign bypass     = fifo_empty & (direct_hit[0] | direct_hit[1]);
-
-    // With the queue empty the lowest hit bypasses it
-    assign push[0] = direct_hit[0] & ~fifo_empty;
-    assign push[1] = direct_hit[1] & ~(fifo_empty & ~direct_hit[0]);
-
-    assign push_entry[0] = {lane_block[0], lane_satd[0]};
-    assign push_entry[1] = {lane_block[1], lane_satd[1]};
-
-    wire        pop;
-    wire [19:0] out_entry;
-
-    assign pop       = ~fifo_empty;
-    assign out_entry = fifo_empty ? (direct_hit[0] ? push_entry[0] : push_entry[1]) : fifo[fifo_read];
-
-    always @(posedge clk) begin
-        if (push[0]) begin
-            fifo[fifo_write] <= push_entry[0];
-        end
-        if (push[1]) begin
-            fifo[fifo_write + {2'd0, push[0]}] <= push_entry[1];
-        end
-    end
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            fifo_read  <= 3'd0;
-            fifo_write <= 3'd0;
-            fifo_count <= 4'd0;
-        end else begin
-            fifo_read  <= fifo_read + {2'd0, pop};
-            fifo_write <= fifo_write + {2'd0, push[0]} + {2'd0, push[1]};
-            fifo_count <= fifo_count + {3'd0, push[0]} + {3'd0, push[1]} - {3'd0, pop};
-        end
-    end
-
-    assign dcost_valid = pop | bypass;
-    assign dcost_block = out_entry[19:16];
-    assign dcost       = out_entry[15:0];
+    // Direct blocks use lanes 0 and 1 only, and the decision takes both
+    // costs of a beat in the cycle they arrive.
+    assign dcost_valid[0] = cost_valid[0] & (lane_kind[0] == KIND_DIRECT);
+    assign dcost_valid[1] = cost_valid[1] & (lane_kind[1] == KIND_DIRECT);
+    assign dcost_block    = {lane_block[1], lane_block[0]};
+    assign dcost          = {lane_satd[1], lane_satd[0]};
 
 endmodule

@@ -29,9 +29,9 @@ module bbmd_decision (
     input  wire [247:0]  dctx_direct,
     input  wire [3:0]    dctx_range_fail,
 
-    input  wire          dcost_valid,
-    input  wire [3:0]    dcost_block,
-    input  wire [15:0]   dcost,
+    input  wire [1:0]    dcost_valid,
+    input  wire [7:0]    dcost_block,
+    input  wire [31:0]   dcost,
 
     input  wire          stage_valid,
     output wire          stage_take,
@@ -317,14 +317,14 @@ module bbmd_decision (
     // ========================================================================
 
     // Costs are registered on entry, because they come from the far end of
-    // the cost writer.
-    reg        dcost_held_valid;
-    reg [3:0]  dcost_held_block;
-    reg [15:0] dcost_held;
+    // the cost writer. A direct beat gives two costs in one cycle.
+    reg [1:0]  dcost_held_valid;
+    reg [7:0]  dcost_held_block;
+    reg [31:0] dcost_held;
 
     always @(posedge clk) begin
         if (core_reset) begin
-            dcost_held_valid <= 1'b0;
+            dcost_held_valid <= 2'b00;
         end else begin
             dcost_held_valid <= dcost_valid;
         end
@@ -335,6 +335,14 @@ module bbmd_decision (
         dcost_held       <= dcost;
     end
 
+    wire [3:0]  held_block [0:1];
+    wire [15:0] held_cost  [0:1];
+
+    assign held_block[0] = dcost_held_block[3:0];
+    assign held_block[1] = dcost_held_block[7:4];
+    assign held_cost[0]  = dcost_held_valid[0] ? dcost_held[15:0] : 16'd0;
+    assign held_cost[1]  = dcost_held_valid[1] ? dcost_held[31:16] : 16'd0;
+
     reg [16:0] direct_sum [0:3];
     reg [15:0] direct_seen;
     reg [18:0] direct_cost_total;
@@ -343,7 +351,7 @@ module bbmd_decision (
 
     // Sums are formed 24 bits wide, and the bits above 18 are zero.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [23:0] direct_total_next = fast_add({5'd0, direct_cost_total}, {8'd0, dcost_held}, 1'b0);
+    wire [23:0] direct_total_next = add3({5'd0, direct_cost_total}, {8'd0, held_cost[0]}, {8'd0, held_cost[1]});
     wire [23:0] direct_sum_next [0:3];
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -351,20 +359,34 @@ module bbmd_decision (
         if (core_reset | final_write) begin
             direct_seen       <= 16'd0;
             direct_cost_total <= 19'd0;
-        end else if (dcost_held_valid) begin
-            direct_seen[dcost_held_block] <= 1'b1;
-            direct_cost_total             <= direct_total_next[18:0];
+        end else begin
+            if (dcost_held_valid[0]) begin
+                direct_seen[held_block[0]] <= 1'b1;
+            end
+            if (dcost_held_valid[1]) begin
+                direct_seen[held_block[1]] <= 1'b1;
+            end
+            if (|dcost_held_valid) begin
+                direct_cost_total <= direct_total_next[18:0];
+            end
         end
     end
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_direct_sum
-            assign direct_sum_next[q] = fast_add({7'd0, direct_sum[q]}, {8'd0, dcost_held}, 1'b0);
+            wire [15:0] first_cost;
+            wire [15:0] second_cost;
+
+            assign first_cost  = (held_block[0][3:2] == q) ? held_cost[0] : 16'd0;
+            assign second_cost = (held_block[1][3:2] == q) ? held_cost[1] : 16'd0;
+
+            assign direct_sum_next[q] = add3({7'd0, direct_sum[q]}, {8'd0, first_cost}, {8'd0, second_cost});
 
             always @(posedge clk) begin
                 if (core_reset | final_write) begin
                     direct_sum[q] <= 17'd0;
-                end else if (dcost_held_valid & (dcost_held_block[3:2] == q)) begin
+                end else if ((dcost_held_valid[0] & (held_block[0][3:2] == q)) |
+                             (dcost_held_valid[1] & (held_block[1][3:2] == q))) begin
                     direct_sum[q] <= direct_sum_next[q][16:0];
                 end
             end

@@ -348,18 +348,24 @@ module bbmd_pred_in #(
     assign hold_port_next  = (direct_costed & hold_valid & ~dispatch_hold) | (hold_port & ~dispatch_hold);
 
     // With the words of beat j in the registers, the words of beat j+1 are
-    // read as well and left on the memory output until beat j leaves. A read
-    // in flight is for beat j+1 when the registers hold beat j, otherwise
-    // for beat j. Any other access to the memory spoils a parked word.
+    // read as well and left on the memory output until beat j leaves. The
+    // read of the beat after them is issued at the edge that moves the
+    // memory output into the registers, so costed beats leave back to back.
+    // Any other access to the memory spoils a parked word.
     wire       fetch_live;
-    wire       fetch_more;
     wire [2:0] orig_index;
     wire [2:0] l0_index;
 
+    // Words fetched ahead of the next costed beat
+    wire [3:0] orig_fetched;
+    wire [3:0] l0_fetched;
+
+    assign orig_fetched = cost_count + {3'd0, orig_ok} + {3'd0, orig_busy | orig_parked};
+    assign l0_fetched   = cost_count + {3'd0, l0_ok} + {3'd0, l0_busy | l0_parked};
+
     assign fetch_live = ~cost_count[3];
-    assign fetch_more = cost_count < 4'd7;
-    assign orig_index = cost_count[2:0] + {2'd0, orig_ok};
-    assign l0_index   = cost_count[2:0] + {2'd0, l0_ok};
+    assign orig_index = orig_fetched[2:0];
+    assign l0_index   = l0_fetched[2:0];
 
     // Next word on the memory output in this cycle
     wire orig_ahead;
@@ -368,19 +374,19 @@ module bbmd_pred_in #(
     assign orig_ahead = orig_parked | (orig_busy & orig_ok);
     assign l0_ahead   = l0_parked | (l0_busy & l0_ok);
 
-    // Port writes to the word that the registers hold after this edge. An
-    // original loads its data into them, so the words of the last costed
-    // beat, once fetched, stay valid until it arrives. A direct list-0 store
-    // only comes before every averaged beat, so it just makes them read the
-    // word again.
+    // Port writes to the word that the registers hold after this edge load
+    // their data into them. For an original this keeps the words of the last
+    // costed beat valid until it arrives. For a direct list-0 store it gives
+    // the first averaged beat its word without a read, which would otherwise
+    // wait for the last store.
     wire [3:0] held_count;
     wire       orig_hit;
-    wire       l0_kill;
+    wire       l0_hit;
 
     assign held_count = cost_count + {3'd0, direct_dispatch};
     assign orig_hit   = ~held_count[3] & original_write & (shape_parity == direct_parity) &
                         (beat_index == held_count[2:0]);
-    assign l0_kill    = direct_store & (beat_index == held_count[2:0]);
+    assign l0_hit     = ~held_count[3] & direct_store & (beat_index == held_count[2:0]);
 
     wire orig_load;
     wire l0_load;
@@ -390,15 +396,15 @@ module bbmd_pred_in #(
     assign orig_load    = (orig_busy & ~orig_ok) | (direct_dispatch & orig_ahead);
     assign l0_load      = (l0_busy & ~l0_ok) | (direct_dispatch & l0_ahead);
     assign orig_ok_next = ~start_open & (orig_hit | orig_load | (orig_ok & ~direct_dispatch));
-    assign l0_ok_next   = ~start_open & ~l0_kill & (l0_load | (l0_ok & ~direct_dispatch));
+    assign l0_ok_next   = ~start_open & (l0_hit | l0_load | (l0_ok & ~direct_dispatch));
 
     // Reads wait for port writes to the same memory
     wire orig_read;
     wire l0_read;
 
-    assign orig_read = fetch_live & ~orig_busy & ~orig_parked & (~orig_ok | fetch_more) &
+    assign orig_read = fetch_live & ~orig_fetched[3] & ((~orig_busy & ~orig_parked) | orig_load) &
                        ~(port_cur & (port_bank == direct_parity));
-    assign l0_read   = fetch_live & direct_both & ~l0_busy & ~l0_parked & (~l0_ok | fetch_more) &
+    assign l0_read   = fetch_live & direct_both & ~l0_fetched[3] & ((~l0_busy & ~l0_parked) | l0_load) &
                        ~(port_l0 & (port_bank == direct_parity));
 
     wire hold_clk;
@@ -421,7 +427,7 @@ module bbmd_pred_in #(
 
     bbmd_clock_gate u_l0_gate (
         .clk       (clk),
-        .enable    (l0_load),
+        .enable    (l0_load | l0_hit),
         .scan_en   (scan_en),
         .gated_clk (l0_clk)
     );
@@ -439,7 +445,7 @@ module bbmd_pred_in #(
     end
 
     always @(posedge l0_clk) begin
-        fetch_l0 <= direct_parity ? l01_rdata : l00_rdata;
+        fetch_l0 <= l0_hit ? port_data : (direct_parity ? l01_rdata : l00_rdata);
     end
 
     // ========================================================================
@@ -895,26 +901,10 @@ module bbmd_pred_in #(
     // Direct cost pacing
     // ========================================================================
 
-    // The decision takes one direct cost a cycle, and a costed direct beat
-    // gives two. debt counts the costs that the cost writer will still hold
-    // six cycles from now. The last costed beat of a stream must meet an
-    // empty queue and find its words fetched to reach its cost within seven
-    // cycles of the port, so pred_ready is dropped in front of it until both
-    // hold, and every other cycle while the beat before it is due.
-    reg [4:0] debt;
-
-    wire [4:0] debt_next;
-
-    assign debt_next = (debt + (direct_dispatch ? 5'd2 : 5'd0) == 5'd0) ? 5'd0 :
-                       debt + (direct_dispatch ? 5'd2 : 5'd0) - 5'd1;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            debt <= 5'd0;
-        end else begin
-            debt <= debt_next;
-        end
-    end
+    // The last costed beat of a stream must find its words fetched to reach
+    // its cost within seven cycles of the port, so pred_ready is dropped in
+    // front of it until they are, and every other cycle while the beat before
+    // it is due.
 
     // Direct position after this cycle's beat
     wire       next_open;
@@ -940,7 +930,7 @@ module bbmd_pred_in #(
 
     assign last_due        = next_open & (next_second == next_costed_second) & (next_index == 3'd7);
     assign before_last_due = next_open & (next_second == next_costed_second) & (next_index == 3'd6);
-    assign pace_ok         = last_due ? ((debt_next <= 5'd1) & last_fetched) :
+    assign pace_ok         = last_due ? last_fetched :
                              (before_last_due ? ~pred_ready : 1'b1);
 
     // ========================================================================

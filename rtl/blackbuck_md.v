@@ -201,9 +201,9 @@ module blackbuck_md #(
     wire [63:0]               load_l0_data;
     wire [63:0]               load_l1_data;
     wire [63:0]               load_bi_data;
-    wire                      dcost_valid;
-    wire [3:0]                dcost_block;
-    wire [15:0]               dcost;
+    wire [1:0]                dcost_valid;
+    wire [7:0]                dcost_block;
+    wire [31:0]               dcost;
 
     wire [5:0]                cost_ce;
     wire [5:0]                cost_we;

@@ -151,6 +151,9 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   and run route 11, the ECO stage's changes on its routed database, signed
   off, with excerpts in ``route_11/``.
 
+* ``round_trip_1.rst``: the round-trip check on release 1.2's RTL, the
+  cause of its 259 cycles at R = 196, and the RTL of release 1.3.
+
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check
 compares later runs with it.

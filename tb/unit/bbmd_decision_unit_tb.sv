@@ -68,9 +68,9 @@ module bbmd_decision_unit_tb;
 
     reg  [1023:0] ctx = 1024'd0;
     reg          dctx_valid = 1'b0;
-    reg          dcost_valid = 1'b0;
-    reg  [3:0]   dcost_block = 4'd0;
-    reg  [15:0]  dcost = 16'd0;
+    reg  [1:0]   dcost_valid = 2'b00;
+    reg  [7:0]   dcost_block = 8'd0;
+    reg  [31:0]  dcost = 32'd0;
     wire         wb_valid;
     wire [991:0] wb_motion;
     wire         result_valid;
@@ -253,6 +253,7 @@ module bbmd_decision_unit_tb;
     integer n_ctx;
     integer i;
     integer wait_cycles;
+    integer first_lane;
     integer last_dcost [0:MACROBLOCKS-1];
     integer ctx_time   [0:MACROBLOCKS-1];
     integer bank_time  [0:MACROBLOCKS-1];
@@ -268,6 +269,13 @@ module bbmd_decision_unit_tb;
         if (bank_release)
             bank_time[released] <= cycle;
     end
+
+    task automatic drive_lane(input integer lane, input integer entry);
+        begin
+            dcost_block[4*lane +: 4] = dcost_case[entry][19:16];
+            dcost[16*lane +: 16]     = dcost_case[entry][15:0];
+        end
+    endtask
 
     initial begin
         @(posedge clk);
@@ -285,15 +293,33 @@ module bbmd_decision_unit_tb;
             // Round trip of the direct request, short or long
             wait_cycles = ($urandom % 3 == 0) ? $urandom % 16 : 20 + $urandom % 120;
             repeat (wait_cycles) @(negedge clk);
-            for (i = 0; i < 16; i = i + 1) begin
+            // Blocks 2k and 2k+1 on lanes 0 and 1, as the cost writer gives
+            // them. With stalls a pair is sometimes split over two cycles,
+            // either lane first, and the idle lane carries another block and
+            // cost that must be ignored.
+            for (i = 0; i < 16; i = i + 2) begin
                 while (!all_ready && $urandom % 4 == 0)
                     @(negedge clk);
-                dcost_valid = 1'b1;
-                dcost_block = dcost_case[16*n_ctx + i][19:16];
-                dcost       = dcost_case[16*n_ctx + i][15:0];
+                if (!all_ready && $urandom % 6 == 0) begin
+                    first_lane = $urandom % 2;
+                    drive_lane(first_lane, 16*n_ctx + i + first_lane);
+                    drive_lane(1 - first_lane, 16*n_ctx + (i + 2 + 2*($urandom % 7)) % 16);
+                    dcost_valid = 2'b01 << first_lane;
+                    @(negedge clk);
+                    dcost_valid = 2'b00;
+                    while ($urandom % 3 == 0)
+                        @(negedge clk);
+                    drive_lane(1 - first_lane, 16*n_ctx + i + 1 - first_lane);
+                    drive_lane(first_lane, 16*n_ctx + (i + 2 + 2*($urandom % 7)) % 16);
+                    dcost_valid = 2'b10 >> first_lane;
+                end else begin
+                    drive_lane(0, 16*n_ctx + i);
+                    drive_lane(1, 16*n_ctx + i + 1);
+                    dcost_valid = 2'b11;
+                end
                 last_dcost[n_ctx] = cycle;
                 @(negedge clk);
-                dcost_valid = 1'b0;
+                dcost_valid = 2'b00;
             end
             output_busy[n_ctx] = result_valid;
             direct_done = direct_done + 1;

@@ -187,9 +187,9 @@ module bbmd_front_tb;
     wire [63:0] load_l0_data;
     wire [63:0] load_l1_data;
     wire [63:0] load_bi_data;
-    wire        dcost_valid;
-    wire [3:0]  dcost_block;
-    wire [15:0] dcost;
+    wire [1:0]  dcost_valid;
+    wire [7:0]  dcost_block;
+    wire [31:0] dcost;
 
     wire        cost_ce    [0:5];
     wire        cost_we    [0:5];
@@ -655,29 +655,47 @@ module bbmd_front_tb;
 
     // A direct beat that overtook its original word is costed against
     // whichever word the memory held, so only its arrival is checked.
-    always @(posedge clk) begin
-        if (!core_reset && dcost_valid) begin
-            integer expected;
-            integer beat;
-            integer costed_pass;
-            reg     early_word;
-            expected    = block_cost(dcost_mb, 3, 0, integer'(dcost_block));
-            beat        = integer'(dcost_block) / 2;
+    task automatic check_dcost(input integer block, input integer cost);
+        integer expected;
+        integer beat;
+        integer costed_pass;
+        reg     early_word;
+        begin
+            expected    = block_cost(dcost_mb, 3, 0, block);
+            beat        = block / 2;
             costed_pass = (mb_b[dcost_mb] && mb_l1[dcost_mb]) ? 1 : 0;
             early_word  = mb_early[dcost_mb] &&
                           orig_edge[dcost_mb % 8][beat] > direct_edge[dcost_mb % 8][costed_pass][beat];
-            if (dcost_seen[dcost_block]) begin
-                fail($sformatf("mb %0d direct block %0d twice", dcost_mb, dcost_block));
+            if (dcost_seen[block]) begin
+                fail($sformatf("mb %0d direct block %0d twice", dcost_mb, block));
             end
             if (early_word) begin
                 overtaken = overtaken + 1;
-            end else if (integer'(dcost) != expected) begin
+            end else if (cost != expected) begin
                 fail($sformatf("mb %0d direct block %0d cost %0d expected %0d",
-                               dcost_mb, dcost_block, dcost, expected));
+                               dcost_mb, block, cost, expected));
             end
-            dcost_seen[dcost_block] = 1'b1;
+            dcost_seen[block] = 1'b1;
             dcost_count = dcost_count + 1;
-            if (dcost_count == 16) begin
+        end
+    endtask
+
+    // Both costs of a beat come in one cycle, blocks 2k and 2k+1 on lanes
+    // 0 and 1.
+    always @(posedge clk) begin
+        if (!core_reset && dcost_valid != 2'b00) begin
+            if (dcost_valid != 2'b11 || dcost_block[3:0] % 2 != 0 ||
+                dcost_block[7:4] != dcost_block[3:0] + 4'd1) begin
+                fail($sformatf("mb %0d direct pair split: valid %b blocks %0d and %0d", dcost_mb,
+                               dcost_valid, dcost_block[3:0], dcost_block[7:4]));
+            end
+            if (dcost_valid[0]) begin
+                check_dcost(integer'(dcost_block[3:0]), integer'(dcost[15:0]));
+            end
+            if (dcost_valid[1]) begin
+                check_dcost(integer'(dcost_block[7:4]), integer'(dcost[31:16]));
+            end
+            if (dcost_count >= 16) begin
                 if (edge_count - last_direct_edge[dcost_mb] - 1 > worst_direct) begin
                     worst_direct = edge_count - last_direct_edge[dcost_mb] - 1;
                 end

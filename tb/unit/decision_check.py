@@ -202,10 +202,12 @@ def write_cases(rng, count):
             ctx |= int(direct.range_fail[q]) << (position + q)
         files["ctx"].write("%0256x\n" % ctx)
 
-        order = list(range(16))
+        # Direct beats in any order, blocks 2k and 2k+1 together
+        order = list(range(8))
         rng.shuffle(order)
-        for b in order:
-            files["dcost"].write("%05x\n" % (b << 16 | dcosts[b]))
+        for k in order:
+            for b in (2 * k, 2 * k + 1):
+                files["dcost"].write("%05x\n" % (b << 16 | dcosts[b]))
 
         word = 0
         for b in range(16):
