@@ -42,6 +42,8 @@ clock 3    78f3c0c   clock     +17.8 (1)   0 (1)       +2.8 (1)    not run   not
 route 10   78f3c0c   sign-off  -0.3 (14)   -0.0003     +4.5        0         0 (15)       17,038 um2
 route 11   6c6a664+  sign-off  +8.1 (16)   0           +4.6        0         0 (15)       17,039 um2
 1.2        6c6a664   sign-off  +8.1        0           +4.6        0         0 (15)       17,039 um2
+place 7    14acc9e   placed    +20.3       0           not read    not run   not run      not read
+route 12   14acc9e   droute    -36.7 (2)   -0.05 (2)   -0.6 (2)    0         0 (17)       not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -96,6 +98,10 @@ passed, and sign-off's routing check found no violation.
 (16) SIGNOFF PASS, from ``signoff run`` by hand on the main build folder
 after the ECO stage's route steps ran by hand on run route 10's routed
 database.
+
+(17) The router's violations after its last pass. The ECO stage did not
+finish, and its own clock report on the routed database fails skew at SS
+(104.7 ps, ``route_12.rst``).
 
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
@@ -153,6 +159,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
 
 * ``round_trip_1.rst``: the round-trip check on release 1.2's RTL, the
   cause of its 259 cycles at R = 196, and the RTL of release 1.3.
+* ``route_12.rst``: the flow of release 1.2 on release 1.3's RTL, routed,
+  its ECO stage unfinished and its clock tree over the skew limit.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check

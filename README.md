@@ -12,6 +12,51 @@ It is built flat in ASAP7 with 18 SRAM macros.
 
 ![Routed layout, release 1.2](runs/final.png)
 
+## Release 1.3, in closure
+
+Release 1.3 keeps the engine at 256 cycles a macroblock at every round trip
+that the interface allows. Release 1.2 misses that at the longest one: at
+R = 196 cycles from the first request beat to the first direct beat, a B
+macroblock takes 259 cycles with spatial direct and 260 with temporal
+direct, because its direct stream passes at one costed beat every two
+cycles (`runs/round_trip_1.rst`, review finding 43). In release 1.3 the
+decision takes both direct costs of a beat in one cycle and the direct
+fetch reads ahead, so the 16 direct beats take 18 cycles and a period at
+most R + 60 (specification, section 2.4). The RTL is frozen at commit
+14acc9e. Its twelve bench runs, coverage and mutants pass in sign-off,
+and the round-trip check (`make round-trip`) passes in CI. The gate-level
+runs and the equivalence check of sign-off have not run on its netlists.
+
+Release 1.3 is **not signed off** and not yet delivered: release 1.2 stays
+the delivered database. Run route 12 (`runs/route_12.rst`) is the flow of
+release 1.2 on the RTL of 14acc9e, in the main build folder. It placed
+with +20.3 ps of setup at SS and routed to zero violations, but its ECO
+stage had not finished when
+this was written, and its own clock report on the routed database fails:
+skew 104.7 ps at SS (232.2 to 336.9 ps), because two macros of the outer
+west column and one of the outer east column arrive 63 to 68 ps before
+the register mean, and the earliest `col_` register 54.1 ps before it.
+The clock stage must aim those branches again. Until then
+`signoff/pending` lists the skew, sign-off has not run on a release 1.3
+database, and `runs/signoff.csv` still holds release 1.2's figures.
+
+The two releases compare as follows. Release 1.2's figures are from its
+record run, release 1.3's from the round-trip check and run route 12.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Cycles a macroblock, workload, R = 150 | 213 | 205 |
+| Cycles a macroblock at R = 196, B spatial / B temporal / P | **259 / 260** / 250 | 251 / 252 / 243 |
+| Decision loop at the ports, worst | 39 | 38 |
+| Cells, placed | 92,564 | 92,253 |
+| Setup WNS, `func`, SS / TT / FF | +8.1 / +158.0 / +223.6 ps | not run (-36.7 ps at SS at global route) |
+| Hold WNS, `func`, SS / TT / FF | +31.4 / +14.1 / +4.6 ps | not run (-0.6 ps at global route) |
+| Setup WNS, `shift`, SS / TT / FF | +4,739.0 / +4,800.5 / +4,834.9 ps | not run |
+| Hold WNS, `shift`, SS / TT / FF | +23.9 / +14.1 / +4.6 ps | not run |
+| Skew and latest sink at SS | 73.8 ps, 323.4 ps | **104.7 ps**, 336.9 ps (routed, before the ECO stage) |
+| Skew and latest sink at FF | 48.0 ps, 211.3 ps | not run |
+| Power | 124.89 mW | not run |
+
 ## Release 1.2
 
 Release 1.2 is commit 6c6a664 and the delivered database. It is **signed
@@ -56,6 +101,7 @@ the table names another run. Release 1.1's figures are in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles per macroblock | at most 256 | 213 | bench `test=workload`, sign-off |
+| Throughput at the longest round trip (R = 196) | at most 256 | **259** (B spatial), **260** (B temporal), 250 (P): a miss of release 1.2, met by release 1.3's RTL (251, 252, 243) | `make round-trip` (`runs/round_trip_1.rst`) |
 | Decision loop, last direct beat to next request | at most 43 at the ports (36 from the last cost) | 39 | bench `test=workload` |
 | Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | sign-off |
@@ -85,7 +131,9 @@ run route 5 repeats byte for byte).
 
 ## Status
 
-The RTL is frozen at commit 9068e11. Later RTL changes need a reason from a
+The RTL is frozen at commit 14acc9e (release 1.3), which changed the
+direct-cost path for review finding 43 (`doc/design_review.rst`). Release
+1.2's RTL was frozen at 9068e11. Later RTL changes need a reason from a
 report, a review row or a failing test. The flow builds the frozen outline
 of 332.64 x 166.32 um.
 
@@ -170,11 +218,14 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff` on the lock, design, bench, coverage and mutant checks
-beside the flow through placement, then `signoff --early` on the placed
+and the round-trip check beside the flow through placement, then
+`signoff --early` on the placed
 database and the floorplan check. Each stage reruns only when the content
 of its inputs changes. On a clean clone of commit b81c055 with an empty
 HOME, `.ci/run` passed in 870 s (14.5 minutes), nothing else running.
-Later and earlier clones took 955 s (commit 64ccd0d, the CI of its landing),
+Later and earlier clones took 1,465 s (commit 14acc9e, with the round-trip
+check, beside a flow run in its clock and global-route stages), 955 s
+(commit 64ccd0d, the CI of its landing),
 1,050 s (commit 73e003c, beside an ECO stage), 917 s (commit edf2a74, beside a flow run),
 1,012 s (commit 9b6421a, beside an ECO stage), 991 s (commit 3391cbe, beside a sign-off run), 1,226 s
 (commit cd0fe77, beside `make views` for its first minutes), 1,110 s (commit f313cb3, beside a
@@ -209,6 +260,7 @@ seen to fail once on a bad input.
 | Check | Command | Seen to fail on |
 |---|---|---|
 | Four-state reset, Icarus | `scripts/four_state_reset.sh` | `--broken`: RTL copy without the `col_ready` reset |
+| Cycles per macroblock and decision loop at R = 4, 98 and 196 | `make round-trip` (`scripts/round_trip.sh`) | `--rtl` on release 1.2's RTL: 259 and 260 cycles at R = 196 |
 | Scan shift through the 8 chains | `scripts/scan_shift.sh` | `--broken`: chain 3 with one SI tied low |
 | Skew and insertion per corner | `make clock-report` | the placed and the routed tree (over both limits) |
 | Views read back | `make views` (`flow/lib/views_check.tcl`) | a copy of the SS model with the instances' area, and a copy of the abstract with an LVTN obstruction, both written from a placed trial database |
