@@ -73,6 +73,11 @@ from it.
     SS clk: latest sink u_pred_in.fetch_orig\[26\]_reg/CLK (register) at 336.9 ps
     SS clk: 21161 registers, mean arrival 300.5 ps, worst clock slew 43.0 ps
 
+At FF the same report passes, with 78.3 ps of skew (144.6 ps at
+``u_above_mem3``, 222.9 ps at the same latest register). Both reports are
+in ``route_12/clock_SS.txt`` and ``route_12/clock_FF.txt``, and the routed
+layout is ``route_12/route.png``.
+
 The figures against run route 10 are given in the following table.
 
 =============================  ===============  ==============
@@ -103,5 +108,5 @@ can close.
 
 The ECO stage did not finish, so no sign-off run, fill, GDS, four-state,
 scan-shift or check-final ran on this run's final database, and no
-timing figure of sign-off exists for it. The clock report at FF was not
-read. Setup and hold after the ECO stage, power and IR drop are unknown.
+timing figure of sign-off exists for it. Setup and hold after the ECO
+stage, power and IR drop are unknown.

@@ -54,7 +54,7 @@ record run, release 1.3's from the round-trip check and run route 12.
 | Setup WNS, `shift`, SS / TT / FF | +4,739.0 / +4,800.5 / +4,834.9 ps | not run |
 | Hold WNS, `shift`, SS / TT / FF | +23.9 / +14.1 / +4.6 ps | not run |
 | Skew and latest sink at SS | 73.8 ps, 323.4 ps | **104.7 ps**, 336.9 ps (routed, before the ECO stage) |
-| Skew and latest sink at FF | 48.0 ps, 211.3 ps | not run |
+| Skew and latest sink at FF | 48.0 ps, 211.3 ps | 78.3 ps, 222.9 ps (routed, before the ECO stage) |
 | Power | 124.89 mW | not run |
 
 ## Release 1.2
