@@ -15,7 +15,7 @@ commit 14acc9e, built by ``make place`` and ``make gds`` into an empty
 build folder of the main checkout on 8 threads, 12 in detailed routing.
 Its placed database is byte-identical to the one that CI built from a
 clean clone of 14acc9e. The run reached a routed database with no
-violation. The ECO stage was still in its first scratch route when the
+violation. The ECO stage was still in its second route attempt when the
 record was written, so fill, the GDS, sign-off and the own checks on the
 final database did not run.
 
@@ -34,8 +34,8 @@ clock       888       setup +19.7 ps and hold +3.5 ps after repair,
 groute      2,801     no overflow; setup -36.7 ps (TNS -0.054 ns) and
                       hold -0.6 ps after repair, 1,588 hold buffers
 route       4,983     0 violations after the 0th pass's 28,761
-eco         not done  first scratch route at 26 violations after 12
-                      passes
+eco         not done  first scratch route left 24 violations after
+                      16 passes, second attempt running
 ==========  ========  ==================================================
 
 Against run route 10, the release 1.2 flow on the old RTL, global route
@@ -55,8 +55,10 @@ route 11). The worst slew is on single-load wire buffers of the bus of
 ``u_regs`` (``wire21716/A`` at 522.3 ps), and a ``BUFx3`` drives a net of
 52 loads into the parameter-set registers (``net21290``). Those nets are
 not in the units that release 1.3 changed. They arise from the new
-placement. The scratch route stood at 26 violations after 12 of its 16
-passes.
+placement. The first scratch route ended at 24 violations after its 16
+passes, and the stage began its second attempt, with the repeaters at
+violations aimed four rows away and keep-outs at the others. That attempt
+was still running when the record was written.
 
 3. Clock tree
 =============
