@@ -451,8 +451,10 @@ if {$step eq "place"} {
 
     # Hold endpoints that no flavour swap could mend get a delay cell just
     # ahead of the pin, whose new net carries the pin's load alone. Each
-    # cell grows while hold is short and setup keeps its margin.
+    # cell grows while hold is short and setup keeps its margin. The scan
+    # inputs are timed too, as in the swap passes.
     unset_dont_use $hold_cells
+    unset_case_analysis [get_ports scan_en]
     set delay_cells [lmap name $hold_cells {lindex [get_lib_cells */$name] 0}]
     set hold_aim [expr {$eco_hold_margin + 2.0}]
     set path_ends [find_timing_paths -path_delay min -group_path_count 5000 \
@@ -494,6 +496,7 @@ if {$step eq "place"} {
         puts [format "eco route: %s, hold %.1f ps, takes %s, hold %.1f and setup %.1f ps" $name $before \
             [[$inst getMaster] getName] [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
     }
+    set_case_analysis 0 [get_ports scan_en]
 
     if {[llength $added]} {
         foreach inst [$block getInsts] {
