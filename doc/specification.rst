@@ -1085,6 +1085,14 @@ placement parasitics and correct the next choice, and each tap keeps the
 driver that measured nearest its aim. A macro still more than 10 ps
 before its aim gets ``BUFx2`` delay stages ahead of its buffer.
 
+Placement parasitics do not predict the routed arrivals well enough for
+the 80 ps window. On the routed database of run route 12 the macros sat
+26 to 68 ps before the register mean, against 8 to 28.5 ps at the clock
+stage, and the three macros with the longest feed wires (85 to 111 um)
+moved most. The ECO stage therefore measures every sink on extracted
+parasitics and slows the tree cells above the early ones by flavour swaps,
+which keep the routing (section 12).
+
 In ``shift`` both clocks come from the tester in phase. The ``pclk`` tree
 alone reaches its registers about 90 ps after the pin, 200 ps before
 ``clk``, so every path between the domains in ``shift`` failed hold by up
@@ -1311,25 +1319,43 @@ following table.
 =====  ============================================================================
 Step   Change
 =====  ============================================================================
-1      Setup: ``repair_timing`` with the flavour swap alone, to a margin of 10 ps
-2      Hold: the cells of each path under 3 ps, from the endpoint back to the
+1      Clock: the tree cells above each sink that arrives more than 72 ps before
+       the latest register or 40 ps before the register mean at SS take the next
+       slower flavour, where every sink below the cell is that early
+2      Setup: ``repair_timing`` with the flavour swap alone, to a margin of 10 ps
+3      Hold: the cells of each path under 3 ps, from the endpoint back to the
        launching register, take the next slower flavour one at a time while the
        cell's own setup slack stays at 5 ps or more
-3      Hold: where no path cell can slow further, the endpoint register takes the
+4      Hold: where no path cell can slow further, the endpoint register takes the
        flavour with the best hold slack that keeps its setup margin
-4      Slew: the driver of each net over the limit takes the next faster flavour
+5      Slew: the driver of each net over the limit takes the next faster flavour
        while hold through it stays at 3 ps or more
-5      A cell that step 1 sized to another footprint goes back to its footprint,
+6      A cell that step 2 sized to another footprint goes back to its footprint,
        in its new flavour
-6      Slew on routed wires: each pin still over the limit on the extracted
+7      Slew on routed wires: each pin still over the limit on the extracted
        parasitics of the swapped database, fed by a buffer, gets repeaters of
        the driver's size in the regular flavour, spaced evenly between driver
        and pin at most 120 um apart, and so does the one load of a
-       buffer's net over 304 ps
-7      Hold: each endpoint still under 3 ps gets a delay cell (``HB1xp67`` to
+       buffer's net over 304 ps. Loads of one net that are over the limit
+       together share one repeater at their centre, a ``BUFx6f`` for more
+       than eight loads
+8      Hold: each endpoint still under 3 ps gets a delay cell (``HB1xp67`` to
        ``HB4xp67``) just ahead of its pin, the smallest that brings hold to
        5 ps while setup keeps its margin
 =====  ============================================================================
+
+Steps 1 to 6 run once in each of three passes, and each pass reads the
+extracted parasitics and the swaps of the pass before afresh. The timer
+reads a swapped cell's nets without their extracted parasitics for the
+rest of a session, so step 1 takes one flavour step a pass and measures
+again in the next. A step slows a clock buffer by 11 to 30 ps at SS and
+an ``ICGx4`` by 6 to 15 ps, so a sink that is 72 ps early cannot pass the
+latest register in one step, and a chain of cells is cut short where its
+steps together could. The limits of 72 and 40 ps leave 8 ps and 5.5 ps of
+the specification's 80 ps skew and 5% port-register window. The hold
+steps time the scan inputs too, with the scan enable's case analysis
+lifted, because a later capture clock costs hold on the chain links into
+its registers.
 
 The session needs an incremental global route so that a swap does not
 crash, and that route drops the detailed wires of every net that a swap
@@ -1339,7 +1365,7 @@ the routed database and checks that every routed net keeps its wires. The
 stage stops with an error if any cell was added or moved, or would change
 its footprint. The floorplan check holds the SLVT share to 25%.
 
-Steps 6 and 7 take the pins that the last pass of steps 1 to 5 finds over
+Steps 7 and 8 take the pins that the last pass of steps 1 to 6 finds over
 the limit, and the single loads over 304 ps and hold endpoints under 3 ps
 that its extracted parasitics and swaps give, and run in three sessions of
 ``flow/lib/eco_route.tcl``. In run route 10 the repeaters of four bus nets
