@@ -1337,8 +1337,7 @@ Step   Change
        the driver's size in the regular flavour, spaced evenly between driver
        and pin at most 120 um apart, and so does the one load of a
        buffer's net over 304 ps. Loads of one net that are over the limit
-       together share one repeater at their centre, a ``BUFx6f`` for more
-       than eight loads
+       together stay on their wire, and sign-off lists them
 8      Hold: each endpoint still under 3 ps gets a delay cell (``HB1xp67`` to
        ``HB4xp67``) just ahead of its pin, the smallest that brings hold to
        5 ps while setup keeps its margin

@@ -408,10 +408,11 @@ if {$step eq "place"} {
     global_route -start_incremental
     set added {}
 
-    # Loads of one net that break the limit together share one repeater at
-    # their centre. In run route 12, 45 of the 52 loads of one BUFx3 net
-    # took a repeater each, and the scratch route of the 109 changed nets
-    # left violations. A group of more than eight loads takes a BUFx6f.
+    # Loads of one net that break the limit together are left on their
+    # wire, and sign-off lists them. In run route 12 a repeater at each of
+    # 45 loads of one BUFx3 net, and in run route 13 one repeater shared by
+    # them, left the scratch route with 24 and 19 violations, every one
+    # among the rerouted load pins of such a net.
     set by_net {}
     foreach name $violators {
         set load [sta::sta_to_db_pin [get_pins $name]]
@@ -425,37 +426,12 @@ if {$step eq "place"} {
         if {[llength $names] < 2} {
             continue
         }
-        set net    [$block findNet $net_name]
-        set driver [cell_driver $net [lindex $names 0]]
-        set drive_master [[$driver getInst] getMaster]
-        if {![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L|R)$} [$drive_master getName] -> size]} {
-            error "eco route: $net_name is driven by [$drive_master getName], not a buffer"
-        }
-        set cell [expr {[llength $names] > 8 ? "BUFx6f_ASAP7_75t_R" : "${size}_ASAP7_75t_R"}]
-        set x 0.0
-        set y 0.0
-        foreach name $names {
-            lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found px py
-            set x [expr {$x + $px / double([llength $names])}]
-            set y [expr {$y + $py / double([llength $names])}]
-        }
-        set y [aimed [list group $net_name] $y]
-        lassign [$driver getAvgXY] found x0 y0
-        set buffer [sta::sta_to_db_inst [insert_buffer \
-            -buffer_cell [lindex [get_lib_cells */$cell] 0] \
-            -net [get_nets -of_objects [get_pins [lindex $names 0]]] -load_pins [get_pins $names] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name eco_repeater -net_name eco_repeater_net]]
-        if {$buffer eq "NULL" || ![string match eco_repeater* [$buffer getName]]} {
-            error "eco route: no repeater was inserted ahead of the loads of $net_name"
-        }
-        lappend added [$buffer getName]
-        dict set cell_keys [$buffer getName] [list group $net_name]
         foreach name $names {
             dict set grouped $name 1
         }
-        puts [format "eco route: %d loads of %s, %.1f um from %s, share one %s" [llength $names] $net_name \
-            [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] [[$driver getInst] getName] $cell]
+        set driver [cell_driver [$block findNet $net_name] [lindex $names 0]]
+        puts [format "eco route: %d loads of %s, driven by %s %s, stay over the slew limit" [llength $names] \
+            $net_name [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]]
     }
 
     foreach name [concat $violators $near] {
