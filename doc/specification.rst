@@ -1422,7 +1422,10 @@ location, then four below, eight above and eight below, one step an
 attempt, and a violation farther from any new pin becomes a keep-out. The
 route session then exits with status 3, and the stage places the new cells
 again from the swapped database, routes and splices them, six times at
-most. On run route 10's database the second attempt placed the two
+most. A violation within 1 um of an old cell's pin on a repeater's net
+means that the new wire cannot reach that pin among the held wires, and
+a keep-out there made the next attempt worse in run route 13, so the
+next attempt leaves that load on its own wire. On run route 10's database the second attempt placed the two
 repeaters five and six rows up and routed the 35 changed nets to zero
 violations. The scratch route stops after 16 passes, since the count
 settled within six in every earlier route.

@@ -44,6 +44,7 @@ route 11   6c6a664+  sign-off  +8.1 (16)   0           +4.6        0         0 (
 1.2        6c6a664   sign-off  +8.1        0           +4.6        0         0 (15)       17,039 um2
 place 7    14acc9e   placed    +20.3       0           not read    not run   not run      not read
 route 12   14acc9e   droute    -36.7 (2)   -0.05 (2)   -0.6 (2)    0         0 (17)       not read
+route 13   ce36e72   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         6 (19)       not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -103,6 +104,14 @@ database.
 finish, and its own clock report on the routed database fails skew at SS
 (104.7 ps, ``route_12.rst``).
 
+(18) The ECO stage's own timing on extracted parasitics after its third
+swap pass, setup at SS and hold at FF. Its clock step takes the skew at
+SS from 104.7 to 69.8 ps (``route_13.rst``).
+
+(19) The scratch route's violations after the second attempt of the ECO
+stage's repeater step, all at the load pins of three repeater nets. The
+stage did not finish.
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
 that commit on the routed database of run route 5, and run route 11,
@@ -161,6 +170,9 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   cause of its 259 cycles at R = 196, and the RTL of release 1.3.
 * ``route_12.rst``: the flow of release 1.2 on release 1.3's RTL, routed,
   its ECO stage unfinished and its clock tree over the skew limit.
+* ``route_13.rst``: the ECO stage's clock step, which brings the routed
+  skew within the limit, and its repeater step, which did not converge,
+  with both clock reports in ``route_13/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check

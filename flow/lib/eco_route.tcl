@@ -42,6 +42,7 @@ set scratch_def $build/reports/eco_route_scratch.def
 set keepouts_file $build/reports/eco_route_keepouts.txt
 set moves_file $build/reports/eco_route_moves.txt
 set cells_file $build/reports/eco_route_cells.txt
+set left_file $build/reports/eco_route_left.txt
 file mkdir $build/reports
 
 proc prepare_timing {} {
@@ -323,7 +324,7 @@ if {$step eq "place"} {
     set block [ord::get_db_block]
     prepare_timing
     if {$::env(ECO_ROUTE_ATTEMPT) == 1} {
-        file delete $keepouts_file $moves_file
+        file delete $keepouts_file $moves_file $left_file
     }
 
     # A new cell at whose pin the scratch router left a violation in an
@@ -434,8 +435,18 @@ if {$step eq "place"} {
             $net_name [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]]
     }
 
+    set left {}
+    if {[file exists $left_file]} {
+        set stream [open $left_file]
+        set left [lsearch -all -inline -not [split [read $stream] \n] {}]
+        close $stream
+    }
     foreach name [concat $violators $near] {
         if {[dict exists $grouped $name]} {
+            continue
+        }
+        if {$name in $left} {
+            puts "eco route: $name stays on its wire, since an earlier route could not reach it"
             continue
         }
         set load [sta::sta_to_db_pin [get_pins $name]]
@@ -737,6 +748,12 @@ if {$step eq "route"} {
             close $stream
         }
         set moved {}
+        set left {}
+        if {[file exists $left_file]} {
+            set stream [open $left_file]
+            set left [lsearch -all -inline -not [split [read $stream] \n] {}]
+            close $stream
+        }
         set stream [open $build/reports/eco_route_drc.rpt]
         set text [read $stream]
         close $stream
@@ -782,8 +799,50 @@ if {$step eq "route"} {
                 }
                 continue
             }
+
+            # A violation within 1 um of an old cell's pin on a repeater's
+            # net: the new wire cannot reach that pin among the held wires,
+            # and a keep-out there made the next attempt worse in run route
+            # 13, so the next attempt leaves that load on its own wire.
+            set load ""
+            foreach net $nets {
+                if {$net ni $changed} {
+                    continue
+                }
+                set key ""
+                foreach iterm [[$block findNet $net] getITerms] {
+                    set inst [[$iterm getInst] getName]
+                    if {[$iterm isOutputSignal] && [dict exists $cells $inst]} {
+                        set key [dict get $cells $inst]
+                    }
+                }
+                if {[lindex $key 0] ne "repeater"} {
+                    continue
+                }
+                foreach iterm [[$block findNet $net] getITerms] {
+                    if {![$iterm isInputSignal] || [dict exists $cells [[$iterm getInst] getName]]} {
+                        continue
+                    }
+                    set box [$iterm getBBox]
+                    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+                    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+                    if {hypot($dx, $dy) < $dbu} {
+                        set load [lindex $key 1]
+                    }
+                }
+            }
+            if {$load ne ""} {
+                if {$load ni $left} {
+                    lappend left $load
+                    puts "eco route: $load stays on its wire in the next attempt"
+                }
+                continue
+            }
             puts $stream [list $layer {*}[lmap value [list $bx0 $by0 $bx1 $by1] {expr {int(round($value * $dbu))}}]]
         }
+        close $stream
+        set stream [open $left_file w]
+        puts $stream [join $left \n]
         close $stream
         set stream [open $moves_file w]
         dict for {key count} $moves {

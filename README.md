@@ -28,20 +28,26 @@ and the round-trip check (`make round-trip`) passes in CI. The gate-level
 runs and the equivalence check of sign-off have not run on its netlists.
 
 Release 1.3 is **not signed off** and not yet delivered: release 1.2 stays
-the delivered database. Run route 12 (`runs/route_12.rst`) is the flow of
-release 1.2 on the RTL of 14acc9e, in the main build folder. It placed
-with +20.3 ps of setup at SS and routed to zero violations, but its ECO
-stage had not finished when
-this was written, and its own clock report on the routed database fails:
-skew 104.7 ps at SS (232.2 to 336.9 ps), because two macros of the outer
-west column and one of the outer east column arrive 63 to 68 ps before
-the register mean, and the earliest `col_` register 54.1 ps before it.
-The clock stage must aim those branches again. Until then
-`signoff/pending` lists the skew, sign-off has not run on a release 1.3
-database, and `runs/signoff.csv` still holds release 1.2's figures.
+the delivered database. Run route 12 (`runs/route_12.rst`), the flow of
+release 1.2 on the RTL of 14acc9e, routed to zero violations, but its own
+clock report on the routed database failed with 104.7 ps of skew at SS,
+since placement parasitics do not predict the routed arrivals of some
+branches. Run route 13 (`runs/route_13.rst`) repeats it with a clock step
+in the ECO stage, which measures every sink on extracted parasitics and
+gives the tree cells above the early ones slower flavours, keeping their
+footprints and wires (specification, section 12). On the ECO stage's
+swapped database the own clock report passes at both corners, with 69.8
+ps of skew at SS and 48.2 ps at FF. The stage's repeater step did not
+converge: its scratch route left 6 to 10 violations at the load pins of
+three repeater nets in each of three attempts, so run route 13 has no
+final database, and the stage now leaves the 52 loads of two nets over the
+slew limit on their wire. Both misses stand in `signoff/pending`.
+Sign-off has not run on a release 1.3 database, and `runs/signoff.csv`
+still holds release 1.2's figures.
 
 The two releases compare as follows. Release 1.2's figures are from its
-record run, release 1.3's from the round-trip check and run route 12.
+record run, release 1.3's from the round-trip check and runs route 12 and
+13.
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
@@ -49,12 +55,13 @@ record run, release 1.3's from the round-trip check and run route 12.
 | Cycles a macroblock at R = 196, B spatial / B temporal / P | **259 / 260** / 250 | 251 / 252 / 243 |
 | Decision loop at the ports, worst | 39 | 38 |
 | Cells, placed | 92,564 | 92,253 |
-| Setup WNS, `func`, SS / TT / FF | +8.1 / +158.0 / +223.6 ps | not run (-36.7 ps at SS at global route) |
-| Hold WNS, `func`, SS / TT / FF | +31.4 / +14.1 / +4.6 ps | not run (-0.6 ps at global route) |
+| Setup WNS, `func`, SS / TT / FF | +8.1 / +158.0 / +223.6 ps | not run (+10.2 ps at SS in the ECO stage's own timing) |
+| Hold WNS, `func`, SS / TT / FF | +31.4 / +14.1 / +4.6 ps | not run (+0.2 ps at FF in the ECO stage's own timing) |
 | Setup WNS, `shift`, SS / TT / FF | +4,739.0 / +4,800.5 / +4,834.9 ps | not run |
 | Hold WNS, `shift`, SS / TT / FF | +23.9 / +14.1 / +4.6 ps | not run |
-| Skew and latest sink at SS | 73.8 ps, 323.4 ps | **104.7 ps**, 336.9 ps (routed, before the ECO stage) |
-| Skew and latest sink at FF | 48.0 ps, 211.3 ps | 78.3 ps, 222.9 ps (routed, before the ECO stage) |
+| Skew and latest sink at SS | 73.8 ps, 323.4 ps | 69.8 ps, 336.8 ps (ECO stage's swapped database; **104.7 ps** routed, before its clock step) |
+| Skew and latest sink at FF | 48.0 ps, 211.3 ps | 48.2 ps, 222.8 ps (same database; 78.3 ps before its clock step) |
+| Slew on extracted parasitics | met (318.7 ps worst) | **375.6 ps** at 52 load pins of two nets, left by the ECO stage |
 | Power | 124.89 mW | not run |
 
 ## Release 1.2
@@ -154,6 +161,14 @@ check of `signoff` passes, routing, DRC, LVS, clocks, IR drop and power
 among them. Utilization, the SLVT share, the hold-buffer area, scan shift
 and the four-state reset pass the own checks. The hand-off views are
 written and read back by `make views` (`doc/integration.rst`).
+
+Open in release 1.3, as `signoff/pending` lists them: the ECO stage's
+repeater step leaves 6 to 10 scratch-route violations at the load pins of
+three repeater nets on run route 13's database, so that run has no final
+database, and 52 load pins of two nets stay over the 320 ps slew limit on
+their wire (375.6 ps at worst). The stage's clock step, new in release
+1.3, holds the routed skew to 69.8 ps at SS and 48.2 ps at FF on the same
+run (`runs/route_13.rst`).
 
 Open in release 1.1, and met in release 1.2 (skew 73.8 ps, latest sink
 323.4 ps at SS), so `signoff/pending` no longer lists them:
