@@ -109,6 +109,16 @@ next attempt worse. The ECO stage therefore did not finish, and run route
 13 has no final database. The step now leaves such a load on its own
 wire in the next attempt, and lists it.
 
+Run route 14 is the ECO stage of commit d9587f2 on the same routed
+database, with that rule. Its swap passes repeat run route 13's. The
+first attempt ended at 8 violations, left the three loads on their
+wires and placed two repeaters again. The second placed 25 repeaters,
+routed 49 nets to zero violations in the scratch copy (475, 5, 0 in its
+first three passes) and spliced them, and the router's rule check on the
+spliced database then found 26 markers at the changed nets, so the stage
+began a third attempt around them. That attempt was running when the
+session ended, which stopped it.
+
 4. Clock reports
 ================
 
@@ -154,8 +164,9 @@ slew.
 5. Not checked
 ==============
 
-The ECO stage did not finish, so fill, the GDS, sign-off, four-state,
-scan shift and check-final did not run on a database of this run. The
+The ECO stage finished in neither run, so fill, the GDS, sign-off,
+four-state, scan shift and check-final did not run on a database of
+either. The
 52 load pins that the repeater step now leaves over the limit (375.6 ps
 at worst) would fail sign-off's electrical check, and they are listed
 in ``signoff/pending``. Setup and hold figures are the ECO stage's own,

@@ -45,6 +45,7 @@ route 11   6c6a664+  sign-off  +8.1 (16)   0           +4.6        0         0 (
 place 7    14acc9e   placed    +20.3       0           not read    not run   not run      not read
 route 12   14acc9e   droute    -36.7 (2)   -0.05 (2)   -0.6 (2)    0         0 (17)       not read
 route 13   ce36e72   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         6 (19)       not read
+route 14   d9587f2   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         26 (20)      not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -112,6 +113,10 @@ SS from 104.7 to 69.8 ps (``route_13.rst``).
 stage's repeater step, all at the load pins of three repeater nets. The
 stage did not finish.
 
+(20) Markers of the router's rule check at the changed nets on the
+spliced database of the second attempt, whose scratch route ended at
+zero violations. The third attempt was stopped with the session.
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
 that commit on the routed database of run route 5, and run route 11,
@@ -172,7 +177,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   its ECO stage unfinished and its clock tree over the skew limit.
 * ``route_13.rst``: the ECO stage's clock step, which brings the routed
   skew within the limit, and its repeater step, which did not converge,
-  with both clock reports in ``route_13/``.
+  with both clock reports in ``route_13/``, and run route 14, the repeater
+  step that leaves an unreachable load on its wire.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check

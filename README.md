@@ -40,8 +40,12 @@ swapped database the own clock report passes at both corners, with 69.8
 ps of skew at SS and 48.2 ps at FF. The stage's repeater step did not
 converge: its scratch route left 6 to 10 violations at the load pins of
 three repeater nets in each of three attempts, so run route 13 has no
-final database, and the stage now leaves the 52 loads of two nets over the
-slew limit on their wire. Both misses stand in `signoff/pending`.
+final database. The step now leaves the 52 loads of two nets over the
+slew limit on their wire, and a load whose pin the scratch router cannot
+reach. With that, run route 14 routed its new nets to zero violations in
+the second attempt, but the rule check on the spliced database found 26
+markers, and its third attempt was stopped with the session. Both misses
+stand in `signoff/pending`.
 Sign-off has not run on a release 1.3 database, and `runs/signoff.csv`
 still holds release 1.2's figures.
 
@@ -61,7 +65,7 @@ record run, release 1.3's from the round-trip check and runs route 12 and
 | Hold WNS, `shift`, SS / TT / FF | +23.9 / +14.1 / +4.6 ps | not run |
 | Skew and latest sink at SS | 73.8 ps, 323.4 ps | 69.8 ps, 336.8 ps (ECO stage's swapped database; **104.7 ps** routed, before its clock step) |
 | Skew and latest sink at FF | 48.0 ps, 211.3 ps | 48.2 ps, 222.8 ps (same database; 78.3 ps before its clock step) |
-| Slew on extracted parasitics | met (318.7 ps worst) | **375.6 ps** at 52 load pins of two nets, left by the ECO stage |
+| Slew on extracted parasitics | met (318.7 ps worst) | **375.6 ps** at 52 load pins of two nets and 2 single loads, left by the ECO stage |
 | Power | 124.89 mW | not run |
 
 ## Release 1.2
@@ -163,10 +167,10 @@ and the four-state reset pass the own checks. The hand-off views are
 written and read back by `make views` (`doc/integration.rst`).
 
 Open in release 1.3, as `signoff/pending` lists them: the ECO stage's
-repeater step leaves 6 to 10 scratch-route violations at the load pins of
-three repeater nets on run route 13's database, so that run has no final
-database, and 52 load pins of two nets stay over the 320 ps slew limit on
-their wire (375.6 ps at worst). The stage's clock step, new in release
+repeater step has not finished on the routed database of runs route 13
+and 14, so release 1.3 has no final database, and 52 load pins of two
+nets and two single loads stay over the 320 ps slew limit on their wire
+(375.6 ps at worst). The stage's clock step, new in release
 1.3, holds the routed skew to 69.8 ps at SS and 48.2 ps at FF on the same
 run (`runs/route_13.rst`).
 
