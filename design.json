@@ -15,7 +15,6 @@
     "rtl/bbmd_cost_writer.v",
     "rtl/bbmd_mv_in.v",
     "rtl/bbmd_stage_load.v",
-    "rtl/bbmd_mv_pred.v",
     "rtl/bbmd_mv_cost.v",
     "rtl/bbmd_decision.v",
     "rtl/bbmd_dec_out.v",

@@ -51,6 +51,21 @@ module bbmd_apb_bridge (
     end
 
     // ========================================================================
+    // Reset stages
+    // ========================================================================
+
+    // Both synchronizers assert at once, between pclk edges. The control
+    // flops take their resets from one plain stage each, so that every one of
+    // them sees a reset edge at the same clock edge.
+    reg bridge_rst_n_stage;
+    reg core_rst_n_stage;
+
+    always @(posedge pclk) begin
+        bridge_rst_n_stage <= bridge_rst_n;
+        core_rst_n_stage   <= core_rst_n;
+    end
+
+    // ========================================================================
     // Acknowledgement crossing
     // ========================================================================
 
@@ -73,8 +88,8 @@ module bbmd_apb_bridge (
     reg [1:0] state;
     reg       finished;
 
-    wire bridge_reset = ~bridge_rst_n;
-    wire core_down    = ~core_rst_n;
+    wire bridge_reset = ~bridge_rst_n_stage;
+    wire core_down    = ~core_rst_n_stage;
 
     // A setup phase always opens a transfer. An access phase opens one only
     // when it was not answered already, so the access phase that the port
@@ -129,7 +144,7 @@ module bbmd_apb_bridge (
     end
 
     always @(posedge pclk) begin
-        apb_prdata <= (done & bridge_rst_n) ? ack_rdata : 32'd0;
+        apb_prdata <= (done & ~bridge_reset) ? ack_rdata : 32'd0;
     end
 
     // ========================================================================
@@ -142,7 +157,7 @@ module bbmd_apb_bridge (
 
     bbmd_clock_gate u_hold_gate (
         .clk       (pclk),
-        .enable    (launch & bridge_rst_n),
+        .enable    (launch & ~bridge_reset),
         .scan_en   (scan_en),
         .gated_clk (hold_clk)
     );

@@ -70,8 +70,19 @@ module bbmd_regs (
     // when the core leaves reset is ignored until the bridge drops it.
     reg req_taken;
     reg pending;
+    reg parked;
 
-    wire accept = req_sync & ~req_taken & ~pending;
+    // A held write that the bridge abandoned waits in the parked slot, so
+    // that the access slot serves the requests after an APB reset. A later
+    // write to the sets or SET_CTRL stays at the bridge until the parked
+    // write is performed, so that such writes keep their order.
+    wire request_set_write = req_write &
+                             (((req_addr[9:3] == 7'd0) & req_addr[2]) |
+                              (req_addr[9:4] == 6'd1) |
+                              (req_addr == ADDR_SET_CTRL));
+    wire restore;
+    wire accept = req_sync & ~req_taken & ~pending & ~restore &
+                  ~(parked & request_set_write);
 
     // ========================================================================
     // Captured request
@@ -80,19 +91,21 @@ module bbmd_regs (
     reg  [9:0]  access_addr;
     reg         access_write;
     reg  [16:0] access_wdata;
+    reg  [9:0]  parked_addr;
+    reg  [16:0] parked_wdata;
     wire        capture_clk;
 
     bbmd_clock_gate u_capture_gate (
         .clk       (clk),
-        .enable    (accept),
+        .enable    (accept | restore),
         .scan_en   (scan_en),
         .gated_clk (capture_clk)
     );
 
     always @(posedge capture_clk) begin
-        access_addr  <= req_addr;
-        access_write <= req_write;
-        access_wdata <= req_wdata;
+        access_addr  <= restore ? parked_addr  : req_addr;
+        access_write <= restore | req_write;
+        access_wdata <= restore ? parked_wdata : req_wdata;
     end
 
     // ========================================================================
@@ -122,12 +135,26 @@ module bbmd_regs (
     wire scale_wait = is_scale & ~access_write & ~table_own;
     wire perform    = pending & ~held & ~orig_start & ~scale_wait;
 
+    // A parked write returns to the access slot once its set is free, between
+    // two requests, so that ack and ack_rdata stay with the bridge's access.
+    wire park = pending & held & ~(req_taken & req_sync);
+
+    assign restore = parked & ~pending & ~next_busy & ~req_sync & ~ack;
+
+    always @(posedge clk) begin
+        if (park) begin
+            parked_addr  <= access_addr;
+            parked_wdata <= access_wdata;
+        end
+    end
+
     wire write_op = perform & access_write;
 
     always @(posedge clk) begin
         if (core_reset) begin
             req_taken <= 1'b1;
             pending   <= 1'b0;
+            parked    <= 1'b0;
             ack       <= 1'b0;
         end else begin
             if (~req_sync) begin
@@ -136,10 +163,16 @@ module bbmd_regs (
                 req_taken <= 1'b1;
             end
 
-            if (accept) begin
+            if (accept | restore) begin
                 pending <= 1'b1;
-            end else if (perform) begin
+            end else if (perform | park) begin
                 pending <= 1'b0;
+            end
+
+            if (park) begin
+                parked <= 1'b1;
+            end else if (restore) begin
+                parked <= 1'b0;
             end
 
             // An access whose request was dropped completes without an

@@ -51,6 +51,18 @@ module blackbuck_md #(
 );
 
     // ========================================================================
+    // Lane count
+    // ========================================================================
+
+    // The shape stage dispatches one beat at a time, which gives a third lane
+    // no shorter period, so only two lanes are built.
+    generate
+        if (LANES != 2) begin : g_lanes_refused
+            $fatal(1, "blackbuck_md: LANES must be 2");
+        end
+    endgenerate
+
+    // ========================================================================
     // Core reset
     // ========================================================================
 

@@ -1887,17 +1887,18 @@ module blackbuck_md_tb;
       wait_edges(4);
       release_core_reset(release_phase[pass]);
 
-      // The bridge's reset synchronizer releases at the second pclk edge
-      // after rst_n rises (interface 9.3): a setup phase sampled at the first
-      // edge (even passes) gives PSLVERR, one at the second (odd passes) not.
+      // The bridge sees the end of a core reset at the third pclk edge after
+      // rst_n rises (interface 9.3): a setup phase sampled at the second edge
+      // (even passes) gives PSLVERR, one at the third (odd passes) not.
+      @(posedge pclk);
       if (pass % 2 == 1)
         @(posedge pclk);
       apb_read(ADDR_ID, data, slave_error);
       if (pass % 2 == 0 && !(slave_error && data === 32'h0))
-        report_error($sformatf("APB read of ID at the first pclk edge after core reset: PSLVERR %0d, data %08h, expected 1 and 0",
+        report_error($sformatf("APB read of ID at the second pclk edge after core reset: PSLVERR %0d, data %08h, expected 1 and 0",
                                slave_error, data));
       if (pass % 2 == 1 && !(!slave_error && data === ID_VALUE))
-        report_error($sformatf("APB read of ID at the second pclk edge after core reset: PSLVERR %0d, data %08h",
+        report_error($sformatf("APB read of ID at the third pclk edge after core reset: PSLVERR %0d, data %08h",
                                slave_error, data));
       $display("RESET first APB access after the core reset: PSLVERR %0d", slave_error);
       expect_read(ADDR_ID, ID_VALUE, "ID after core reset");

@@ -111,6 +111,10 @@ set max_utilization 62
 # routing still take slack.
 set setup_margin   20
 set scan_chains    8
+# Repair splits data nets above 32 loads. In runs route 12 to 14 a BUFx3
+# drove 52 parameter-set registers of u_regs over about 48 um, and repair
+# at global route left it, whose routed slew then passed the limit by 17%.
+set max_fanout     32
 
 # ============================================================================
 # Power grid

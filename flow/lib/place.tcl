@@ -51,6 +51,7 @@ if {$stage eq "resize"} {
     }
 
     estimate_parasitics -placement
+    set_max_fanout $::max_fanout [current_design]
     repair_design
     repair_timing -setup -setup_margin $::setup_margin -max_utilization $::max_utilization
     report_worst_slack -max

@@ -41,6 +41,7 @@ if {$stage eq "groute"} {
     report_timing_summary
 
     # Repair with routed parasitics, then route the changed nets again
+    set_max_fanout $max_fanout [current_design]
     repair_design -slew_margin $route_slew_margin
     repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
     unset_case_analysis [get_ports scan_en]

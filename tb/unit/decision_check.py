@@ -235,7 +235,7 @@ def main():
 
     sources = [os.path.join(ROOT, "rtl", name) for name in (
         "bbmd_stage_load.v", "bbmd_decision.v", "bbmd_dec_out.v",
-        "bbmd_mv_pred.v", "bbmd_mv_cost.v", "bbmd_clock_gate.v")]
+        "bbmd_mv_cost.v", "bbmd_clock_gate.v")]
     sources += [os.path.join(ROOT, "tb", "models", "ICGx1_ASAP7_75t_R.v"),
                 os.path.join(ROOT, "tb", "unit", "bbmd_decision_unit_tb.sv")]
     subprocess.run(["verilator", "--binary", "-j", "4", "-Wno-fatal",

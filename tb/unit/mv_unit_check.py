@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # mv_unit_check.py
-# Predictor and vector cost unit check in Verilator
+# Vector cost unit check in Verilator
 # ============================================================================
 
 import os
@@ -11,7 +11,6 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 BUILD = os.path.join(ROOT, "build", "decision", "mv_unit")
-PRED_CASES = 20000
 COST_CASES = 20000
 
 
@@ -94,33 +93,6 @@ def field(value, bits):
     return value & ((1 << bits) - 1)
 
 
-def pred_case(rng):
-    neighbours = []
-    word = 0
-    shared = [signed_value(rng, 14), signed_value(rng, 12)]
-    for slot in range(4):
-        n = {
-            "avail": rng.random() < 0.7,
-            "used": rng.random() < 0.8,
-            "ref": rng.choice([0, 0, 1, 2, rng.randint(0, 15)]),
-            "x": signed_value(rng, 14),
-            "y": signed_value(rng, 12),
-        }
-        # Equal vectors now and then, to exercise ties in the median
-        if rng.random() < 0.2:
-            n["x"], n["y"] = shared
-        neighbours.append(n)
-        packed = (int(n["avail"]) | int(n["used"]) << 1 | n["ref"] << 2
-                  | field(n["x"], 14) << 6 | field(n["y"], 12) << 20)
-        word |= packed << (26 + 32 * slot)
-    ref_idx = rng.choice([0, 0, 1, 2, rng.randint(0, 15)])
-    mode = rng.choice([0, 1, 2, 3, 4, 0, rng.randint(5, 7)])
-    mvp_x, mvp_y = predictor(neighbours, ref_idx, mode if mode < 5 else 0)
-    word |= ref_idx << 154 | mode << 158
-    word |= field(mvp_x, 14) | field(mvp_y, 12) << 14
-    return word
-
-
 def cost_case(rng):
     neighbours = []
     word = 0
@@ -168,15 +140,11 @@ def main():
     rng = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 1)
     os.makedirs(BUILD, exist_ok=True)
 
-    with open(os.path.join(BUILD, "mv_pred_cases.hex"), "w") as out:
-        for _ in range(PRED_CASES):
-            out.write("%041x\n" % pred_case(rng))
     with open(os.path.join(BUILD, "mv_cost_cases.hex"), "w") as out:
         for _ in range(COST_CASES):
             out.write("%040x\n" % cost_case(rng))
 
-    sources = [os.path.join(ROOT, "rtl", "bbmd_mv_pred.v"),
-               os.path.join(ROOT, "rtl", "bbmd_mv_cost.v"),
+    sources = [os.path.join(ROOT, "rtl", "bbmd_mv_cost.v"),
                os.path.join(ROOT, "tb", "unit", "bbmd_mv_unit_tb.sv")]
     subprocess.run(["verilator", "--binary", "-j", "4", "-Wno-fatal",
                     "--top-module", "bbmd_mv_unit_tb", "-Mdir",

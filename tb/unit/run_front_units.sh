@@ -22,9 +22,9 @@ verilator --binary -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module bbmd_satd_l
 "$BUILD/lane/lane_tb" | tee "$BUILD/lane.out" | grep -E "^(PASS|FAIL|lane)"
 grep -q "^PASS" "$BUILD/lane.out"
 
-# Front at two and three lanes, with and without gaps and bad beats
+# Front at two lanes, with and without gaps and bad beats
 status=0
-for lanes in 2 3; do
+for lanes in 2; do
     for gaps in 0 1; do
         dir=$BUILD/front_${lanes}_${gaps}
         verilator --binary -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module bbmd_front_tb \
