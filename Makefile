@@ -17,7 +17,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(shell tclsh flow/lib/rtl_files.tcl design.json)
 
 .PHONY: all synth floorplan gplace resize place clock groute route eco final gds report picture \
-        views ci check-floorplan early signoff own four-state round-trip scan-shift clock-report pin-order \
+        views ci check-floorplan early signoff own four-state round-trip apb-reset elaboration scan-shift clock-report pin-order \
         check-final clean
 
 all: report
@@ -159,6 +159,8 @@ own:
 	@status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory round-trip || status=1; \
+	$(MAKE) --no-print-directory apb-reset || status=1; \
+	$(MAKE) --no-print-directory elaboration || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
@@ -169,6 +171,12 @@ four-state:
 
 round-trip:
 	scripts/round_trip.sh
+
+apb-reset:
+	scripts/apb_reset.sh
+
+elaboration:
+	scripts/elaboration.sh
 
 scan-shift: final
 	scripts/scan_shift.sh $(FLOW)/final.odb
@@ -203,11 +211,16 @@ ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 \
 	    --out build/signoff_function > build/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory round-trip > build/ci_round_trip.log 2>&1 & round_trip=$$!; \
+	( $(MAKE) --no-print-directory apb-reset; first=$$?; \
+	  $(MAKE) --no-print-directory elaboration || exit 1; exit $$first ) \
+	    > build/ci_rtl.log 2>&1 & rtl=$$!; \
 	$(MAKE) --no-print-directory place || status=1; \
 	wait $$function || status=1; \
 	cat build/ci_function.log; \
 	wait $$round_trip || status=1; \
 	cat build/ci_round_trip.log; \
+	wait $$rtl || status=1; \
+	cat build/ci_rtl.log; \
 	openroad -no_init -exit scripts/check_floorplan.tcl > build/ci_floorplan.log 2>&1 & floorplan=$$!; \
 	signoff run $(SIGNOFF) --early $(FLOW)/place.odb --out build/signoff_early || status=1; \
 	wait $$floorplan || status=1; \

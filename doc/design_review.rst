@@ -51,8 +51,8 @@ model test or flow run that covers it. A bench run is named by its
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 3   | With a round trip of 196 cycles, a period at   | medium | The round trip is a requirement on motion    | test=workload at the |
 |     | LANES = 3 is still about 196 + 16 + 8 + 33 =   |        | compensation, at most 512/LANES - 60 cycles, | LANES in use         |
-|     | 253 cycles against a budget of 170.            |        | 196 at two lanes and 110 at three            |                      |
-|     |                                                |        | (specification 2.4, interface 5).            |                      |
+|     | 253 cycles against a budget of 170.            |        | 196 at two lanes. Only two lanes are built   |                      |
+|     |                                                |        | (finding 47, specification 2.4).             |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 4   | The kit's models of the 256x34 and 256x64      | medium | A model of the project's own for each of the | test=wide            |
 |     | macros OR new data into the old word. An       |        | four types, with a plain write and the read  |                      |
@@ -318,9 +318,10 @@ model test or flow run that covers it. A bench run is named by its
 |     | stream took 24 cycles from its first to its    |        | next at the edge that empties the memory     | 1.2 and of release   |
 |     | last beat, not 15, because the decision took   |        | output, and a list-0 store of the next word  | 1.3, run round trip  |
 |     | one direct cost a cycle and the fetch of the   |        | loads the list-0 register. A stream of 16    | 1                    |
-|     | original and list-0 words let a costed beat go |        | beats takes 18 cycles, and a period takes at |                      |
-|     | every other cycle.                             |        | most 60 cycles more than the round trip      |                      |
-|     |                                                |        | (specification 2.4).                         |                      |
+|     | original and list-0 words let a costed beat go |        | beats takes 18 cycles, 19 while shape beats  |                      |
+|     | every other cycle.                             |        | of its macroblock are still dispatched, and  |                      |
+|     |                                                |        | the period is at most 256 cycles up to R =   |                      |
+|     |                                                |        | 196 (specification 2.4).                     |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 44  | A release run after the main figures have      | medium | After the first complete run of a changed    | the recorded run of  |
 |     | moved by more than 2% fails sign-off's record  |        | design that passes every other check,        | release 1.3          |

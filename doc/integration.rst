@@ -226,10 +226,12 @@ tree of its own that is tapped into the ``clk`` tree at the register mean.
 
 Motion compensation must offer the first direct beat of a macroblock within
 196 cycles of the edge that transfers its first request beat, and send the
-16 direct beats back to back. The bound is 110 cycles if the block is built
-with three lanes (specification, section 11). Each cycle beyond that adds a
-cycle to the macroblock period, which is R + 60 cycles at most and 252
-cycles at R = 196 in the round-trip check (specification, section 2.4). It must
+16 direct beats back to back. The block is built with two lanes only. Each
+cycle beyond 196 adds a cycle to the macroblock period, which is R + 60
+cycles at most above R = 196 (interface, section 5). Release 1.2 takes 259
+cycles a macroblock at R = 196 in B slices with spatial direct, 260 with
+temporal direct and 250 in P slices (``runs/round_trip_1.rst``), over the
+256 cycles of the requirements. It must
 also keep the order rule of the prediction port, under which every beat of
 macroblock n+2 follows the last direct beat of n. In a P slice it returns 8
 direct beats of list 0, the prediction of the P_Skip request.

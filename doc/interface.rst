@@ -28,7 +28,8 @@ Blackbuck-MD specification, which the reference model implements.
 
 All ports except ``apb_*`` and ``pclk`` belong to the ``clk`` domain. Every
 handshake is valid/ready, and a transfer takes place on a rising ``clk`` edge
-at which both are high. Bit 0 is the least significant bit of every field.
+at which both are high. A source may withdraw or change a beat that has not
+been transferred. Bit 0 is the least significant bit of every field.
 
 The ports are listed in the following table.
 
@@ -136,6 +137,9 @@ The beats of one macroblock form two streams on the same port.
   request of macroblock n (section 5). D(n) has 16 beats in a B slice and 8
   in a P slice. All 16 beats are sent in a B slice even when the request
   uses one list only. The engine then ignores the data of the unused list.
+  When the request uses list 0 alone, the decision of n may leave after the
+  8 list-0 beats, before the list-1 beats that it ignores. The direct stream
+  of n+1 still opens only after the last beat of D(n).
 
 Beats of D(n) may be interleaved with beats of S(n+1) in any way. The first
 beat of S(n+1) must follow the last beat of S(n), and the first beat of
@@ -187,6 +191,8 @@ the ``luma4x4BlkIdx``. A macroblock has 41 vectors per list, 82 in a B slice
 and 41 in a P slice. The vectors of one macroblock may arrive in any order,
 and a repeated vector replaces the earlier one. The beat with ``last`` set
 must be the final one of the macroblock. The vector set is then complete.
+Shape code 7, a partition index beyond its shape and a list-1 vector in a P
+slice are forbidden.
 
 The sub-partitions of one shape in one quadrant and list must carry one
 reference index, because H.264 codes one reference index for each 8x8
@@ -231,16 +237,23 @@ lanes to its cost, and at most 36 take the last cost through the decision and
 the derivation to the registered request. The bound holds when the last shape beat and the last vector
 of macroblock n, the first original beat of macroblock n+1 and, in a B slice,
 its colocated record were transferred at least 120 cycles before that edge.
+It also needs every decision beat of macroblock n-1 but its last to have
+been transferred by that edge, because the quadrant chain of n starts only
+after ``bbmd_dec_out`` has taken the result of n-1. Decision beats held
+back by ``dec_ready`` lengthen the loop by that delay.
 
 Motion compensation must return D(n) within 196 cycles of the first request
-beat for the engine to reach 256 cycles per macroblock with two lanes, and
-within 110 cycles with three lanes. With the direct beats offered back to
-back, the engine takes the 16 beats of a B macroblock in 18 cycles
-and the 8 of a P macroblock in 9, so the macroblock period is at most
-R + 60 cycles, where R is the round trip from the first request beat to the
-first direct beat. At two lanes the round-trip check measures 251 cycles in
-B slices with spatial direct, 252 with temporal direct and 243 in P slices
-at R = 196.
+beat for the engine to reach 256 cycles per macroblock. With the direct beats
+offered back to back, the engine takes the 16 beats of a B macroblock in 18
+cycles when the shape beats of n have all been dispatched before D(n)
+arrives, and in 19 cycles when D(n) arrives while they are still being
+dispatched, since their reads of the cur and list-0 banks of n displace the
+words fetched ahead for the direct beats. The 8 beats of a P macroblock take
+9 cycles. The macroblock period is at most 256 cycles for every round trip R
+(from the first request beat to the first direct beat) up to 196 cycles, and
+at most R + 60 cycles above that. The round-trip check measures 251 cycles
+in B slices with spatial direct, 252 with temporal direct and 243 in P
+slices at R = 196.
 
 6. Decision port (``dec_``)
 ===========================
@@ -291,7 +304,7 @@ Vectors are listed in the order of the bitstream's partitions. For types 1 to
 4, quadrant by quadrant, and within a quadrant the list-0 vectors of its
 sub-partitions in order, then the list-1 vectors. Direct quadrants and type 0
 list their derived vectors, list 0 then list 1 for each quadrant, because
-reconstruction needs them.
+reconstruction needs them. P_Skip lists its vector once.
 
 7. Colocated port (``col_``)
 ============================
@@ -357,6 +370,21 @@ handshake outputs may rise again, so every handshake output is low from the
 edge that clears it until one edge after the logic has left reset. The
 reference bus is not affected.
 
+The release, counted in ``clk`` edges from the first edge at which ``rst_n``
+is high, is given in the following table.
+
+================================  =======================================
+Edge                              Effect
+================================  =======================================
+2                                 synchronizer output is high
+3                                 ``rst_n_stage`` is high
+4                                 ``hold0`` is high
+5                                 ``core_reset`` is low; all other logic
+                                  runs from this edge
+6                                 ``hs_reset`` is low
+7                                 handshake outputs may rise
+================================  =======================================
+
 A core reset clears every register and status bit, both parameter sets (their
 reset values are in section 10), the colocated buffer and the stream
 positions. The next beat expected on ``pred_`` is the original of a new
@@ -371,25 +399,33 @@ ignores an APB request that is already pending when it leaves reset.
 ---------------------------
 
 ``presetn`` resets only the APB bridge, through its own synchronizer in
-``pclk``. A transfer in progress is abandoned, and the master sees no
-``apb_pready``. A write whose request had reached the core before the bridge
-was reset takes effect. A read has no effect. The core and its registers are
-unaffected, and the core completes the abandoned request normally, without
-a bridge to answer.
+``pclk`` and one plain ``pclk`` stage. The bridge's control registers are
+cleared at the second ``pclk`` edge at which ``presetn`` is low, and all of
+them at the same edge. A transfer in progress is abandoned, and the master
+sees no ``apb_pready``. A write whose request had reached the core before the
+bridge was reset takes effect, and no other write does. A read has no
+effect. The core and its registers are unaffected, and the core completes
+the abandoned request normally, without a bridge to answer.
+
+An abandoned write that section 10.1 holds waits for its set in the core and
+then takes effect. Accesses after the reset are served meanwhile. A later
+write to the parameter sets or to ``SET_CTRL`` is held until the abandoned
+write has taken effect, so such writes take effect in the order issued.
 
 9.3 Access after a reset
 ------------------------
 
 The first APB access whose setup phase is in the first ``pclk`` cycle after
-``presetn`` rises completes normally. The bridge sees the end of a core reset
-through its own ``pclk`` reset synchronizer, which releases at the second
-``pclk`` edge after ``rst_n`` rises. The bridge registers the APB inputs and
-acts one edge after it samples them. An access whose setup phase is sampled
-at the first ``pclk`` edge after ``rst_n`` rises therefore completes with
-``apb_pslverr`` high and no effect, and one sampled at the second edge or
-later completes normally. The first beat offered on any input
-port in the first cycle in which its ready is high after a core reset is
-accepted.
+``presetn`` rises completes normally. The bridge sees a core reset through
+its own ``pclk`` reset synchronizer and one plain ``pclk`` stage. Counted in
+``pclk`` edges from the first edge at which ``rst_n`` is high, the
+synchronizer output is high from edge 2 and the stage from edge 3. The bridge
+registers the APB inputs and acts one edge after it samples them. An access
+whose setup phase is sampled at the first or second ``pclk`` edge after
+``rst_n`` rises therefore completes with ``apb_pslverr`` high and no effect,
+and one sampled at the third edge or later completes normally. The first
+beat offered on any input port in the first cycle in which its ready is high
+after a core reset is accepted.
 
 10. Registers
 =============
@@ -397,8 +433,10 @@ accepted.
 Registers are in the ``clk`` domain and are reached through the bridge. Each
 access takes about five ``pclk`` cycles, because the request and the
 acknowledgement each pass a two-flop synchronizer. Addresses are byte
-addresses. Reserved bits read 0 and ignore writes. An address that is not in
-the map reads 0, ignores writes and completes with ``apb_pslverr`` low.
+addresses, and ``apb_paddr[1:0]`` is ignored, so an address that is not
+word-aligned reaches the word that holds it. Reserved bits read 0 and ignore
+writes. An address that is not in the map reads 0, ignores writes and
+completes with ``apb_pslverr`` low.
 
 The register map is given below.
 
@@ -408,9 +446,11 @@ Address    Name            Access  Content
 0x000      ``ID``          RO      0x424D_4401
 0x004      ``STATUS``      W1C     sticky status bits (below)
 0x008      ``SET_CTRL``    RW      ``[0]`` ARM (write 1 to arm the next set,
-                                   reads 1 while armed); ``[8]`` index of the
-                                   set in use, read only
-0x00C      ``MB_DONE``     RO      ``[15:0]`` macroblocks decided since reset
+                                   a write of 0 is ignored, reads 1 while
+                                   armed); ``[8]`` index of the set in use,
+                                   read only
+0x00C      ``MB_DONE``     RO      ``[15:0]`` macroblocks whose last decision
+                                   beat has been transferred since reset
 0x010      ``LAMBDA``      RW      ``[7:0]`` lambda of the next set
 0x014      ``SLICE``       RW      ``[0]`` B slice; ``[1]`` spatial direct;
                                    ``[2]`` RefPicList1[0] is long-term
@@ -445,8 +485,14 @@ already spent, and both sets hold lambda 0, a P slice, temporal direct, width
 if it is armed.
 
 A write to the next set, or to ``SET_CTRL``, while a macroblock that uses that
-set is still in the engine is held until the last such macroblock has sent its
-decision; ``apb_pready`` stays low meanwhile. Reads are never held.
+set is still in the engine is held until the last such macroblock has sent
+the last beat of its decision, and ``apb_pready`` stays low meanwhile. A
+write to 0x020 to 0x03C, which hold no register, is not held. Reads are never
+held. A write that an APB reset abandons while it is held is handled as
+section 9.2 gives.
+
+A set in use must have ``WIDTH`` from 1 to 240 and ``COUNT`` of 1 or more.
+Other values are forbidden.
 
 11. Where requests meet
 =======================
@@ -466,6 +512,9 @@ Above-row write and read, same column   the write-back register is forwarded (pi
                                         one or two macroblocks wide)
 Colocated write and read                the write goes first, the read one cycle later
 APB write to the next set, in use       held until the set is free (section 10.1)
+Held write abandoned by ``presetn``     waits for its set, later accesses are served, a
+                                        later write to the sets waits (section 9.2)
 APB access during a core reset          ``apb_pslverr`` high, no effect
 Two APB accesses                        APB allows one at a time
+Status event in a W1C write of its bit  the bit stays set
 ======================================  ====================================================

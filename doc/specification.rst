@@ -91,10 +91,10 @@ beats are only stored. This gives 136 + 32 = 168 port cycles and
 stream of macroblock n+2 and the direct stream of n+1, which is the same 168
 cycles.
 
-With three lanes a beat of four transforms still needs two cycles if it is
-dispatched whole, and the port would then be busy for 168 of 170 cycles. At
-LANES = 3 the dispatch must therefore queue blocks across beats, so that the
-port takes a beat every cycle (136 cycles) while the lanes need 102.
+The dispatch takes one beat at a time, so a beat of four transforms holds
+the port for two cycles at any lane count, and a third lane would leave the
+period at the two-lane figure. The engine is therefore built with two lanes
+only, and elaboration stops for any other ``LANES``.
 
 2.3 Decision loop
 -----------------
@@ -147,20 +147,25 @@ The round trip R runs from the edge that transfers the first request beat of
 a macroblock to the edge that transfers its first direct beat. The decision
 takes both costs of a direct beat in one cycle, so ``bbmd_pred_in`` can
 take the costed direct beats as fast as it can fetch their original and
-list-0 words. When motion compensation offers the beats back to back, the
-port loses two cycles in a stream of 16 beats. The first averaged beat
-waits one cycle in the hold register, because the list-0 memory is read
-for its second word only after the last list-0 store, and the port closes
-for one cycle before the last costed beat so that the beat finds its words
-fetched. The last beat is therefore transferred at most R + 17 cycles after
-the request (R + 8 for the 8 beats of a P slice). Its cost is ready at most
-7 cycles later and the next request at most 36 cycles after that, so a
-macroblock period is at most R + 60 cycles.
+list-0 words. When motion compensation offers the beats back to back and the
+shape beats of n have all been dispatched, the port loses two cycles in a
+stream of 16 beats. The first averaged beat waits one cycle in the hold
+register, because the list-0 memory is read for its second word only after
+the last list-0 store, and the port closes for one cycle before the last
+costed beat so that the beat finds its words fetched. When D(n) arrives
+while shape beats of n are still dispatched, their reads of the cur and
+list-0 banks of n displace the words fetched ahead for the direct beats, and
+the stream takes 19 cycles. The last beat is therefore transferred at most
+R + 18 cycles after the request (R + 8 for the 8 beats of a P slice). Its
+cost is ready at most 7 cycles later and the next request at most 34 cycles
+after that (section 2.3), so the loop alone gives a period of at most
+R + 59 cycles. At shorter round trips the shape traffic of the port sets the
+period instead, as the table below shows.
 
 The specification requires of motion compensation that R be at most
-512/LANES - 60 cycles, which is 196 cycles at two lanes and 110 at three
-(170 - 60). A period is then at most 512/LANES cycles. The round-trip check
-(``make round-trip``) measures the period at R = 4, 98 and 196 in B slices
+512/LANES - 60 cycles, which is 196 cycles at two lanes. A period is then
+at most 256 cycles for every R up to 196, and at most R + 60 cycles above.
+The round-trip check (``make round-trip``) measures the period at R = 4, 98 and 196 in B slices
 with spatial and with temporal direct and in P slices. Its figures are
 given in the following table, in cycles a macroblock at two lanes.
 
@@ -185,7 +190,7 @@ R = 136. The largest period of that sweep is at R = 196.
 -------------
 
 The engine is a chain of units from the north edge to the south edge. The
-top module ``blackbuck_md`` (parameter ``LANES``, 2 or 3, default 2) holds
+top module ``blackbuck_md`` (parameter ``LANES``, 2 only) holds
 the units, the 18 memory wrappers and the reset logic, and nothing else.
 
 =====================  ==============================================================
@@ -201,7 +206,6 @@ Module                 Job
 ``bbmd_mv_in``         vector port register, parity check, vector writes
 ``bbmd_stage_load``    reads one macroblock's costs and vectors, forms partition sums
 ``bbmd_decision``      precompute, quadrant chain, macroblock-level compare, write-back
-``bbmd_mv_pred``       predictor of section 4.5 (combinational), in ``bbmd_direct``
 ``bbmd_mv_cost``       predictor rules, vector difference, code length and
                        lambda product, three stages, in ``bbmd_decision``
 ``bbmd_dec_out``       decision beats on ``dec_``
@@ -519,7 +523,7 @@ The cost of a candidate is the sum of the SATD costs of its partitions, in
 its prediction (list 0, list 1 or bi-predictive), plus lambda times the sum of
 the bits of all its vectors. A bi-predictive partition has a list-0 and a
 list-1 vector, the vectors of the list-0 and list-1 passes of its shape. Direct
-partitions have no vector cost. lambda is the unsigned 8-bit value of the
+partitions and P_Skip have no vector cost. lambda is the unsigned 8-bit value of the
 macroblock's parameter set. Costs are 20-bit unsigned numbers and cannot
 overflow.
 
@@ -768,9 +772,18 @@ Instance                 Clock     Input        Drives
 =======================  ========  ===========  ================================================
 ``u_core_reset_sync``    ``clk``   ``rst_n``    ``rst_n_stage``, ``hold0``, ``hold1``, then ``hs_reset`` and
                                                 ``core_reset`` (section 3.2)
-``u_core_reset_pclk``    ``pclk``  ``rst_n``    the bridge's copy of the core reset
-``u_apb_reset_sync``     ``pclk``  ``presetn``  the bridge
+``u_core_reset_pclk``    ``pclk``  ``rst_n``    ``core_rst_n_stage`` in the bridge, its copy of
+                                                the core reset
+``u_apb_reset_sync``     ``pclk``  ``presetn``  ``bridge_rst_n_stage`` in the bridge
 =======================  ========  ===========  ================================================
+
+Both synchronizer outputs in ``pclk`` fall between edges, so the bridge
+passes each through one plain flop before any synchronous use, as the core
+does with ``rst_n_stage``. Every control flop of the bridge then takes a
+reset at the same edge. Counted from the first ``pclk`` edge at which its
+input is low, a reset clears the bridge's control flops at edge 2. Counted
+from the first edge at which its input is high, the stage is high from edge
+3, and the bridge acts on the APB inputs again from edge 4.
 
 The kit's scan flops have no reset pin, so the six flops of these
 synchronizers are the kit's flops with asynchronous reset. They and the four
@@ -1273,16 +1286,15 @@ area, and SLVT cells stay at most 25% of the cells.
 11. Size
 ========
 
-``LANES`` sets the size of the engine. The planned value is 2, and 2 or 3
-are accepted. The plan's estimate was 44,500 cells at two lanes, and 48,000
+``LANES`` sets the size of the engine. The planned value is 2, the
+requirements accept 2 or 3, and only 2 is built (section 2.2). The plan's estimate was 44,500 cells at two lanes, and 48,000
 with the buffers that placement adds, with a lane of about 7,500 cells.
 Synthesis counts the cells at its first run, and ``LANES`` is then set to the
 value whose placed count comes nearest 48,000.
 
 The first synthesis of the complete RTL at two lanes gave 76,313 cells, of
 which 19,384 were flops, and its first placement 92,713 cells. Two lanes are
-therefore the value nearest the plan, and ``LANES`` stays at 2. A third lane
-would add about 5,000 cells and need a round trip of at most 110 cycles.
+therefore the value nearest the plan, and ``LANES`` stays at 2.
 
 The counts are given in the following table. The placed count of run place
 5 includes scan flops, port buffers and timing repair, and no clock tree.

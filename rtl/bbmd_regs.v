@@ -135,11 +135,12 @@ module bbmd_regs (
     wire scale_wait = is_scale & ~access_write & ~table_own;
     wire perform    = pending & ~held & ~orig_start & ~scale_wait;
 
-    // A parked write returns to the access slot once its set is free, between
-    // two requests, so that ack and ack_rdata stay with the bridge's access.
+    // A parked write returns to the access slot once its set is free and no
+    // accepted request is open, so that ack and ack_rdata stay with the
+    // bridge's access. A request that waits unaccepted goes after it.
     wire park = pending & held & ~(req_taken & req_sync);
 
-    assign restore = parked & ~pending & ~next_busy & ~req_sync & ~ack;
+    assign restore = parked & ~pending & ~next_busy & ~req_taken & ~ack;
 
     always @(posedge clk) begin
         if (park) begin
