@@ -329,6 +329,31 @@ model test or flow run that covers it. A bench run is named by its
 |     | figures of the release before (bench_mb_cycles |        | the file is committed before the release     |                      |
 |     | 213 against 205).                              |        | run.                                         |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 45  | The bridge's reset synchronizers in pclk fall  | high   | Each synchronizer output passes one plain    | make apb-reset,      |
+|     | between edges and drove its control flops      |        | pclk flop before any synchronous use         | test=core_reset      |
+|     | directly. With rst_n falling in the capture    |        | (specification 6.2, interface 9.2 and 9.3).  |                      |
+|     | window of the edge that launches a request,    |        |                                              |                      |
+|     | req took the launch and state the failure, so  |        |                                              |                      |
+|     | every later access hung; with presetn there,   |        |                                              |                      |
+|     | req rose while the hold registers kept the     |        |                                              |                      |
+|     | previous write, which the core performed       |        |                                              |                      |
+|     | twice.                                         |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 46  | After presetn abandoned a write held for a     | high   | An abandoned held write moves to a parked    | make apb-reset       |
+|     | busy set, a read waited behind it as long as   |        | slot and returns when its set is free. A     |                      |
+|     | the set stayed in use, because the register    |        | later write to the sets or SET_CTRL waits    |                      |
+|     | block served one request at a time.            |        | for it (interface 9.2).                      |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 47  | At LANES = 3 a B-slice picture took 206 cycles | medium | Only two lanes are built, and elaboration    | make elaboration     |
+|     | a macroblock against 170, since the shape      |        | stops for any other LANES (specification 2.2 |                      |
+|     | stage dispatches one beat at a time and a beat |        | and 11).                                     |                      |
+|     | of four transforms holds the port for two      |        |                                              |                      |
+|     | cycles at any lane count.                      |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
+| 48  | The specification listed bbmd_mv_pred as a     | medium | The module and its row are removed. The      | make elaboration     |
+|     | unit of bbmd_direct, but no module             |        | netlist does not change.                     |                      |
+|     | instantiated it.                               |        |                                              |                      |
++-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 
 3. Results
 ==========
@@ -535,4 +560,22 @@ passed in the sign-off bench check unless the table says otherwise.
 |     |                           | 1.3's RTL it passes with 251, 252 and 243 cycles (P) at R =   |
 |     |                           | 196 and a worst loop of 38 cycles, and the twelve runs of the |
 |     |                           | sign-off testbench pass unchanged.                            |
++-----+---------------------------+---------------------------------------------------------------+
+| 45  | make apb-reset,           | Eight phases of rst_n and of presetn around the launching     |
+|     | test=core_reset           | edge, a split capture forced on the request flop inside the   |
+|     |                           | window, and the release edges. On the RTL of 14acc9e 5 of     |
+|     |                           | these tests fail (hang after the core reset, STATUS written   |
+|     |                           | twice, release edge); on adb8e1f every test passes.           |
++-----+---------------------------+---------------------------------------------------------------+
+| 46  | make apb-reset            | A LAMBDA write held behind a busy set, presetn, then a read   |
+|     |                           | of ID, a STATUS write and a second LAMBDA write. On 14acc9e   |
+|     |                           | the read waits over 20 pclk cycles; on adb8e1f it completes   |
+|     |                           | in 5, the STATUS write completes at once, and the two LAMBDA  |
+|     |                           | writes land in order once the set is free.                    |
++-----+---------------------------+---------------------------------------------------------------+
+| 47  | make elaboration          | On 14acc9e LANES 1, 3 and 4 elaborate. On adb8e1f Yosys stops |
+|     |                           | on each of them and elaborates LANES = 2.                     |
++-----+---------------------------+---------------------------------------------------------------+
+| 48  | make elaboration          | On 14acc9e bbmd_mv_pred is not in the hierarchy under         |
+|     |                           | blackbuck_md. On adb8e1f every file's module is.              |
 +-----+---------------------------+---------------------------------------------------------------+
