@@ -46,6 +46,7 @@ place 7    14acc9e   placed    +20.3       0           not read    not run   not
 route 12   14acc9e   droute    -36.7 (2)   -0.05 (2)   -0.6 (2)    0         0 (17)       not read
 route 13   ce36e72   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         6 (19)       not read
 route 14   d9587f2   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         26 (20)      not read
+route 15   adb8e1f   droute    -31.9 (2)   -0.05 (2)   +3.8 (2)    0         0 (21)       not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -117,6 +118,10 @@ stage did not finish.
 spliced database of the second attempt, whose scratch route ended at
 zero violations. The third attempt was stopped with the session.
 
+(21) The router's violations after its last pass. The ECO stage stopped
+at a hold endpoint on a port in its first pass and was started again
+(``route_15.rst``).
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
 that commit on the routed database of run route 5, and run route 11,
@@ -179,6 +184,9 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   skew within the limit, and its repeater step, which did not converge,
   with both clock reports in ``route_13/``, and run route 14, the repeater
   step that leaves an unreachable load on its wire.
+* ``route_15.rst``: the second release 1.3 freeze routed with a fanout
+  limit in repair, the gate-enable nets that the limit left over the slew
+  limit, and the ECO stage's stop at a hold endpoint on a port.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check

@@ -264,8 +264,13 @@ for {set pass 0} {$pass < $eco_hold_passes} {incr pass} {
     }
     set changed 0
     foreach {endpoint cells} $failing {
+        # An output port such as ref_out can end a hold path too.
+        set end_object [get_pins -quiet $endpoint]
+        if {![llength $end_object]} {
+            set end_object [get_ports $endpoint]
+        }
         foreach inst $cells {
-            if {[get_property [get_pins $endpoint] slack_min] >= $eco_hold_margin} {
+            if {[get_property $end_object slack_min] >= $eco_hold_margin} {
                 break
             }
             set master [$inst getMaster]

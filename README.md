@@ -21,51 +21,49 @@ macroblock takes 259 cycles with spatial direct and 260 with temporal
 direct, because its direct stream passes at one costed beat every two
 cycles (`runs/round_trip_1.rst`, review finding 43). In release 1.3 the
 decision takes both direct costs of a beat in one cycle and the direct
-fetch reads ahead, so the 16 direct beats take 18 cycles and a period at
-most R + 60 (specification, section 2.4). The RTL is frozen at commit
-14acc9e. Its twelve bench runs, coverage and mutants pass in sign-off,
-and the round-trip check (`make round-trip`) passes in CI. The gate-level
-runs and the equivalence check of sign-off have not run on its netlists.
+fetch reads ahead, so the 16 direct beats take 18 or 19 cycles
+(specification, section 2.4).
 
-Release 1.3 is **not signed off** and not yet delivered: release 1.2 stays
-the delivered database. Run route 12 (`runs/route_12.rst`), the flow of
-release 1.2 on the RTL of 14acc9e, routed to zero violations, but its own
-clock report on the routed database failed with 104.7 ps of skew at SS,
-since placement parasitics do not predict the routed arrivals of some
-branches. Run route 13 (`runs/route_13.rst`) repeats it with a clock step
-in the ECO stage, which measures every sink on extracted parasitics and
-gives the tree cells above the early ones slower flavours, keeping their
-footprints and wires (specification, section 12). On the ECO stage's
-swapped database the own clock report passes at both corners, with 69.8
-ps of skew at SS and 48.2 ps at FF. The stage's repeater step did not
-converge: its scratch route left 6 to 10 violations at the load pins of
-three repeater nets in each of three attempts, so run route 13 has no
-final database. The step now leaves the 52 loads of two nets over the
-slew limit on their wire, and a load whose pin the scratch router cannot
-reach. With that, run route 14 routed its new nets to zero violations in
-the second attempt, but the rule check on the spliced database found 26
-markers, and its third attempt was stopped with the session. Both misses
-stand in `signoff/pending`.
-Sign-off has not run on a release 1.3 database, and `runs/signoff.csv`
-still holds release 1.2's figures.
+The RTL of release 1.3 is frozen at commit adb8e1f. On top of 14acc9e it
+takes both APB-side reset synchronizers through a plain `pclk` stage, so
+that the bridge's flops see a reset at one edge (finding 45), parks a held
+write that an APB reset abandons, so that later accesses are served
+(finding 46), builds two lanes only (finding 47) and drops the unused
+`bbmd_mv_pred` (finding 48). Each has a test that fails on 14acc9e and
+passes on adb8e1f (`make apb-reset`, `make elaboration`). The twelve bench
+runs, coverage and mutants pass in sign-off on adb8e1f (three survivors,
+the same as release 1.2's), and the round-trip check passes. The
+gate-level runs and the equivalence check have not run on its netlists.
+
+Release 1.3 is **not signed off** and not delivered: release 1.2 stays the
+delivered database. Run route 15 (`runs/route_15.rst`) built adb8e1f into
+an empty build folder and routed it to zero violations. Its ECO stage
+stopped in the first pass at a hold endpoint on an output port, which the
+swap loop now handles, and was started again. On the routed database 100
+pins are over the 320 ps slew limit, 74 of them the enable inputs of the
+split clock gates of `u_decision.u_copy_gate` behind `BUFx2` fanout
+buffers of 32 loads each, left by the fanout limit in repair that removed
+the over-limit nets of `u_regs` of runs route 12 to 14. Sign-off has not
+run on a release 1.3 database, and `runs/signoff.csv` still holds release
+1.2's figures. Both misses stand in `signoff/pending`.
 
 The two releases compare as follows. Release 1.2's figures are from its
-record run, release 1.3's from the round-trip check and runs route 12 and
-13.
+record run, release 1.3's from the round-trip check and runs route 13
+(RTL of 14acc9e) and 15 (adb8e1f).
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
 | Cycles a macroblock, workload, R = 150 | 213 | 205 |
 | Cycles a macroblock at R = 196, B spatial / B temporal / P | **259 / 260** / 250 | 251 / 252 / 243 |
 | Decision loop at the ports, worst | 39 | 38 |
-| Cells, placed | 92,564 | 92,253 |
+| Cells, placed | 92,564 | 93,026 (run route 15) |
 | Setup WNS, `func`, SS / TT / FF | +8.1 / +158.0 / +223.6 ps | not run (+10.2 ps at SS in the ECO stage's own timing) |
 | Hold WNS, `func`, SS / TT / FF | +31.4 / +14.1 / +4.6 ps | not run (+0.2 ps at FF in the ECO stage's own timing) |
 | Setup WNS, `shift`, SS / TT / FF | +4,739.0 / +4,800.5 / +4,834.9 ps | not run |
 | Hold WNS, `shift`, SS / TT / FF | +23.9 / +14.1 / +4.6 ps | not run |
 | Skew and latest sink at SS | 73.8 ps, 323.4 ps | 69.8 ps, 336.8 ps (ECO stage's swapped database; **104.7 ps** routed, before its clock step) |
 | Skew and latest sink at FF | 48.0 ps, 211.3 ps | 48.2 ps, 222.8 ps (same database; 78.3 ps before its clock step) |
-| Slew on extracted parasitics | met (318.7 ps worst) | **375.6 ps** at 52 load pins of two nets and 2 single loads, left by the ECO stage |
+| Slew on extracted parasitics | met (318.7 ps worst) | **359.5 ps**, 100 pins over the limit on the routed database of run route 15 (run route 13: **375.6 ps** at 52 load pins of two nets and 2 single loads, left by the ECO stage) |
 | Power | 124.89 mW | not run |
 
 ## Release 1.2
@@ -142,8 +140,9 @@ run route 5 repeats byte for byte).
 
 ## Status
 
-The RTL is frozen at commit 14acc9e (release 1.3), which changed the
-direct-cost path for review finding 43 (`doc/design_review.rst`). Release
+The RTL is frozen at commit adb8e1f (release 1.3), which changed the
+direct-cost path for review finding 43 and the APB reset and held-write
+logic for findings 45 and 46 (`doc/design_review.rst`). Release
 1.2's RTL was frozen at 9068e11. Later RTL changes need a reason from a
 report, a review row or a failing test. The flow builds the frozen outline
 of 332.64 x 166.32 um.
@@ -166,13 +165,12 @@ among them. Utilization, the SLVT share, the hold-buffer area, scan shift
 and the four-state reset pass the own checks. The hand-off views are
 written and read back by `make views` (`doc/integration.rst`).
 
-Open in release 1.3, as `signoff/pending` lists them: the ECO stage's
-repeater step has not finished on the routed database of runs route 13
-and 14, so release 1.3 has no final database, and 52 load pins of two
-nets and two single loads stay over the 320 ps slew limit on their wire
-(375.6 ps at worst). The stage's clock step, new in release
-1.3, holds the routed skew to 69.8 ps at SS and 48.2 ps at FF on the same
-run (`runs/route_13.rst`).
+Open in release 1.3, as `signoff/pending` lists them: the ECO stage has
+not finished on a release 1.3 routed database, so release 1.3 has no final
+database, and pins stay over the 320 ps slew limit after routing (359.5 ps
+at worst in run route 15, `runs/route_15.rst`). The stage's clock step,
+new in release 1.3, held the routed skew of run route 13 to 69.8 ps at SS
+and 48.2 ps at FF (`runs/route_13.rst`).
 
 Open in release 1.1, and met in release 1.2 (skew 73.8 ps, latest sink
 323.4 ps at SS), so `signoff/pending` no longer lists them:
@@ -236,8 +234,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff` on the lock, design, bench, coverage and mutant checks
-and the round-trip check beside the flow through placement, then
+It runs `signoff` on the lock, design, bench, coverage and mutant checks,
+the round-trip check, the APB reset bench and the elaboration check beside
+the flow through placement, then
 `signoff --early` on the placed
 database and the floorplan check. Each stage reruns only when the content
 of its inputs changes. On a clean clone of commit b81c055 with an empty
@@ -280,6 +279,8 @@ seen to fail once on a bad input.
 |---|---|---|
 | Four-state reset, Icarus | `scripts/four_state_reset.sh` | `--broken`: RTL copy without the `col_ready` reset |
 | Cycles per macroblock and decision loop at R = 4, 98 and 196 | `make round-trip` (`scripts/round_trip.sh`) | `--rtl` on release 1.2's RTL: 259 and 260 cycles at R = 196 |
+| Resets around APB accesses, held writes abandoned by `presetn` | `make apb-reset` (`scripts/apb_reset.sh`, Icarus) | `--rtl` on the RTL of 14acc9e: 8 of 22 tests |
+| `LANES` other than 2 refused, every RTL module instantiated | `make elaboration` (`scripts/elaboration.sh`) | `--root` on the tree of 14acc9e: LANES 1, 3 and 4 elaborate, `bbmd_mv_pred` not instantiated |
 | Scan shift through the 8 chains | `scripts/scan_shift.sh` | `--broken`: chain 3 with one SI tied low |
 | Skew and insertion per corner | `make clock-report` | the placed and the routed tree (over both limits) |
 | Views read back | `make views` (`flow/lib/views_check.tcl`) | a copy of the SS model with the instances' area, and a copy of the abstract with an LVTN obstruction, both written from a placed trial database |
