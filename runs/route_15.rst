@@ -57,7 +57,12 @@ output port ``ref_out[496]``, which the swap loop looked up as a pin:
 
 The hold loop of ``flow/blackbuck_md/eco.tcl`` now takes a port where the
 endpoint is one, and the ECO stage was started again on the same routed
-database. It had not finished when this record was written.
+database. Its hold swaps then ran (93 endpoints under 3 ps, 89 cells
+slower), and the register flavour step that follows stopped at the same
+port, whose instance is NULL (``invalid command name "NULL"``). That step
+now skips ports, whose paths the swaps have already worked on, and the
+stage was started a third time. It had not finished when this record was
+written.
 
 3. Slew after routing
 =====================

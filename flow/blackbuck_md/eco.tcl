@@ -326,7 +326,11 @@ set path_ends [find_timing_paths -path_delay min -group_path_count 5000 \
     -endpoint_path_count 1 -slack_max $eco_hold_margin]
 set registers {}
 foreach path_end $path_ends {
-    lappend registers [sta::sta_to_db_inst [[[$path_end vertex] pin] instance]]
+    set pin [[$path_end vertex] pin]
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    lappend registers [sta::sta_to_db_inst [$pin instance]]
 }
 foreach inst [lsort -unique $registers] {
     set first    [$inst getMaster]

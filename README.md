@@ -38,8 +38,8 @@ gate-level runs and the equivalence check have not run on its netlists.
 Release 1.3 is **not signed off** and not delivered: release 1.2 stays the
 delivered database. Run route 15 (`runs/route_15.rst`) built adb8e1f into
 an empty build folder and routed it to zero violations. Its ECO stage
-stopped in the first pass at a hold endpoint on an output port, which the
-swap loop now handles, and was started again. On the routed database 100
+stopped twice in the first pass at a hold endpoint on an output port,
+which its hold steps now handle, and was started again. On the routed database 100
 pins are over the 320 ps slew limit, 74 of them the enable inputs of the
 split clock gates of `u_decision.u_copy_gate` behind `BUFx2` fanout
 buffers of 32 loads each, left by the fanout limit in repair that removed
