@@ -61,23 +61,44 @@ database. Its hold swaps then ran (93 endpoints under 3 ps, 89 cells
 slower), and the register flavour step that follows stopped at the same
 port, whose instance is NULL (``invalid command name "NULL"``). That step
 now skips ports, whose paths the swaps have already worked on, and the
-stage was started a third time. It had not finished when this record was
-written.
+stage was started a third time. Its three swap passes then ran, as the
+following table gives, from the stage's own timing on extracted
+parasitics, and 309 swaps were applied with every routed net keeping its
+wires.
+
+==========================  ===========  ===========  ===========
+After pass                  0            1            2
+==========================  ===========  ===========  ===========
+Clock sinks at SS (ps)      211.8-332.1  230.2-332.0  259.6-332.0
+Sinks early, clock cells    544, 108     202          15
+Hold swaps                  89           1            0
+Slew drivers made faster    17           0            0
+==========================  ===========  ===========  ===========
+
+After the third pass setup is +10.2 ps at SS and hold -5.9 ps at FF (31
+endpoints under the 3 ps margin, left to the delay-cell step), and 8 pins
+are over the slew limit, worst ``place19731/A`` at 334.0 ps, 4 of them
+``ENA`` pins of ``u_decision.u_copy_gate``. The clock sinks span 72.4 ps
+at SS in that timing. The repeater step then placed 8 repeaters and 26
+delay cells for hold and began its first scratch route of 68 nets, which
+was running when this record was written.
 
 3. Slew after routing
 =====================
 
-The first pass found 100 pins over the 320 ps slew limit. None is in
+Before any swap, the first pass found 100 pins over the 320 ps slew limit. None is in
 ``u_regs``, so the fanout limit removed the nets that it was aimed at. But
 74 of the pins are the ``ENA`` inputs of the split clock gates of
 ``u_decision.u_copy_gate`` (worst ``u_icg_split275/ENA``, 359.5 ps). The
 enable reaches about 280 gate copies, and repair at global route split it
 into nets of 32 loads, each driven by a ``BUFx2_ASAP7_75t_L``
 (``fanout27996`` drives ``net27995``), whose routed slew is over the limit.
-The repeater step leaves the loads of a net that are over the limit
-together on their wire, so these pins will stay over the limit. Sizing the
-fanout buffers of the gate enables to the load, or splitting that net
-before the clock stage, is the next fix.
+Faster flavours of 17 drivers, these fanout buffers among them, left 8
+pins over the limit. The repeater step leaves the loads of a net that are
+over the limit together on their wire, so the four ``ENA`` pins of one
+such net can stay over it. Sizing the fanout buffers of the gate enables
+to their load, or splitting that enable before the clock stage, is the
+next fix.
 
 4. Not run
 ==========

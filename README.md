@@ -39,11 +39,14 @@ Release 1.3 is **not signed off** and not delivered: release 1.2 stays the
 delivered database. Run route 15 (`runs/route_15.rst`) built adb8e1f into
 an empty build folder and routed it to zero violations. Its ECO stage
 stopped twice in the first pass at a hold endpoint on an output port,
-which its hold steps now handle, and was started again. On the routed database 100
-pins are over the 320 ps slew limit, 74 of them the enable inputs of the
-split clock gates of `u_decision.u_copy_gate` behind `BUFx2` fanout
-buffers of 32 loads each, left by the fanout limit in repair that removed
-the over-limit nets of `u_regs` of runs route 12 to 14. Sign-off has not
+which its hold steps now handle, and was started again. On the routed
+database 100 pins are over the 320 ps slew limit, 74 of them the enable
+inputs of the split clock gates of `u_decision.u_copy_gate` behind `BUFx2`
+fanout buffers of 32 loads each, left by the fanout limit in repair that
+removed the over-limit nets of `u_regs` of runs route 12 to 14. After the
+three swap passes 8 pins stay over it (334.0 ps at worst), setup is +10.2
+ps at SS and the clock sinks span 72.4 ps at SS in the stage's own timing.
+The repeater step was routing its 68 nets when the session ended. Sign-off has not
 run on a release 1.3 database, and `runs/signoff.csv` still holds release
 1.2's figures. Both misses stand in `signoff/pending`.
 
