@@ -409,11 +409,24 @@ if {$step eq "place"} {
     global_route -start_incremental
     set added {}
 
-    # Loads of one net that break the limit together are left on their
-    # wire, and sign-off lists them. In run route 12 a repeater at each of
-    # 45 loads of one BUFx3 net, and in run route 13 one repeater shared by
-    # them, left the scratch route with 24 and 19 violations, every one
-    # among the rerouted load pins of such a net.
+    # Loads of one net that break the limit together do not take a repeater
+    # each. In run route 12 a repeater at each of 45 loads of one BUFx3 net,
+    # and in run route 13 one repeater shared by them, left the scratch
+    # route with 24 and 19 violations, every one among the rerouted load
+    # pins of such a net. The driver of such a net is made larger instead:
+    # it takes the smallest larger buffer of its flavour under which, on
+    # the present wires, every load of its output and input nets is under
+    # the step's limit and no load loses setup or hold past the stage's
+    # margins. In run route 15 a BUFx2 drove 32 clock-gate enables over
+    # 33 fF of wire, 4 of them at up to 322.8 ps. Both nets of that driver
+    # are routed again. A net whose loads an earlier route could not reach
+    # stays on its wire, and sign-off lists it.
+    set left {}
+    if {[file exists $left_file]} {
+        set stream [open $left_file]
+        set left [lsearch -all -inline -not [split [read $stream] \n] {}]
+        close $stream
+    }
     set by_net {}
     foreach name $violators {
         set load [sta::sta_to_db_pin [get_pins $name]]
@@ -422,7 +435,26 @@ if {$step eq "place"} {
         }
         dict lappend by_net [[$load getNet] getName] $name
     }
+    proc load_figures {pins} {
+        set slew  0.0
+        set setup 1e9
+        set hold  1e9
+        foreach pin $pins {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+            set value [get_property $pin slack_max]
+            if {$value ne "" && abs($value) < 1e6} {
+                set setup [expr {min($setup, $value)}]
+            }
+            set value [get_property $pin slack_min]
+            if {$value ne "" && abs($value) < 1e6} {
+                set hold [expr {min($hold, $value)}]
+            }
+        }
+        return [list $slew $setup $hold]
+    }
+    set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     set grouped {}
+    set resized {}
     dict for {net_name names} $by_net {
         if {[llength $names] < 2} {
             continue
@@ -430,17 +462,87 @@ if {$step eq "place"} {
         foreach name $names {
             dict set grouped $name 1
         }
-        set driver [cell_driver [$block findNet $net_name] [lindex $names 0]]
-        puts [format "eco route: %d loads of %s, driven by %s %s, stay over the slew limit" [llength $names] \
-            $net_name [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]]
+        set net    [$block findNet $net_name]
+        set driver [cell_driver $net [lindex $names 0]]
+        set inst   [$driver getInst]
+        set master [$inst getMaster]
+        puts [format "eco route: %d loads of %s, driven by %s %s, are over the slew limit" [llength $names] \
+            $net_name [$inst getName] [$master getName]]
+        if {$net_name in $left} {
+            puts "eco route: $net_name stays on its wire, since an earlier route could not reach its loads"
+            continue
+        }
+        if {![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> size flavour]
+                || [lsearch $buffer_sizes $size] < 0} {
+            puts "eco route: $net_name stays on its wire, since [$master getName] drives it"
+            continue
+        }
+        set pins {}
+        foreach term {Y A} {
+            set term_net [get_nets -of_objects [get_pins [$inst getName]/$term]]
+            lappend pins {*}[get_pins -of_objects $term_net -filter "direction == input"]
+        }
+        lassign [load_figures $pins] slew_before setup_before hold_before
+        set setup_floor [expr {min($setup_before, $eco_setup_margin)}]
+        set hold_floor  [expr {min($hold_before, $eco_hold_margin)}]
+        set chosen ""
+        foreach larger [lrange $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}] end] {
+            set candidate [[ord::get_db] findMaster ${larger}_ASAP7_75t_$flavour]
+            if {$candidate eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $candidate
+            lassign [load_figures $pins] slew setup hold
+            puts [format "eco route: %s as %s, loads at %.1f ps of slew, setup %.1f and hold %.1f ps" \
+                [$inst getName] [$candidate getName] $slew $setup $hold]
+            if {$slew < $eco_slew_limit && $setup >= $setup_floor && $hold >= $hold_floor} {
+                set chosen $candidate
+                break
+            }
+        }
+        # Where the wire itself is too long for any size, the loads over the
+        # limit take one repeater, halfway from the driver to their centre,
+        # in the driver's size and the regular flavour.
+        if {$chosen eq ""} {
+            $inst swapMaster $master
+            set far {}
+            set x1 0.0
+            set y1 0.0
+            foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"] {
+                if {[get_property $pin slew_max] >= $eco_slew_limit} {
+                    lappend far $pin
+                    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                    set x1 [expr {$x1 + $x}]
+                    set y1 [expr {$y1 + $y}]
+                }
+            }
+            lassign [$driver getAvgXY] found x0 y0
+            set x1 [expr {$x1 / [llength $far]}]
+            set y1 [expr {$y1 / [llength $far]}]
+            set x [expr {($x0 + $x1) / 2.0}]
+            set y [aimed [list repeater $net_name 1] [expr {($y0 + $y1) / 2.0}]]
+            set buffer [sta::sta_to_db_inst [insert_buffer \
+                -buffer_cell [lindex [get_lib_cells */${size}_ASAP7_75t_R] 0] \
+                -net [get_nets -of_objects [get_pins [$inst getName]/Y]] -load_pins $far \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_repeater -net_name eco_repeater_net]]
+            if {$buffer eq "NULL" || ![string match eco_repeater* [$buffer getName]]} {
+                error "eco route: no repeater was inserted ahead of the far loads of $net_name"
+            }
+            lappend added [$buffer getName]
+            dict set cell_keys [$buffer getName] [list repeater $net_name 1]
+            puts [format "eco route: no larger buffer takes the loads of %s under %.0f ps (%.1f ps now), so %d of them take %s %s" \
+                $net_name $eco_slew_limit $slew_before [llength $far] [$buffer getName] ${size}_ASAP7_75t_R]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [aimed [list resize $net_name] $y]
+        lappend resized [$inst getName]
+        dict set cell_keys [$inst getName] [list resize $net_name]
+        puts [format "eco route: %s from %s to %s for the loads of %s" [$inst getName] [$master getName] \
+            [$chosen getName] $net_name]
     }
 
-    set left {}
-    if {[file exists $left_file]} {
-        set stream [open $left_file]
-        set left [lsearch -all -inline -not [split [read $stream] \n] {}]
-        close $stream
-    }
     foreach name [concat $violators $near] {
         if {[dict exists $grouped $name]} {
             continue
@@ -544,9 +646,11 @@ if {$step eq "place"} {
     }
     set_case_analysis 0 [get_ports scan_en]
 
-    if {[llength $added]} {
+    # A resized driver may move in legalization, and only it.
+    if {[llength $added] || [llength $resized]} {
         foreach inst [$block getInsts] {
-            if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+                    && [$inst getName] ni $resized} {
                 $inst setPlacementStatus LOCKED
             }
         }
@@ -555,12 +659,12 @@ if {$step eq "place"} {
             set name [$inst getName]
             if {[dict exists $status $name]} {
                 $inst setPlacementStatus [dict get $status $name]
-                if {[$inst getLocation] ne [dict get $places $name]} {
+                if {$name ni $resized && [$inst getLocation] ne [dict get $places $name]} {
                     error "eco route: $name moved in legalization"
                 }
             }
         }
-        foreach name $added {
+        foreach name [concat $added $resized] {
             set inst [$block findInst $name]
             lassign [$inst getLocation] x y
             puts [format "eco route: %s %s at (%.2f, %.2f)" $name [[$inst getMaster] getName] \
@@ -576,9 +680,18 @@ if {$step eq "place"} {
     set stream [open $nets_file w]
     puts $stream [join $changed \n]
     close $stream
-    puts "eco route: [llength $added] repeaters placed, [llength $changed] nets to route: $changed"
-    if {[llength $added] && [llength $changed] > 2 * [llength $added] + 2} {
-        error "eco route: [llength $changed] nets lost their wires for [llength $added] repeaters"
+    puts "eco route: [llength $added] repeaters placed, [llength $resized] drivers resized, [llength $changed] nets to route: $changed"
+    set new_cells [expr {[llength $added] + [llength $resized]}]
+    if {$new_cells && [llength $changed] > 2 * $new_cells + 2} {
+        error "eco route: [llength $changed] nets lost their wires for $new_cells new or resized cells"
+    }
+    foreach name $resized {
+        foreach pin [[$block findInst $name] getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $changed} {
+                error "eco route: [$net getName] kept its wires after its cell $name was resized"
+            }
+        }
     }
     set stream [open $cells_file w]
     dict for {name key} $cell_keys {
@@ -801,9 +914,10 @@ if {$step eq "route"} {
             }
 
             # A violation within 1 um of an old cell's pin on a repeater's
-            # net: the new wire cannot reach that pin among the held wires,
-            # and a keep-out there made the next attempt worse in run route
-            # 13, so the next attempt leaves that load on its own wire.
+            # net, or on the net of a resized driver: the new wire cannot
+            # reach that pin among the held wires, and a keep-out there made
+            # the next attempt worse in run route 13, so the next attempt
+            # leaves that load, or that net, on its own wire.
             set load ""
             foreach net $nets {
                 if {$net ni $changed} {
@@ -816,7 +930,7 @@ if {$step eq "route"} {
                         set key [dict get $cells $inst]
                     }
                 }
-                if {[lindex $key 0] ne "repeater"} {
+                if {[lindex $key 0] ni {repeater resize}} {
                     continue
                 }
                 foreach iterm [[$block findNet $net] getITerms] {
