@@ -1348,8 +1348,16 @@ Step   Change
        parasitics of the swapped database, fed by a buffer, gets repeaters of
        the driver's size in the regular flavour, spaced evenly between driver
        and pin at most 120 um apart, and so does the one load of a
-       buffer's net over 304 ps. Loads of one net that are over the limit
-       together stay on their wire, and sign-off lists them
+       buffer's net over 304 ps. Where several loads of one net are over
+       the limit, the driver takes the smallest larger buffer of its flavour
+       that brings every load of its input and output nets under 304 ps on
+       the present wire. Where the larger cell, moved by up to four sites
+       along its row, covers every point at which the routed wire meets the
+       old output pin, the output wire stays and only the input net is
+       routed again. Where no size brings the loads under 304 ps, they share
+       one repeater of the driver's size halfway between the driver and
+       their centre. A net whose loads the scratch route cannot reach stays
+       on its wire, and sign-off lists it
 8      Hold: each endpoint still under 3 ps gets a delay cell (``HB1xp67`` to
        ``HB4xp67``) just ahead of its pin, the smallest that brings hold to
        5 ps while setup keeps its margin

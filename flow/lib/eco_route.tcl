@@ -406,9 +406,6 @@ if {$step eq "place"} {
         return $driver
     }
 
-    global_route -start_incremental
-    set added {}
-
     # Loads of one net that break the limit together do not take a repeater
     # each. In run route 12 a repeater at each of 45 loads of one BUFx3 net,
     # and in run route 13 one repeater shared by them, left the scratch
@@ -418,9 +415,9 @@ if {$step eq "place"} {
     # the present wires, every load of its output and input nets is under
     # the step's limit and no load loses setup or hold past the stage's
     # margins. In run route 15 a BUFx2 drove 32 clock-gate enables over
-    # 33 fF of wire, 4 of them at up to 322.8 ps. Both nets of that driver
-    # are routed again. A net whose loads an earlier route could not reach
-    # stays on its wire, and sign-off lists it.
+    # 33 fF of wire, 4 of them at up to 322.8 ps. A net whose loads an
+    # earlier route could not reach stays on its wire, and sign-off lists
+    # it.
     set left {}
     if {[file exists $left_file]} {
         set stream [open $left_file]
@@ -452,9 +449,129 @@ if {$step eq "place"} {
         }
         return [list $slew $setup $hold]
     }
+    # The sites by which a resized driver can move along its row so that its
+    # output pin covers every point at which the routed wire meets the old
+    # pin, on a bar of the same width at the same place; empty where none
+    # within four sites is free.
+    proc keep_output_wire {inst old_master net} {
+        set block [ord::get_db_block]
+        set new_master [$inst getMaster]
+        lassign [$inst getLocation] x0 y0
+        $inst swapMaster $old_master
+        set old_rects {}
+        foreach geometry [[$inst findITerm Y] getGeometries] {
+            set rect [lindex $geometry 1]
+            lappend old_rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+        $inst swapMaster $new_master
+        set points {}
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op == $odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] px py
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] px py
+            } else {
+                continue
+            }
+            set on {}
+            foreach rect $old_rects {
+                lassign $rect rx0 ry0 rx1 ry1
+                if {$px >= $rx0 && $px <= $rx1 && $py >= $ry0 && $py <= $ry1} {
+                    lappend on $rect
+                }
+            }
+            if {[llength $on]} {
+                lappend points [list $px $py $on]
+            }
+        }
+        if {![llength $points]} {
+            return ""
+        }
+
+        set site   [[$new_master getSite] getWidth]
+        set width  [$new_master getWidth]
+        set height [$new_master getHeight]
+        set reach  [expr {5 * $site + $width}]
+        set others {}
+        foreach other [$block getInsts] {
+            set box [$other getBBox]
+            if {$other ne $inst && [$box yMax] > $y0 && [$box yMin] < $y0 + $height
+                    && [$box xMax] > $x0 - $reach && [$box xMin] < $x0 + $reach} {
+                lappend others [list [$box xMin] [$box xMax]]
+            }
+        }
+        set rows {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] == $y0} {
+                lappend rows [list [$box xMin] [$box xMax]]
+            }
+        }
+        foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+            set x [expr {$x0 + $step * $site}]
+            set fits 0
+            foreach row $rows {
+                lassign $row rx0 rx1
+                if {$x >= $rx0 && $x + $width <= $rx1} {
+                    set fits 1
+                }
+            }
+            foreach other $others {
+                lassign $other ox0 ox1
+                if {$ox0 < $x + $width && $ox1 > $x} {
+                    set fits 0
+                }
+            }
+            if {!$fits} {
+                continue
+            }
+            $inst setLocation $x $y0
+            set new_rects {}
+            foreach geometry [[$inst findITerm Y] getGeometries] {
+                set rect [lindex $geometry 1]
+                lappend new_rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+            set covered 1
+            foreach point $points {
+                lassign $point px py on
+                set found 0
+                foreach old $on {
+                    lassign $old ox0 oy0 ox1 oy1
+                    foreach new $new_rects {
+                        lassign $new nx0 ny0 nx1 ny1
+                        if {$ox1 - $ox0 <= $oy1 - $oy0} {
+                            set same [expr {$nx0 == $ox0 && $nx1 == $ox1 && $ny0 <= $py && $ny1 >= $py}]
+                        } else {
+                            set same [expr {$ny0 == $oy0 && $ny1 == $oy1 && $nx0 <= $px && $nx1 >= $px}]
+                        }
+                        if {$same} {
+                            set found 1
+                        }
+                    }
+                }
+                if {!$found} {
+                    set covered 0
+                }
+            }
+            if {$covered} {
+                return $step
+            }
+        }
+        $inst setLocation $x0 $y0
+        return ""
+    }
+
     set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-    set grouped {}
-    set resized {}
+    set grouped  {}
+    set resized  {}
+    set kept     {}
+    set far_nets {}
     dict for {net_name names} $by_net {
         if {[llength $names] < 2} {
             continue
@@ -500,39 +617,22 @@ if {$step eq "place"} {
                 break
             }
         }
-        # Where the wire itself is too long for any size, the loads over the
-        # limit take one repeater, halfway from the driver to their centre,
-        # in the driver's size and the regular flavour.
         if {$chosen eq ""} {
             $inst swapMaster $master
-            set far {}
-            set x1 0.0
-            set y1 0.0
-            foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"] {
-                if {[get_property $pin slew_max] >= $eco_slew_limit} {
-                    lappend far $pin
-                    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-                    set x1 [expr {$x1 + $x}]
-                    set y1 [expr {$y1 + $y}]
-                }
-            }
-            lassign [$driver getAvgXY] found x0 y0
-            set x1 [expr {$x1 / [llength $far]}]
-            set y1 [expr {$y1 / [llength $far]}]
-            set x [expr {($x0 + $x1) / 2.0}]
-            set y [aimed [list repeater $net_name 1] [expr {($y0 + $y1) / 2.0}]]
-            set buffer [sta::sta_to_db_inst [insert_buffer \
-                -buffer_cell [lindex [get_lib_cells */${size}_ASAP7_75t_R] 0] \
-                -net [get_nets -of_objects [get_pins [$inst getName]/Y]] -load_pins $far \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name eco_repeater -net_name eco_repeater_net]]
-            if {$buffer eq "NULL" || ![string match eco_repeater* [$buffer getName]]} {
-                error "eco route: no repeater was inserted ahead of the far loads of $net_name"
-            }
-            lappend added [$buffer getName]
-            dict set cell_keys [$buffer getName] [list repeater $net_name 1]
-            puts [format "eco route: no larger buffer takes the loads of %s under %.0f ps (%.1f ps now), so %d of them take %s %s" \
-                $net_name $eco_slew_limit $slew_before [llength $far] [$buffer getName] ${size}_ASAP7_75t_R]
+            lappend far_nets [list $net_name [$inst getName] $size $slew_before]
+            continue
+        }
+
+        # A larger buffer whose output pin, moved by a few sites in its row,
+        # covers every point at which the routed wire meets the old pin keeps
+        # that wire, so only its input net is routed again.
+        set shift [keep_output_wire $inst $master $net]
+        if {$shift ne ""} {
+            lappend kept [$inst getName]
+            dict set places [$inst getName] [$inst getLocation]
+            dict set cell_keys [$inst getName] [list kept $net_name]
+            puts [format "eco route: %s from %s to %s, %d sites along its row, keeps the wire of %s" [$inst getName] \
+                [$master getName] [$chosen getName] $shift $net_name]
             continue
         }
         lassign [$inst getLocation] x y
@@ -541,6 +641,57 @@ if {$step eq "place"} {
         dict set cell_keys [$inst getName] [list resize $net_name]
         puts [format "eco route: %s from %s to %s for the loads of %s" [$inst getName] [$master getName] \
             [$chosen getName] $net_name]
+    }
+
+    # The incremental global route plans the nets whose pins change from
+    # here on. A resized driver's nets are handed to it by connecting their
+    # pins again.
+    global_route -start_incremental
+    set added {}
+    foreach name [concat $resized $kept] {
+        set inst [$block findInst $name]
+        foreach term [expr {$name in $kept ? {A} : {A Y}}] {
+            set pin [$inst findITerm $term]
+            set net [$pin getNet]
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+
+    # Where the wire itself is too long for any size, the loads over the
+    # limit take one repeater, halfway from the driver to their centre, in
+    # the driver's size and the regular flavour.
+    foreach entry $far_nets {
+        lassign $entry net_name name size slew_before
+        set driver [[$block findInst $name] findITerm Y]
+        set far {}
+        set x1 0.0
+        set y1 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+            if {[get_property $pin slew_max] >= $eco_slew_limit} {
+                lappend far $pin
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                set x1 [expr {$x1 + $x}]
+                set y1 [expr {$y1 + $y}]
+            }
+        }
+        lassign [$driver getAvgXY] found x0 y0
+        set x1 [expr {$x1 / [llength $far]}]
+        set y1 [expr {$y1 / [llength $far]}]
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [aimed [list repeater $net_name 1] [expr {($y0 + $y1) / 2.0}]]
+        set buffer [sta::sta_to_db_inst [insert_buffer \
+            -buffer_cell [lindex [get_lib_cells */${size}_ASAP7_75t_R] 0] \
+            -net [get_nets -of_objects [get_pins $name/Y]] -load_pins $far \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_repeater -net_name eco_repeater_net]]
+        if {$buffer eq "NULL" || ![string match eco_repeater* [$buffer getName]]} {
+            error "eco route: no repeater was inserted ahead of the far loads of $net_name"
+        }
+        lappend added [$buffer getName]
+        dict set cell_keys [$buffer getName] [list repeater $net_name 1]
+        puts [format "eco route: no larger buffer takes the loads of %s under %.0f ps (%.1f ps now), so %d of them take %s %s" \
+            $net_name $eco_slew_limit $slew_before [llength $far] [$buffer getName] ${size}_ASAP7_75t_R]
     }
 
     foreach name [concat $violators $near] {
@@ -647,7 +798,7 @@ if {$step eq "place"} {
     set_case_analysis 0 [get_ports scan_en]
 
     # A resized driver may move in legalization, and only it.
-    if {[llength $added] || [llength $resized]} {
+    if {[llength $added] || [llength $resized] || [llength $kept]} {
         foreach inst [$block getInsts] {
             if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
                     && [$inst getName] ni $resized} {
@@ -664,7 +815,7 @@ if {$step eq "place"} {
                 }
             }
         }
-        foreach name [concat $added $resized] {
+        foreach name [concat $added $resized $kept] {
             set inst [$block findInst $name]
             lassign [$inst getLocation] x y
             puts [format "eco route: %s %s at (%.2f, %.2f)" $name [[$inst getMaster] getName] \
@@ -680,16 +831,23 @@ if {$step eq "place"} {
     set stream [open $nets_file w]
     puts $stream [join $changed \n]
     close $stream
-    puts "eco route: [llength $added] repeaters placed, [llength $resized] drivers resized, [llength $changed] nets to route: $changed"
-    set new_cells [expr {[llength $added] + [llength $resized]}]
+    puts "eco route: [llength $added] repeaters placed, [expr {[llength $resized] + [llength $kept]}] drivers resized, [llength $changed] nets to route: $changed"
+    set new_cells [expr {[llength $added] + [llength $resized] + [llength $kept]}]
     if {$new_cells && [llength $changed] > 2 * $new_cells + 2} {
         error "eco route: [llength $changed] nets lost their wires for $new_cells new or resized cells"
     }
-    foreach name $resized {
+    foreach name [concat $resized $kept] {
         foreach pin [[$block findInst $name] getITerms] {
             set net [$pin getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $changed} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set routed_again [expr {$name ni $kept || [[$pin getMTerm] getName] eq "A"}]
+            if {$routed_again && [$net getName] ni $changed} {
                 error "eco route: [$net getName] kept its wires after its cell $name was resized"
+            }
+            if {!$routed_again && [$net getName] in $changed} {
+                error "eco route: [$net getName] lost the wires that its resized driver $name was placed to keep"
             }
         }
     }
@@ -903,6 +1061,16 @@ if {$step eq "route"} {
                         set nearest $inst
                     }
                 }
+            }
+            # A driver that was placed to keep its output wire cannot move,
+            # so its net stays on its wire in the next attempt.
+            if {$nearest ne "" && [lindex [dict get $cells $nearest] 0] eq "kept"} {
+                set net_name [lindex [dict get $cells $nearest] 1]
+                if {$net_name ni $left} {
+                    lappend left $net_name
+                    puts "eco route: $net_name stays on its wire in the next attempt"
+                }
+                continue
             }
             if {$nearest ne ""} {
                 if {$nearest ni $moved} {
