@@ -989,12 +989,12 @@ if {$step eq "route"} {
         close $stream
     }
 
-    # In run route 11 the count settled within six passes, and the
-    # remaining passes of the main route's 64 changed nothing.
+    # In runs route 11 and 15 the count settled within six passes, and the
+    # remaining passes changed nothing.
     set_thread_count $route_threads
     detailed_route \
         -output_drc  $build/reports/eco_route_drc.rpt \
-        -droute_end_iter 16 \
+        -droute_end_iter 10 \
         -verbose 1
     set_thread_count $threads
 
@@ -1091,14 +1091,23 @@ if {$step eq "route"} {
                 if {$net ni $changed} {
                     continue
                 }
+                # The net is a repeater's output, either net of a resized
+                # driver, or the input net of a repeater shared by a net's
+                # far loads.
                 set key ""
                 foreach iterm [[$block findNet $net] getITerms] {
                     set inst [[$iterm getInst] getName]
-                    if {[$iterm isOutputSignal] && [dict exists $cells $inst]} {
-                        set key [dict get $cells $inst]
+                    if {![dict exists $cells $inst]} {
+                        continue
+                    }
+                    set cell_key [dict get $cells $inst]
+                    if {[lindex $cell_key 0] in {resize kept}
+                            || ([lindex $cell_key 0] eq "repeater" && [$iterm isOutputSignal])
+                            || ([lindex $cell_key 0] eq "repeater" && ![string match */* [lindex $cell_key 1]])} {
+                        set key $cell_key
                     }
                 }
-                if {[lindex $key 0] ni {repeater resize}} {
+                if {$key eq ""} {
                     continue
                 }
                 foreach iterm [[$block findNet $net] getITerms] {
