@@ -112,7 +112,7 @@ reason = "APB reset, asserted at once and released two edges later in pclk"
 # first, so that the qualified entry below does not take the same flop.
 [[crossing]]
 scheme = "other"
-from   = ["u_apb_bridge.req_addr[4]_reg"]
+from   = ["u_apb_bridge.apb_pready_reg"]
 to     = ["scan_out"]
 reason = "last pclk flop of scan chain 7; scan_out carries data only in shift mode, where both clocks run in phase from the tester"
 

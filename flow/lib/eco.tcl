@@ -14,6 +14,7 @@ set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 0}]
 source flow/lib/swaps.tcl
 load_stage route {SS FF}
 set block [ord::get_db_block]
+rename_nets_like_instances $block
 set original {}
 foreach inst [$block getInsts] {
     dict set original [$inst getName] [$inst getMaster]

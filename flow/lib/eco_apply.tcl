@@ -27,22 +27,7 @@ set unrouted [unrouted_nets $block]
 
 set count [apply_swaps $block $build/reports/eco_swaps.txt]
 
-# Verilog has one name space for the nets and instances of a module, so a
-# net named like an instance, such as a delay stage's output net of the
-# clock stage, takes a suffix.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} {
-        continue
-    }
-    if {[$block findNet ${name}_net] ne "NULL"} {
-        error "eco: net $name is named like an instance, and ${name}_net is taken"
-    }
-    $net rename ${name}_net
-    incr renamed
-}
-puts "eco: $renamed nets named like an instance renamed"
+rename_nets_like_instances $block
 
 if {[unrouted_nets $block] != $unrouted} {
     error "eco: the swaps left [expr {[unrouted_nets $block] - $unrouted}] more nets without wires"

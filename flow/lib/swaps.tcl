@@ -3,6 +3,32 @@
 # ECO stage helpers: flavour swaps onto a database, pins over the slew limit
 # ============================================================================
 
+# Verilog has one name space for the nets and instances of a module, so a
+# net named like an instance, such as a leaf buffer's or a feed buffer's
+# output net of the clock stage, takes a suffix. In a SPEF such a name
+# stands twice in the name map, and the timer then reads the net without
+# its parasitics: the passes of run route 15 timed the clock tree so, put
+# sinks of clkleaf_338 to clkleaf_341 at 213 to 219 ps and slowed their
+# cells, and the swapped tree, extracted with unique names, had 95.1 ps
+# of skew and its latest sink at 360.1 ps. Every ECO session renames
+# before it times.
+proc rename_nets_like_instances {block} {
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} {
+            continue
+        }
+        if {[$block findNet ${name}_net] ne "NULL"} {
+            error "eco: net $name is named like an instance, and ${name}_net is taken"
+        }
+        $net rename ${name}_net
+        incr renamed
+    }
+    puts "eco: $renamed nets named like an instance renamed"
+    return $renamed
+}
+
 # Each swap must keep the cell's footprint, so that the routing stands.
 proc apply_swaps {block file} {
     set swaps [open $file]
