@@ -1082,7 +1082,7 @@ if {$step eq "route"} {
             }
 
             # A violation within 1 um of an old cell's pin on a repeater's
-            # net, or on the net of a resized driver: the new wire cannot
+            # nets, or on the nets of a resized driver: the new wire cannot
             # reach that pin among the held wires, and a keep-out there made
             # the next attempt worse in run route 13, so the next attempt
             # leaves that load, or that net, on its own wire.
@@ -1091,9 +1091,11 @@ if {$step eq "route"} {
                 if {$net ni $changed} {
                     continue
                 }
-                # The net is a repeater's output, either net of a resized
-                # driver, or the input net of a repeater shared by a net's
-                # far loads.
+                # The net is a repeater's output or input, or either net of
+                # a resized driver. In run route 15 the input net of the
+                # repeater on wire22105 met a held wire at its old driver's
+                # pin three times, 0.1 to 0.2 um further on after each
+                # keep-out.
                 set key ""
                 foreach iterm [[$block findNet $net] getITerms] {
                     set inst [[$iterm getInst] getName]
@@ -1101,9 +1103,7 @@ if {$step eq "route"} {
                         continue
                     }
                     set cell_key [dict get $cells $inst]
-                    if {[lindex $cell_key 0] in {resize kept}
-                            || ([lindex $cell_key 0] eq "repeater" && [$iterm isOutputSignal])
-                            || ([lindex $cell_key 0] eq "repeater" && ![string match */* [lindex $cell_key 1]])} {
+                    if {[lindex $cell_key 0] in {resize kept repeater}} {
                         set key $cell_key
                     }
                 }
@@ -1111,7 +1111,7 @@ if {$step eq "route"} {
                     continue
                 }
                 foreach iterm [[$block findNet $net] getITerms] {
-                    if {![$iterm isInputSignal] || [dict exists $cells [[$iterm getInst] getName]]} {
+                    if {[dict exists $cells [[$iterm getInst] getName]]} {
                         continue
                     }
                     set box [$iterm getBBox]
