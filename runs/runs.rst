@@ -47,6 +47,7 @@ route 12   14acc9e   droute    -36.7 (2)   -0.05 (2)   -0.6 (2)    0         0 (
 route 13   ce36e72   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         6 (19)       not read
 route 14   d9587f2   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         26 (20)      not read
 route 15   adb8e1f   droute    -31.9 (2)   -0.05 (2)   +3.8 (2)    0         0 (21)       not read
+route 15b  6bd85a5+  sign-off   +10.0 (22)  0 (22)      -1.7        0         0 (21)       not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -122,6 +123,10 @@ zero violations. The third attempt was stopped with the session.
 at a hold endpoint on a port in its first pass and was started again
 (``route_15.rst``).
 
+(22) The fourth start of run route 15's ECO stage, from the ECO stage's
+own timing at SS; sign-off's setup figure was not reported before the
+session ended. Hold is sign-off's, at FF.
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
 that commit on the routed database of run route 5, and run route 11,
@@ -186,7 +191,10 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   step that leaves an unreachable load on its wire.
 * ``route_15.rst``: the second release 1.3 freeze routed with a fanout
   limit in repair, the gate-enable nets that the limit left over the slew
-  limit, and the ECO stage's stop at a hold endpoint on a port.
+  limit, the ECO stage's stop at a hold endpoint on a port, the nets named
+  like an instance that hid the clock tree's wires from the swap passes,
+  the repeater step's larger drivers, and the complete sign-off run of the
+  fourth start, with excerpts in ``route_15/``.
 
 ``signoff.csv`` holds the main figures of the complete sign-off run of run
 route 6, as ``signoff run --record`` wrote them, and the record check

@@ -38,17 +38,32 @@ gate-level runs and the equivalence check have not run on its netlists.
 Release 1.3 is **not signed off** and not delivered: release 1.2 stays the
 delivered database. Run route 15 (`runs/route_15.rst`) built adb8e1f into
 an empty build folder and routed it to zero violations. Its ECO stage
-stopped twice in the first pass at a hold endpoint on an output port,
-which its hold steps now handle, and was started again. On the routed
-database 100 pins are over the 320 ps slew limit, 74 of them the enable
-inputs of the split clock gates of `u_decision.u_copy_gate` behind `BUFx2`
-fanout buffers of 32 loads each, left by the fanout limit in repair that
-removed the over-limit nets of `u_regs` of runs route 12 to 14. After the
-three swap passes 8 pins stay over it (334.0 ps at worst), setup is +10.2
-ps at SS and the clock sinks span 72.4 ps at SS in the stage's own timing.
-The repeater step was routing its 68 nets when the session ended. Sign-off has not
-run on a release 1.3 database, and `runs/signoff.csv` still holds release
-1.2's figures. Both misses stand in `signoff/pending`.
+first timed the clock tree without the wires of 374 nets named like an
+instance, which a SPEF cannot tell apart, and slowed the wrong tree cells
+(95.1 ps of skew and a latest sink at 360.1 ps in the own clock report of
+that database); every ECO session now renames those nets first. Started
+again on the same routed database, the stage met setup (+10.0 ps at SS)
+and hold (+3.3 ps at FF) in its own timing with 99 flavour swaps and put 6
+repeaters on long wires; it was continued by hand from its fourth
+repeater attempt with the state of a loop rule that was added then, so
+the committed loop has not run through from its first attempt. Sign-off
+on that database (stopped at the session's end after 28 of its checks)
+passed lock, design, bench, coverage, mutants, gatesim (24 of 24),
+equiv, structure, crossings, placement, LVS, DRC, power, parasitics,
+corners and grid, and failed hold at FF by 1.7 ps on one input path
+(`pred_valid` to `u_pred_in.port_valid_reg`) and slew on six pins
+(`runs/route_15/`). The own clock report gives 69.5 ps of skew and a
+latest sink at 332.1 ps at SS (53.2 ps at FF), scan shift and the
+final-database check pass, and the four-state check fails: `apb_pready`
+and `apb_pslverr` are unknown at the first `pclk` edge of reset, known
+from the second, since the bridge's reset now passes a plain stage.
+Six pins stay over the 320 ps slew limit: four clock-gate enables of
+`u_decision.u_copy_gate` behind a `BUFx2` fanout buffer of 32 loads, and
+two far loads of one `BUFx10` net. A larger driver or a shared repeater
+mends them on the present wires, but the scratch route of the ECO stage
+cannot reach their old load pins among the held wires, so both nets stay
+on their wires. Both misses stand in `signoff/pending`, and no release
+1.3 database has been built from a clean checkout.
 
 The two releases compare as follows. Release 1.2's figures are from its
 record run, release 1.3's from the round-trip check and runs route 13
