@@ -330,8 +330,8 @@ model test or flow run that covers it. A bench run is named by its
 |     | 213 against 205).                              |        | run.                                         |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 45  | The bridge's reset synchronizers in pclk fall  | high   | Each synchronizer output passes one plain    | make apb-reset,      |
-|     | between edges and drove its control flops      |        | pclk flop before any synchronous use         | test=core_reset      |
-|     | directly. With rst_n falling in the capture    |        | (specification 6.2, interface 9.2 and 9.3).  |                      |
+|     | between edges and drove its control flops      |        | pclk flop before any synchronous use         | test=core_reset,     |
+|     | directly. With rst_n falling in the capture    |        | (specification 6.2, interface 9.2 and 9.3).  | make four-state      |
 |     | window of the edge that launches a request,    |        |                                              |                      |
 |     | req took the launch and state the failure, so  |        |                                              |                      |
 |     | every later access hung; with presetn there,   |        |                                              |                      |
@@ -562,10 +562,15 @@ passed in the sign-off bench check unless the table says otherwise.
 |     |                           | sign-off testbench pass unchanged.                            |
 +-----+---------------------------+---------------------------------------------------------------+
 | 45  | make apb-reset,           | Eight phases of rst_n and of presetn around the launching     |
-|     | test=core_reset           | edge, a split capture forced on the request flop inside the   |
+|     | test=core_reset,          | edge, a split capture forced on the request flop inside the   |
 |     |                           | window, and the release edges. On the RTL of 14acc9e 5 of     |
 |     |                           | these tests fail (hang after the core reset, STATUS written   |
 |     |                           | twice, release edge); on adb8e1f every test passes.           |
+|     | make four-state           | The four-state run checks apb_pready and apb_pslverr from the |
+|     |                           | second pclk edge at which presetn is low, as interface 9.2    |
+|     |                           | states, and fails with                                        |
+|     |                           | tests/cases/four_state/bridge_reset_late.patch, which clears  |
+|     |                           | the bridge one edge later.                                    |
 +-----+---------------------------+---------------------------------------------------------------+
 | 46  | make apb-reset            | A LAMBDA write held behind a busy set, presetn, then a read   |
 |     |                           | of ID, a STATUS write and a second LAMBDA write. On 14acc9e   |

@@ -6,9 +6,9 @@
 #
 # Exit status is 0 when every run passes, 1 when the check finds an unknown
 # or wrong control output, and 2 when a tool is missing, the bench does not
-# build or a run ends without its verdict. --broken runs the same check on a
-# copy of rtl/ with tests/cases/four_state/col_ready_no_reset.patch applied,
-# and must end with status 1.
+# build or a run ends without its verdict. --broken NAME runs the same check
+# on a copy of rtl/ with tests/cases/four_state/NAME.patch applied
+# (col_ready_no_reset when no NAME is given), and must end with status 1.
 
 set -u
 
@@ -16,14 +16,16 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 
 variant=normal
+patch_name=""
 case "${1:-}" in
     "")
         ;;
     --broken)
-        variant=broken
+        patch_name=${2:-col_ready_no_reset}
+        variant=broken_$patch_name
         ;;
     *)
-        echo "usage: scripts/four_state_reset.sh [--broken]" >&2
+        echo "usage: scripts/four_state_reset.sh [--broken [NAME]]" >&2
         exit 2
         ;;
 esac
@@ -52,8 +54,8 @@ if ! rtl_files=$(tclsh flow/lib/rtl_files.tcl design.json); then
     exit 2
 fi
 
-if [ "$variant" = broken ]; then
-    patch_file=tests/cases/four_state/col_ready_no_reset.patch
+if [ -n "$patch_name" ]; then
+    patch_file=tests/cases/four_state/$patch_name.patch
     mkdir -p "$build/rtl"
     cp rtl/*.v "$build/rtl/"
     if ! patch -s -d "$build" -p1 < "$patch_file"; then

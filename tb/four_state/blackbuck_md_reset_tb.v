@@ -382,8 +382,8 @@ module blackbuck_md_reset_tb;
 
     // Edges are counted from the first clk edge at which rst_n is low. The
     // handshake outputs are cleared at edge 4 (interface specification,
-    // section 9.1), and the bridge outputs at the first pclk edge after
-    // presetn falls, so each domain is checked from there on.
+    // section 9.1), and the bridge outputs at the second pclk edge at which
+    // presetn is low (section 9.2), so each domain is checked from there on.
     task core_reset_alone;
         begin
             @(posedge clk);
@@ -410,9 +410,9 @@ module blackbuck_md_reset_tb;
             #2.0;
             presetn = 1'b0;
 
-            @(posedge pclk);
-            apb_low = 1'b1;
             repeat (2) @(posedge pclk);
+            apb_low = 1'b1;
+            @(posedge pclk);
             #2.0;
             presetn = 1'b1;
             apb_low = 1'b0;
@@ -450,7 +450,7 @@ module blackbuck_md_reset_tb;
                 hs_low = 1'b0;
             end
             begin
-                @(posedge pclk);
+                repeat (2) @(posedge pclk);
                 pclk_armed = 1'b1;
                 apb_low    = 1'b1;
                 @(posedge pclk);
