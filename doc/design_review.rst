@@ -318,10 +318,10 @@ model test or flow run that covers it. A bench run is named by its
 |     | stream took 24 cycles from its first to its    |        | next at the edge that empties the memory     | 1.2 and of release   |
 |     | last beat, not 15, because the decision took   |        | output, and a list-0 store of the next word  | 1.3, run round trip  |
 |     | one direct cost a cycle and the fetch of the   |        | loads the list-0 register. A stream of 16    | 1                    |
-|     | original and list-0 words let a costed beat go |        | beats takes 18 cycles, 19 while shape beats  |                      |
-|     | every other cycle.                             |        | of its macroblock are still dispatched, and  |                      |
-|     |                                                |        | the period is at most 256 cycles up to R =   |                      |
-|     |                                                |        | 196 (specification 2.4).                     |                      |
+|     | original and list-0 words let a costed beat go |        | beats takes 17 to 19 cycles once the shape   |                      |
+|     | every other cycle.                             |        | stream of its macroblock has ended (at most  |                      |
+|     |                                                |        | 27 before), and the period is at most 256    |                      |
+|     |                                                |        | cycles up to R = 196 (specification 2.4).    |                      |
 +-----+------------------------------------------------+--------+----------------------------------------------+----------------------+
 | 44  | A release run after the main figures have      | medium | After the first complete run of a changed    | the recorded run of  |
 |     | moved by more than 2% fails sign-off's record  |        | design that passes every other check,        | release 1.3          |

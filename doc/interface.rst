@@ -244,12 +244,28 @@ back by ``dec_ready`` lengthen the loop by that delay.
 
 Motion compensation must return D(n) within 196 cycles of the first request
 beat for the engine to reach 256 cycles per macroblock. With the direct beats
-offered back to back, the engine takes the 16 beats of a B macroblock in 18
-cycles when the shape beats of n have all been dispatched before D(n)
-arrives, and in 19 cycles when D(n) arrives while they are still being
-dispatched, since their reads of the cur and list-0 banks of n displace the
-words fetched ahead for the direct beats. The 8 beats of a P macroblock take
-9 cycles. The macroblock period is at most 256 cycles for every round trip R
+offered back to back, D(n) takes the cycles of the following table, counted
+from the edge that transfers its first beat to the edge that transfers its
+last, both included. S(n) has ended when its last beat was transferred before
+the first direct beat of n. The last shape beat is the latest beat of S(n) or
+S(n+1) transferred before that direct beat. The request of a B macroblock
+uses two lists when its first beat sets both ``dreq_data[60]`` and
+``dreq_data[61]``.
+
+=========  ========================  ==========  ==========  =======
+S(n)       Last shape beat           B, 2 lists  B, 1 list   P
+=========  ========================  ==========  ==========  =======
+ended      8 or more cycles earlier  18          17          9
+ended      1 to 7 cycles earlier     18 or 19    17 to 19    9 to 11
+not ended  any                       18 to 27    17 to 24    9 to 11
+=========  ========================  ==========  ==========  =======
+
+A stream of more than 19 cycles therefore needs shape beats of n after the
+first direct beat, and the decision of n then waits for their costs rather
+than for D(n) (section 2.4 of the specification). A beat of D(n-1) 1 or 2
+cycles before the first direct beat of n, which needs the request of n to
+leave during D(n-1) (section 3.2), moves a stream of the first row into the
+second. The macroblock period is at most 256 cycles for every round trip R
 (from the first request beat to the first direct beat) up to 196 cycles, and
 at most R + 60 cycles above that. The round-trip check measures 251 cycles
 in B slices with spatial direct, 252 with temporal direct and 243 in P

@@ -145,22 +145,55 @@ most.
 
 The round trip R runs from the edge that transfers the first request beat of
 a macroblock to the edge that transfers its first direct beat. The decision
-takes both costs of a direct beat in one cycle, so ``bbmd_pred_in`` can
-take the costed direct beats as fast as it can fetch their original and
-list-0 words. When motion compensation offers the beats back to back and the
-shape beats of n have all been dispatched, the port loses two cycles in a
-stream of 16 beats. The first averaged beat waits one cycle in the hold
-register, because the list-0 memory is read for its second word only after
-the last list-0 store, and the port closes for one cycle before the last
-costed beat so that the beat finds its words fetched. When D(n) arrives
-while shape beats of n are still dispatched, their reads of the cur and
-list-0 banks of n displace the words fetched ahead for the direct beats, and
-the stream takes 19 cycles. The last beat is therefore transferred at most
-R + 18 cycles after the request (R + 8 for the 8 beats of a P slice). Its
-cost is ready at most 7 cycles later and the next request at most 34 cycles
-after that (section 2.3), so the loop alone gives a period of at most
-R + 59 cycles. At shorter round trips the shape traffic of the port sets the
-period instead, as the table below shows.
+takes both costs of a direct beat in one cycle, so ``bbmd_pred_in`` can take
+the costed direct beats as fast as it can fetch their original and list-0
+words. The length of D(n) with its beats offered back to back, given in
+section 5 of the interface specification, follows from three rules of
+``bbmd_pred_in``:
+
+* The port closes after the beat before the last costed one. It opens again
+  in the cycle in which that beat goes to the lanes with the words of the
+  last one held or being read, so the last costed beat goes to the lanes at
+  the edge after its transfer and reaches its cost within 7 cycles.
+* With two lists the list-0 memory is read for its second word only after
+  the last list-0 store, so the second averaged beat waits one cycle in the
+  hold register and the later ones follow it there.
+* With three beats in the four-beat shape queue the port opens only every
+  other cycle, because two beats can still arrive after each decision. Every
+  access to the cur or list-0 bank of n for a shape beat spoils the word that
+  the memory output holds ahead for D(n).
+
+Without shape beats in the unit, a P macroblock or a one-list request loses
+one cycle to the first rule (9 and 17 cycles), and a two-list request two,
+since its beat before last leaves from the hold register (18 cycles). The
+fetch holds the words of the first costed beat 3 cycles after D(n) opens,
+which is at its request or, when the request left during D(n-1), at the last
+beat of D(n-1). A stream that begins 1 or 2 cycles after that beat can lose
+up to two more cycles in a P slice and with list 0 alone. Shape beats still
+in the unit when D(n) begins cost at most one more cycle with two lists and
+two more otherwise, once S(n) has ended. A stream of more than 19 cycles
+needs a list-1 beat of shapes 0 to 3 of n, which also reads the list-0 bank,
+in the shape queue or stage when D(n) begins. With two lists the list-0
+stores of D(n), and the new reads of the list-0 word that each store spoils,
+then take that bank in every cycle of the list-0 pass, so the beat cannot
+leave. At worst the queue stays at three, the 8 list-0 beats take 15 cycles,
+and one closed cycle and 11 cycles for the averaged beats follow, 27 in all.
+With list 0 alone the shape stage reads its original word again between the
+costed beats and so spoils the next word fetched ahead. The stage does not
+finish, and at worst the costed pass takes 15 cycles and the stream 24.
+
+The last direct beat is therefore transferred at most R + 26 cycles after the
+request, R + 10 in a P slice. The loop sets the period only when the decision
+has the shape costs of n before the last direct cost. They come more than 69
+cycles after the last shape beat of n, through the cost writer and the 69
+reads of ``bbmd_stage_load``, which is longer than the 33 cycles from the
+first direct beat to the last direct cost. S(n) has then ended before D(n),
+as at the steady rate of a long round trip, and the last direct beat comes at
+most R + 18 cycles after the request (R + 10 in a P slice). Its cost is ready
+at most 7 cycles later and the next request at most 34 cycles after that
+(section 2.3), so the loop alone gives a period of at most R + 59 cycles,
+R + 51 in a P slice. At shorter round trips the shape traffic of the port sets
+the period instead, as the table below shows.
 
 The specification requires of motion compensation that R be at most
 512/LANES - 60 cycles, which is 196 cycles at two lanes. A period is then

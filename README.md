@@ -21,8 +21,9 @@ macroblock takes 259 cycles with spatial direct and 260 with temporal
 direct, because its direct stream passes at one costed beat every two
 cycles (`runs/round_trip_1.rst`, review finding 43). In release 1.3 the
 decision takes both direct costs of a beat in one cycle and the direct
-fetch reads ahead, so the 16 direct beats take 18 or 19 cycles
-(specification, section 2.4).
+fetch reads ahead, so the 16 direct beats take 17 to 19 cycles once the
+macroblock's shape stream has ended, and at most 27 when they begin while
+it is still being sent (specification, section 2.4).
 
 The RTL of release 1.3 is frozen at commit adb8e1f. On top of 14acc9e it
 takes both APB-side reset synchronizers through a plain `pclk` stage, so
