@@ -1387,7 +1387,10 @@ Step   Change
        the present wire. Where the larger cell, moved by up to four sites
        along its row, covers every point at which the routed wire meets the
        old output pin, the output wire stays and only the input net is
-       routed again. Where no size brings the loads under 304 ps, they share
+       routed again. Where the input net cannot be routed so, or no such
+       place exists, a larger cell whose input pin covers the routed input
+       wire keeps that wire, and only the output net is routed again.
+       Where no size brings the loads under 304 ps, they share
        one repeater of the driver's size halfway between the driver and
        their centre. A net whose loads the scratch route cannot reach stays
        on its wire, and sign-off lists it
@@ -1407,7 +1410,12 @@ steps together could. The limits of 72 and 40 ps leave 8 ps and 5.5 ps of
 the specification's 80 ps skew and 5% port-register window. The hold
 steps time the scan inputs too, with the scan enable's case analysis
 lifted, because a later capture clock costs hold on the chain links into
-its registers.
+its registers. Every session reads the constraints after the extracted
+parasitics, because the port budgets count from the register whose clock
+arrival is nearest the mean when the constraints are read. Read before
+the parasitics, they timed ``pred_valid`` in run route 15 from a register
+15.9 ps later than sign-off's at FF, so the passes met hold there by
+14.6 ps where sign-off missed it by 1.7 ps.
 
 The session needs an incremental global route so that a swap does not
 crash, and that route drops the detailed wires of every net that a swap
@@ -1475,10 +1483,14 @@ location, then four below, eight above and eight below, one step an
 attempt, and a violation farther from any new pin becomes a keep-out. The
 route session then exits with status 3, and the stage places the new cells
 again from the swapped database, routes and splices them, six times at
-most. A violation within 1 um of an old cell's pin on a repeater's net
-means that the new wire cannot reach that pin among the held wires, and
-a keep-out there made the next attempt worse in run route 13, so the
-next attempt leaves that load on its own wire. On run route 10's database the second attempt placed the two
+most. A violation within 1 um of an old cell's pin on a changed net means
+that the new wire cannot reach that pin among the held wires, and a
+keep-out there made the next attempt worse in run route 13. The next
+attempt therefore takes the wires of the held nets of that violation too
+and routes them with the changed nets, where each is a signal net of at
+most eight cell pins, with no port, clock pin or non-default rule, that
+no earlier attempt routed again. Otherwise it leaves that load, or the
+net of that resized driver, on its own wire. On run route 10's database the second attempt placed the two
 repeaters five and six rows up and routed the 35 changed nets to zero
 violations. The scratch route stops after 16 passes, since the count
 settled within six in every earlier route.

@@ -23,9 +23,6 @@ set swap_file $build/reports/eco_swaps.txt
 if {$eco_pass > 0} {
     puts "eco: pass $eco_pass from [apply_swaps $block $swap_file] swaps of the pass before"
 }
-set ::clock_tree_built 1
-read_constraints func
-time_crossing_hold
 set_kit_rc
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_dont_use $dont_use
@@ -47,6 +44,15 @@ foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }
 puts "eco: parasitics extracted after [elapsed $start] min"
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find as they are read, so they are read after the
+# parasitics. Read before them in run route 15, they timed pred_valid from
+# a register 15.9 ps later than sign-off's at FF, and the swap passes met
+# hold there by 14.6 ps where sign-off missed it by 1.7 ps.
+set ::clock_tree_built 1
+read_constraints func
+time_crossing_hold
 
 proc report_timing_summary {} {
     foreach corner {SS FF} {

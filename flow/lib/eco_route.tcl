@@ -43,14 +43,21 @@ set keepouts_file $build/reports/eco_route_keepouts.txt
 set moves_file $build/reports/eco_route_moves.txt
 set cells_file $build/reports/eco_route_cells.txt
 set left_file $build/reports/eco_route_left.txt
+set ripped_file $build/reports/eco_route_ripped.txt
+set sides_file $build/reports/eco_route_sides.txt
 file mkdir $build/reports
 
 proc prepare_timing {} {
-    set ::clock_tree_built 1
-    read_constraints func
     set_kit_rc
     set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
     set_dont_use $::dont_use
+}
+
+# After the parasitics, since the port budgets count from the register
+# nearest the mean clock arrival that they give (see flow/lib/eco.tcl)
+proc read_port_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints func
 }
 
 proc read_extracted {spef} {
@@ -59,6 +66,21 @@ proc read_extracted {spef} {
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
+}
+
+# A held net that may lose its wire: a signal net of at most eight cell
+# pins, no port, no clock pin or gated clock and no non-default rule
+proc rippable {net} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]
+            || [llength [$net getITerms]] > 8 || [$net getNonDefaultRule] ne "NULL"} {
+        return 0
+    }
+    foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] eq "GCLK"} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc signal_nets_without_wires {block} {
@@ -324,7 +346,7 @@ if {$step eq "place"} {
     set block [ord::get_db_block]
     prepare_timing
     if {$::env(ECO_ROUTE_ATTEMPT) == 1} {
-        file delete $keepouts_file $moves_file $left_file
+        file delete $keepouts_file $moves_file $left_file $ripped_file $sides_file
     }
 
     # A new cell at whose pin the scratch router left a violation in an
@@ -362,6 +384,7 @@ if {$step eq "place"} {
     foreach corner {SS FF} {
         read_spef -corner $corner $build/reports/eco.spef
     }
+    read_port_constraints
     time_crossing_hold
     set_max_transition $eco_slew_limit [current_design]
     set near {}
@@ -450,16 +473,16 @@ if {$step eq "place"} {
         return [list $slew $setup $hold]
     }
     # The sites by which a resized driver can move along its row so that its
-    # output pin covers every point at which the routed wire meets the old
+    # pin (Y or A) covers every point at which the routed wire meets the old
     # pin, on a bar of the same width at the same place; empty where none
     # within four sites is free.
-    proc keep_output_wire {inst old_master net} {
+    proc keep_pin_wire {inst old_master net term} {
         set block [ord::get_db_block]
         set new_master [$inst getMaster]
         lassign [$inst getLocation] x0 y0
         $inst swapMaster $old_master
         set old_rects {}
-        foreach geometry [[$inst findITerm Y] getGeometries] {
+        foreach geometry [[$inst findITerm $term] getGeometries] {
             set rect [lindex $geometry 1]
             lappend old_rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
@@ -533,7 +556,7 @@ if {$step eq "place"} {
             }
             $inst setLocation $x $y0
             set new_rects {}
-            foreach geometry [[$inst findITerm Y] getGeometries] {
+            foreach geometry [[$inst findITerm $term] getGeometries] {
                 set rect [lindex $geometry 1]
                 lappend new_rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
             }
@@ -571,7 +594,14 @@ if {$step eq "place"} {
     set grouped  {}
     set resized  {}
     set kept     {}
+    set kept_term {}
     set far_nets {}
+    set sides {}
+    if {[file exists $sides_file]} {
+        set stream [open $sides_file]
+        set sides [lsearch -all -inline -not [split [read $stream] \n] {}]
+        close $stream
+    }
     dict for {net_name names} $by_net {
         if {[llength $names] < 2} {
             continue
@@ -625,14 +655,30 @@ if {$step eq "place"} {
 
         # A larger buffer whose output pin, moved by a few sites in its row,
         # covers every point at which the routed wire meets the old pin keeps
-        # that wire, so only its input net is routed again.
-        set shift [keep_output_wire $inst $master $net]
+        # that wire, so only its input net is routed again. Where an earlier
+        # attempt could not route that input net, or no such place exists,
+        # an input pin that covers the input wire keeps that wire instead,
+        # and only the output net is routed again. In run route 15 the input
+        # net of the BUFx2 of 32 clock-gate enables met a held scan-enable
+        # net of 40 pins at an old load pin, and the input pin of BUFx3 is
+        # that of BUFx2.
+        set shift ""
+        if {$net_name ni $sides} {
+            set shift [keep_pin_wire $inst $master $net Y]
+            set term Y
+        }
+        if {$shift eq ""} {
+            set input_net [[$inst findITerm A] getNet]
+            set shift [keep_pin_wire $inst $master $input_net A]
+            set term A
+        }
         if {$shift ne ""} {
             lappend kept [$inst getName]
+            dict set kept_term [$inst getName] $term
             dict set places [$inst getName] [$inst getLocation]
-            dict set cell_keys [$inst getName] [list kept $net_name]
+            dict set cell_keys [$inst getName] [list [expr {$term eq "Y" ? "kept" : "kept_input"}] $net_name]
             puts [format "eco route: %s from %s to %s, %d sites along its row, keeps the wire of %s" [$inst getName] \
-                [$master getName] [$chosen getName] $shift $net_name]
+                [$master getName] [$chosen getName] $shift [[[$inst findITerm $term] getNet] getName]]
             continue
         }
         lassign [$inst getLocation] x y
@@ -650,12 +696,32 @@ if {$step eq "place"} {
     set added {}
     foreach name [concat $resized $kept] {
         set inst [$block findInst $name]
-        foreach term [expr {$name in $kept ? {A} : {A Y}}] {
+        foreach term [expr {$name in $kept ? ([dict get $kept_term $name] eq "Y" ? {A} : {Y}) : {A Y}}] {
             set pin [$inst findITerm $term]
             set net [$pin getNet]
             $pin disconnect
             $pin connect $net
         }
+    }
+
+    # Held nets that an earlier attempt's route met at an old pin of a
+    # changed net lose their wires too, and are routed with the changed
+    # nets (see the route step).
+    set ripped {}
+    if {[file exists $ripped_file]} {
+        set stream [open $ripped_file]
+        set ripped [lsearch -all -inline -not [split [read $stream] \n] {}]
+        close $stream
+    }
+    foreach name $ripped {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} {
+            error "eco route: $name is no net with cell pins"
+        }
+        set pin [lindex [$net getITerms] 0]
+        $pin disconnect
+        $pin connect $net
+        puts "eco route: $name is routed again with the changed nets"
     }
 
     # Where the wire itself is too long for any size, the loads over the
@@ -833,8 +899,13 @@ if {$step eq "place"} {
     close $stream
     puts "eco route: [llength $added] repeaters placed, [expr {[llength $resized] + [llength $kept]}] drivers resized, [llength $changed] nets to route: $changed"
     set new_cells [expr {[llength $added] + [llength $resized] + [llength $kept]}]
-    if {$new_cells && [llength $changed] > 2 * $new_cells + 2} {
+    if {$new_cells && [llength $changed] > 2 * $new_cells + 2 + [llength $ripped]} {
         error "eco route: [llength $changed] nets lost their wires for $new_cells new or resized cells"
+    }
+    foreach name $ripped {
+        if {$name ni $changed} {
+            error "eco route: $name kept its wires, but was to be routed again"
+        }
     }
     foreach name [concat $resized $kept] {
         foreach pin [[$block findInst $name] getITerms] {
@@ -842,7 +913,7 @@ if {$step eq "place"} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                 continue
             }
-            set routed_again [expr {$name ni $kept || [[$pin getMTerm] getName] eq "A"}]
+            set routed_again [expr {$name ni $kept || [[$pin getMTerm] getName] ne [dict get $kept_term $name]}]
             if {$routed_again && [$net getName] ni $changed} {
                 error "eco route: [$net getName] kept its wires after its cell $name was resized"
             }
@@ -1025,6 +1096,29 @@ if {$step eq "route"} {
             set left [lsearch -all -inline -not [split [read $stream] \n] {}]
             close $stream
         }
+        set ripped {}
+        if {[file exists $ripped_file]} {
+            set stream [open $ripped_file]
+            set ripped [lsearch -all -inline -not [split [read $stream] \n] {}]
+            close $stream
+        }
+        set ripped_next {}
+        set sides {}
+        if {[file exists $sides_file]} {
+            set stream [open $sides_file]
+            set sides [lsearch -all -inline -not [split [read $stream] \n] {}]
+            close $stream
+        }
+        proc leave_or_turn {key} {
+            lassign $key kind net_name
+            if {$kind eq "kept" && $net_name ni $::sides} {
+                lappend ::sides $net_name
+                puts "eco route: the driver of $net_name keeps its input wire in the next attempt"
+            } elseif {$net_name ni $::left} {
+                lappend ::left $net_name
+                puts "eco route: $net_name stays on its wire in the next attempt"
+            }
+        }
         set stream [open $build/reports/eco_route_drc.rpt]
         set text [read $stream]
         close $stream
@@ -1063,13 +1157,10 @@ if {$step eq "route"} {
                 }
             }
             # A driver that was placed to keep its output wire cannot move,
-            # so its net stays on its wire in the next attempt.
-            if {$nearest ne "" && [lindex [dict get $cells $nearest] 0] eq "kept"} {
-                set net_name [lindex [dict get $cells $nearest] 1]
-                if {$net_name ni $left} {
-                    lappend left $net_name
-                    puts "eco route: $net_name stays on its wire in the next attempt"
-                }
+            # so the next attempt keeps its input wire instead, and after
+            # that its net stays on its wire.
+            if {$nearest ne "" && [lindex [dict get $cells $nearest] 0] in {kept kept_input}} {
+                leave_or_turn [dict get $cells $nearest]
                 continue
             }
             if {$nearest ne ""} {
@@ -1103,7 +1194,7 @@ if {$step eq "route"} {
                         continue
                     }
                     set cell_key [dict get $cells $inst]
-                    if {[lindex $cell_key 0] in {resize kept repeater}} {
+                    if {[lindex $cell_key 0] in {resize kept kept_input repeater}} {
                         set key $cell_key
                     }
                 }
@@ -1122,8 +1213,35 @@ if {$step eq "route"} {
                     }
                 }
             }
+            # The held nets at that pin are routed again with the changed
+            # nets in the next attempt, as long as they are short signal
+            # nets that no earlier attempt routed again. Otherwise the
+            # load, or the net, stays on its wire.
             if {$load ne ""} {
-                if {$load ni $left} {
+                set others {}
+                foreach net $nets {
+                    if {$net ni $changed} {
+                        lappend others $net
+                    }
+                }
+                set movable [expr {[llength $others] > 0}]
+                foreach net $others {
+                    if {$net in $ripped || ![rippable [$block findNet $net]]} {
+                        set movable 0
+                    }
+                }
+                if {$movable} {
+                    foreach net $others {
+                        if {$net ni $ripped_next} {
+                            lappend ripped_next $net
+                            puts "eco route: $net is routed again in the next attempt"
+                        }
+                    }
+                    continue
+                }
+                if {[lindex $key 0] in {kept kept_input}} {
+                    leave_or_turn $key
+                } elseif {$load ni $left} {
                     lappend left $load
                     puts "eco route: $load stays on its wire in the next attempt"
                 }
@@ -1134,6 +1252,12 @@ if {$step eq "route"} {
         close $stream
         set stream [open $left_file w]
         puts $stream [join $left \n]
+        close $stream
+        set stream [open $ripped_file w]
+        puts $stream [join [concat $ripped $ripped_next] \n]
+        close $stream
+        set stream [open $sides_file w]
+        puts $stream [join $sides \n]
         close $stream
         set stream [open $moves_file w]
         dict for {key count} $moves {
@@ -1333,6 +1457,7 @@ if {$step eq "splice"} {
 
     prepare_timing
     read_extracted $build/reports/eco_route.spef
+    read_port_constraints
     set left [slew_violators]
     puts "eco route: [llength $left] pins over the slew limit after the repeaters: $left"
     report_worst_slack -max -digits 1
