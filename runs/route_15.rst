@@ -251,3 +251,46 @@ adb8e1f (review finding 45): its synchronously reset flops see the
 APB reset one ``pclk`` edge later than before, while the check still
 expects them known from the first edge. The hold miss lies on an input
 port path that the ECO stage's own timing put at +3.3 ps.
+
+8. ECO stage, fifth start
+=========================
+
+The hold miss of the fourth start came from the order of the ECO sessions.
+The port budgets count from the register whose clock arrival is nearest
+the mean at the time the SDC is read, and the sessions read it before the
+extracted parasitics. On the final database of the fourth start, with
+sign-off's SPEF, the same hold path gives the following results.
+
+=======================  ==========================================  ===========
+Constraints read         Reference register (FF)                     Hold (ps)
+=======================  ==========================================  ===========
+before the SPEF          ``u_direct.frame_b[32]_reg/CLK``, 183.2 ps   +14.6
+after the SPEF           ``u_stage_load.stage_vectors[1797]_reg``,    -1.3
+                         167.3 ps
+sign-off                 ``u_pred_in.fetch_orig[95]_reg``, 166.8 ps   -1.7
+=======================  ==========================================  ===========
+
+Every ECO session now reads the SDC after the parasitics (commit
+7c4080f). The fifth start ran the stage from run route 15's routed
+database in the main build folder with that order. Its first swap pass
+found 18 hold endpoints under the 3 ps margin, among them the six input
+paths into ``u_pred_in``, swapped 8 cells and 6 registers, and 17 drivers
+for slew; the three passes wrote 105 swaps. Six hold endpoints stayed
+under 3 ps (``u_pred_in.port_valid_reg/D`` at +2.0 ps after its register
+took RVT), and the repeater step gave each an ``HB1xp67`` delay cell, at
++11.2 to +12.8 ps of hold in its own timing.
+
+The same commit changes the repeater loop. Its first attempt left 10
+violations in the scratch route, of which six lay at old pins among held
+wires. Three of them met short nets (two to four pins) next to old loads
+of ``net17113``, and one a two-pin net next to a repeater net; those four
+nets were marked to be routed again with the changed nets. The load
+``wire22105/A`` met a held net of 16 pins and stays on its wire. The short
+between the input net of ``fanout27996`` (``net22682``, 5 pins) and a held
+scan-enable net of 40 pins cannot be mended that way, so in the second
+attempt ``fanout27996`` kept ``net22682``'s wire at its own site (the
+input pin of ``BUFx3`` is that of ``BUFx2``), and only ``net27995`` was
+routed again. The second attempt's place step placed 8 repeaters and 6
+delay cells and handed 33 nets to the router. Its scratch route was
+stopped after a few minutes to free the machine for the detailed route of
+the release run, which needs 44 GB, so this start has no final database.
