@@ -14,4 +14,4 @@ blackbuck_md,power_mw,123.731
 blackbuck_md,setup_slack_ns,0.005192
 blackbuck_md,synth_cells,84830
 blackbuck_md,timed_endpoints,95034
-blackbuck_md,wire_length_um,1.32006e+06
+blackbuck_md,wire_length_um,1.27115e+06
