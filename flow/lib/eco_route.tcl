@@ -1061,11 +1061,14 @@ if {$step eq "route"} {
     }
 
     # In runs route 11 and 15 the count settled within six passes, and the
-    # remaining passes changed nothing.
+    # remaining passes changed nothing. The guides stop at M7, but the
+    # router left 4 um of a repeater net on M8 in the release 1.3 run, so
+    # its top layer is set too.
     set_thread_count $route_threads
     detailed_route \
         -output_drc  $build/reports/eco_route_drc.rpt \
         -droute_end_iter 10 \
+        -top_routing_layer $max_layer \
         -verbose 1
     set_thread_count $threads
 
