@@ -19,13 +19,18 @@ sizes and budgets are derived in the Blackbuck-MD specification. Every
 figure below names the run that made it, and the run records are in
 ``runs/``.
 
-The block is signed off. Release 1.2 (commit 6c6a664) is the delivered
-database, and its record run, ``make signoff`` from a clean checkout
+Release 1.2 (commit 6c6a664) is the delivered, signed-off database. Its
+record run, ``make signoff`` from a clean checkout
 (``runs/release_1_2.rst``), ended SIGNOFF PASS with 29 checks passed, and
-every own check of the project passes, the clock report included.
-Release 1.1 (commit 3391cbe) was signed off as well, but its clock tree
-missed the skew and insertion targets at the slow corner, which the tree
-of release 1.2 meets (section 5). The figures below are release 1.2's
+every own check of the project passes, the clock report included. Release
+1.2 takes up to 260 cycles a macroblock at the longest round trip that
+section 8 allows, over the 256 of the interface specification.
+
+Release 1.3 (RTL frozen at adb8e1f) meets 256 cycles at every allowed round
+trip, but is not signed off. Its record run (``runs/release_1_3.rst``)
+left four clock-gate enables 2.8 ps over the 320 ps slew limit, and the
+items that ``signoff/pending`` lists. The port budgets, pins, clocks and
+resets below hold for both releases. The figures below are release 1.2's
 unless a section names another run.
 
 2. Hand-off views
@@ -231,7 +236,8 @@ cycle beyond 196 adds a cycle to the macroblock period, which is R + 60
 cycles at most above R = 196 (interface, section 5). Release 1.2 takes 259
 cycles a macroblock at R = 196 in B slices with spatial direct, 260 with
 temporal direct and 250 in P slices (``runs/round_trip_1.rst``), over the
-256 cycles of the requirements. It must
+256 cycles of the requirements. The RTL of release 1.3 takes 251, 252 and
+243 cycles there (``make round-trip``). Motion compensation must
 also keep the order rule of the prediction port, under which every beat of
 macroblock n+2 follows the last direct beat of n. In a P slice it returns 8
 direct beats of list 0, the prediction of the P_Skip request.
@@ -240,36 +246,37 @@ direct beats of list 0, the prediction of the P_Skip request.
 =======
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of
-2,671 or 2,672 flops each. In ``shift`` both clocks run at 100 MHz in phase,
+2,658 or 2,659 flops each in release 1.3. In ``shift`` both clocks run at 100 MHz in phase,
 ``scan_en`` and ``test_mode`` are 1, and ``rst_n`` and ``presetn`` are held
-high. A load takes 2,672 cycles, 26.7 us. Every scan flop is an ``SDFHx1``,
+high. A load takes 2,659 cycles, 26.6 us. Every scan flop is an ``SDFHx1``,
 whose only output is inverted, so each flop inverts the chain. A chain of
 odd length therefore delivers its input inverted at ``scan_out``, and the
-tester must expect that. Chain 7 ends with the 83 ``pclk`` flops, behind a
+tester must expect that. Chain 7 ends with the 85 ``pclk`` flops, behind a
 lockup latch that is transparent while ``clk`` is low. Every clock gate is
 open while ``scan_en`` or ``test_mode`` is 1.
 
-The chains of release 1.0, as ``make scan-shift`` traced them in the
-routed netlist and shifted them in a Verilator simulation of that netlist,
-are given in the following table. The order inside a chain follows the
-clock leaves, so it changes from one layout to the next, and the tester's
-patterns must be generated from the delivered netlist.
+The chains of release 1.3, as ``make scan-shift`` traced them in the
+routed netlist of its record run and shifted them in a Verilator simulation
+of that netlist, are given in the following table. The order inside a
+chain follows the clock leaves, so it changes from one layout to the next,
+and the tester's patterns must be generated from the delivered netlist.
+Release 1.2's chains have 2,671 or 2,672 flops (``runs/release_1_2/``).
 
 =====  ======  =======  ==============================================  ==============================================
 Chain  Flops   Latches  First flop                                      Last flop
 =====  ======  =======  ==============================================  ==============================================
-0      2,671   0        ``u_regs.g_set[1].scale[248]_reg``              ``u_cost_writer.g_kind[0].slot_cost[0][6]_reg``
-1      2,672   0        ``u_cost_writer.g_kind[0].data_q[25]_reg``      ``u_decision.quad_satd[526]_reg``
-2      2,671   0        ``u_stage_load.stage_quad_satd[468]_reg``       ``u_direct.dreq_data[28]_reg``
-3      2,672   0        ``u_pred_in.cur0_wdata[243]_reg``               ``u_decision.g_own[7].nb_c[17]_reg``
-4      2,672   0        ``u_stage_load.stage_vectors[2244]_reg``        ``u_stage_load.stage_vectors[2272]_reg``
-5      2,671   0        ``u_decision.vectors[2132]_reg``                ``u_stage_load.stage_vectors[2076]_reg``
-6      2,672   0        ``u_stage_load.stage_vectors[2106]_reg``        ``u_decision.partial[4][10]_reg``
-7      2,672   1        ``u_decision.mb_satd[148]_reg``                 ``u_apb_bridge.req_addr[4]_reg``
+0      2,658   0        ``u_ref_west.q[0]_reg``                         ``u_stage_load.l0_sum[5]_reg``
+1      2,659   0        ``u_regs.access_wdata[10]_reg``                 ``u_stage_load.bi_word[35]_reg``
+2      2,659   0        ``u_decision.mb_satd[2]_reg``                   ``u_pred_in.cur0_wdata[68]_reg``
+3      2,659   0        ``u_pred_in.cur0_wdata[110]_reg``               ``u_decision.vectors[1408]_reg``
+4      2,658   0        ``u_decision.vectors[689]_reg``                 ``u_stage_load.stage_vectors[1541]_reg``
+5      2,659   0        ``u_decision.vectors[81]_reg``                  ``u_stage_load.stage_vectors[1802]_reg``
+6      2,659   0        ``u_decision.vectors[1442]_reg``                ``u_decision.own[6][11]_reg``
+7      2,659   1        ``u_stage_load.l1_word[7]_reg``                 ``u_apb_bridge.apb_pready_reg``
 =====  ======  =======  ==============================================  ==============================================
 
 Every chain shifted its pattern through unchanged, with the inversions
-counted, in 5,408 cycles. No synchronizer flop is on a chain.
+counted, in 5,382 cycles. No synchronizer flop is on a chain.
 
 10. Power
 =========

@@ -47,7 +47,9 @@ route 12   14acc9e   droute    -36.7 (2)   -0.05 (2)   -0.6 (2)    0         0 (
 route 13   ce36e72   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         6 (19)       not read
 route 14   d9587f2   ECO       +10.2 (18)  0 (18)      +0.2 (18)   0         26 (20)      not read
 route 15   adb8e1f   droute    -31.9 (2)   -0.05 (2)   +3.8 (2)    0         0 (21)       not read
-route 15b  6bd85a5+  sign-off   +10.0 (22)  0 (22)      -1.7        0         0 (21)       not read
+route 15b  6bd85a5+  sign-off  +10.0 (22)  0 (22)      -1.7        0         0 (21)       not read
+route 15c  7c4080f   ECO       not read    not read    not read    0         not run      not read
+1.3        72e3638   partial   +10.1       0           +3.0        0         not read     not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -127,6 +129,14 @@ at a hold endpoint on a port in its first pass and was started again
 own timing at SS; sign-off's setup figure was not reported before the
 session ended. Hold is sign-off's, at FF.
 
+(23) Release 1.3's record run (``release_1_3.rst``): ``make route`` at
+2509295 and ``make signoff`` at c59f915 in one clean clone, whose
+``runs/signoff.csv`` was renewed to 72e3638 during its ECO stage, from
+three ``signoff run --only ... --record`` runs on run route 15's final
+database (bench, size and placement; power, constrained and exceptions;
+routing). Run route 15c is the fifth start of run route 15's ECO stage,
+stopped in its second repeater attempt (``route_15.rst``, section 8).
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
 that commit on the routed database of run route 5, and run route 11,
@@ -194,11 +204,14 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   limit, the ECO stage's stop at a hold endpoint on a port, the nets named
   like an instance that hid the clock tree's wires from the swap passes,
   the repeater step's larger drivers, and the complete sign-off run of the
-  fourth start, with excerpts in ``route_15/``.
+  fourth start, with excerpts in ``route_15/``, and the fifth start with
+  the constraints read after the parasitics.
+* ``release_1_3.rst``: release 1.3, ``make signoff`` and ``make views``
+  from a clean checkout, with excerpts in ``release_1_3/``.
 
-``signoff.csv`` holds the main figures of the complete sign-off run of run
-route 6, as ``signoff run --record`` wrote them, and the record check
-compares later runs with it.
+``signoff.csv`` holds the main figures of release 1.3, as ``signoff run
+--record`` wrote them on run route 15's final database (footnote 23), and
+the record check compares later runs with it.
 
 Run place 6 repeated place 5 with the front units' last pipelining (then
 uncommitted, since committed as 5778d50 and 9068e11): 94,875 cells, 50.84%

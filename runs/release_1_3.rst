@@ -1,0 +1,115 @@
+.. ===========================================================================
+.. release_1_3.rst
+.. Release 1.3: make signoff and make views from a clean checkout
+.. ===========================================================================
+
+=======================================================
+Release 1.3: the clean-checkout sign-off run
+=======================================================
+
+1. Run
+======
+
+The RTL of release 1.3 is frozen at commit adb8e1f. Its record run was
+made in a clean clone of the repository with an empty build folder, on 8
+threads and 12 in detailed routing. ``make route`` ran at commit 2509295,
+and ``make signoff`` then ran in the same clone, fast-forwarded to commit
+c59f915 without local changes. The commits between them change only the
+ECO stage's scripts, the four-state check and the documents, so every
+stage up to ``route`` was up to date by the content of its inputs. During
+the ECO stage the clone was fast-forwarded again, to 72e3638, for the
+sign-off figures of ``runs/signoff.csv`` alone (``runs.rst``, footnote
+23). ``make views`` and ``make picture`` ran on the same database while
+sign-off ran. The detailed route was held for 6 minutes while an ECO trial
+used the machine's memory.
+
+The stage times are given in the following table.
+
+==============  ==========  ==============================================
+Stage           Time (s)    Note
+==============  ==========  ==============================================
+synth           286
+floorplan       237
+gplace          1,301
+resize          171
+place           35
+clock           1,510
+groute          3,262
+route           5,941       0 violations, 6 minutes held
+eco             8,666       105 swaps, 8 repeaters, 1 driver resized, 6
+                            delay cells, 4 attempts
+final           96
+gds             37
+views           about 700   read back in fresh sessions
+==============  ==========  ==============================================
+
+Every database up to ``route`` is byte-identical to that of run route 15
+(the main build folder), except the clock stage's, in which 3 bytes differ;
+its log reports 34,807 instances mirrored in detailed placement against
+34,808 in run route 15 (and 34,806 in an earlier clean clone). The
+global-route and routed databases are byte-identical again, so the ECO
+stage of this run started from run route 15's routed database, as the
+fifth ECO start of ``route_15.rst`` did.
+
+2. ECO stage
+============
+
+The ECO stage ran by make from its first pass to its fourth repeater
+attempt, with the constraints read after the extracted parasitics and the
+loop rules of commit 7c4080f. It followed the fifth ECO start of
+``route_15.rst`` step for step through the second attempt's place step.
+The three swap passes wrote 105 swaps, three of them on clock cells, and
+six hold endpoints of ``u_pred_in`` and the scan chain took ``HB1xp67``
+delay cells. In the second attempt the four held nets beside old loads of
+``net17113`` were routed again with the changed nets, and its far loads
+came under the limit. ``fanout27996`` (``BUFx3``) kept its input wire, and
+the new wire of ``net27995`` met held scan-enable nets of 40 pins at the
+clock gates' pins, so ``net27995`` stayed on its wire from the third
+attempt on. The third attempt's splice check found 6 markers, and the
+fourth spliced 32 nets with none. The stage's own timing then gave:
+
+::
+
+    eco route: 4 pins over the slew limit after the repeaters: u_decision.u_copy_gate.u_icg_split275/ENA
+        u_decision.u_copy_gate.u_icg_split274/ENA u_decision.u_copy_gate.u_icg_split277/ENA
+        u_decision.u_copy_gate.u_icg_split276/ENA
+    worst slack max 10.1
+    worst slack min 2.9
+
+The last scratch route reported 4 um of wire on M8, which the guides do
+not allow and sign-off's routing check fails; commit 9373613 sets the
+scratch route's top layer to M7 and has not been run.
+
+3. Sign-off and own checks
+==========================
+
+The sign-off command (12 jobs) was stopped at the session's end, after 25
+of its checks had reported (``release_1_3/signoff.txt``). Every check that
+reported passed except two:
+
+::
+
+    OPEN  electrical   11 of 13 items passed, 2411 s
+            fail slew/func/SS: 4 pins over; worst u_decision.u_copy_gate.u_icg_split275/ENA 0.3228 ns (at most 0.32)
+    FAIL  slack        42 of 43 items passed, 2422 s
+            fail pending/*: nothing fails under the pending row blackbuck_md:slack: remove the row
+
+Timing was met in every mode and corner, as the following table gives.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode       Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+func       +10.1 ps    +169.4 ps   +230.7 ps   +21.8 ps    +12.3 ps    +3.0 ps
+shift      +4,696 ps   +4,763 ps   +4,802 ps   +12.3 ps    +8.2 ps     +3.0 ps
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Routing, clocks, sdc, constrained, exceptions and record had not reported.
+The own checks ran in the same clone beside sign-off (``make own``). The
+four-state check, the round-trip check (251, 252 and 243 cycles at
+R = 196, loop 38), the APB reset bench (22 tests), the elaboration check,
+scan shift (8 chains of 2,658 or 2,659 flops) and the clock report
+(69.5 ps of skew and a latest sink at 332.1 ps at SS, 53.2 ps and
+221.3 ps at FF) passed. The final-database check had not finished. The
+views were written and read back (``release_1_3/views.txt``): 1,795 signal
+pins, 104,369 instances, ``clk`` to ``dec_valid`` 498.4 ps at SS and
+289.8 ps at FF at the smallest load.
