@@ -1083,15 +1083,15 @@ if {$step eq "route"} {
         close $stream
     }
 
-    # In runs route 11 and 15 the count settled within six passes, and the
-    # remaining passes changed nothing. The guides stop at M7, but the
-    # router left 4 um of a repeater net on M8 in the release 1.3 run, so
-    # its top layer is set too.
+    # A block read from DEF has no top routing layer, so the router took
+    # M8 for 4 um of a repeater net in the release 1.3 run, although the
+    # guides stop at M7. In runs route 11 and 15 the count settled within
+    # six passes, and the remaining passes changed nothing.
+    set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
     set_thread_count $route_threads
     detailed_route \
         -output_drc  $build/reports/eco_route_drc.rpt \
         -droute_end_iter 10 \
-        -top_routing_layer $max_layer \
         -verbose 1
     set_thread_count $threads
 
