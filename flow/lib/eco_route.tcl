@@ -68,34 +68,11 @@ proc read_extracted {spef} {
     }
 }
 
-# A branch of the scan enable: every load is an SE pin or a buffer input
-proc scan_enable_branch {net} {
-    set enables 0
-    foreach pin [$net getITerms] {
-        set term   [[$pin getMTerm] getName]
-        set master [[[$pin getInst] getMaster] getName]
-        if {[$pin isOutputSignal]} {
-            continue
-        } elseif {$term eq "SE"} {
-            incr enables
-        } elseif {!($term eq "A" && [string match BUF* $master])} {
-            return 0
-        }
-    }
-    return [expr {$enables > 0}]
-}
-
 # A held net that may lose its wire: a signal net of at most eight cell
-# pins, or a branch of the scan enable, with no port, no clock pin or gated
-# clock and no non-default rule. The scan enable is constant in func and
-# timed at 10 ns in shift, and in the release 1.3 run two of its branches,
-# of 40 and 52 pins, stood at the clock-gate enables of net27995.
+# pins, no port, no clock pin or gated clock and no non-default rule
 proc rippable {net} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]
-            || [$net getNonDefaultRule] ne "NULL"} {
-        return 0
-    }
-    if {[llength [$net getITerms]] > 8 && ![scan_enable_branch $net]} {
+            || [llength [$net getITerms]] > 8 || [$net getNonDefaultRule] ne "NULL"} {
         return 0
     }
     foreach pin [$net getITerms] {
@@ -1240,9 +1217,9 @@ if {$step eq "route"} {
                 }
             }
             # The held nets at that pin are routed again with the changed
-            # nets in the next attempt, as long as each may lose its wire
-            # and no earlier attempt routed it again. Otherwise the load,
-            # or the net, stays on its wire.
+            # nets in the next attempt, as long as they are short signal
+            # nets that no earlier attempt routed again. Otherwise the
+            # load, or the net, stays on its wire.
             if {$load ne ""} {
                 set others {}
                 foreach net $nets {
