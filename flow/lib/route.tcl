@@ -22,6 +22,37 @@ proc report_timing_summary {} {
     report_worst_slack -min -digits 1
 }
 
+# New cells of a repair are placed, and their nets routed again by
+# incremental global route
+proc place_repairs {report} {
+    global_route -start_incremental
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            dict set members [$inst getName] 1
+        }
+    }
+    join_fences
+
+    # A new cell joins a strip's fence only where repair put it inside the
+    # strip. Pulled in from afar, a repeater of the bus left its wire
+    # unbuffered, and the detailed placer then spread the whole east strip
+    # along the edge (37 um a cell, run route 3 before this rule).
+    foreach inst [[ord::get_db_block] getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [dict exists $members [$inst getName]]} {
+            continue
+        }
+        set region [lindex [[$group getRegion] getBoundaries] 0]
+        lassign [$inst getLocation] x y
+        if {$x < [$region xMin] || $x >= [$region xMax]} {
+            $group removeInst $inst
+        }
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+}
+
 # ============================================================================
 # Global route
 # ============================================================================
@@ -51,32 +82,18 @@ if {$stage eq "groute"} {
     set_dont_use $hold_cells
     set_case_analysis 0 [get_ports scan_en]
 
-    global_route -start_incremental
-    set members {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getGroup] ne "NULL"} {
-            dict set members [$inst getName] 1
-        }
-    }
-    join_fences
+    place_repairs $build/reports/congestion_repair.rpt
 
-    # A new cell joins a strip's fence only where repair put it inside the
-    # strip. Pulled in from afar, a repeater of the bus left its wire
-    # unbuffered, and the detailed placer then spread the whole east strip
-    # along the edge (37 um a cell, run route 3 before this rule).
-    foreach inst [[ord::get_db_block] getInsts] {
-        set group [$inst getGroup]
-        if {$group eq "NULL" || [dict exists $members [$inst getName]]} {
-            continue
-        }
-        set region [lindex [[$group getRegion] getBoundaries] 0]
-        lassign [$inst getLocation] x y
-        if {$x < [$region xMin] || $x >= [$region xMax]} {
-            $group removeInst $inst
-        }
-    }
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+    # Repair splits a net over the fanout limit with the smallest buffer,
+    # and the new net's route can come out longer than repair estimated.
+    # In run route 15 the final global routes left 32 pins over the slew
+    # limit, 30 of them clock-gate enables (333.1 ps at worst), and the
+    # routed database had 100. So the slew is repaired once more on the
+    # global routes of the repaired design.
+    estimate_parasitics -global_routing
+    puts "groute: [sta::max_slew_violation_count] pins over the slew limit after repair"
+    repair_design -slew_margin $route_slew_margin
+    place_repairs $build/reports/congestion_slew.rpt
     check_placement -verbose
 
     # The kit's technology LEF states no antenna rules, so this finds
@@ -84,6 +101,7 @@ if {$stage eq "groute"} {
     check_antennas
 
     estimate_parasitics -global_routing
+    puts "groute: [sta::max_slew_violation_count] pins over the slew limit after the second repair"
     report_timing_summary
     save_stage groute
 }
