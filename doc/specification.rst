@@ -1443,7 +1443,9 @@ GDS. The second reads
 the DEF into a scratch session, keeps only the shapes of other nets that
 lie within 10 um of the changed nets' guides, as special wires that the
 router leaves in place, routes the changed nets and writes their wires to
-a text file. A patch rectangle of a held net stands as a box of 1.5
+a text file. A block read from DEF carries no routing layers, so the
+scratch session sets M2 to M7 before it routes. Without them the router
+drew 4 um of a repeater net on M8 in the first release 1.3 record run. A patch rectangle of a held net stands as a box of 1.5
 track pitches around its point, since Tcl cannot read the decoder's
 rectangle, and the changed nets' own patches are read from the scratch
 copy's DEF. A scratch session read from the database rather than the DEF

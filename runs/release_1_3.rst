@@ -113,3 +113,51 @@ scan shift (8 chains of 2,658 or 2,659 flops) and the clock report
 views were written and read back (``release_1_3/views.txt``): 1,795 signal
 pins, 104,369 instances, ``clk`` to ``dec_valid`` 498.4 ps at SS and
 289.8 ps at FF at the smallest load.
+
+4. Second record run
+====================
+
+The second record run used the same clone and build folder, fast-forwarded
+to the ECO rules of d7391fc, with every stage up to ``route`` up to date by
+content, to mend the two misses of the first. In d7391fc a branch of the
+scan enable (every load an SE pin or a buffer input) may lose its wire and
+be routed with the changed nets at any size, and commit 9373613 had given
+the scratch route a top layer. The first start stopped at its first
+scratch route, 32 minutes in:
+
+::
+
+    [ERROR DRT-0510] -top_routing_layer is deprecated. Use set_routing_layers command instead.
+
+A block read from DEF has no routing layers (``getMaxRoutingLayer`` gave
+-1), which is why the router of the first record run could use M8.
+Commit 69ba2e5 sets M2 to M7 by ``set_routing_layers`` in the scratch
+session, after which the block reads 7. A trial of the scratch route alone
+on the first attempt's files then ran without an error and left the same
+markers as the first record run's first attempt.
+
+The second start ran the stage again from its first pass. The swap passes
+and the first attempt repeated those of the first record run, and the
+first attempt's route met ``net22618`` (40 pins) at a clock gate's enable
+pin, so the second attempt routed that scan-enable branch again with the
+changed nets. Its route settled at 14 shorts on M2, every one between
+``net22618`` and a held enable net at a clock gate's SE pin:
+
+::
+
+    eco route: the router left Short on M2 at (215.5810, 147.3300) (215.5950, 147.3390) between net22547 net22618
+    eco route: the router left Short on M2 at (202.6210, 141.0840) (202.6350, 141.1020) between net22618 net27995
+    eco route: the router left Short on M2 at (220.6570, 152.6940) (220.6710, 152.7120) between net22618 net22693
+
+The third attempt took those shorts as keep-outs and its route stood at 17
+violations after nine passes. The loop has no rule that gives such a net
+its old wire back, so it would have ended after six routes with markers,
+and the run was stopped. Commit 8e09023 takes the rule back.
+
+The cause lies upstream. On the global-route database that both record
+runs share, the stage's own global routes already give 32 pins over the
+slew limit, 30 of them clock-gate enables, with 333.1 ps at
+``u_icg_split275/ENA`` behind ``fanout27996``, a ``BUFx2`` that repair
+inserted for the fanout limit. Repair at global route placed its new cells
+and routed them again, but did not measure the slew on the new routes.
+Run route 16 (``route_16.rst``) repairs the slew once more on them.

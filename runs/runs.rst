@@ -50,6 +50,8 @@ route 15   adb8e1f   droute    -31.9 (2)   -0.05 (2)   +3.8 (2)    0         0 (
 route 15b  6bd85a5+  sign-off  +10.0 (22)  0 (22)      -1.7        0         0 (21)       not read
 route 15c  7c4080f   ECO       not read    not read    not read    0         not run      not read
 1.3        72e3638   partial   +10.1       0           +3.0        0         not read     not read
+1.3b       69ba2e5   ECO       not read    not read    not read    0         17 (24)      not read
+route 16   51585ea   groute    see (25)    see (25)    see (25)    see (25)  not run      not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -136,6 +138,15 @@ three ``signoff run --only ... --record`` runs on run route 15's final
 database (bench, size and placement; power, constrained and exceptions;
 routing). Run route 15c is the fifth start of run route 15's ECO stage,
 stopped in its second repeater attempt (``route_15.rst``, section 8).
+
+(24) The second record run of release 1.3, in the same clone as the first
+(``release_1_3.rst``, section 4): the router's violations after the third
+repeater attempt's route, when the run was stopped. Its first start, at
+d7391fc, stopped at the first scratch route (DRT-0510).
+
+(25) Run route 16 reruns the global-route and detailed-route stages of
+run route 15 in the main build folder with a second slew repair on the
+global routes (``route_16.rst``).
 
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of

@@ -60,8 +60,16 @@ mended the far loads of `net17113`, which were over the slew limit before,
 and the stage now reads its constraints after the extracted parasitics,
 which mended the hold miss on `pred_valid`. It did not mend `net27995`:
 with either wire of its driver kept, the new wire of the other met held
-scan-enable nets of 40 pins at the clock gates' pins. Each miss stands in
-`signoff/pending` with its figure and cause. Commit 9373613, after the record run, sets the scratch route's top layer to M7; it has not been run.
+scan-enable nets of 40 and 52 pins at the clock gates' pins. A second
+record run that routed one of those nets again as well left 14 shorts at
+the clock gates' scan-enable pins and was stopped
+(`runs/release_1_3.rst`, section 4). The net was already over the limit
+on the global routes, where repair had split it for the fanout limit, so
+the global-route stage now repairs the slew a second time on its own
+routes (commit 51585ea, run route 16). The scratch route takes M2 to M7
+from `set_routing_layers` (commit 69ba2e5), since the router's own option
+for the top layer is gone. Neither change has reached a sign-off run. Each
+miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
