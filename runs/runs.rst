@@ -51,7 +51,7 @@ route 15b  6bd85a5+  sign-off  +10.0 (22)  0 (22)      -1.7        0         0 (
 route 15c  7c4080f   ECO       not read    not read    not read    0         not run      not read
 1.3        72e3638   partial   +10.1       0           +3.0        0         not read     not read
 1.3b       69ba2e5   ECO       not read    not read    not read    0         17 (24)      not read
-route 16   51585ea   groute    see (25)    see (25)    see (25)    see (25)  not run      not read
+route 16   51585ea   groute    +1.0 (2)    0 (2)       +3.8 (2)    0 (25)    not run      not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -219,6 +219,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   the constraints read after the parasitics.
 * ``release_1_3.rst``: release 1.3, ``make signoff`` and ``make views``
   from a clean checkout, with excerpts in ``release_1_3/``.
+* ``route_16.rst``: the second slew repair at global route, which leaves
+  no pin over the slew limit on the global routes.
 
 ``signoff.csv`` holds the main figures of release 1.3, as ``signoff run
 --record`` wrote them on run route 15's final database (footnote 23), and
