@@ -72,9 +72,23 @@ Stage time                      54.3 min        54.6 min
 
 The second legalization moved cells by 69.2 um in all, 10.3 um at most.
 
-4. Not run
+4. Detailed route
+=================
+
+The detailed route of the repaired design ended with no violation after
+15 passes in 79.3 minutes, at a peak of 44.5 GB, against 98.9 minutes for
+run route 15 (whose time includes a 6-minute hold):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 28781.
+    [INFO DRT-0199]   Number of violations = 3450.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    route: done in 79.3 min
+
+5. Not run
 ==========
 
-Detailed routing started at the end of the stage and is given in section
-5 where it finished before this record was written. The ECO stage,
-sign-off and the own checks have not run on this database.
+The ECO stage, sign-off and the own checks have not run on this database,
+so the slew on its extracted parasitics is not known yet.

@@ -66,9 +66,12 @@ the clock gates' scan-enable pins and was stopped
 (`runs/release_1_3.rst`, section 4). The net was already over the limit
 on the global routes, where repair had split it for the fanout limit, so
 the global-route stage now repairs the slew a second time on its own
-routes (commit 51585ea, run route 16). The scratch route takes M2 to M7
-from `set_routing_layers` (commit 69ba2e5), since the router's own option
-for the top layer is gone. Neither change has reached a sign-off run. Each
+routes (commit 51585ea). In run route 16 that left no pin over the limit
+on the global routes, against 32 before, and the design routed with no
+violation (`runs/route_16.rst`). The scratch route takes M2 to M7 from
+`set_routing_layers` (commit 69ba2e5), since the router's own option for
+the top layer is gone. Neither change has reached the ECO stage's end or
+a sign-off run. Each
 miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
