@@ -27,11 +27,12 @@ every own check of the project passes, the clock report included. Release
 section 8 allows, over the 256 of the interface specification.
 
 Release 1.3 (RTL frozen at adb8e1f) meets 256 cycles at every allowed round
-trip, but is not signed off. Its record run (``runs/release_1_3.rst``)
-left four clock-gate enables 2.8 ps over the 320 ps slew limit, and the
-items that ``signoff/pending`` lists. The port budgets, pins, clocks and
-resets below hold for both releases. The figures below are release 1.2's
-unless a section names another run.
+trip. Its layout passed sign-off in run route 16 (``runs/route_16.rst``),
+``make signoff`` in a build folder kept from earlier runs, with 29 checks
+passed and every own check passed. It is not yet signed off from a clean
+checkout (``runs/release_1_3.rst``, section 5). The port budgets, pins,
+clocks and resets below hold for both releases. The figures below are
+those of run route 16 unless a section names another run.
 
 2. Hand-off views
 =================
@@ -77,8 +78,8 @@ chip's rule check reads the implants from the GDS, so the abstract leaves
 those obstructions out, and the read-back fails on any obstruction that is
 not on a routing or cut layer.
 
-The views of release 1.2 were written by ``make views`` in its record
-run and read back in fresh OpenROAD sessions, the abstract with both timing models and the netlist
+The views of release 1.3 were written by ``make views`` on the database
+of run route 16 and read back in fresh OpenROAD sessions, the abstract with both timing models and the netlist
 against the kit's and the macros' abstracts. What they hold is given in the
 following table.
 
@@ -89,11 +90,11 @@ LEF          ``blackbuck_md``, 332.640 x 166.320 um, 1,795 signal pins (1,026
              shapes on M4, 769 on M5), VDD and VSS with 61 shapes on M9 and
              41 on M8, obstructions on M1 to M9 and no other layer
 Liberty SS   ``blackbuck_md_SS``, 55,324.7 um2 (the outline), 1,810 pins;
-             ``clk`` to ``dec_valid`` on the rising edge, 449.3 ps at the
+             ``clk`` to ``dec_valid`` on the rising edge, 494.2 ps at the
              smallest load
 Liberty FF   ``blackbuck_md_FF``, the same area and pins; ``clk`` to
-             ``dec_valid`` 266.3 ps at the smallest load
-Netlist      links against the kit's and the macros' abstracts, 104,852
+             ``dec_valid`` 287.8 ps at the smallest load
+Netlist      links against the kit's and the macros' abstracts, 104,438
              instances, 1,795 ports, each a pin of the LEF view
 ===========  ===============================================================
 
@@ -163,14 +164,14 @@ section 4 with this insertion counted.
 Corner   Clock   Sinks    Earliest     Register     Latest       Worst slew
                           (ps)         mean (ps)    (ps)         (ps)
 =======  ======  =======  ===========  ===========  ===========  ===========
-SS       clk     21,312   249.6        299.6        323.4        44.6
-SS       pclk    89       283.3        294.6        304.3        40.7
-FF       clk     21,312   163.3        194.7        211.3        27.0
-FF       pclk    89       170.8        179.4        187.8        35.1
+SS       clk     21,207   261.5        296.5        331.9        43.9
+SS       pclk    91       309.7        312.8        321.0        31.9
+FF       clk     21,207   168.7        192.9        221.2        28.9
+FF       pclk    91       189.1        192.0        198.8        26.7
 =======  ======  =======  ===========  ===========  ===========  ===========
 
-The figures are those of release 1.2 (``runs/release_1_2/``). Release 1.1 gave ``clk`` 273.9 to 360.3 ps with a mean of
-310.1 ps at SS. The arrival
+The figures are those of run route 16 (``runs/route_16/``). Release 1.2
+gave ``clk`` 249.6 to 323.4 ps with a mean of 299.6 ps at SS. The arrival
 of each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
 mean of its clock.
@@ -179,25 +180,26 @@ mean of its clock.
 Group         Clock   Flops   Earliest    Mean      Latest      Skew to the
                               (ps)        (ps)      (ps)        mean (ps)
 ============  ======  ======  ==========  ========  ==========  ===========
-``pred_``     clk     266     293.0       303.0     309.0       -6.6 to +9.4
-``mv_``       clk     66      292.9       303.7     312.0       -6.7 to +12.4
-``dreq_``     clk     65      285.9       297.8     309.1       -13.7 to +9.5
-``dec_``      clk     126     288.0       299.4     304.4       -11.6 to +4.8
-``col_``      clk     138     265.7       298.7     323.4       -33.9 to +23.8
-``ref_in``    clk     513     271.0       296.4     319.6       -28.6 to +20.0
-``ref_out``   clk     513     281.7       303.0     320.3       -17.9 to +20.7
-``apb_``      pclk    50      292.8       296.2     304.3       -1.8 to +9.7
+``pred_``     clk     259     286.4       294.9     304.5       -10.0 to +8.1
+``mv_``       clk     66      284.3       291.8     300.6       -12.1 to +4.2
+``dreq_``     clk     65      280.1       295.6     306.8       -16.4 to +10.3
+``dec_``      clk     126     286.9       303.4     313.9       -9.5 to +17.4
+``col_``      clk     138     267.0       295.1     311.1       -29.5 to +14.7
+``ref_in``    clk     513     282.0       298.3     312.2       -14.4 to +15.7
+``ref_out``   clk     513     271.3       305.8     323.2       -25.1 to +26.7
+``apb_``      pclk    50      311.2       313.7     321.0       -1.6 to +8.2
 ============  ======  ======  ==========  ========  ==========  ===========
 
-The macros' clock pins arrive from 257.4 ps (``u_col_mem2``) to 294.4 ps
-(``u_l0_mem1``) at SS, 5.2 to 42.2 ps before the register mean, and from
-163.3 to 188.8 ps at FF. The macro models
+The macros' clock pins arrive from 265.6 ps (``u_col_mem0``) to 289.5 ps
+(``u_above_mem2``) at SS, 7.0 to 30.9 ps before the register mean, and from
+168.8 to 185.0 ps at FF. The macro models
 have no clock path inside the macro, so a macro's arrival at its pin is its
 whole insertion (estimate, typical-only views). The full report, per macro
 and per group at both corners, is printed by ``make clock-report``.
 
 In ``func`` the ``pclk`` tree starts with a chain of delay stages, which
-brings the ``pclk`` registers to the ``clk`` register mean. This matters only
+brings the ``pclk`` registers near the ``clk`` register mean (16.3 ps after
+it at SS). This matters only
 in ``shift``, where both clocks come in phase from the tester.
 
 6. Resets
@@ -256,7 +258,7 @@ lockup latch that is transparent while ``clk`` is low. Every clock gate is
 open while ``scan_en`` or ``test_mode`` is 1.
 
 The chains of release 1.3, as ``make scan-shift`` traced them in the
-routed netlist of its record run and shifted them in a Verilator simulation
+routed netlist of run route 16 and shifted them in a Verilator simulation
 of that netlist, are given in the following table. The order inside a
 chain follows the clock leaves, so it changes from one layout to the next,
 and the tester's patterns must be generated from the delivered netlist.
@@ -287,7 +289,7 @@ along its length. The block's own budget is a static drop of 2% on each
 rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
 above them adds to it and must be budgeted at the chip level.
 
-Sign-off's static analysis of release 1.2, with ideal supplies at the M9
+Sign-off's static analysis of run route 16, with ideal supplies at the M9
 pin shapes (30 of VDD and 31 of VSS) and the activity of the workload run,
 gives the figures in the following table. The macros' power is the
 estimate of section 11, so the drop is an estimate too.
@@ -295,11 +297,11 @@ estimate of section 11, so the drop is an estimate too.
 ========  ==========  ==============  ==============
 Rail      Power       Worst drop      Share of 2%
 ========  ==========  ==============  ==============
-VDD       125 mW      3.73 mV, 0.53%  27%
-VSS       125 mW      5.01 mV, 0.72%  36%
+VDD       124 mW      5.45 mV, 0.78%  39%
+VSS       124 mW      4.13 mV, 0.59%  29%
 ========  ==========  ==============  ==============
 
-The chip grid therefore has 1.28% of the supply, about 9.0 mV on each rail,
+The chip grid therefore has 1.22% of the supply, about 8.5 mV on each rail,
 for its own drop down to the block's M9 pins, if the chip holds the
 specification's 2% from its bumps to the cells.
 
@@ -321,28 +323,28 @@ write, since the kit's models OR new data into the old word.
 ==============
 
 The figures that matter at the chip level are listed in the following
-table, from release 1.2 (``runs/release_1_2.rst``).
+table, from run route 16 (``runs/route_16.rst``).
 
 ========================================  ==============================  ==========
-Figure                                    Release 1.2                     Target
+Figure                                    Run route 16                    Target
 ========================================  ==============================  ==========
-Setup slack, ``func``, SS                 +8.1 ps                         0
-Hold slack, ``func``, FF                  +4.6 ps                         0
-Hold slack, ``shift``, SS and FF          +23.9 and +4.6 ps               0
-Slew, SS                                  met, worst 318.7 ps             320 ps
-``clk`` insertion at SS, earliest to      249.6 to 323.4 ps               350 ps
+Setup slack, ``func``, SS                 +9.1 ps                         0
+Hold slack, ``func``, FF                  +3.2 ps                         0
+Hold slack, ``shift``, SS and FF          +11.8 and +3.2 ps               0
+Slew, SS                                  met, worst 315.9 ps             320 ps
+``clk`` insertion at SS, earliest to      261.5 to 331.9 ps               350 ps
 latest sink
-``clk`` insertion at FF                   163.3 to 211.3 ps               350 ps
-Skew at SS and FF                         73.8 and 48.0 ps                80 ps
-Port registers from the mean at SS        up to 33.9 ps                   45.5 ps
-Static drop, VDD and VSS                  0.53% and 0.72%                 2%
-Power, workload                           124.9 mW (estimate)
+``clk`` insertion at FF                   168.7 to 221.2 ps               350 ps
+Skew at SS and FF                         70.4 and 52.4 ps                80 ps
+Port registers from the mean at SS        up to 29.5 ps                   45.5 ps
+Static drop, VDD and VSS                  0.78% and 0.59%                 2%
+Power, workload                           123.7 mW (estimate)
 DRC, LVS                                  pass
 Routing                                   0 violations                    none
 ========================================  ==============================  ==========
 
 Setup and hold are met at every port in both modes, so section 4's
 budgets hold as stated. Every target of the specification is met. The
-chip's tree should allow for the slow corner's spread of 249.6 to
-323.4 ps at the block's sinks, and for the macro models' typical-only
+chip's tree should allow for the slow corner's spread of 261.5 to
+331.9 ps at the block's sinks, and for the macro models' typical-only
 timing (section 11).

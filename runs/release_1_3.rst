@@ -161,3 +161,33 @@ slew limit, 30 of them clock-gate enables, with 333.1 ps at
 inserted for the fanout limit. Repair at global route placed its new cells
 and routed them again, but did not measure the slew on the new routes.
 Run route 16 (``route_16.rst``) repairs the slew once more on them.
+
+5. Third record run
+===================
+
+The third record run is a fresh clone of the repository with an empty
+build folder, on 8 threads and 12 in detailed routing. ``make groute`` ran
+at commit 679f994, beside run route 16's ECO stage, and ``make route`` and
+``make signoff`` at 802982a, whose only change is the empty
+``signoff/pending``. The stage times are given in the following table.
+
+==============  ==========  ==============================================
+Stage           Time (s)    Note
+==============  ==========  ==============================================
+synth           165
+floorplan       176
+gplace          964
+resize          132
+place           26
+clock           911
+groute          2,966       beside run route 16's ECO stage
+route           5,023       0 violations
+eco             running
+==============  ==========  ==============================================
+
+Every database up to ``route`` is byte-identical to run route 16's, except
+the clock stage's, as in the first record run, and the global-route and
+routed databases are byte-identical again. The ECO stage therefore starts
+from the database on which run route 16 passed sign-off.
+
+The ECO stage was running when this record was written.

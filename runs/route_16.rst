@@ -87,8 +87,70 @@ run route 15 (whose time includes a 6-minute hold):
     [INFO DRT-0198] Complete detail routing.
     route: done in 79.3 min
 
-5. Not run
+5. ECO stage
+============
+
+``make signoff`` at commit 679f994 then ran the ECO stage on this routed
+database in the same folder, in 5,587 s. The three swap passes wrote 80
+swaps. Two pins remained over the slew limit on the extracted parasitics,
+both at the far end of a bus repeater's wire (``place19731/A`` at
+335.2 ps, 218.4 um from its driver), and eight more within 5% of the limit
+took repeaters as well. Seven hold endpoints of ``u_pred_in`` under 3 ps
+took ``HB1xp67`` delay cells. The first scratch route ended at 7
+violations. Two of its repeaters were placed again at shorts, a held net
+with a spacing marker was routed again with the changed nets, and one
+load kept its old wire. The second scratch route ended with none, and the splice check found 8
+corner-spacing and end-of-line markers on M3 at the changed nets. The
+third route, with those markers as keep-outs, spliced 31 nets with none.
+The stage's own timing then gave (``route_16/signoff.txt``):
+
+::
+
+    eco route: 0 pins over the slew limit after the repeaters:
+    worst slack max 9.1
+    worst slack min 3.2
+    eco: done in 5587 s
+
+No scratch route used M8: the wire files of the second and third routes
+hold paths on M1 to M7 only, so commit 69ba2e5 keeps the scratch route
+within the signal layers. The 160 markers that the splice check left alone
+touch no changed net, and sign-off's routing check of the whole die found
+no violation.
+
+6. Sign-off
+===========
+
+With the electrical row removed from ``signoff/pending`` once the stage
+reported no pin over the limit (commit 802982a), the sign-off command
+(12 jobs) ended in 4,652 s:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1489 s
+    PASS  slack        42 of 42 items passed, 1498 s
+    PASS  clocks       16 of 16 items passed, 3920 s
+    PASS  routing      6 of 6 items passed, 4652 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The timing figures are given in the following table.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode       Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+func       +9.1 ps     +170.9 ps   +230.7 ps   +21.0 ps    +12.2 ps    +3.2 ps
+shift      +4,696 ps   +4,763 ps   +4,801 ps   +11.8 ps    +8.0 ps     +3.2 ps
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Sign-off also reported 104,420 placed cells, 16,912 um2 of cell area,
+55.06% utilization, 0.78% static IR drop (5.45 mV), 123.7 mW, 64.5 ps of
+clock skew and 26.5 ps of port skew. The record check passed against
+``runs/signoff.csv`` as committed, without a new record.
+
+7. Not run
 ==========
 
-The ECO stage, sign-off and the own checks have not run on this database,
-so the slew on its extracted parasitics is not known yet.
+The own checks were stopped after the four-state check, which passed, to
+give the machine's memory to the clean-checkout record run's detailed
+route. This folder is not a clean checkout, so the run does not sign off
+the release.

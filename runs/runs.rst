@@ -51,7 +51,7 @@ route 15b  6bd85a5+  sign-off  +10.0 (22)  0 (22)      -1.7        0         0 (
 route 15c  7c4080f   ECO       not read    not read    not read    0         not run      not read
 1.3        72e3638   partial   +10.1       0           +3.0        0         not read     not read
 1.3b       69ba2e5   ECO       not read    not read    not read    0         17 (24)      not read
-route 16   51585ea   droute    +1.0 (2)    0 (2)       +3.8 (2)    0 (25)    0            not read
+route 16   679f994   sign-off  +9.1        0           +3.2        0 (25)    0 (25)       16,912 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -146,8 +146,11 @@ d7391fc, stopped at the first scratch route (DRT-0510).
 
 (25) Run route 16 reruns the global-route and detailed-route stages of
 run route 15 in the main build folder with a second slew repair on the
-global routes (``route_16.rst``). Its DRC figure is the router's count
-after its last pass.
+global routes (``route_16.rst``), at commit 51585ea. ``make signoff`` at
+679f994 then ran the ECO stage and sign-off in the same folder: SIGNOFF
+PASS with 29 checks passed, no marker of the kit's DRC deck in the windows
+that sign-off ran, LVS passed, and sign-off's routing check found no
+violation. The folder is not a clean checkout.
 
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of

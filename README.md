@@ -29,59 +29,37 @@ lanes only (finding 47) and drops the unused `bbmd_mv_pred` (finding 48).
 Each of these has a test that fails on 14acc9e and passes on adb8e1f
 (`make apb-reset`, `make elaboration`, `make four-state`).
 
-Release 1.3 is **not signed off**, and release 1.2 stays the signed-off
-database. Its record run, `make signoff` from a clean checkout into an
-empty build folder (`runs/release_1_3.rst`), built every stage to the GDS
-by make, the ECO stage included, and `make views` wrote and read back the
-views of that database. Sign-off ended
+The layout of release 1.3 passes sign-off. In run route 16
+(`runs/route_16.rst`), `make signoff` at commit 679f994 ran the ECO stage
+and the sign-off command on the routed database, and sign-off ended
 
-    (stopped at the session's end, after 25 checks had reported, 3 of them not applicable)
+    SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with these items failed or open:
+with no pin over the slew limit, no routing violation and no class of DRC
+marker beyond a stock block's. That run was made in a build folder kept
+from earlier runs, not from a clean checkout, so release 1.3 is **not yet
+signed off**, and release 1.2 stays the signed-off database. The
+clean-checkout record run of release 1.3 (`runs/release_1_3.rst`,
+section 5) rebuilt every stage to the routed database, byte-identical to
+run route 16's, and had not finished its ECO stage and sign-off when this
+was written. `signoff/pending` is empty.
 
-- `slack` failed only because `signoff/pending` still listed a row for
-  it: every mode and corner met setup and hold (worst hold +3.0 ps at FF,
-  worst setup +10.1 ps at SS). The row has been removed since.
-- `electrical` is open: four clock-gate enables of `net27995`, which the
-  `BUFx2` fanout buffer `fanout27996` drives over 32 loads, reach
-  322.8 ps against the 320 ps slew limit at SS.
-- `routing`, `clocks`, `sdc`, `constrained`, `exceptions` and `record` had
-  not reported when the run was stopped. The ECO stage's last scratch
-  route drew 4 um of a repeater net on M8, as in run route 15, where
-  sign-off's routing check failed on it (signals on M1 to M7); the check
-  is expected to fail here too. Every other check passed: lock, size,
-  structure, design, bench, coverage, placement, crossings, mutants,
-  equiv, grid, LVS, power, gatesim, DRC, parasitics, macros, corners, IR
-  and rtl (`runs/release_1_3/signoff.txt`).
-
-The ECO stage's repeater step now routes again the short held nets that
-block an old load pin, and a resized driver may keep its input wire. That
-mended the far loads of `net17113`, which were over the slew limit before,
-and the stage now reads its constraints after the extracted parasitics,
-which mended the hold miss on `pred_valid`. It did not mend `net27995`:
-with either wire of its driver kept, the new wire of the other met held
-scan-enable nets of 40 and 52 pins at the clock gates' pins. A second
-record run that routed one of those nets again as well left 14 shorts at
-the clock gates' scan-enable pins and was stopped
-(`runs/release_1_3.rst`, section 4). The net was already over the limit
-on the global routes, where repair had split it for the fanout limit, so
-the global-route stage now repairs the slew a second time on its own
-routes (commit 51585ea). In run route 16 that left no pin over the limit
-on the global routes, against 32 before, and the design routed with no
-violation (`runs/route_16.rst`). The scratch route takes M2 to M7 from
-`set_routing_layers` (commit 69ba2e5), since the router's own option for
-the top layer is gone. Neither change has reached the ECO stage's end or
-a sign-off run. Each
-miss stands in `signoff/pending` with its figure and cause.
+Two flow changes closed the layout. The global-route stage repairs the
+slew a second time on the global routes of the repaired design (commit
+51585ea), since repair had split a clock-gate enable net for the fanout
+limit after its slew pass and left 32 pins over 320 ps on the global
+routes. The ECO stage's scratch route takes M2 to M7 from
+`set_routing_layers` (commit 69ba2e5), since a block read from DEF has no
+routing layers and the router used M8 for 4 um of one net in run route 15.
 
 ## Targets and results
 
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty. Every figure is from the release 1.3 record
-run (`runs/release_1_3.rst`, excerpts in `runs/release_1_3/`) unless the
-table names another run.
+specification's uncertainty. Every figure is from run route 16
+(`runs/route_16.rst`, excerpts in `runs/route_16/`) unless the table
+names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -89,22 +67,22 @@ table names another run.
 | Throughput at the longest round trip (R = 196) | at most 256 | 251 (B spatial), 252 (B temporal), 243 (P) | `make round-trip` |
 | Decision loop, last direct beat to next request | at most 43 at the ports (36 from the last cost) | 38 | `make round-trip` |
 | Bench runs on RTL, and on both netlists | every run passes | 12 of 12; gate-level 24 of 24 | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | sign-off |
-| Line and branch coverage | 90% | pass | sign-off |
-| Cells | ceiling 96,000 (plan 48,000) | 104,369 instances in the routed netlist (with taps and fill) | `make check-final`, sign-off |
-| Setup slack, `func`, SS / TT / FF | at least 0 | +10.1 / +169.4 / +230.7 ps | sign-off |
-| Hold slack, `func`, SS / TT / FF | at least 0 | +21.8 / +12.3 / +3.0 ps | sign-off |
-| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,696.4 / +4,763.1 / +4,801.5 ps | sign-off |
-| Hold slack, `shift`, SS / TT / FF | at least 0 | +12.3 / +8.2 / +3.0 ps | sign-off |
-| SLVT share | at most 25% of cells | not reported before the stop (5.6% on run route 15) | `make check-final` |
-| Skew over flops and SRAM clock pins | at most 80 ps | 69.5 ps at SS, 53.2 ps at FF | `make clock-report` |
-| Insertion delay | at most 350 ps | 332.1 ps at SS (latest sink, a register), 221.3 ps at FF | `make clock-report` |
-| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | not reported before the stop | sign-off |
-| Hold buffers | under 10% of cell area | not reported before the stop (2.55% on run route 15) | `make check-final` |
-| Static IR drop | within 2% per rail | pass | sign-off |
-| Utilization | 52% | not reported before the stop (55.03% routed on run route 15) | `make check-final` |
-| Slew and capacitance | Liberty limits | **4 pins over the slew limit**, worst 322.8 ps against 320 ps at SS; capacitance met | sign-off |
-| Routing | technology rules, no open or short, signals on M1 to M7 | not reported before the stop; **4 um of one net on M8** (run route 15) | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 95.0% (three survivors, shown equivalent in the specification, sections 3.3 and 4.5) | sign-off |
+| Line and branch coverage | 90% | 99.3% and 98.5% | sign-off |
+| Cells | ceiling 96,000 (plan 48,000) | 80,093 logic cells synthesized, buffers and ties aside; 104,420 placed with taps and fill | sign-off |
+| Setup slack, `func`, SS / TT / FF | at least 0 | +9.1 / +170.9 / +230.7 ps | sign-off |
+| Hold slack, `func`, SS / TT / FF | at least 0 | +21.0 / +12.2 / +3.2 ps | sign-off |
+| Setup slack, `shift`, SS / TT / FF | at least 0 | +4,696.3 / +4,763.1 / +4,801.5 ps | sign-off |
+| Hold slack, `shift`, SS / TT / FF | at least 0 | +11.8 / +8.0 / +3.2 ps | sign-off |
+| SLVT share | at most 25% of cells | 5.6% (5,863 of 104,420 cells) | `make check-final` |
+| Skew over flops and SRAM clock pins | at most 80 ps | 70.4 ps at SS, 52.4 ps at FF | `make clock-report` |
+| Insertion delay | at most 350 ps | 331.9 ps at SS (latest sink, a register), 221.2 ps at FF | `make clock-report` |
+| Port registers and clock slew | within 45.5 ps of the mean, 60 ps | 26.5 ps at SS, clock slew 33.6 ps at TT | sign-off |
+| Hold buffers | under 10% of cell area | 2.55% (5,917 hold buffers, 431.3 um2) | `make check-final` |
+| Static IR drop | within 2% per rail | 0.78% on VDD, 0.59% on VSS | sign-off |
+| Utilization | 52% | 55.06% routed | sign-off |
+| Slew and capacitance | Liberty limits | met, worst 315.9 ps against 320 ps at SS, 17.8 fF against 23.0 fF | sign-off |
+| Routing | technology rules, no open or short, signals on M1 to M7 | pass, no wire on M8 or M9 | sign-off |
 | DRC | no class beyond a stock block's | pass | sign-off |
 | LVS | every pin on its net | pass | sign-off |
 | Scan shift | every chain shifts | 8 chains of 2,658 or 2,659 flops, 5,382 cycles | `make scan-shift` |
@@ -133,24 +111,24 @@ load is a bit that no reader uses. The RTL is frozen, so they stay.
 
 `make views` writes the hand-off views into `build/flow/views` from the
 database that sign-off judged. They are build products and are not
-committed. In the release 1.3 record run it wrote the views of that
-database and read them back in fresh sessions in about 700 s, as the
-following table gives; the views of the signed-off release 1.2 read back
-alike (`runs/release_1_2.rst`). `doc/integration.rst` describes their use.
+committed. In run route 16 it wrote the views of the database that passed
+sign-off and read them back in fresh sessions, as the following table
+gives (`runs/route_16/views.txt`); the views of the signed-off release 1.2
+read back alike (`runs/release_1_2.rst`). `doc/integration.rst` describes their use.
 
 | View | File | Read back |
 |---|---|---|
 | GDS | `blackbuck_md.gds` | sign-off's DRC and LVS pass on it |
 | LEF abstract | `blackbuck_md.lef` | 332.640 x 166.320 um, 1,795 signal pins on M4 and M5, VDD and VSS on M8 and M9, obstructions on M1 to M9 only |
-| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins, 55,324.7 um2 (the outline); `clk` to `dec_valid` 498.4 ps at SS and 289.8 ps at FF at the smallest load |
-| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 104,369 instances, ports equal to the LEF pins |
+| Liberty, SS and FF | `blackbuck_md_SS.lib`, `blackbuck_md_FF.lib` | 1,810 pins, 55,324.7 um2 (the outline); `clk` to `dec_valid` 494.2 ps at SS and 287.8 ps at FF at the smallest load |
+| Netlist | `blackbuck_md.v` | links against the cell and macro abstracts, 104,438 instances, ports equal to the LEF pins |
 | SPEF | `blackbuck_md.spef` | read by the timing model sessions |
 | SDC | `blackbuck_md.func.sdc`, `blackbuck_md.shift.sdc` | written back resolved by OpenSTA |
 
 The pin order is `doc/pin_order.rst`, generated from the routed database by
 `scripts/pin_order.tcl`, and the clock report per macro and per edge
 register group is printed by `make clock-report` (excerpts in
-`runs/release_1_3/`).
+`runs/route_16/`).
 
 ## Tools
 
