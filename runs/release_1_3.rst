@@ -182,7 +182,10 @@ place           26
 clock           911
 groute          2,966       beside run route 16's ECO stage
 route           5,023       0 violations
-eco             running
+eco             5,383       the same swaps, repeaters and three
+                            attempts as run route 16
+final           84
+gds             29
 ==============  ==========  ==============================================
 
 Every database up to ``route`` is byte-identical to run route 16's, except
@@ -190,4 +193,18 @@ the clock stage's, as in the first record run, and the global-route and
 routed databases are byte-identical again. The ECO stage therefore starts
 from the database on which run route 16 passed sign-off.
 
-The ECO stage was running when this record was written.
+The ECO stage repeated run route 16's step for step, with 80 swaps, 15
+repeaters and delay cells and three repeater attempts, and ended:
+
+::
+
+    eco route: 0 pins over the slew limit after the repeaters:
+    worst slack max 9.1
+    worst slack min 3.2
+
+The ECO and final databases and the netlist are byte-identical to run
+route 16's. The two GDS files have the same length and differ in 1,188
+bytes, the first of them in the library header's date fields; they were
+not compared further. Sign-off had started when this record was written,
+and its result and the own checks of this run are not recorded here, so
+release 1.3 is not yet signed off from a clean checkout.

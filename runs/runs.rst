@@ -52,6 +52,7 @@ route 15c  7c4080f   ECO       not read    not read    not read    0         not
 1.3        72e3638   partial   +10.1       0           +3.0        0         not read     not read
 1.3b       69ba2e5   ECO       not read    not read    not read    0         17 (24)      not read
 route 16   679f994   sign-off  +9.1        0           +3.2        0 (25)    0 (25)       16,912 um2
+1.3c       802982a   GDS       +9.1 (26)   0 (26)      +3.2 (26)   0         0            not read
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -151,6 +152,11 @@ global routes (``route_16.rst``), at commit 51585ea. ``make signoff`` at
 PASS with 29 checks passed, no marker of the kit's DRC deck in the windows
 that sign-off ran, LVS passed, and sign-off's routing check found no
 violation. The folder is not a clean checkout.
+
+(26) The third record run of release 1.3 (``release_1_3.rst``, section 5),
+a fresh clone with an empty build folder: the ECO stage's own timing, setup
+at SS and hold at FF, and the router's count after the last pass of the
+detailed route. Sign-off had not finished when the record was written.
 
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of

@@ -40,9 +40,9 @@ marker beyond a stock block's. That run was made in a build folder kept
 from earlier runs, not from a clean checkout, so release 1.3 is **not yet
 signed off**, and release 1.2 stays the signed-off database. The
 clean-checkout record run of release 1.3 (`runs/release_1_3.rst`,
-section 5) rebuilt every stage to the routed database, byte-identical to
-run route 16's, and had not finished its ECO stage and sign-off when this
-was written. `signoff/pending` is empty.
+section 5) rebuilt every stage from an empty build folder to the GDS. Its
+routed and final databases are byte-identical to run route 16's, and its
+sign-off and own checks had not finished when this was written. `signoff/pending` is empty.
 
 Two flow changes closed the layout. The global-route stage repairs the
 slew a second time on the global routes of the repaired design (commit
