@@ -22,17 +22,22 @@ figure below names the run that made it, and the run records are in
 Release 1.2 (commit 6c6a664) is the delivered, signed-off database. Its
 record run, ``make signoff`` from a clean checkout
 (``runs/release_1_2.rst``), ended SIGNOFF PASS with 29 checks passed, and
-every own check of the project passes, the clock report included. Release
-1.2 takes up to 260 cycles a macroblock at the longest round trip that
-section 8 allows, over the 256 of the interface specification.
+every own check of the project passed. It has three faults. Its APB bridge
+can lose ``apb_pready`` for every access after a core reset, or repeat the
+previous write after an APB reset, when a reset falls inside the capture
+window of the edge that launches an access (section 6). A read after an
+APB reset waits behind a held write that the reset abandoned. It takes up
+to 260 cycles a macroblock at the longest round trip that section 8
+allows, over the 256 of the interface specification.
 
-Release 1.3 (RTL frozen at adb8e1f) meets 256 cycles at every allowed round
-trip. Its layout passed sign-off in run route 16 (``runs/route_16.rst``),
-``make signoff`` in a build folder kept from earlier runs, with 29 checks
-passed and every own check passed. It is not yet signed off from a clean
-checkout (``runs/release_1_3.rst``, section 5). The port budgets, pins,
-clocks and resets below hold for both releases. The figures below are
-those of run route 16 unless a section names another run.
+Release 1.3 (RTL frozen at adb8e1f) mends all three. Its layout passed
+sign-off in run route 16 (``runs/route_16.rst``), ``make signoff`` in a
+build folder kept from earlier runs, with 29 checks passed and every own
+check passed. It is not signed off from a clean checkout
+(``runs/release_1_3.rst``). The port budgets, pins and clocks below hold
+for both releases, and the resets of section 6 are those of release 1.3.
+The figures below are those of run route 16 unless a section names
+another run.
 
 2. Hand-off views
 =================
@@ -217,7 +222,20 @@ fourth ``clk`` edge after ``rst_n`` falls, and the edges of release are
 given in section 9.1 of the interface specification. A core reset keeps the reference bus
 passing. ``presetn`` resets the APB bridge alone, and a write whose request
 reached the core before it takes effect while the master sees the transfer
-aborted.
+aborted. In the APB bridge the outputs of both ``pclk`` reset synchronizers
+pass one plain ``pclk`` stage before any synchronous use (interface,
+sections 9.2 and 9.3).
+
+These are the resets of release 1.3. The APB bridge of release 1.2 uses
+its two ``pclk`` reset synchronizers' outputs directly in synchronous
+logic. When
+``rst_n`` alone falls inside the capture window of the edge after an
+access's setup phase, the access ends with ``apb_pslverr`` high but no
+later access gets ``apb_pready`` until ``presetn`` is pulsed. When
+``presetn`` alone falls inside the capture window of the edge that
+launches an access, the core may perform the previous write a second
+time. After an APB reset, a read in release 1.2 also waits behind a held
+write that the reset abandoned, until its parameter set is free.
 
 7. Reference bus
 ================

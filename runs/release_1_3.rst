@@ -205,6 +205,7 @@ repeaters and delay cells and three repeater attempts, and ended:
 The ECO and final databases and the netlist are byte-identical to run
 route 16's. The two GDS files have the same length and differ in 1,188
 bytes, the first of them in the library header's date fields; they were
-not compared further. Sign-off had started when this record was written,
-and its result and the own checks of this run are not recorded here, so
-release 1.3 is not yet signed off from a clean checkout.
+not compared further. The run was stopped in the sign-off command, before
+any check had reported, and its build folder was lost with the machine.
+It gives no sign-off result and no own check, so release 1.3 was not
+signed off from a clean checkout by this run.

@@ -147,10 +147,22 @@ Sign-off also reported 104,420 placed cells, 16,912 um2 of cell area,
 clock skew and 26.5 ps of port skew. The record check passed against
 ``runs/signoff.csv`` as committed, without a new record.
 
-7. Not run
-==========
+7. Own checks and views
+=======================
 
-The own checks were stopped after the four-state check, which passed, to
-give the machine's memory to the clean-checkout record run's detailed
-route. This folder is not a clean checkout, so the run does not sign off
-the release.
+The own-check step of ``make signoff`` was stopped after its first check,
+the four-state check, which passed, to give the machine's memory to the
+clean-checkout record run's detailed route. Every own check was then run
+by its own make target on the same database, and every one passed: the
+four-state check, the round-trip check (251, 252 and 243 cycles at
+R = 196, loop 38), the APB reset bench (22 tests) and the elaboration check
+(``route_16/rtl_checks.txt``, ``route_16/round_trip.txt``), scan shift
+through 8 chains of 2,658 or 2,659 flops (``route_16/scan_chains.txt``),
+the clock report (skew 70.4 ps and latest sink 331.9 ps at SS, 52.4 ps and
+221.2 ps at FF, ``route_16/clock_SS.txt`` and ``clock_FF.txt``) and the
+final-database check (5.6% SLVT, hold buffers 2.55% of cell area,
+``route_16/check_final.txt``). ``make views`` wrote the views and read them
+back (``route_16/views.txt``).
+
+This folder is not a clean checkout, so the run does not sign off the
+release.

@@ -156,7 +156,8 @@ violation. The folder is not a clean checkout.
 (26) The third record run of release 1.3 (``release_1_3.rst``, section 5),
 a fresh clone with an empty build folder: the ECO stage's own timing, setup
 at SS and hold at FF, and the router's count after the last pass of the
-detailed route. Sign-off had not finished when the record was written.
+detailed route. The run was stopped in the sign-off command before any
+check had reported.
 
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of

@@ -12,37 +12,33 @@ It is built flat in ASAP7 with 18 SRAM macros.
 
 ![Routed layout, release 1.3](runs/final.png)
 
-## Release 1.3
+## Releases
 
-Release 1.3 keeps the engine at 256 cycles a macroblock at every round trip
-that the interface allows. Release 1.2 takes 259 cycles with spatial direct
-and 260 with temporal direct at R = 196 cycles from the first request beat
-to the first direct beat (`runs/round_trip_1.rst`, review finding 43). In
-release 1.3 the decision takes both direct costs of a beat in one cycle and
-the direct fetch reads ahead, so the 16 direct beats take 17 to 19 cycles
-once the macroblock's shape stream has ended, and at most 27 when they
-begin while it is still being sent (specification, section 2.4). Its RTL,
-frozen at commit adb8e1f, also passes both APB-side reset synchronizers
-through a plain `pclk` stage (finding 45), parks a held write that an APB
-reset abandons so that later accesses are served (finding 46), builds two
+Release 1.2 (commit 6c6a664) is the delivered database and the last
+signed-off layout (`runs/release_1_2.rst`). It has three faults, which
+release 1.3 mends:
+
+| Fault of release 1.2 | Effect | Mend in release 1.3 |
+|---|---|---|
+| The APB bridge feeds its two `pclk` reset synchronizers straight into synchronous logic, so a reset that falls inside the capture window of the edge that launches an access splits the bridge's flops (finding 45) | after a core reset alone, no later access gets `apb_pready` until `presetn` is pulsed; after an APB reset alone, the core may perform the previous write a second time | each synchronizer output passes one plain `pclk` flop before any synchronous use |
+| A write held for a busy parameter set and then abandoned by `presetn` blocks every later request (finding 46) | a read after the APB reset gets no `apb_pready` while the set stays busy, against interface 10.1 | the abandoned write is parked until its set is free, and later accesses are served meanwhile |
+| The 16 direct beats are paced at one cost a cycle (finding 43) | 259 cycles a macroblock with spatial direct and 260 with temporal direct at the longest round trip (R = 196), over the 256 that the interface promises | the decision takes both direct costs of a beat in one cycle and the direct fetch reads ahead: 251 and 252 cycles |
+
+The RTL of release 1.3 is frozen at commit adb8e1f. It also builds two
 lanes only (finding 47) and drops the unused `bbmd_mv_pred` (finding 48).
-Each of these has a test that fails on 14acc9e and passes on adb8e1f
-(`make apb-reset`, `make elaboration`, `make four-state`).
+`make round-trip` fails on the RTL of release 1.2. `make apb-reset`,
+`make elaboration` and `make four-state` fail on the RTL of 14acc9e, the
+first freeze of release 1.3, and every one of them passes on adb8e1f.
 
-The layout of release 1.3 passes sign-off. In run route 16
-(`runs/route_16.rst`), `make signoff` at commit 679f994 ran the ECO stage
-and the sign-off command on the routed database, and sign-off ended
+Release 1.3 is **not signed off**. Its layout passed sign-off in run
+route 16 (`runs/route_16.rst`), made in a build folder kept from earlier
+runs, where `make signoff` at commit 679f994 ended
 
     SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with no pin over the slew limit, no routing violation and no class of DRC
-marker beyond a stock block's. That run was made in a build folder kept
-from earlier runs, not from a clean checkout, so release 1.3 is **not yet
-signed off**, and release 1.2 stays the signed-off database. The
-clean-checkout record run of release 1.3 (`runs/release_1_3.rst`,
-section 5) rebuilt every stage from an empty build folder to the GDS. Its
-routed and final databases are byte-identical to run route 16's, and its
-sign-off and own checks had not finished when this was written. `signoff/pending` is empty.
+and every own check passed. The clean-checkout record runs of release 1.3
+(`runs/release_1_3.rst`) have not yet given a sign-off result.
+`signoff/pending` is empty.
 
 Two flow changes closed the layout. The global-route stage repairs the
 slew a second time on the global routes of the repaired design (commit
@@ -90,12 +86,10 @@ names another run.
 
 ## Earlier releases
 
-Release 1.2 is commit 6c6a664 and the signed-off database. Its record run,
-`make signoff` from a clean checkout into an empty build folder
-(`runs/release_1_2.rst`), ended SIGNOFF PASS with 29 checks passed, every
-own check passed, and `make views` wrote and read back its views. It takes
-259 cycles a macroblock with spatial direct and 260 with temporal direct at
-the longest round trip (R = 196), over the 256 that the interface promises.
+The record run of release 1.2, `make signoff` from a clean checkout into
+an empty build folder (`runs/release_1_2.rst`), ended SIGNOFF PASS with 29
+checks passed, every own check passed, and `make views` wrote and read
+back its views. Its three faults are listed above.
 Release 1.1 (commit 3391cbe, `runs/release_1_1.rst`) was signed off as
 well, but its own clock report failed at SS (skew 86.4 ps, latest sink
 360.3 ps). Release 1.0 (commit 81a6624, `runs/release_1_0.rst`) was not
