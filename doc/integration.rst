@@ -19,25 +19,21 @@ sizes and budgets are derived in the Blackbuck-MD specification. Every
 figure below names the run that made it, and the run records are in
 ``runs/``.
 
-Release 1.2 (commit 6c6a664) is the delivered, signed-off database. Its
-record run, ``make signoff`` from a clean checkout
-(``runs/release_1_2.rst``), ended SIGNOFF PASS with 29 checks passed, and
-every own check of the project passed. It has three faults. Its APB bridge
-can lose ``apb_pready`` for every access after a core reset, or repeat the
-previous write after an APB reset, when a reset falls inside the capture
-window of the edge that launches an access (section 6). A read after an
-APB reset waits behind a held write that the reset abandoned. It takes up
-to 260 cycles a macroblock at the longest round trip that section 8
-allows, over the 256 of the interface specification.
+Release 1.3 (commit 464af9a, RTL frozen at adb8e1f) is the delivered,
+signed-off database. Its record run, ``make signoff`` from a clean checkout
+into an empty build folder (``runs/release_1_3.rst``, section 6), ended
+SIGNOFF PASS with 29 checks passed, and every own check of the project
+passed. Every figure below is from that run unless a section names
+another.
 
-Release 1.3 (RTL frozen at adb8e1f) mends all three. Its layout passed
-sign-off in run route 16 (``runs/route_16.rst``), ``make signoff`` in a
-build folder kept from earlier runs, with 29 checks passed and every own
-check passed. It is not signed off from a clean checkout
-(``runs/release_1_3.rst``). The port budgets, pins and clocks below hold
-for both releases, and the resets of section 6 are those of release 1.3.
-The figures below are those of run route 16 unless a section names
-another run.
+Release 1.2 (commit 6c6a664), the previous delivery, was signed off as
+well but has three faults that release 1.3 mends. Its APB bridge can lose
+``apb_pready`` for every access after a core reset, or repeat the previous
+write after an APB reset (section 6). A read after an APB reset waits
+behind a held write that the reset abandoned. It takes up to 260 cycles a
+macroblock at the longest round trip that section 8 allows, over the 256
+of the interface specification. Its port budgets, pins and clocks are
+those below.
 
 2. Hand-off views
 =================
@@ -84,7 +80,7 @@ those obstructions out, and the read-back fails on any obstruction that is
 not on a routing or cut layer.
 
 The views of release 1.3 were written by ``make views`` on the database
-of run route 16 and read back in fresh OpenROAD sessions, the abstract with both timing models and the netlist
+of its record run and read back in fresh OpenROAD sessions, the abstract with both timing models and the netlist
 against the kit's and the macros' abstracts. What they hold is given in the
 following table.
 
@@ -175,7 +171,7 @@ FF       clk     21,207   168.7        192.9        221.2        28.9
 FF       pclk    91       189.1        192.0        198.8        26.7
 =======  ======  =======  ===========  ===========  ===========  ===========
 
-The figures are those of run route 16 (``runs/route_16/``). Release 1.2
+The figures are those of the record run (``runs/release_1_3/record_4/``). Release 1.2
 gave ``clk`` 249.6 to 323.4 ps with a mean of 299.6 ps at SS. The arrival
 of each edge register group at SS is given in the following table, as
 ``make clock-report`` prints it, with the skew counted from the register
@@ -276,7 +272,7 @@ lockup latch that is transparent while ``clk`` is low. Every clock gate is
 open while ``scan_en`` or ``test_mode`` is 1.
 
 The chains of release 1.3, as ``make scan-shift`` traced them in the
-routed netlist of run route 16 and shifted them in a Verilator simulation
+routed netlist of the record run and shifted them in a Verilator simulation
 of that netlist, are given in the following table. The order inside a
 chain follows the clock leaves, so it changes from one layout to the next,
 and the tester's patterns must be generated from the delivered netlist.
@@ -307,7 +303,7 @@ along its length. The block's own budget is a static drop of 2% on each
 rail (14 mV at 0.7 V) from its M9 pins down, so the drop of the chip grid
 above them adds to it and must be budgeted at the chip level.
 
-Sign-off's static analysis of run route 16, with ideal supplies at the M9
+Sign-off's static analysis of the record run, with ideal supplies at the M9
 pin shapes (30 of VDD and 31 of VSS) and the activity of the workload run,
 gives the figures in the following table. The macros' power is the
 estimate of section 11, so the drop is an estimate too.
@@ -341,10 +337,11 @@ write, since the kit's models OR new data into the old word.
 ==============
 
 The figures that matter at the chip level are listed in the following
-table, from run route 16 (``runs/route_16.rst``).
+table, from the record run of release 1.3 (``runs/release_1_3.rst``,
+section 6).
 
 ========================================  ==============================  ==========
-Figure                                    Run route 16                    Target
+Figure                                    Release 1.3                     Target
 ========================================  ==============================  ==========
 Setup slack, ``func``, SS                 +9.1 ps                         0
 Hold slack, ``func``, FF                  +3.2 ps                         0

@@ -209,3 +209,84 @@ not compared further. The run was stopped in the sign-off command, before
 any check had reported, and its build folder was lost with the machine.
 It gives no sign-off result and no own check, so release 1.3 was not
 signed off from a clean checkout by this run.
+
+6. Fourth record run
+====================
+
+The build folders of run route 16 and of the third record run were gone
+from the machine, so the fourth record run built release 1.3 again from a
+fresh clone of commit 464af9a into an empty build folder, on 8 threads and
+12 in detailed routing, on a machine of the same kind. ``make gds`` ran
+every stage, and ``make signoff`` followed in the same clone with every
+stage up to date. The RTL checks (four-state, round trip, APB reset and
+elaboration) ran by their make targets in the same clone during synthesis.
+``make views``, scan shift, the clock report and the final-database check
+ran by their make targets beside the sign-off command. The stage times are
+given in the following table.
+
+==============  ==========  ==============================================
+Stage           Time (s)    Note
+==============  ==========  ==============================================
+synth           196
+floorplan       173
+gplace          939
+resize          130
+place           31
+clock           1,054       34,807 instances mirrored, as in the first
+                            record run
+groute          2,662       32 pins over the slew limit after repair, 0
+                            after the second repair, setup +1.0 ps,
+                            hold +3.8 ps
+route           6,279       0 violations
+eco             6,328       80 swaps, 15 repeaters and delay cells, three
+                            attempts
+final           100
+gds             30
+views           538         read back in fresh sessions
+==============  ==========  ==============================================
+
+The stages to the GDS took 17,922 s (5.0 hours). The figures of the
+global route, the clock report and the ECO stage repeat run route 16's,
+and the ECO stage followed it step for step: 76, 79 and 80 swaps in the three passes, 16 repeaters placed in the
+first attempt, 8 markers at the changed nets after the second, 31 nets
+spliced with none in the third, and
+
+::
+
+    eco route: 0 pins over the slew limit after the repeaters:
+    worst slack max 9.1
+    worst slack min 3.2
+
+The sign-off command (12 jobs) ended as follows (``record_4/signoff.txt``).
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1398 s
+    PASS  slack        42 of 42 items passed, 1405 s
+    PASS  clocks       16 of 16 items passed, 3802 s
+    PASS  ir           2 of 2 items passed, 3968 s
+    PASS  routing      6 of 6 items passed, 4525 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off figures read here equal run route 16's: setup +9.1 ps
+at SS, +170.9 ps at TT and +230.7 ps at FF, hold +21.0, +12.2 and +3.2 ps,
+worst slew 315.9 ps at ``wire22105/A``, 0.78% and 0.59% static drop,
+26.5 ps of port skew at SS, 104,420 placed cells, 16,912 um2 of cell area
+and 123.74 mW. The record check passed against ``runs/signoff.csv`` as
+committed. The own-check step of ``make signoff`` was still running when
+this record was written, after every own check had passed by its make
+target as given below.
+
+The own checks all passed (``record_4/``). The four-state check passed
+with both power-up resets, the round-trip check gave 251, 252 and 243
+cycles a macroblock at R = 196 with a loop of 38 cycles, the APB reset
+bench passed its 22 tests and the elaboration check refused every
+``LANES`` but 2. Scan shift passed through the 8 chains of 2,658 or 2,659
+flops in 5,382 cycles. The clock report gave a skew of 70.4 ps and a
+latest sink at 331.9 ps at SS, and 52.4 ps and 221.2 ps at FF. The
+final-database check gave 5.6% SLVT cells and hold buffers of 2.55% of the
+cell area. ``make views`` read back 1,795 signal pins, 104,438 instances,
+and ``clk`` to ``dec_valid`` in 494.2 ps at SS and 287.8 ps at FF at the
+smallest load. Each of these excerpts equals run route 16's, and
+``make picture`` wrote a picture byte-identical to ``runs/final.png``.

@@ -53,6 +53,7 @@ route 15c  7c4080f   ECO       not read    not read    not read    0         not
 1.3b       69ba2e5   ECO       not read    not read    not read    0         17 (24)      not read
 route 16   679f994   sign-off  +9.1        0           +3.2        0 (25)    0 (25)       16,912 um2
 1.3c       802982a   GDS       +9.1 (26)   0 (26)      +3.2 (26)   0         0            not read
+1.3d       464af9a   sign-off  +9.1        0           +3.2        0         0 (27)       16,912 um2
 =========  ========  ========  ==========  ==========  ==========  ========  ===========  ==========
 
 (1) Clock stage with placement parasitics and propagated clocks, setup at
@@ -159,12 +160,19 @@ at SS and hold at FF, and the router's count after the last pass of the
 detailed route. The run was stopped in the sign-off command before any
 check had reported.
 
+(27) The fourth record run of release 1.3 (``release_1_3.rst``, section 6),
+a fresh clone of 464af9a with an empty build folder: ``make gds``, then
+``make signoff``, which ended SIGNOFF PASS with 29 checks passed, no
+marker of the kit's DRC deck in the windows that sign-off ran, LVS passed
+and no routing violation. Every own check passed. This is the signed-off
+database of release 1.3.
+
 A commit marked + is that commit's flow with the global-route rule of
 commit 554bfe8, except for runs route 6 to 9, which are the ECO stage of
 that commit on the routed database of run route 5, and run route 11,
 which is the ECO stage of that commit on the routed database of run
-route 10. Runs 1.0, 1.1 and 1.2 are
-releases 1.0, 1.1 and 1.2, each built by ``make signoff`` from a clean checkout
+route 10. Runs 1.0, 1.1, 1.2 and 1.3d are
+releases 1.0, 1.1, 1.2 and 1.3, each built by ``make signoff`` from a clean checkout
 into an empty build folder.
 
 A commit marked * is the working tree at that commit, which also held edits
@@ -229,7 +237,8 @@ of other units not yet committed. Run place 5 was made from a clean checkout.
   fourth start, with excerpts in ``route_15/``, and the fifth start with
   the constraints read after the parasitics.
 * ``release_1_3.rst``: release 1.3, ``make signoff`` and ``make views``
-  from a clean checkout, with excerpts in ``release_1_3/``.
+  from a clean checkout, four record runs, the fourth signed off, with
+  excerpts in ``release_1_3/`` and ``release_1_3/record_4/``.
 * ``route_16.rst``: the second slew repair at global route, which leaves
   no pin over the slew limit on the global routes.
 

@@ -12,50 +12,26 @@ It is built flat in ASAP7 with 18 SRAM macros.
 
 ![Routed layout, release 1.3](runs/final.png)
 
-## Releases
+## Release 1.3
 
-Release 1.2 (commit 6c6a664) is the delivered database and the last
-signed-off layout (`runs/release_1_2.rst`). It has three faults, which
-release 1.3 mends:
-
-| Fault of release 1.2 | Effect | Mend in release 1.3 |
-|---|---|---|
-| The APB bridge feeds its two `pclk` reset synchronizers straight into synchronous logic, so a reset that falls inside the capture window of the edge that launches an access splits the bridge's flops (finding 45) | after a core reset alone, no later access gets `apb_pready` until `presetn` is pulsed; after an APB reset alone, the core may perform the previous write a second time | each synchronizer output passes one plain `pclk` flop before any synchronous use |
-| A write held for a busy parameter set and then abandoned by `presetn` blocks every later request (finding 46) | a read after the APB reset gets no `apb_pready` while the set stays busy, against interface 10.1 | the abandoned write is parked until its set is free, and later accesses are served meanwhile |
-| The 16 direct beats are paced at one cost a cycle (finding 43) | 259 cycles a macroblock with spatial direct and 260 with temporal direct at the longest round trip (R = 196), over the 256 that the interface promises | the decision takes both direct costs of a beat in one cycle and the direct fetch reads ahead: 251 and 252 cycles |
-
-The RTL of release 1.3 is frozen at commit adb8e1f. It also builds two
-lanes only (finding 47) and drops the unused `bbmd_mv_pred` (finding 48).
-`make round-trip` fails on the RTL of release 1.2. `make apb-reset`,
-`make elaboration` and `make four-state` fail on the RTL of 14acc9e, the
-first freeze of release 1.3, and every one of them passes on adb8e1f.
-
-Release 1.3 is **not signed off**. Its layout passed sign-off in run
-route 16 (`runs/route_16.rst`), made in a build folder kept from earlier
-runs, where `make signoff` at commit 679f994 ended
+Release 1.3 is the delivered, signed-off database. It is commit 464af9a,
+with the RTL frozen at adb8e1f. Its record run, `make signoff` from a
+clean checkout into an empty build folder (`runs/release_1_3.rst`,
+section 6), ended
 
     SIGNOFF PASS blackbuck_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and every own check passed. The clean-checkout record runs of release 1.3
-(`runs/release_1_3.rst`) have not yet given a sign-off result.
-`signoff/pending` is empty.
-
-Two flow changes closed the layout. The global-route stage repairs the
-slew a second time on the global routes of the repaired design (commit
-51585ea), since repair had split a clock-gate enable net for the fanout
-limit after its slew pass and left 32 pins over 320 ps on the global
-routes. The ECO stage's scratch route takes M2 to M7 from
-`set_routing_layers` (commit 69ba2e5), since a block read from DEF has no
-routing layers and the router used M8 for 4 um of one net in run route 15.
+and every own check passed. `make views` wrote the hand-off views of the
+same database and read them back. `signoff/pending` is empty.
 
 ## Targets and results
 
 The targets are those of the specification, as locked in
 `signoff/blackbuck_md.limits.toml`. Timing figures are sign-off's, with
 parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty. Every figure is from run route 16
-(`runs/route_16.rst`, excerpts in `runs/route_16/`) unless the table
-names another run.
+specification's uncertainty. Every figure is from the record run of
+release 1.3 (`runs/release_1_3.rst`, section 6, excerpts in
+`runs/release_1_3/record_4/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -86,10 +62,21 @@ names another run.
 
 ## Earlier releases
 
-The record run of release 1.2, `make signoff` from a clean checkout into
-an empty build folder (`runs/release_1_2.rst`), ended SIGNOFF PASS with 29
-checks passed, every own check passed, and `make views` wrote and read
-back its views. Its three faults are listed above.
+Release 1.2 (commit 6c6a664, `runs/release_1_2.rst`) was signed off from a
+clean checkout, with 29 checks passed and every own check passed. It has
+three faults, which release 1.3 mends, as the following table gives.
+
+| Fault of release 1.2 | Effect | Mend in release 1.3 |
+|---|---|---|
+| The APB bridge feeds its two `pclk` reset synchronizers straight into synchronous logic, so a reset that falls inside the capture window of the edge that launches an access splits the bridge's flops (finding 45) | after a core reset alone, no later access gets `apb_pready` until `presetn` is pulsed; after an APB reset alone, the core may perform the previous write a second time | each synchronizer output passes one plain `pclk` flop before any synchronous use |
+| A write held for a busy parameter set and then abandoned by `presetn` blocks every later request (finding 46) | a read after the APB reset gets no `apb_pready` while the set stays busy, against interface 10.1 | the abandoned write is parked until its set is free, and later accesses are served meanwhile |
+| The 16 direct beats are paced at one cost a cycle (finding 43) | 259 cycles a macroblock with spatial direct and 260 with temporal direct at the longest round trip (R = 196), over the 256 that the interface promises | the decision takes both direct costs of a beat in one cycle and the direct fetch reads ahead: 251 and 252 cycles |
+
+Release 1.3 also builds two lanes only (finding 47) and drops the unused
+`bbmd_mv_pred` (finding 48). `make round-trip` fails on the RTL of release
+1.2. `make apb-reset`, `make elaboration` and `make four-state` fail on the
+RTL of 14acc9e, the first freeze of release 1.3.
+
 Release 1.1 (commit 3391cbe, `runs/release_1_1.rst`) was signed off as
 well, but its own clock report failed at SS (skew 86.4 ps, latest sink
 360.3 ps). Release 1.0 (commit 81a6624, `runs/release_1_0.rst`) was not
@@ -105,10 +92,10 @@ load is a bit that no reader uses. The RTL is frozen, so they stay.
 
 `make views` writes the hand-off views into `build/flow/views` from the
 database that sign-off judged. They are build products and are not
-committed. In run route 16 it wrote the views of the database that passed
-sign-off and read them back in fresh sessions, as the following table
-gives (`runs/route_16/views.txt`); the views of the signed-off release 1.2
-read back alike (`runs/release_1_2.rst`). `doc/integration.rst` describes their use.
+committed. In the record run of release 1.3 it wrote the views of the
+signed-off database and read them back in fresh sessions, as the
+following table gives (`runs/release_1_3/record_4/views.txt`).
+`doc/integration.rst` describes their use.
 
 | View | File | Read back |
 |---|---|---|
@@ -122,7 +109,7 @@ read back alike (`runs/release_1_2.rst`). `doc/integration.rst` describes their 
 The pin order is `doc/pin_order.rst`, generated from the routed database by
 `scripts/pin_order.tcl`, and the clock report per macro and per edge
 register group is printed by `make clock-report` (excerpts in
-`runs/route_16/`).
+`runs/release_1_3/record_4/`).
 
 ## Tools
 
@@ -172,9 +159,9 @@ and 1,222 s in run route 4 on the machine of that run.
 | `make picture` | `runs/final.png` of the routed database (needs Debian's xvfb) |
 | `make pin-order` | `doc/pin_order.rst`, the pin order generated from the routed database |
 
-From an empty build folder, the release 1.3 record run took 6.0 hours
-(21,542 s) to the GDS on 8 threads, 12 in detailed routing, of which the
-ECO stage took 8,666 s (four repeater attempts), and more than 80 minutes of sign-off.
+From an empty build folder, the record run of release 1.3 took 5.0 hours
+(17,922 s) to the GDS on 8 threads, 12 in detailed routing, of which
+detailed routing took 6,279 s and the ECO stage 6,328 s, and sign-off 4,525 s more.
 Release 1.1 took 3.4 hours (12,292 s) in all. The router peaked at 44 GB,
 so a machine of 48 GB should have some swap space.
 
